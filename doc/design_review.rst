@@ -1,0 +1,56 @@
+crfd design review
+==================
+
+The plan was reviewed against the requirements alone, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run that covers it. The run names are those of the testbench (``tb/crfd_tb.sv``), whose plusargs select them.
+
+========  ========  ==========================================================  ==========================================================  ==========================================
+id        severity  failing case                                                fix                                                         covered by
+========  ========  ==========================================================  ==========================================================  ==========================================
+R1        high      The kit's simulation view of ``fakeram_256x128`` ORs a      The project's own view (``sim/fakeram_256x128.sv``)         every bench run, since every chunk
+                    write into the stored word. P2 writes qualities over the    replaces the word and is named as the macro's model.        reuses bank words; the kit's view fails
+                    dead forward word of bank 1, and emission reads their OR.                                                               them (a planted fault)
+R2        high      Slots in lockstep with lengths 128 and 64: slot 1's         Each slot issues windows on its own beats, and never        runs ``lengths`` (128 and 64, 128 and 1,
+                    reversed beats fill its buffer while slot 0 is still in     waits for the other slot's traffic.                         one slot idle)
+                    P1, ``score_tready`` stays low, and the block hangs.
+R3        high      Lengths 128, 1, 1 and 128 in a row: the third chunk's P1    A slot starts a chunk only after the previous traceback     run ``backpressure`` (128, 1, 1, 128 with
+                    overwrites the short chunk's results before they are sent.  ended and no older chunk emits, and P1 writes timestep      the chain held back)
+                                                                                *t* only after the emitting chunk has read it.
+R4        high      In mode ``shift`` every clock gate's test enable is 1, the  The flow's constraints leave ``scan_en`` free; only the     sign-off slack in mode ``shift`` at FF;
+                    flow's timer passes no edge, and about 10,000 flops get no  sign-off modes hold it by case analysis.                     the scan shift simulation
+                    shift hold repair.
+R5        medium    Pointer reads that depend on the decoded state take three   The four pointer words at ``{slot, t}`` are read ahead,     ``FIGURE cycles_per_timestep`` of run
+                    cycles a step.                                              and only the 3-bit select depends on the state.             ``workload``
+R6        medium    Instance B alone is reset while A streams through it. The   Every result beat carries stream ID, slot and the           run ``chain_reset``
+                    lost beats leave no trace once the credits agree again.     timestep of its first result, so the sink sees the gap.
+R7        medium    A registered ``score_tready`` takes a beat at the edge at   ``score_tready`` and the credit fall at the edge where      run ``reset_transfer`` (a reset in each
+                    which the reset clears the block.                           the internal reset takes effect; a beat taken before it     cycle of a transfer, an access in the
+                                                                                is discarded with the state.                                first cycle after reset)
+R8        medium    290 by 145 um holds the estimate at 49%, not 46%.           The outline is derived from the first synthesis with scan   the floorplan script's utilization figure
+                                                                                flops at their scan size.
+R9        medium    One result per chain beat: eight instances need 2,048       A result beat carries four results.                         run ``backpressure`` (chain held back)
+                    beats in one 1,024-cycle window.                                                                                        and ``workload``
+R10       medium    The bank's view charges 1.345 pJ on every clock edge, 2.7   One clock gate per bank, enabled on its access cycles.      sign-off ``power`` and ``ir``
+                    mW per bank at 1 GHz, on top of the 2.0 mW of the limits.
+R11       medium    The bank has a typical view only and 50 ps of hold on       10% derate on the bank, bank clocks ahead of their          sign-off ``sdc`` and ``slack`` at FF
+                    every input.                                                registers, hold buffers in the pin channels.
+R12       medium    An own clock trunk leaves gated branches unbalanced (84 ps  Every clock gate below a tap with its net listed; the       the clock report script
+                    at 72 gates), past the 80 ps and 70 ps windows.             trunk is kept only if it beats the stock tree.
+R13       high      Quality from the log posterior at 1/16 nat jumps from 45    Quality is ``Z - R`` with ``R`` the log-sum-exp of the      model tests; runs ``saturation`` and
+                    to 255: with the other classes 3.5 nats below, ``T(56)``    other four classes, so the example gives 56.                ``random`` (qualities across 0 to 255)
+                    is 0 and the posterior rounds to 1.
+R14       high      After a lone reset the engine sends B's configuration,      A start must directly precede its chunk's P1. After a       run ``errors`` (resynchronization after a
+                    A's P2, A's P3 and B's P1; an idle slot with a stored       reset or an error the slot discards score beats until the   reset and after each error)
+                    configuration decodes them as B, and stays a pass off.      next start, and a start in mid-pass aborts the open chunk.
+R15       medium    Two chunks of one stream in slots 0 and 1 finish in the     The result beat carries the slot, and chunks of one slot    runs ``lengths`` and ``random`` (equal
+                    wrong order, and the sink cannot tell them apart.           are sent in order.                                          stream IDs in both slots)
+R16       medium    An engine that alternates slots beat by beat makes P2       The sender sends a timestep's four beats back to back and   run ``workload`` uses that order
+                    wait 16 cycles a timestep: 16.7 cycles overall.             alternates slots by timestep; other orders are legal and
+                                                                                only slower.
+R17       medium    Windows that start on any cycle let a P2 read and a P1      Windows start on a grid of W cycles, on which two such      an assertion in the sequencer
+                    write of one group meet at one bank 5 cycles apart.         accesses to one bank never meet.
+R18       medium    A chunk aborted in P2 can leave a qualities write in        An aborted chunk's in-flight writes are dropped, or the     run ``errors`` (abort in P2, then a new
+                    flight that lands after the next chunk's P1 has written     next chunk's P1 waits until they have drained.              chunk of length 1)
+                    the same word.
+========  ========  ==========================================================  ==========================================================  ==========================================
+
+The slow-corner budget of a loop stage was also corrected to about 720 ps once skew and the scan flop overhead are counted. The loop stages R1 (about 500 ps) and R4 (about 600 ps) still fit it.

@@ -1,0 +1,252 @@
+crfd specification
+==================
+
+crfd decodes a 64-state CRF over read chunks of up to 128 timesteps, for a nanopore basecaller. It takes transition scores from a neural-network score engine over a 640-bit AXI4-Stream link, runs the forward, backward and Viterbi recursions, and sends a move, a base and an 8-bit quality for every timestep on a 64-bit result chain. It is hardened as one ASAP7 macro at 1.0 GHz with eight ``fakeram_256x128`` banks, and the chip places eight instances side by side, each behind its own score engine and joined to its neighbours by the chain.
+
+The ports, beat formats, errors and reset are given in ``doc/interface.rst``. The Python model in ``model/`` is the reference for every bit of the chain output and follows this document.
+
+States and transitions
+----------------------
+
+A state *s* (0 to 63) is a 3-mer ``16*b1 + 4*b2 + b3``. It has five incoming transitions, numbered by the transition index *k*. Index 0 is the stay, whose predecessor is *s*. Index ``1+x`` (*x* = 0 to 3) is the move from predecessor ``p(s, x) = 16*x + (s >> 2)``, which emits base ``b3 = s & 3``.
+
+Seen from a predecessor *p*, the successors are the stay to *p* and the four moves to ``4*(p & 15) + b`` (*b* = 0 to 3), all with transition index ``1 + (p >> 4)``. The move to ``4*(p & 15) + b`` emits base *b*.
+
+The score of transition *k* into state *s* at timestep *t* is the signed byte of the score beat (``doc/interface.rst``), at 1/16 nat per LSB. The edge score is ``e[t][s][k]``: the score itself for a move, and the score plus the chunk's stay bias (both signed 8-bit, summed exactly in 9 bits) for the stay.
+
+Arithmetic
+----------
+
+State values are signed 16-bit in 1/16 nat. ``sat`` clamps an exact sum or difference to -32768 to 32767. Every add and subtract of the recursions saturates once, on its exact result.
+
+The pairwise log-sum-exp of two values is
+
+``lse2(a, b) = sat(max(a, b) + T(|a - b|))``
+
+where ``|a - b|`` is exact and ``T(d) = floor(16 * ln(1 + exp(-d/16)) + 0.5)`` for *d* below 128 and 0 from 128 on. The table holds 128 entries of 4 bits, ``T(0) = 11``, and it is 0 from *d* = 56 on. In max-plus mode ``T`` is taken as 0 and ``lse2`` is the maximum.
+
+The five-term combination of a state always has the same shape. With the four move terms ``m0`` to ``m3`` and the stay term ``m_stay``:
+
+``L = lse2(m0, m1)``, ``R = lse2(m2, m3)``, ``M = lse2(L, R)``, ``U = lse2(M, m_stay)``
+
+Forward pass
+~~~~~~~~~~~~
+
+The column before timestep 0 is ``A[-1][s] = 0`` for every state. For *t* = 0 to T-1:
+
+- ``m_x = sat(A[t-1][p(s, x)] + e[t][s][1+x])`` and ``m_stay = sat(A[t-1][s] + e[t][s][0])``;
+- ``U[t][s]`` from the tree above in log-sum-exp mode;
+- ``A[t][s] = sat(U[t][s] - A[t-1][0])``.
+
+Each new column is offset by the previous column's state-0 value. The offset keeps values near zero, and the normalization of the posteriors removes it.
+
+Backward pass
+~~~~~~~~~~~~~
+
+The column after the last timestep is ``B[T-1][p] = 0`` for every state. For *t* = T-1 down to 0, with ``q = 4*(p & 15)`` and ``k = 1 + (p >> 4)``:
+
+- edge terms ``n[t][p][b] = sat(B[t][q+b] + e[t][q+b][k])`` for *b* = 0 to 3, and ``n[t][p][stay] = sat(B[t][p] + e[t][p][0])``;
+- ``U`` from the tree with ``m_b = n[t][p][b]`` and ``m_stay = n[t][p][stay]``, in log-sum-exp mode;
+- ``B[t-1][p] = sat(U - B[t][0])``, for *t* above 0.
+
+Posteriors and quality
+~~~~~~~~~~~~~~~~~~~~~~
+
+An edge falls in one of five classes: class 0 is the stay, and class ``1+b`` is a move that emits base *b*. The posterior terms of timestep *t* are
+
+``w[t][p][0] = sat(A[t-1][p] + n[t][p][stay])`` and ``w[t][p][1+b] = sat(A[t-1][p] + n[t][p][b])``
+
+with ``A[-1] = 0``. Every class *c* is reduced over the 64 predecessors in a fixed order. The 16 terms of *p* = ``16*j`` to ``16*j+15`` form a balanced tree of ``lse2`` in index order (pairs (0,1), (2,3) and so on, then pairs of those), giving ``G[j][c]``. Then
+
+``Q[t][c] = lse2(lse2(lse2(G[0][c], G[1][c]), G[2][c]), G[3][c])``.
+
+The class values are normalized by their own log-sum-exp, because every path takes exactly one transition a timestep:
+
+``Z[t] = lse2(lse2(lse2(Q[t][1], Q[t][2]), lse2(Q[t][3], Q[t][4])), Q[t][0])``.
+
+The quality of class *c* is ``-ln(1 - P[c])`` in 1/16 nat, computed from the other four classes so that high confidence keeps its resolution. With the other classes *o0* < *o1* < *o2* < *o3*:
+
+``R[t][c] = lse2(lse2(Q[t][o0], Q[t][o1]), lse2(Q[t][o2], Q[t][o3]))``, and ``quality[t][c] = min(255, max(0, Z[t] - R[t][c]))``
+
+with the difference exact. A decoded class whose other four classes together lie 3.5 nats below it gets quality 56.
+
+Viterbi pass
+~~~~~~~~~~~~
+
+The Viterbi pass repeats the forward pass in max-plus mode, giving ``V[t][s]`` with ``V[-1] = 0`` and the same offset, and a 3-bit pointer ``ptr[t][s]``: the winning transition index. Ties go to the lowest predecessor index:
+
+- at L, R and M the left operand wins a tie, because the moves' predecessors rise with *x*;
+- at U the stay wins a tie when *s* is at most the winning move's predecessor ``p(s, x)``, and the move wins otherwise. The two are the same state for *s* = 0, 21, 42 and 63, and the stay wins there.
+
+Traceback and emission
+~~~~~~~~~~~~~~~~~~~~~~
+
+The traceback starts from the highest value of ``V[T-1]``, taking the lowest state on a tie, and walks back to *t* = 0. At each timestep ``k = ptr[t][s]``. The decoded class is 0 for ``k = 0`` and ``1 + (s & 3)`` otherwise, and the walk continues at *s* for a stay and at ``16*(k-1) + (s >> 2)`` for a move.
+
+The result of timestep *t* is: ``move`` = 1 and ``base`` = ``c - 1`` for a decoded class *c* above 0, ``move`` = ``base`` = 0 for a stay, and ``quality[t][c]``. The results are sent in forward order, four to a result beat.
+
+Passes and slots
+----------------
+
+Two chunks are decoded at once, in slots 0 and 1. Each slot moves through its passes on its own beats, so a slot never waits for the other slot's traffic, and the two lengths may differ.
+
+=========  ===========  ===================  ============================================================
+pass       order        lane mode            bank traffic of a slot, each timestep
+=========  ===========  ===================  ============================================================
+P1         forward      log-sum-exp          writes ``A[t]`` to all eight banks at ``{slot, t}``
+P2         reversed     log-sum-exp          reads ``A[t-1]``; writes the five qualities to bank 1 at ``{slot, t}``
+P3         forward      max-plus             writes the pointers to banks 0, 2, 4 and 6 at ``{slot, t}``
+traceback  reversed     none                 reads the four pointer words at ``{slot, t}``; writes the class to bank 3
+emission   forward      none                 reads banks 1 and 3 at ``{slot, t}``; overlaps the slot's next P1
+=========  ===========  ===================  ============================================================
+
+A slot holds at most two chunks in its passes, traceback and emission, plus the start of a third whose P1 waits. A chunk's P1 begins only when the previous chunk's traceback has ended and no chunk older than that one is still sending results. Its P1 writes ``{slot, t}`` only after the emitting chunk has read its result of timestep *t*, or when that chunk is shorter than *t*. Each chunk carries its own length, bias and stream ID through every stage.
+
+Micro-architecture
+------------------
+
+Lanes and windows
+~~~~~~~~~~~~~~~~~
+
+The recurrence array has ``LANES`` = 16 lanes. A column is computed in ``W = 64 / LANES`` = 4 cycles, one group of 16 states a cycle, and lane ``l`` of group ``g`` computes state ``16*g + l`` in every pass. The four groups of one column form a window. Windows start on a fixed grid of ``W`` cycles, and a slot may start a window when it has the four beats of its next timestep buffered and its previous window started at least ``2*W`` cycles before. When both slots are ready, the one that did not use the lanes last goes first. A slot that has no complete timestep leaves its grid place empty, and the other slot may take it.
+
+Recurrence loop
+~~~~~~~~~~~~~~~
+
+A predecessor read in cycle 0 has its successor written back at the end of cycle 4. The five stages are:
+
+=====  ====================================================================================
+stage  work
+=====  ====================================================================================
+R1     shuffle from the column store, add the edge scores (five ``sat`` adds)
+R2     ``L`` and ``R``
+R3     ``M``
+R4     ``U`` and the pointer select
+R5     subtract the offset, saturate, write the column store; P1 and P3 write the bank registers
+=====  ====================================================================================
+
+The last group of a column is read in window cycle 3 and the first group of the slot's next column in cycle 8, after its last write at the end of cycle 7. With 16 lanes the first write of a column comes after its last read, so each slot keeps one register set of 64 values that serves as both columns. The offset (the column's state 0) is latched in the cycle that group 0 is read, before group 0 is overwritten. The first window of each pass reads zero for every state and uses a zero offset.
+
+Shuffles
+~~~~~~~~
+
+In R1, lane ``l`` of group ``g`` takes its operands as follows.
+
+========  ===================================  ==========================================================
+operand   P1 and P3 (predecessor shuffle)      P2 (successor shuffle)
+========  ===================================  ==========================================================
+stay      ``C[16*g + l]``                      ``C[16*g + l]``
+move *i*  ``C[16*i + 4*g + (l >> 2)]``         ``C[4*l + i]``
+score     beat *g*, field *l*, index ``1+i``   beat ``l >> 2``, field ``4*(l & 3) + i``, index ``1+g``
+stay sc.  beat *g*, field *l*, index 0         beat *g*, field *l*, index 0
+========  ===================================  ==========================================================
+
+*C* is the slot's column store. In P2 the move operands of a lane are fixed, and its scores come from all four beats of the timestep, so a P2 window needs the whole timestep buffered.
+
+Banks
+~~~~~
+
+Each bank is one ``fakeram_256x128`` behind ``crfd_bank``, which registers the address, write enable, write data and chip enable on their way in and registers the read data on its way out. A request in cycle *c* reaches the macro at E\ :sub:`c+2` and its read data is available in cycle *c+3*. Each bank has its own clock gate, enabled in the cycles the macro is accessed, because the macro's view charges 1.345 pJ on every clock edge.
+
+The macro's behaviour assumed everywhere: at a rising edge with ``ce_in`` set, a write replaces the addressed word, and the read data returns the word as it was before the edge. The kit's simulation view ORs a write into the stored word instead, so the project's own view (``sim/fakeram_256x128.sv``) is named as the macro's model for every simulation.
+
+Memory map at address ``{slot, t}`` (slot in bit 7):
+
+=============  ========  =======================================================
+bank           pass      word
+=============  ========  =======================================================
+*b* = 0 to 7   P1        ``A[t][8*b + j]`` in ``[16*j +: 16]``, *j* = 0 to 7
+1              P2        ``quality[t][c]`` in ``[8*c +: 8]``, *c* = 0 to 4; zero above
+0, 2, 4, 6     P3        bank ``2*j``: ``ptr[t][16*j + i]`` in ``[3*i +: 3]``, *i* = 0 to 15; zero above
+3              traceback decoded class in ``[2:0]``; zero above
+=============  ========  =======================================================
+
+The banks have no write mask, so every later use of a word writes it whole, and only once the forward value in it is dead. P2 reads ``A[t-1]`` while it writes the qualities of *t*, whose forward word was last read one timestep earlier. P3 and the traceback write words that P2 has finished with.
+
+Bank cycles
+~~~~~~~~~~~
+
+The passes use fixed bank cycles, relative to the R1 cycle of group *g*: a P1 or P3 write of group *g* is requested in its R5 cycle (banks ``2*g`` and ``2*g+1``, or bank ``2*g`` alone in P3), and a P2 read of group *g* one cycle before its R1 (the same two banks), so that the forward values meet the edge terms in R3. On the window grid two such requests to one bank never fall in one cycle: they would need two windows of one group 5 cycles apart. The qualities write, the traceback and the emission take the cycles that the passes leave free, in that order of priority. Each bank sees at most one pass access in four cycles.
+
+Posterior reduction
+~~~~~~~~~~~~~~~~~~~
+
+In P2 the lanes' R1 registers hold the five edge terms of each lane. The posterior unit delays them one cycle, adds the forward values read from the banks in R3, reduces each class over the 16 lanes in four ``lse2`` levels, and accumulates the four groups of a window in order. It then forms ``Z``, the five ``R`` and the five qualities, and writes them to bank 1.
+
+Traceback and emission
+~~~~~~~~~~~~~~~~~~~~~~
+
+After a slot's last P3 window has written its column, the traceback finds the starting state in its column store and walks one step a cycle. The pointer address ``{slot, t}`` does not depend on the state, so the four pointer words are read ahead and only the 3-bit select depends on the state just decoded. The emission reads banks 1 and 3 at ``{slot, t}`` in forward order, builds result beats and passes them to the chain.
+
+Result chain
+~~~~~~~~~~~~
+
+The west input register feeds an 8-entry merge buffer. The east output register takes an upstream beat from the buffer when it holds one, and otherwise one of the instance's own beats, as the credit rule of ``doc/interface.rst`` allows.
+
+Reset
+~~~~~
+
+``rst_n`` is registered once, and that register is the internal reset of every register of the block, all cleared at the same edge. Its minimum length and the outcome are in ``doc/interface.rst``. The SRAMs need no reset, because every word is written in a pass before it is read.
+
+Throughput
+----------
+
+Both slots run side by side, and a slot's windows stand idle only during its own traceback.
+
+============================================  ===================  =========
+term                                          cycles, *T* = 128    16 lanes
+============================================  ===================  =========
+P1, P2, P3                                    ``3 * 2W * T``       3072
+traceback, one step a cycle, with pipeline    ``T + 8``            136
+pipeline drain and turnaround, three passes   about ``3*2W + 10``  34
+per timestep, two slots                                            12.7
+limit                                                              15
+============================================  ===================  =========
+
+The link must deliver one beat a cycle during the passes, because both slots need four beats every eight cycles. A chain beat carries four results, so eight instances fill about 16% of the chain at its east end. The margin covers gaps on the link, configuration beats and a slow chain.
+
+Size and lane count
+-------------------
+
+``LANES`` is the sizing parameter of ``crfd``. The plan's estimate at 16 lanes is about 64,000 cells and 15,000 flops. The first synthesis counts the design at 16 and at 8 lanes, and the count is recorded in ``runs/``.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1, long side east-west, with the standard cells (scan flops at their scan size) and the banks at 46% of the core after synthesis.
+
+::
+
+  north  rst_n, scan ............................................
+         [bank 0][bank 2][bank 4][bank 6]  posterior   [bank 1][bank 3][bank 5][bank 7]
+          (pairs facing a pin channel)     traceback    (pairs facing a pin channel)
+  west   chain_in  ---------- lanes 0..15 and column store, west to east ---------- chain_out  east
+  south  clk  ingress, timestep buffers, score pins under their lanes ....................
+
+The banks stand upright along the north edge, in pairs whose pin edges face a shared channel. Lanes 0 to 7 compute the states that even banks hold in each group, and lanes 8 to 15 those of the odd banks, so the even banks sit over the west half and the odd banks over the east half. The score pins are spread along the south edge under the lanes that read them. The chain pins sit at the lanes' height, each at the same offset and layer on the west and east edges, so that abutted copies join without routing. Signals route on M7 and below.
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 1.0 GHz in functional mode and 10 MHz in scan shift. All flops are scan flops, in eight chains stitched by placement. The kit's scan flop has no asynchronous reset, so the reset is synchronous everywhere. Clock gates are instantiated through ``crfd_clock_gate``, whose test enable is ``scan_en``, for every bank and for the column store, timestep buffers and idle pipeline stages.
+
+The slow-corner budget of a loop stage is 1000 ps, less 30 ps of setup uncertainty, up to 80 ps of skew, about 110 ps of scan flop overhead and 5% derate: about 720 ps of logic and wire. A pairwise log-sum-exp is estimated at 550 ps there. R1 carries the operand select across the whole lane row.
+
+=====================  ================================================================
+item                   value
+=====================  ================================================================
+clock                  ``clk``, 1.0 ns in mode ``func``, 10 ns in mode ``shift``
+uncertainty            setup 30 ps, hold 10 ps, in both modes
+corners                SS 0.63 V 100 C for setup, FF for hold, TT for power, 5% derate
+bank derate            10%, since the bank has a typical view only
+score link budget      ``score_*`` input and output 450 ps, mode ``func``
+chain budget           ``chain_*`` input and output 350 ps, mode ``func``
+insertion delay        280 to 350 ps at every port register
+skew                   80 ps over all registers, 70 ps between the west and east chain
+                       registers, every port register within 50 ps of the mean arrival
+=====================  ================================================================
+
+Verification
+------------
+
+The Python model is the reference and defines every bit of the chain output from the score link input. The self-checking testbench compares every chain beat with vectors that the model writes, and one of its runs is the sustained workload that gives throughput and the activity for power.
