@@ -52,7 +52,7 @@ P3     0, 1, ..., T-1                   beat 0, 1, 2, 3
 
 ``score_tlast`` is 1 on the last beat of each pass (beat 3 of the pass's last timestep) and 0 on every other score beat.
 
-To reach the stated throughput, the sender delivers one beat a cycle while both slots are in a pass, sends the four beats of a timestep back to back, and alternates the slots timestep by timestep while both are active. Any other order gives the same results, only slower.
+To reach the stated throughput, the sender offers a beat in every cycle while both slots are in a pass (the block takes about one beat every two cycles then), sends the four beats of a timestep back to back, and alternates the slots timestep by timestep while both are active. Any other order gives the same results, only slower.
 
 Configuration beats
 ~~~~~~~~~~~~~~~~~~~

@@ -108,7 +108,7 @@ Micro-architecture
 Lanes and windows
 ~~~~~~~~~~~~~~~~~
 
-The recurrence array has ``LANES`` = 16 lanes. A column is computed in ``W = 64 / LANES`` = 4 cycles, one group of 16 states a cycle, and lane ``l`` of group ``g`` computes state ``16*g + l`` in every pass. The four groups of one column form a window. Windows start on a fixed grid of ``W`` cycles, and a slot may start a window when it has the four beats of its next timestep buffered and its previous window started at least ``2*W`` cycles before. When both slots are ready, the one that did not use the lanes last goes first. A slot that has no complete timestep leaves its grid place empty, and the other slot may take it.
+The recurrence array has ``LANES`` lanes, set to 8 (see "Size and lane count"). A column is computed in ``W = 64 / LANES`` = 8 cycles, one group of 8 states a cycle, and lane ``l`` of group ``g`` computes state ``LANES*g + l`` in every pass. The groups of one column form a window. Windows start on a fixed grid of ``W`` cycles, and a slot may start a window when it has the four beats of its next timestep buffered and its previous window started at least ``2*W`` cycles before. When both slots are ready, the one that did not use the lanes last goes first. A slot that has no complete timestep leaves its grid place empty, and the other slot may take it.
 
 Recurrence loop
 ~~~~~~~~~~~~~~~
@@ -125,23 +125,23 @@ R4     ``U`` and the pointer select
 R5     subtract the offset, saturate, write the column store; P1 and P3 write the bank registers
 =====  ====================================================================================
 
-The last group of a column is read in window cycle 3 and the first group of the slot's next column in cycle 8, after its last write at the end of cycle 7. With 16 lanes the first write of a column comes after its last read, so each slot keeps one register set of 64 values that serves as both columns. The offset (the column's state 0) is latched in the cycle that group 0 is read, before group 0 is overwritten. The first window of each pass reads zero for every state and uses a zero offset.
+The last group of a column is read in window cycle ``W-1`` and the first group of the slot's next column in cycle ``2W``, after the last write at the end of cycle ``W+3``. At 8 lanes the first write of a column (cycle 4) comes before its last read (cycle 7), so each slot keeps two register sets of 64 values: a window reads one and writes the other, and the next window of the slot swaps them. (At 16 lanes one set per slot would serve as both columns.) The offset (the previous column's state 0) is latched in the cycle that group 0 is read. The first window of each pass reads zero for every state and uses a zero offset.
 
 Shuffles
 ~~~~~~~~
 
-In R1, lane ``l`` of group ``g`` takes its operands as follows.
+In R1 the lane that computes state ``s = LANES*g + l`` takes its operands as follows.
 
 ========  ===================================  ==========================================================
 operand   P1 and P3 (predecessor shuffle)      P2 (successor shuffle)
 ========  ===================================  ==========================================================
-stay      ``C[16*g + l]``                      ``C[16*g + l]``
-move *i*  ``C[16*i + 4*g + (l >> 2)]``         ``C[4*l + i]``
-score     beat *g*, field *l*, index ``1+i``   beat ``l >> 2``, field ``4*(l & 3) + i``, index ``1+g``
-stay sc.  beat *g*, field *l*, index 0         beat *g*, field *l*, index 0
+stay      ``C[s]``                             ``C[s]``
+move *i*  ``C[16*i + (s >> 2)]``               ``C[4*(s & 15) + i]``
+score     state *s*, index ``1+i``             state ``4*(s & 15) + i``, index ``1 + (s >> 4)``
+stay sc.  state *s*, index 0, plus the bias    state *s*, index 0, plus the bias
 ========  ===================================  ==========================================================
 
-*C* is the slot's column store. In P2 the move operands of a lane are fixed, and its scores come from all four beats of the timestep, so a P2 window needs the whole timestep buffered.
+*C* is the slot's column store (the set the window reads), and a score of state *x* sits in beat ``x >> 4``, field ``x & 15``. In P2 the move operands of a lane depend only on ``s & 15``, and its scores come from two beats of the timestep, so a P2 window needs the whole timestep buffered.
 
 Banks
 ~~~~~
@@ -161,17 +161,17 @@ bank           pass      word
 3              traceback decoded class in ``[2:0]``; zero above
 =============  ========  =======================================================
 
-The banks have no write mask, so every later use of a word writes it whole, and only once the forward value in it is dead. P2 reads ``A[t-1]`` while it writes the qualities of *t*, whose forward word was last read one timestep earlier. P3 and the traceback write words that P2 has finished with.
+Group *g* of 8 states is bank *g*. The banks have no write mask, so every later use of a word writes it whole, and only once the forward value in it is dead. P2 reads ``A[t-1]`` while it writes the qualities of *t*, whose forward word was last read one timestep earlier. P3 and the traceback write words that P2 has finished with. A pointer word covers two groups, so P3 writes it in the R5 cycle of the odd group, with the even group's pointers held one cycle.
 
 Bank cycles
 ~~~~~~~~~~~
 
-The passes use fixed bank cycles, relative to the R1 cycle of group *g*: a P1 or P3 write of group *g* is requested in its R5 cycle (banks ``2*g`` and ``2*g+1``, or bank ``2*g`` alone in P3), and a P2 read of group *g* one cycle before its R1 (the same two banks), so that the forward values meet the edge terms in R3. On the window grid two such requests to one bank never fall in one cycle: they would need two windows of one group 5 cycles apart. The qualities write, the traceback and the emission take the cycles that the passes leave free, in that order of priority. Each bank sees at most one pass access in four cycles.
+The passes use fixed bank cycles, relative to the R1 cycle of group *g*: a P1 or P3 write of group *g* is requested in its R5 cycle, and a P2 read of group *g* one cycle before its R1, so that the forward values meet the edge terms in R3. On the window grid two such requests to one bank never fall in one cycle: they would need two windows of one group 5 cycles apart. The qualities write, the traceback and the emission take the cycles that the passes leave free, in that order of priority. Each bank sees at most one pass access in eight cycles.
 
 Posterior reduction
 ~~~~~~~~~~~~~~~~~~~
 
-In P2 the lanes' R1 registers hold the five edge terms of each lane. The posterior unit delays them one cycle, adds the forward values read from the banks in R3, reduces each class over the 16 lanes in four ``lse2`` levels, and accumulates the four groups of a window in order. It then forms ``Z``, the five ``R`` and the five qualities, and writes them to bank 1.
+In P2 the lanes' R1 registers hold the five edge terms of each lane. The posterior unit delays them one cycle, adds the forward values read from the banks in R3, reduces each class over the 8 lanes in three ``lse2`` levels, joins the trees of groups ``2j`` and ``2j+1`` into ``G[j]``, and accumulates the four ``G[j]`` of a window in order. It then forms ``Z``, the five ``R`` and the five qualities, and writes them to bank 1.
 
 Traceback and emission
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -193,22 +193,31 @@ Throughput
 
 Both slots run side by side, and a slot's windows stand idle only during its own traceback.
 
-============================================  ===================  =========
-term                                          cycles, *T* = 128    16 lanes
-============================================  ===================  =========
-P1, P2, P3                                    ``3 * 2W * T``       3072
-traceback, one step a cycle, with pipeline    ``T + 8``            136
-pipeline drain and turnaround, three passes   about ``3*2W + 10``  34
-per timestep, two slots                                            12.7
-limit                                                              15
-============================================  ===================  =========
+============================================  ===================  =========  =========
+term                                          cycles, *T* = 128    8 lanes    16 lanes
+============================================  ===================  =========  =========
+P1, P2, P3                                    ``3 * 2W * T``       6144       3072
+traceback, one step a cycle, with pipeline    ``T + 8``            136        136
+pipeline drain and turnaround, three passes   about ``3*2W + 10``  58         34
+per timestep, two slots                                            24.8       12.7
+limit                                                              27         15
+============================================  ===================  =========  =========
 
-The link must deliver one beat a cycle during the passes, because both slots need four beats every eight cycles. A chain beat carries four results, so eight instances fill about 16% of the chain at its east end. The margin covers gaps on the link, configuration beats and a slow chain.
+Both slots together need four beats every ``2W`` cycles, one beat every two cycles at 8 lanes. A chain beat carries four results, so eight instances fill about 8% of the chain at its east end at 8 lanes. The margin covers gaps on the link, configuration beats and a slow chain.
 
 Size and lane count
 -------------------
 
-``LANES`` is the sizing parameter of ``crfd``. The plan's estimate at 16 lanes is about 64,000 cells and 15,000 flops. The first synthesis counts the design at 16 and at 8 lanes, and the count is recorded in ``runs/``.
+``LANES`` is the sizing parameter of ``crfd``. The first synthesis (slow corner, scan flops not yet swapped) counted the design at both lane counts:
+
+=======  ======  =========  ==================
+lanes    cells   registers  cell area (um2)
+=======  ======  =========  ==================
+16       90,430  20,430     24,288
+8        68,963  19,213     22,067
+=======  ======  =========  ==================
+
+The requirements' size is about 50,000 cells, and 8 lanes lie nearer to it, so ``LANES`` is 8. The throughput limit follows the lane count and is 27 cycles a timestep. Registers dominate both counts: the timestep buffers (5,200), the posterior unit, the bank registers (2,100) and the column store (4,100 at 8 lanes, with two sets).
 
 Floorplan
 ---------
@@ -220,10 +229,10 @@ The outline is a rectangle of about 2:1, long side east-west, with the standard 
   north  rst_n, scan ............................................
          [bank 0][bank 2][bank 4][bank 6]  posterior   [bank 1][bank 3][bank 5][bank 7]
           (pairs facing a pin channel)     traceback    (pairs facing a pin channel)
-  west   chain_in  ---------- lanes 0..15 and column store, west to east ---------- chain_out  east
+  west   chain_in  ---------- lanes 0..7 and column store, west to east ---------- chain_out  east
   south  clk  ingress, timestep buffers, score pins under their lanes ....................
 
-The banks stand upright along the north edge, in pairs whose pin edges face a shared channel. Lanes 0 to 7 compute the states that even banks hold in each group, and lanes 8 to 15 those of the odd banks, so the even banks sit over the west half and the odd banks over the east half. The score pins are spread along the south edge under the lanes that read them. The chain pins sit at the lanes' height, each at the same offset and layer on the west and east edges, so that abutted copies join without routing. Signals route on M7 and below.
+The banks stand upright along the north edge, in pairs whose pin edges face a shared channel. Every lane writes each bank in turn (group *g* is bank *g*), so the bank order is free, and the even banks sit over the west half and the odd banks over the east half, with the posterior unit and the traceback between them. The score pins are spread along the south edge under the lanes that read them. The chain pins sit at the lanes' height, each at the same offset and layer on the west and east edges, so that abutted copies join without routing. Signals route on M7 and below.
 
 Clocking
 --------

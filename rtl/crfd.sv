@@ -1,5 +1,5 @@
 module crfd #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
