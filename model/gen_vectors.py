@@ -61,6 +61,24 @@ def alternating_scores(length):
              for s in range(model.STATES)] for t in range(length)]
 
 
+def extreme_path_scores(rng, length):
+    columns = structured_scores(rng, length)
+    for column in columns:
+        for row in column:
+            for k in range(5):
+                row[k] = 127 if row[k] >= 40 else -128
+    return columns
+
+
+# one strong stay against 64 moves of one class a little below, so the decoded stay gets quality 0
+def faint_stay_scores():
+    column = [[-128] * 5 for _ in range(model.STATES)]
+    column[0][0] = 10
+    for s in range(0, model.STATES, 4):
+        column[s][1:5] = [9] * 4
+    return [column]
+
+
 def split_scores(length):
     return [[[-128 if s < 16 else 127 for _ in range(5)] for s in range(model.STATES)]
             for _ in range(length)]
@@ -77,7 +95,10 @@ def one_move_scores(rng, length, value=7, raised=10):
 def tie_row(rng, state, action, x, top=20, low=-10):
     moves = [low] * 4
     stay = low
-    if action == "stay":
+    if action == "stay" and state in SPECIAL_STATES:
+        x = state >> 4
+        stay = top
+    elif action == "stay":
         x = rng.choice([m for m in range(4) if model.predecessor(state, m) >= state])
         stay = top
     elif state > model.predecessor(state, x):
@@ -104,9 +125,8 @@ def random_row(rng, state, top=20, low=-10):
 
 
 def path_actions(rng, length):
-    actions = []
-    state = 0
-    for target in (0, 21, 42, 63):
+    actions = [("stay", 0)] * 2
+    for target in (21, 42, 63):
         for x in (target & 3, (target >> 2) & 3, target >> 4):
             actions.append(("move", x))
         actions.extend([("stay", 0)] * 2)
@@ -121,14 +141,10 @@ def stay_move_tie_scores(rng, length, bias):
     state = 0
     for t in range(length - 1, -1, -1):
         action, x = actions[length - 1 - t]
-        if state in SPECIAL_STATES and action == "stay":
-            x = state >> 4
         column = []
         for s in range(model.STATES):
             if s == state:
                 stay, moves = tie_row(rng, s, action, x)
-                if action == "stay" and s in SPECIAL_STATES:
-                    moves[x] = stay
             else:
                 stay, moves = random_row(rng, s)
             column.append([stay - bias] + moves)
@@ -181,10 +197,12 @@ def saturation_case():
         chunk(constant_scores(128, -128), 0, 51, 1),
         chunk(alternating_scores(128), 0, 52, 0),
         chunk(structured_scores(rng, 128), 127, 53, 1),
-        chunk(split_scores(128), -128, 54, 0),
+        chunk(extreme_path_scores(rng, 128), 0, 54, 0),
         chunk(constant_scores(3, 127), 127, 55, 1),
         chunk(constant_scores(3, -128), -128, 56, 0),
         chunk(alternating_scores(3), 127, 57, 1),
+        chunk(split_scores(3), -128, 58, 0),
+        chunk(faint_stay_scores(), 0, 59, 1),
     ]
 
 
