@@ -38,7 +38,7 @@ The column before timestep 0 is ``A[-1][s] = 0`` for every state. For *t* = 0 to
 - ``U[t][s]`` from the tree above in log-sum-exp mode;
 - ``A[t][s] = sat(U[t][s] - A[t-1][0])``.
 
-Each new column is offset by the previous column's state-0 value. The offset keeps values near zero, and the normalization of the posteriors removes it.
+Each new column is offset by the previous column's state-0 value. The offset keeps values near zero, and the normalization of the posteriors removes it. Since every state is three moves from any other, the stored values stay within about 1,300 of zero for any scores and bias (the model's saturation case reaches 1,254), so the saturation points of the recursions are reached only by the units' own tests.
 
 Backward pass
 ~~~~~~~~~~~~~
@@ -48,6 +48,8 @@ The column after the last timestep is ``B[T-1][p] = 0`` for every state. For *t*
 - edge terms ``n[t][p][b] = sat(B[t][q+b] + e[t][q+b][k])`` for *b* = 0 to 3, and ``n[t][p][stay] = sat(B[t][p] + e[t][p][0])``;
 - ``U`` from the tree with ``m_b = n[t][p][b]`` and ``m_stay = n[t][p][stay]``, in log-sum-exp mode;
 - ``B[t-1][p] = sat(U - B[t][0])``, for *t* above 0.
+
+At *t* = 0 only the edge terms are used, and the column that the lanes compute from them is dropped.
 
 Posteriors and quality
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -64,7 +66,7 @@ The class values are normalized by their own log-sum-exp, because every path tak
 
 ``Z[t] = lse2(lse2(lse2(Q[t][1], Q[t][2]), lse2(Q[t][3], Q[t][4])), Q[t][0])``.
 
-The quality of class *c* is ``-ln(1 - P[c])`` in 1/16 nat, computed from the other four classes so that high confidence keeps its resolution. With the other classes *o0* < *o1* < *o2* < *o3*:
+The quality of class *c* is ``-ln(1 - P[c])`` in 1/16 nat, computed from the other four classes so that high confidence keeps its resolution. With the other classes taken in ascending class index *o0* < *o1* < *o2* < *o3*:
 
 ``R[t][c] = lse2(lse2(Q[t][o0], Q[t][o1]), lse2(Q[t][o2], Q[t][o3]))``, and ``quality[t][c] = min(255, max(0, Z[t] - R[t][c]))``
 
