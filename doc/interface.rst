@@ -146,7 +146,7 @@ bits          field           meaning
 ``[23:18]``   zero
 ============  ==============  ===========================================================
 
-The status beat's error flags are those raised by every beat taken before the configuration beat that asked, and not reported yet. The flags are cleared as they are copied, so every error is reported exactly once. Phase is the slot ingress's pass, with P1 to P3 while the slot is open. Phase, tracing, emitting and chunks are sampled in the cycle the request is decoded, and are exact only while the slot's traffic is quiet. While one status beat waits to be sent, a second request holds the score link (``score_tready`` 0) until the first has been sent.
+The status beat's error flags are those raised by every beat taken before the configuration beat that asked, and not reported yet. The flags are cleared as they are copied, so every error is reported exactly once. Phase is the slot ingress's pass, with P1 to P3 while the slot is open. Phase, tracing, emitting and chunks are sampled in the cycle the request is decoded, and are exact only while the slot's traffic is quiet. While one status beat waits to be sent, a later request is not decoded. It waits in the block's two-entry input queue, and once that queue is full ``score_tready`` stays 0 until the waiting status beat has been sent. Every request gets its own status beat, in the order asked.
 
 Order of beats
 ~~~~~~~~~~~~~~
@@ -189,7 +189,7 @@ a third chunk in one slot                 its start is taken and up to four of i
                                           chunk older than that one is still sending)
 a start for a busy slot                   as in the error table: closed takes it as the next chunk, open aborts the current chunk
 a status request in mid-pass              answered; the pass is not disturbed
-two status requests                       the second waits on the link until the first status beat has been sent
+two status requests                       the second waits in the input queue until the first status beat has been sent
 the merge of upstream and own beats       upstream first; between own beats the order is free
 both slots ready for the lanes            the slot that did not use the lanes last goes first
 a reset of one instance                   its own state and buffers are lost; neighbours recover through the credit count
