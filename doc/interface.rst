@@ -191,6 +191,6 @@ a start for a busy slot                   as in the error table: closed takes it
 a status request in mid-pass              answered; the pass is not disturbed
 two status requests                       the second waits in the input queue until the first status beat has been sent
 the merge of upstream and own beats       upstream first; between own beats the order is free
-both slots ready for the lanes            the slot that did not use the lanes last goes first
+both slots ready for the lanes            the slot whose timestep was complete first goes first
 a reset of one instance                   its own state and buffers are lost; neighbours recover through the credit count
 ========================================  =====================================================================================

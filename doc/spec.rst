@@ -110,7 +110,7 @@ Micro-architecture
 Lanes and windows
 ~~~~~~~~~~~~~~~~~
 
-The recurrence array has ``LANES`` lanes, set to 8 (see "Size and lane count"). A column is computed in ``W = 64 / LANES`` = 8 cycles, one group of 8 states a cycle, and lane ``l`` of group ``g`` computes state ``LANES*g + l`` in every pass. The groups of one column form a window. Windows start on a fixed grid of ``W`` cycles, and a slot may start a window when it has the four beats of its next timestep buffered and its previous window started at least ``2*W`` cycles before. When both slots are ready, the one that did not use the lanes last goes first. A slot that has no complete timestep leaves its grid place empty, and the other slot may take it.
+The recurrence array has ``LANES`` lanes, set to 8 (see "Size and lane count"). A column is computed in ``W = 64 / LANES`` = 8 cycles, one group of 8 states a cycle, and lane ``l`` of group ``g`` computes state ``LANES*g + l`` in every pass. The groups of one column form a window. Windows start on a fixed grid of ``W`` cycles, and a slot may start a window when it has the four beats of its next timestep buffered and its previous window started at least ``2*W`` cycles before. When both slots are ready, the one whose timestep was complete first goes first. (Taking turns instead lets a slot whose beats wait at the head of the link hold the other back, and the two settle at 24 cycles a timestep.) A slot that has no complete timestep leaves its grid place empty, and the other slot may take it.
 
 Recurrence loop
 ~~~~~~~~~~~~~~~
@@ -159,11 +159,11 @@ bank           pass      word
 =============  ========  =======================================================
 *b* = 0 to 7   P1        ``A[t][8*b + j]`` in ``[16*j +: 16]``, *j* = 0 to 7
 1              P2        ``quality[t][c]`` in ``[8*c +: 8]``, *c* = 0 to 4; zero above
-0, 2, 4, 6     P3        bank ``2*j``: ``ptr[t][16*j + i]`` in ``[3*i +: 3]``, *i* = 0 to 15; zero above
-3              traceback decoded class in ``[2:0]``; zero above
+0, 2, 4, 6     P3        bank ``2*j``, at odd *t* and at *t* = T-1: ``ptr[t][16*j + i]`` in ``[3*i +: 3]``, *i* = 0 to 15, and for odd *t* ``ptr[t-1][16*j + i]`` in ``[48 + 3*i +: 3]``; zero above
+3              traceback at odd *t* and at *t* = T-1: the decoded class of *t* in ``[2:0]``, and for odd *t* that of *t-1* in ``[5:3]``; zero above
 =============  ========  =======================================================
 
-Group *g* of 8 states is bank *g*. The banks have no write mask, so every later use of a word writes it whole, and only once the forward value in it is dead. P2 reads ``A[t-1]`` while it writes the qualities of *t*, whose forward word was last read one timestep earlier. P3 and the traceback write words that P2 has finished with. A pointer word covers two groups, so P3 writes it in the R5 cycle of the odd group, with the even group's pointers held one cycle.
+Group *g* of 8 states is bank *g*. The banks have no write mask, so every later use of a word writes it whole, and only once the forward value in it is dead. P2 reads ``A[t-1]`` while it writes the qualities of *t*, whose forward word was last read one timestep earlier. P3 and the traceback write words that P2 has finished with. A pointer word covers two groups and two timesteps, so P3 writes it in the R5 cycle of the odd group of an odd timestep (or of the last timestep), with the even group's pointers held one cycle and an even timestep's pointers held until the next. The traceback then reads two timesteps in one access, and the class word likewise holds a pair.
 
 Bank cycles
 ~~~~~~~~~~~
@@ -178,7 +178,7 @@ In P2 the lanes' R1 registers hold the five edge terms of each lane. The posteri
 Traceback and emission
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After a slot's last P3 window has written its column, the traceback finds the starting state in its column store and walks one step a cycle. The pointer address ``{slot, t}`` does not depend on the state, so the four pointer words are read ahead and only the 3-bit select depends on the state just decoded. The emission reads banks 1 and 3 at ``{slot, t}`` in forward order, builds result beats and passes them to the chain.
+After a slot's last P3 window has written its column, the traceback finds the starting state in its column store and walks two timesteps a cycle. The pointer address ``{slot, t}`` does not depend on the state, so the four pointer words are read ahead and only the 3-bit selects depend on the state just decoded. One traceback unit serves both slots; it fetches the next slot's words while the current slot walks, so two slots that end P3 together wait for each other only briefly. The emission reads banks 1 and 3 at ``{slot, t}`` in forward order, builds result beats and passes them to the chain.
 
 Result chain
 ~~~~~~~~~~~~
@@ -199,9 +199,9 @@ Both slots run side by side, and a slot's windows stand idle only during its own
 term                                          cycles, *T* = 128    8 lanes    16 lanes
 ============================================  ===================  =========  =========
 P1, P2, P3                                    ``3 * 2W * T``       6144       3072
-traceback, one step a cycle, with pipeline    ``T + 8``            136        136
+traceback, two steps a cycle, with pipeline  ``T/2 + 8``          72         72
 pipeline drain and turnaround, three passes   about ``3*2W + 10``  58         34
-per timestep, two slots                                            24.8       12.7
+per timestep, two slots                                            24.5       12.4
 limit                                                              27         15
 ============================================  ===================  =========  =========
 

@@ -234,19 +234,29 @@ def quality_word(quality):
     return word
 
 
-def pointer_word(pointer_column, j):
+def pointer_word(pointer_column, j, earlier_column=None):
     word = 0
     for i in range(16):
         word |= pointer_column[16 * j + i] << (3 * i)
+        if earlier_column is not None:
+            word |= earlier_column[16 * j + i] << (48 + 3 * i)
     return word
 
 
-def class_word(decoded_class):
-    return decoded_class
+def class_word(decoded_class, earlier_class=None):
+    word = decoded_class
+    if earlier_class is not None:
+        word |= earlier_class << 3
+    return word
 
 
 def bank_address(slot, t):
     return (slot << 7) | t
+
+
+# pointer and class words hold a pair at odd t, and the last timestep alone when it is even
+def paired_timesteps(length):
+    return [t for t in range(length) if t % 2 == 1 or t == length - 1]
 
 
 def bank_writes(chunk, slot):
@@ -256,12 +266,16 @@ def bank_writes(chunk, slot):
         address = bank_address(slot, t)
         for bank in range(8):
             writes["P1"].append((bank, address, forward_word(chunk["A"][t], bank)))
-        for j in range(GROUPS):
-            writes["P3"].append((2 * j, address, pointer_word(chunk["ptr"][t], j)))
-    for t in range(length - 1, -1, -1):
+    for t in paired_timesteps(length):
         address = bank_address(slot, t)
-        writes["P2"].append((1, address, quality_word(chunk["quality"][t])))
-        writes["traceback"].append((3, address, class_word(chunk["classes"][t])))
+        earlier = chunk["ptr"][t - 1] if t % 2 == 1 else None
+        for j in range(GROUPS):
+            writes["P3"].append((2 * j, address, pointer_word(chunk["ptr"][t], j, earlier)))
+    for t in range(length - 1, -1, -1):
+        writes["P2"].append((1, bank_address(slot, t), quality_word(chunk["quality"][t])))
+    for t in reversed(paired_timesteps(length)):
+        earlier = chunk["classes"][t - 1] if t % 2 == 1 else None
+        writes["traceback"].append((3, bank_address(slot, t), class_word(chunk["classes"][t], earlier)))
     return writes
 
 

@@ -89,6 +89,7 @@ module crfd #(
   logic [1:0]                  older_reading;
   logic [1:0][7:0]             older_next;
   logic                        final_valid;
+  logic                        final_first;
   logic                        final_slot;
   logic [7:0]                  final_length;
   logic [6:0]                  final_stream;
@@ -121,10 +122,11 @@ module crfd #(
   logic                        trace_read_grant;
   logic                        class_write_request;
   logic [7:0]                  class_write_address;
-  logic [2:0]                  class_write_value;
+  logic [5:0]                  class_write_value;
   logic                        class_write_grant;
   logic                        emit_read_request;
   logic [7:0]                  emit_read_address;
+  logic [7:0]                  emit_class_address;
   logic                        emit_read_grant;
   logic [7:0]                  bank_request;
   logic [7:0]                  bank_write;
@@ -137,6 +139,7 @@ module crfd #(
   ) u_sequencer (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .timestep_ready      (timestep_ready),
     .ready_pass          (ready_pass),
     .ready_timestep      (ready_timestep),
@@ -152,6 +155,7 @@ module crfd #(
     .older_reading       (older_reading),
     .older_next          (older_next),
     .final_valid         (final_valid),
+    .final_first         (final_first),
     .final_slot          (final_slot),
     .final_length        (final_length),
     .final_stream        (final_stream),
@@ -188,6 +192,7 @@ module crfd #(
     .class_write_grant   (class_write_grant),
     .emit_read_request   (emit_read_request),
     .emit_read_address   (emit_read_address),
+    .emit_class_address  (emit_class_address),
     .emit_read_grant     (emit_read_grant),
     .bank_request        (bank_request),
     .bank_write          (bank_write),
@@ -300,6 +305,7 @@ module crfd #(
     .clk                 (clk),
     .reset               (reset),
     .final_valid         (final_valid),
+    .final_first         (final_first),
     .final_slot          (final_slot),
     .final_length        (final_length),
     .final_stream        (final_stream),
@@ -323,11 +329,12 @@ module crfd #(
     .class_write_grant   (class_write_grant),
     .emit_read_request   (emit_read_request),
     .emit_read_address   (emit_read_address),
+    .emit_class_address  (emit_class_address),
     .emit_read_grant     (emit_read_grant),
-    .pointer_data        ({bank_read_data[6][47:0], bank_read_data[4][47:0],
-                           bank_read_data[2][47:0], bank_read_data[0][47:0]}),
+    .pointer_data        ({bank_read_data[6][95:0], bank_read_data[4][95:0],
+                           bank_read_data[2][95:0], bank_read_data[0][95:0]}),
     .quality_data        (bank_read_data[1][39:0]),
-    .class_data          (bank_read_data[3][2:0]),
+    .class_data          (bank_read_data[3][5:0]),
     .result_valid        (result_valid),
     .result_beat         (result_beat),
     .result_taken        (result_taken)

@@ -13,9 +13,10 @@ module crfd_emission (
 
   output logic             read_request,
   output logic [7:0]       read_address,
+  output logic [7:0]       class_address,
   input  logic             read_grant,
   input  logic [39:0]      quality_word,
-  input  logic [2:0]       class_word,
+  input  logic [5:0]       class_word,
 
   output logic             result_valid,
   output logic [63:0]      result_beat,
@@ -43,22 +44,29 @@ module crfd_emission (
   logic [1:0] reserved;
   logic [1:0] queued;
   logic       read_final;
+  logic [7:0] first_next;
+  logic       class_upper;
 
+  // a beat's reads follow the last read of the one before without a gap, except after a chunk's last beat
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      start[s] = !active[s] && entry_valid[s] && entry_traced[s];
-    end
-    start_slot = &active ? !served_last : active[1];
-    remaining = length[start_slot] - next_timestep[start_slot];
-    beat_start = !issuing && |active && reserved + queued < 2'd2;
-    read_request = issuing;
-    read_address = {beat_slot, next_timestep[beat_slot][6:0]};
     read_final = beat_reads + 3'd1 == beat_size;
     for (int s = 0; s < 2; s++) begin
+      start[s] = !active[s] && entry_valid[s] && entry_traced[s];
       emit_pop[s] = read_grant && beat_slot == 1'(s) && read_final && beat_last;
       older_reading[s] = active[s];
       older_next[s] = next_timestep[s];
     end
+    start_slot = &active ? !served_last : active[1];
+    first_next = next_timestep[start_slot] + 8'(issuing && start_slot == beat_slot);
+    remaining = length[start_slot] - first_next;
+    beat_start = (!issuing || (read_grant && read_final && !beat_last)) && |active
+                 && 3'(reserved) + 3'(queued) < 3'd2 + 3'(result_taken);
+    read_request = issuing;
+    read_address = {beat_slot, next_timestep[beat_slot][6:0]};
+
+    // classes sit in pairs at the odd timestep, and a last even timestep stands alone
+    class_upper = !next_timestep[beat_slot][0] && next_timestep[beat_slot] != length[beat_slot] - 8'd1;
+    class_address = {beat_slot, next_timestep[beat_slot][6:0] + 7'(class_upper)};
   end
 
   always_ff @(posedge clk) begin
@@ -94,7 +102,7 @@ module crfd_emission (
       beat_slot <= start_slot;
       beat_reads <= 3'd0;
       beat_size <= remaining >= 8'd4 ? 3'd4 : remaining[2:0];
-      beat_first <= next_timestep[start_slot][6:0];
+      beat_first <= first_next[6:0];
       beat_last <= remaining <= 8'd4;
     end else if (read_grant) begin
       beat_reads <= beat_reads + 3'd1;
@@ -104,6 +112,7 @@ module crfd_emission (
   // reads return three cycles after their grant
   typedef struct packed {
     logic       valid;
+    logic       upper;
     logic [1:0] index;
     logic       complete;
     logic       slot;
@@ -122,6 +131,7 @@ module crfd_emission (
       arrival[2:1] <= arrival[1:0];
       arrival[0].valid <= read_grant;
     end
+    arrival[0].upper <= class_upper;
     arrival[0].index <= beat_reads[1:0];
     arrival[0].complete <= read_final;
     arrival[0].slot <= beat_slot;
@@ -133,6 +143,7 @@ module crfd_emission (
 
   // assembly, result of each timestep: quality of the decoded class, base and move
   logic [2:0][10:0] fields;
+  logic [2:0]       decoded_class;
   logic [10:0]      field;
   logic [7:0]       decoded_quality;
   logic [43:0]      results;
@@ -140,11 +151,12 @@ module crfd_emission (
   logic [63:0]      assembled_beat;
 
   always_comb begin
-    decoded_quality = 8'(64'(quality_word) >> (8 * int'(class_word)));
-    if (class_word == 3'd0) begin
+    decoded_class = arrival[2].upper ? class_word[5:3] : class_word[2:0];
+    decoded_quality = 8'(64'(quality_word) >> (8 * int'(decoded_class)));
+    if (decoded_class == 3'd0) begin
       field = {decoded_quality, 3'b000};
     end else begin
-      field = {decoded_quality, 2'(class_word - 3'd1), 1'b1};
+      field = {decoded_quality, 2'(decoded_class - 3'd1), 1'b1};
     end
     results = {field, fields[2], fields[1], fields[0]};
     for (int i = 0; i < 4; i++) begin

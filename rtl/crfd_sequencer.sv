@@ -6,6 +6,7 @@ module crfd_sequencer #(
 ) (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
 
   input  logic [1:0]                   timestep_ready,
   input  logic [1:0][1:0]              ready_pass,
@@ -23,6 +24,7 @@ module crfd_sequencer #(
   input  logic [1:0]                   older_reading,
   input  logic [1:0][7:0]              older_next,
   output logic                         final_valid,
+  output logic                         final_first,
   output logic                         final_slot,
   output logic [7:0]                   final_length,
   output logic [6:0]                   final_stream,
@@ -58,10 +60,11 @@ module crfd_sequencer #(
   output logic                         trace_read_grant,
   input  logic                         class_write_request,
   input  logic [7:0]                   class_write_address,
-  input  logic [2:0]                   class_write_value,
+  input  logic [5:0]                   class_write_value,
   output logic                         class_write_grant,
   input  logic                         emit_read_request,
   input  logic [7:0]                   emit_read_address,
+  input  logic [7:0]                   emit_class_address,
   output logic                         emit_read_grant,
 
   output logic [7:0]                   bank_request,
@@ -110,7 +113,7 @@ module crfd_sequencer #(
 
   // window issue
   logic [1:0]      recent;
-  logic            last_slot;
+  logic            first_slot;
   logic [1:0]      final_pending;
   logic [1:0][2:0] quality_count;
   logic [1:0]      write_allowed;
@@ -132,7 +135,7 @@ module crfd_sequencer #(
     end
     issue = decide && |ready;
     if (&ready) begin
-      issue_slot = !last_slot;
+      issue_slot = first_slot;
     end else begin
       issue_slot = ready[1];
     end
@@ -156,7 +159,7 @@ module crfd_sequencer #(
     if (reset) begin
       r1_valid <= 1'b0;
       recent <= 2'b00;
-      last_slot <= 1'b1;
+      first_slot <= 1'b0;
       final_pending <= 2'b00;
     end else begin
       if (issue) begin
@@ -168,7 +171,13 @@ module crfd_sequencer #(
         recent <= 2'b00;
         if (issue) begin
           recent[issue_slot] <= 1'b1;
-          last_slot <= issue_slot;
+        end
+      end
+
+      // windows follow the order in which the timesteps arrived
+      for (int s = 0; s < 2; s++) begin
+        if (timestep_ready[s] && !timestep_ready[1 - s]) begin
+          first_slot <= 1'(s);
         end
       end
       for (int s = 0; s < 2; s++) begin
@@ -262,6 +271,7 @@ module crfd_sequencer #(
     write_slot = stage_slot[5];
     write_group = stage_group[5];
     final_valid = stage_valid[5] && stage_final[5] && stage_group[5] == GROUP_BITS'(WINDOW - 1);
+    final_first = stage_valid[5] && stage_final[5] && stage_group[5] == '0;
     final_slot = stage_slot[5];
     final_length = slot_length[stage_slot[5]];
     final_stream = slot_stream[stage_slot[5]];
@@ -295,12 +305,14 @@ module crfd_sequencer #(
   logic [1:0][127:0] forward_word;
   logic [127:0] pointer_word;
   logic [LANES-1:0][2:0] pointer_low;
+  logic [1:0][WINDOW-1:0][LANES-1:0][2:0] pointer_held;
+  logic [47:0]  pointer_earlier;
 
   always_comb begin
     pass_write = 8'b0;
     if (stage_valid[5] && stage_pass[5] == P1) begin
       pass_write = group_banks(stage_group[5]);
-    end else if (stage_valid[5] && stage_pass[5] == P3) begin
+    end else if (stage_valid[5] && stage_pass[5] == P3 && (stage_timestep[5][0] || stage_final[5])) begin
       pass_write = pointer_bank(stage_group[5]);
     end
     pass_write_address = {stage_slot[5], stage_timestep[5]};
@@ -340,6 +352,51 @@ module crfd_sequencer #(
         pointer_word[3 * i +: 3] = pointer_low[i];
         pointer_word[3 * (LANES + i) +: 3] = pointer[i];
       end
+    end
+    if (stage_timestep[5][0]) begin
+      pointer_word[95:48] = pointer_earlier;
+    end
+  end
+
+  // an even timestep's pointers wait for the odd one, and the two share each pointer word
+  logic earlier_clock;
+
+  crfd_clock_gate u_earlier_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4] && stage_pass[4] == P3 && stage_timestep[4][0]),
+    .test_enable (scan_en),
+    .gated_clock (earlier_clock)
+  );
+
+  // picked a stage early to keep the slot select off the bank write path
+  always_ff @(posedge earlier_clock) begin
+    if (LANES == 16) begin
+      pointer_earlier <= 48'(pointer_held[stage_slot[4]][stage_group[4]]);
+    end else begin
+      pointer_earlier <= 48'({pointer_held[stage_slot[4]][stage_group[4]],
+                              pointer_held[stage_slot[4]][stage_group[4] - 1'b1]});
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_held_slot
+    for (genvar g = 0; g < WINDOW; g++) begin : g_held_group
+      logic                  held_clock;
+
+      crfd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_valid[5] && stage_pass[5] == P3 && !stage_timestep[5][0]
+                      && stage_slot[5] == 1'(s) && stage_group[5] == GROUP_BITS'(g)),
+        .test_enable (scan_en),
+        .gated_clock (held_clock)
+      );
+
+      logic [LANES-1:0][2:0] stored;
+
+      always_ff @(posedge held_clock) begin
+        stored <= pointer;
+      end
+
+      assign pointer_held[s][g] = stored;
     end
   end
 
@@ -418,10 +475,10 @@ module crfd_sequencer #(
         bank_request[b] = 1'b1;
         bank_write[b] = 1'b1;
         bank_address[b] = class_write_address;
-        bank_write_data[b] = {125'd0, class_write_value};
+        bank_write_data[b] = {122'd0, class_write_value};
       end else if ((b == 1 || b == 3) && emit_read_grant) begin
         bank_request[b] = 1'b1;
-        bank_address[b] = emit_read_address;
+        bank_address[b] = b == 3 ? emit_class_address : emit_read_address;
       end else if (b % 2 == 0 && trace_read_grant) begin
         bank_request[b] = 1'b1;
         bank_address[b] = trace_read_address;

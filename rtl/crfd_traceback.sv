@@ -3,6 +3,7 @@ module crfd_traceback (
   input  logic                  reset,
 
   input  logic                  final_valid,
+  input  logic                  final_first,
   input  logic                  final_slot,
   input  logic [7:0]            final_length,
   input  logic [6:0]            final_stream,
@@ -25,14 +26,15 @@ module crfd_traceback (
   input  logic                  trace_read_grant,
   output logic                  class_write_request,
   output logic [7:0]            class_write_address,
-  output logic [2:0]            class_write_value,
+  output logic [5:0]            class_write_value,
   input  logic                  class_write_grant,
   output logic                  emit_read_request,
   output logic [7:0]            emit_read_address,
+  output logic [7:0]            emit_class_address,
   input  logic                  emit_read_grant,
-  input  logic [3:0][47:0]      pointer_data,
+  input  logic [3:0][95:0]      pointer_data,
   input  logic [39:0]           quality_data,
-  input  logic [2:0]            class_data,
+  input  logic [5:0]            class_data,
 
   output logic                  result_valid,
   output logic [63:0]           result_beat,
@@ -45,6 +47,7 @@ module crfd_traceback (
   logic [1:0][1:0][7:0] entry_length;
   logic [1:0][1:0][6:0] entry_stream;
   logic [1:0]           untraced;
+  logic [1:0][7:0]      trace_length;
   logic [1:0]           trace_end;
   logic [1:0]           emit_pop;
   logic [1:0]           push;
@@ -52,6 +55,7 @@ module crfd_traceback (
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       untraced[s] = (entry_valid[s][0] && !entry_traced[s][0]) || (entry_valid[s][1] && !entry_traced[s][1]);
+      trace_length[s] = entry_length[s][entry_valid[s][1] ? 1 : 0];
       start_allowed[s] = !untraced[s] && !entry_valid[s][1];
       older_valid[s] = entry_valid[s][0];
       older_length[s] = entry_length[s][0];
@@ -100,26 +104,20 @@ module crfd_traceback (
 
   assert property (@(posedge clk) disable iff (reset) !(final_valid && entry_valid[final_slot][1]));
 
-  // traceback engine
-  logic        trace_busy;
-  logic        trace_start;
-  logic        start_slot;
-
-  always_comb begin
-    trace_start = !trace_busy && |untraced;
-    start_slot = !untraced[0];
-  end
-
-  // argmax over the last column, eight states a cycle, lowest state on a tie
-  logic        part_active;
+  // argmax over the last column, eight states a cycle behind the column writes, lowest state on a tie
+  logic        scan_active;
+  logic        scan_slot;
+  logic        scan_begin;
+  logic        begin_slot;
+  logic [1:0]  scan_waiting;
   logic [2:0]  part;
   logic        best8_valid;
-  logic        best8_last;
+  logic        best8_slot;
   logic [15:0] best8_value;
   logic [5:0]  best8_state;
-  logic        best_done;
-  logic [15:0] best_value;
-  logic [5:0]  best_state;
+  logic [1:0]  best_ready;
+  logic [1:0][15:0] best_value;
+  logic [1:0][5:0]  best_state;
   logic [15:0] level2_value [2];
   logic [1:0]  level2_index [2];
   logic [15:0] level1_value [4];
@@ -127,7 +125,13 @@ module crfd_traceback (
   logic [15:0] top_value;
   logic [2:0]  top_index;
 
+  always_comb begin
+    scan_begin = (!scan_active || part == 3'd7) && (|scan_waiting || final_first);
+    begin_slot = |scan_waiting ? !scan_waiting[0] : final_slot;
+  end
+
   assign trace_part = part;
+  assign trace_slot = scan_slot;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -154,101 +158,153 @@ module crfd_traceback (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      part_active <= 1'b0;
+      scan_active <= 1'b0;
+      scan_waiting <= 2'b00;
       best8_valid <= 1'b0;
-      best_done <= 1'b0;
+      best_ready <= 2'b00;
     end else begin
-      best8_valid <= part_active;
-      if (trace_start) begin
-        part_active <= 1'b1;
-        best_done <= 1'b0;
+      best8_valid <= scan_active;
+      if (scan_begin) begin
+        scan_active <= 1'b1;
       end else if (part == 3'd7) begin
-        part_active <= 1'b0;
+        scan_active <= 1'b0;
       end
-      if (best8_valid && best8_last) begin
-        best_done <= 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        if (scan_begin && begin_slot == 1'(s)) begin
+          scan_waiting[s] <= 1'b0;
+        end else if (final_first && final_slot == 1'(s)) begin
+          scan_waiting[s] <= 1'b1;
+        end
+        if (final_first && final_slot == 1'(s)) begin
+          best_ready[s] <= 1'b0;
+        end else if (best8_valid && best8_slot == 1'(s) && best8_state[5:3] == 3'd7) begin
+          best_ready[s] <= 1'b1;
+        end
       end
     end
-    if (trace_start) begin
+    if (scan_begin) begin
+      scan_slot <= begin_slot;
       part <= 3'd0;
-    end else if (part_active) begin
+    end else if (scan_active) begin
       part <= part + 3'd1;
     end
+    best8_slot <= scan_slot;
     best8_value <= top_value;
     best8_state <= {part, top_index};
-    best8_last <= part == 3'd7;
-    if (best8_valid && (best8_state[5:3] == 3'd0 || $signed(best8_value) > $signed(best_value))) begin
-      best_value <= best8_value;
-      best_state <= best8_state;
+    if (best8_valid && (best8_state[5:3] == 3'd0 || $signed(best8_value) > $signed(best_value[best8_slot]))) begin
+      best_value[best8_slot] <= best8_value;
+      best_state[best8_slot] <= best8_state;
     end
   end
 
-  // pointer words, read ahead four timesteps
-  logic              fetch_active;
-  logic [6:0]        fetch_timestep;
-  logic [2:0]        arrival;
-  logic [2:0]        occupancy;
-  logic [3:0][191:0] words;
-  logic [1:0]        word_write;
-  logic [1:0]        word_read;
-  logic [2:0]        word_count;
-  logic              step;
-  logic [5:0]        walk_state;
-  logic [6:0]        walk_timestep;
-  logic              walk_active;
-  logic [2:0]        pointer;
-  logic [191:0]      head_word;
-  logic [2:0]        class_next;
-  logic              class_pending;
-  logic              class_last;
-  logic              walk_state_loaded;
-  logic [5:0]        current_state;
+  // traceback jobs, the next slot's words fetched while the current slot walks
+  logic [1:0]  claimed;
+  logic        new_job;
+  logic        new_slot;
+  logic        walk_active;
+  logic        walk_slot;
+  logic        walk_state_loaded;
+  logic [5:0]  walk_state;
+  logic [6:0]  walk_timestep;
+  logic        next_valid;
+  logic        next_slot;
+  logic        fetch_active;
+  logic        fetch_slot;
+  logic [6:0]  fetch_timestep;
+  logic        fetch_last;
+  logic [2:0]  arrival;
+  logic        step;
+  logic        walk_done;
+  logic        refetch;
 
   always_comb begin
-    head_word = words[word_read];
-    current_state = walk_state_loaded ? walk_state : best_state;
-    pointer = head_word[48 * int'(current_state[5:4]) + 3 * int'(current_state[3:0]) +: 3];
-    step = walk_active && best_done && word_count != 3'd0
+    new_job = |(untraced & ~claimed);
+    new_slot = !(untraced[0] && !claimed[0]);
+    fetch_last = fetch_timestep <= 7'd1;
+    trace_read_request = fetch_active;
+    trace_read_address = {fetch_slot, fetch_timestep};
+  end
+
+  // the walk takes each word from the bank read registers as it arrives. A word that it cannot take is fetched
+  // again, because the reads behind it overwrite those registers.
+  logic [5:0]       current_state;
+  logic [2:0]       first_pointer;
+  logic [5:0]       first_state;
+  logic [2:0]       first_class;
+  logic [2:0]       stay_pointer;
+  logic [3:0][2:0]  move_pointer;
+  logic [2:0]       second_pointer;
+  logic [5:0]       second_state;
+  logic [2:0]       second_class;
+  logic             pair;
+  logic             class_pending;
+  logic             class_last;
+  logic             class_slot;
+
+  always_comb begin
+    current_state = walk_state_loaded ? walk_state : best_state[walk_slot];
+    pair = walk_timestep[0];
+
+    first_pointer = pointer_data[current_state[5:4]][3 * int'(current_state[3:0]) +: 3];
+    first_class = first_pointer == 3'd0 ? 3'd0 : 3'd1 + 3'(current_state[1:0]);
+    first_state = first_pointer == 3'd0 ? current_state : {first_pointer[1:0] - 2'd1, current_state[5:2]};
+
+    // the second step looks up every predecessor of the current state, so only its select waits for the first
+    stay_pointer = pointer_data[current_state[5:4]][48 + 3 * int'(current_state[3:0]) +: 3];
+    for (int x = 0; x < 4; x++) begin
+      move_pointer[x] = pointer_data[x][48 + 3 * int'(current_state[5:2]) +: 3];
+    end
+    second_pointer = first_pointer == 3'd0 ? stay_pointer : move_pointer[first_pointer[1:0] - 2'd1];
+    second_class = second_pointer == 3'd0 ? 3'd0 : 3'd1 + 3'(first_state[1:0]);
+    second_state = second_pointer == 3'd0 ? first_state : {second_pointer[1:0] - 2'd1, first_state[5:2]};
+
+    step = walk_active && arrival[2] && (walk_state_loaded || best_ready[walk_slot])
            && (!class_pending || class_write_grant);
-    occupancy = word_count + 3'(arrival[0]) + 3'(arrival[1]) + 3'(arrival[2]) - 3'(step);
-    trace_read_request = fetch_active && occupancy < 3'd4;
-    trace_read_address = {trace_slot, fetch_timestep};
+    walk_done = step && walk_timestep <= 7'd1;
+    refetch = arrival[2] && !step;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      trace_busy <= 1'b0;
-      fetch_active <= 1'b0;
-      arrival <= 3'd0;
-      word_count <= 3'd0;
-      word_write <= 2'd0;
-      word_read <= 2'd0;
+      claimed <= 2'b00;
       walk_active <= 1'b0;
       walk_state_loaded <= 1'b0;
+      next_valid <= 1'b0;
+      fetch_active <= 1'b0;
+      arrival <= 3'd0;
       class_pending <= 1'b0;
     end else begin
-      arrival <= {arrival[1:0], trace_read_grant};
-      word_write <= word_write + 2'(arrival[2]);
-      word_read <= word_read + 2'(step);
-      word_count <= word_count + 3'(arrival[2]) - 3'(step);
-
-      if (trace_start) begin
-        trace_busy <= 1'b1;
-        fetch_active <= 1'b1;
-        walk_active <= 1'b1;
-        walk_state_loaded <= 1'b0;
-      end else begin
-        if (trace_read_grant && fetch_timestep == 7'd0) begin
-          fetch_active <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (new_job && new_slot == 1'(s)) begin
+          claimed[s] <= 1'b1;
+        end else if (trace_end[s]) begin
+          claimed[s] <= 1'b0;
         end
+      end
+
+      if (walk_done || !walk_active) begin
+        walk_active <= next_valid || new_job;
+        walk_state_loaded <= 1'b0;
+        next_valid <= 1'b0;
+      end else begin
         if (step) begin
           walk_state_loaded <= 1'b1;
-          if (walk_timestep == 7'd0) begin
-            walk_active <= 1'b0;
-          end
         end
-        if (class_pending && class_write_grant && class_last) begin
-          trace_busy <= 1'b0;
+        if (new_job) begin
+          next_valid <= 1'b1;
+        end
+      end
+
+      // the reads in flight behind a word that is fetched again are dropped
+      if (refetch) begin
+        arrival <= 3'd0;
+        fetch_active <= 1'b1;
+      end else begin
+        arrival <= {arrival[1:0], trace_read_grant};
+        if (trace_read_grant && fetch_last && !(fetch_slot == walk_slot && (next_valid || new_job))) begin
+          fetch_active <= 1'b0;
+        end else if (new_job) begin
+          fetch_active <= 1'b1;
         end
       end
 
@@ -259,46 +315,58 @@ module crfd_traceback (
       end
     end
 
-    if (trace_start) begin
-      trace_slot <= start_slot;
-      fetch_timestep <= 7'(entry_length[start_slot][entry_valid[start_slot][1] ? 1 : 0] - 8'd1);
-      walk_timestep <= 7'(entry_length[start_slot][entry_valid[start_slot][1] ? 1 : 0] - 8'd1);
-    end else begin
-      if (trace_read_grant) begin
-        fetch_timestep <= fetch_timestep - 7'd1;
-      end
-      if (step) begin
-        walk_timestep <= walk_timestep - 7'd1;
-      end
+    if (new_job) begin
+      next_slot <= new_slot;
     end
-    if (arrival[2]) begin
-      words[word_write] <= pointer_data;
+
+    if (walk_done || !walk_active) begin
+      walk_slot <= next_valid ? next_slot : new_slot;
+      walk_timestep <= 7'(trace_length[next_valid ? next_slot : new_slot] - 8'd1);
+    end else if (step) begin
+      walk_timestep <= walk_timestep - (pair ? 7'd2 : 7'd1);
+    end
+
+    if (refetch) begin
+      fetch_slot <= walk_slot;
+      fetch_timestep <= walk_timestep;
+    end else if (trace_read_grant && fetch_last) begin
+      fetch_slot <= next_valid ? next_slot : new_slot;
+      fetch_timestep <= 7'(trace_length[next_valid ? next_slot : new_slot] - 8'd1);
+    end else if (trace_read_grant) begin
+      fetch_timestep <= fetch_timestep - (fetch_timestep[0] ? 7'd2 : 7'd1);
+    end else if (new_job && !fetch_active) begin
+      fetch_slot <= new_slot;
+      fetch_timestep <= 7'(trace_length[new_slot] - 8'd1);
     end
   end
 
-  // one step a cycle, only the 3-bit select depends on the state just decoded
+  // the word's classes, timestep t in [2:0] and t-1 in [5:3]
   always_ff @(posedge clk) begin
     if (step) begin
-      if (pointer == 3'd0) begin
-        class_next <= 3'd0;
-        walk_state <= current_state;
+      if (pair) begin
+        walk_state <= second_state;
+        class_write_value <= {second_class, first_class};
       end else begin
-        class_next <= 3'd1 + 3'(current_state[1:0]);
-        walk_state <= {pointer[1:0] - 2'd1, current_state[5:2]};
+        walk_state <= first_state;
+        class_write_value <= {3'd0, first_class};
       end
-      class_write_address <= {trace_slot, walk_timestep};
-      class_last <= walk_timestep == 7'd0;
+      class_write_address <= {walk_slot, walk_timestep};
+      class_last <= walk_timestep <= 7'd1;
+      class_slot <= walk_slot;
     end
   end
 
   assign class_write_request = class_pending;
-  assign class_write_value = class_next;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      trace_end[s] = class_pending && class_write_grant && class_last && trace_slot == 1'(s);
+      trace_end[s] = class_pending && class_write_grant && class_last && class_slot == 1'(s);
     end
   end
+
+  // one job per slot, so a new job never finds both places taken, and every word arrives for a walk
+  assert property (@(posedge clk) disable iff (reset) !(new_job && walk_active && !walk_done && next_valid));
+  assert property (@(posedge clk) disable iff (reset) !(arrival[2] && !walk_active));
 
   // emission
   crfd_emission u_emission (
@@ -314,6 +382,7 @@ module crfd_traceback (
     .emitting          (emitting),
     .read_request      (emit_read_request),
     .read_address      (emit_read_address),
+    .class_address     (emit_class_address),
     .read_grant        (emit_read_grant),
     .quality_word      (quality_data),
     .class_word        (class_data),
