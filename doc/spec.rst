@@ -252,6 +252,8 @@ corners                SS 0.63 V 100 C for setup, FF for hold, TT for power, 5% 
 bank derate            10%, since the bank has a typical view only
 score link budget      ``score_*`` input and output 450 ps, mode ``func``
 chain budget           ``chain_*`` input and output 350 ps, mode ``func``
+reset and scan ports   ``rst_n``, ``scan_*`` input and output 300 ps, driven by ``BUFx2_ASAP7_75t_L``, 4 fF
+shift mode ports       the score and chain budgets of mode ``func`` hold in mode ``shift`` too
 insertion delay        280 to 350 ps at every port register
 skew                   80 ps over all registers, 70 ps between the west and east chain
                        registers, every port register within 50 ps of the mean arrival
