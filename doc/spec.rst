@@ -224,7 +224,7 @@ The requirements' size is about 50,000 cells, and 8 lanes lie nearer to it, so `
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1, long side east-west, with the standard cells (scan flops at their scan size) and the banks at 46% of the core after synthesis.
+The outline is a rectangle of about 2:1, long side east-west, with the standard cells (scan flops at their scan size) and the banks at 46% of the core after synthesis. The project's floorplan check holds the floorplan to 45 to 47% and the placed core, with the buffers that placement adds, to at most 50%.
 
 ::
 

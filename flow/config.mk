@@ -45,7 +45,7 @@ export CTS_ARGS = -max_skew 40 -latency_as_skew
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

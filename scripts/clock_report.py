@@ -46,6 +46,8 @@ def main():
     parser.add_argument("--latency", nargs=2, type=float, default=[280.0, 350.0], metavar=("MIN", "MAX"))
     parser.add_argument("--latency-corners", nargs="+", default=["SS"],
                         help="corners at which the insertion delay window is judged")
+    parser.add_argument("--flop-test-enable", nargs="+", default=[], metavar="MODE",
+                        help="modes whose scan_en case analysis is moved to the scan flops' SE pins")
     parser.add_argument("--skew", type=float, default=80.0)
     parser.add_argument("--chain-spread", type=float, default=70.0)
     parser.add_argument("--clock", default="clk")
@@ -95,6 +97,8 @@ def main():
                        "-chain_spread", args.chain_spread, "-table", os.path.join(args.out, f"{name}.tsv")]
             options += ["-def", args.def_file] if args.def_file else ["-odb", args.odb]
             options += ["-spef", spef]
+            if mode in args.flop_test_enable:
+                options += ["-flop_test_enable", 1]
             if corner in args.latency_corners:
                 options += ["-latency", f"{args.latency[0]} {args.latency[1]}"]
             text = " ".join("{" + str(option) + "}" for option in options)

@@ -9,7 +9,7 @@ proc fail {message} {
 
 array set option {
   -def "" -odb "" -lef {} -lib {} -sdc "" -spef "" -rcx "" -mode "" -corner "" -clock clk
-  -latency {} -skew 80 -chain_spread 70 -table "" -write_spef ""
+  -latency {} -skew 80 -chain_spread 70 -table "" -write_spef "" -flop_test_enable 0
 }
 if {![info exists ::env(CLOCK_REPORT_ARGS)]} { fail "CLOCK_REPORT_ARGS is not set" }
 foreach {name value} $::env(CLOCK_REPORT_ARGS) {
@@ -57,6 +57,17 @@ if {$option(-write_spef) ne ""} {
 # constraints, with the tree in place
 set clock_tree_built 1
 if {[catch {read_sdc $option(-sdc)} message]} { fail "$option(-sdc): $message" }
+
+# The timer passes no clock edge through a gate whose test enable is held at 1, so in shift mode
+# the scan flops' SE pins are held in place of the port; the clock gates' enables are then left open.
+if {$option(-flop_test_enable)} {
+  set scan_port [get_ports -quiet scan_en]
+  if {[llength $scan_port] == 0} { fail "no port scan_en" }
+  unset_case_analysis $scan_port
+  set flop_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  if {[llength $flop_pins] == 0} { fail "no scan flop SE pins" }
+  set_case_analysis 1 $flop_pins
+}
 set clocks [get_clocks -quiet $option(-clock)]
 if {[llength $clocks] == 0} { fail "the SDC makes no clock $option(-clock)" }
 set_propagated_clock $clocks

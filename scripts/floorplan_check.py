@@ -124,7 +124,7 @@ def main():
                         help="a floorplan DEF: standard cells may be unplaced, and chains are not stitched yet")
     parser.add_argument("--top-layer", default="M7")
     parser.add_argument("--supply-layer", default="M7")
-    parser.add_argument("--utilization", nargs=2, type=float, default=[44.0, 48.0], metavar=("MIN", "MAX"))
+    parser.add_argument("--utilization", nargs=2, type=float, default=[45.0, 47.0], metavar=("MIN", "MAX"))
     parser.add_argument("--aspect", nargs=2, type=float, default=[1.8, 2.2], metavar=("MIN", "MAX"))
     parser.add_argument("--chain-spread-pct", type=float, default=10.0)
     args = parser.parse_args()

@@ -1,0 +1,13 @@
+set kit $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $kit/asap7_tech_1x_201209.lef
+read_lef $kit/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $kit/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $kit/fakeram_256x128.lef
+read_def $::env(PICTURE_DEF)
+
+# cells and the upper routing layers, without the grid's lower rails
+set hidden {}
+foreach layer {M1 M2 M8 M9 V1 V2 V7 V8} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE_PNG)

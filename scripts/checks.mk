@@ -1,0 +1,100 @@
+CI_BUILD = $(CURDIR)/build/ci
+CI_THREADS = 8
+CI_FLOW = $(CI_BUILD)/flow
+CI_RESULTS = $(CI_FLOW)/results/asap7/crfd/$(FLOW_VARIANT)
+CI_STAGE = 3_3_place_gp
+CI_PLACED_DEF = $(CI_BUILD)/placed/crfd.def
+CI_PLACED_NETLIST = $(CI_BUILD)/placed/crfd.v
+
+KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
+FLOW_SETTINGS = flow/config.mk $(FLOW_HOME)/platforms/asap7/config.mk
+kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(foreach vt,LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
+
+.PHONY: ci-function ci-flow ci-early ci-floorplan \
+  own-clock own-floorplan own-vt own-scan
+
+# every step in order; the first failure ends the run
+CI_STEPS = ci-function model-test unit ci-flow ci-layout-checks ci-equivalence ci-early ci-floorplan
+ci:
+	@mkdir -p $(CI_BUILD)/logs
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/logs/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  $$step  $$(($$(date +%s) - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step  $$(($$(date +%s) - start)) s, see $(CI_BUILD)/logs/$$step.log"; \
+	    tail -30 $(CI_BUILD)/logs/$$step.log; \
+	    break; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# function: the bench, its coverage and mutants, as the sign-off judges them
+ci-function:
+	$(SIGNOFF) run signoff/crfd.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci-function
+
+# synthesis to global placement with the stitched chains, in a folder of its own
+ci-flow:
+	rm -rf $(CI_FLOW)
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) synth flow-$(CI_STAGE)
+
+ci-early:
+	$(SIGNOFF) run signoff/crfd.toml --early $(CI_PLACED_DEF) -j $(CI_THREADS) --out build/signoff/ci-early
+
+ci-floorplan:
+	$(PYTHON) scripts/floorplan_check.py --def $(CI_PLACED_DEF) --lef $(CHECK_LEFS) --config $(FLOW_SETTINGS) \
+	  > $(CI_BUILD)/floorplan.txt; status=$$?; cat $(CI_BUILD)/floorplan.txt; exit $$status
+
+# the project's own checks of the final layout, each with its report in build/checks/final
+OWN_REPORTS = $(CURDIR)/build/checks/final
+OWN_CHECKS = own-clock own-floorplan own-vt own-scan own-four-state
+own-checks:
+	@mkdir -p $(OWN_REPORTS)
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_REPORTS)/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  $$check"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$check, see $(OWN_REPORTS)/$$check.log"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+own-clock:
+	mkdir -p $(OWN_REPORTS)
+	$(PYTHON) scripts/clock_report.py --def $(FLOW_RESULTS)/6_final.def --spef $(FLOW_RESULTS)/6_final.spef --lef $(CHECK_LEFS) \
+	  --corner SS $(call kit_corner_libs,SS) $(KIT_LIB_DIR)/fakeram_256x128.lib \
+	  --corner FF $(call kit_corner_libs,FF) $(KIT_LIB_DIR)/fakeram_256x128.lib \
+	  --corner TT $(call kit_corner_libs,TT) $(KIT_LIB_DIR)/fakeram_256x128.lib \
+	  --mode func constraints/crfd_func.sdc --mode shift constraints/crfd_shift.sdc --flop-test-enable shift \
+	  --out $(OWN_REPORTS)/clock --threads $(CI_THREADS) > $(OWN_REPORTS)/clock.txt; \
+	  status=$$?; cat $(OWN_REPORTS)/clock.txt; exit $$status
+
+own-floorplan:
+	mkdir -p $(OWN_REPORTS)
+	status=0; \
+	$(PYTHON) scripts/floorplan_check.py --floorplan --def $(FLOW_RESULTS)/2_floorplan.def --lef $(CHECK_LEFS) \
+	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_2.txt || status=1; \
+	$(PYTHON) scripts/floorplan_check.py --def $(FLOW_RESULTS)/3_place.def --utilization 45 50 --lef $(CHECK_LEFS) \
+	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_3.txt || status=1; \
+	cat $(OWN_REPORTS)/floorplan_2.txt $(OWN_REPORTS)/floorplan_3.txt; exit $$status
+
+own-vt:
+	mkdir -p $(OWN_REPORTS)
+	$(PYTHON) scripts/vt_mix.py --def $(FLOW_RESULTS)/6_final.def --lef $(CHECK_LEFS) > $(OWN_REPORTS)/vt.txt; \
+	  status=$$?; cat $(OWN_REPORTS)/vt.txt; exit $$status
+
+own-scan:
+	mkdir -p $(OWN_REPORTS)
+	$(PYTHON) scripts/scan_shift.py --verilog $(FLOW_RESULTS)/6_final.v --lef $(CHECK_LEFS) \
+	  --liberty $(call kit_corner_libs,TT) --model sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv \
+	  --chain-report $(FLOW_BUILD)/reports/asap7/crfd/$(FLOW_VARIANT)/scan_chains.txt \
+	  --out $(OWN_REPORTS)/scan --threads $(CI_THREADS) > $(OWN_REPORTS)/scan.txt; \
+	  status=$$?; cat $(OWN_REPORTS)/scan.txt; exit $$status
