@@ -1,0 +1,77 @@
+EQUIVALENCE_EXE ?= eqcheck
+SIM_EXE ?= poppy
+
+# slow-corner views of both flavours that placement uses, the banks' view last
+CHECK_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(SYNTH_LIB_DIR)/asap7sc7p5t_$(group))) \
+  $(SYNTH_LIB_DIR)/fakeram_256x128.lib
+
+.PHONY: ci-layout-checks ci-equivalence bench-poppy own-four-state
+
+# constraints, banks and supplies of the placed database, then its legalized DEF and its netlist
+ci-layout-checks:
+	rm -rf $(dir $(CI_PLACED_DEF))
+	mkdir -p $(dir $(CI_PLACED_DEF))
+	CHECK_ODB=$(CI_RESULTS)/$(CI_STAGE).odb CHECK_SDC=$(CURDIR)/constraints/crfd_flow.sdc WRITE_DEF=$(CI_PLACED_DEF) \
+	  WRITE_NETLIST=$(CI_PLACED_NETLIST) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_EXE) -no_init -threads $(CI_THREADS) -exit flow/ci_checks.tcl
+	test -s $(CI_PLACED_DEF) && test -s $(CI_PLACED_NETLIST)
+
+# the placed netlist against the RTL, with scan held off and the scan outputs taken off both
+# eqcheck refuses symbolic links and inputs in its working folder, so it runs in the real folder with them one below
+# the reference holds x where the RTL leaves a value open (see its findings), and golden_x dont_care lets it take any value
+EQUIVALENCE_DIR = $(CI_BUILD)/equivalence
+ci-equivalence:
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(SYNTH_EXE) ref --top crfd $(addprefix --lib ,$(CHECK_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
+	cp $(CI_PLACED_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
+	cp -r $(CI_FLOW)/synth/stages $(EQUIVALENCE_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'crfd'"; \
+	  echo "verilog_design2_top: 'crfd'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(CHECK_LIBS) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	  echo "threads: $(CI_THREADS)"; \
+	  echo "budget_wall_s: 900"; } > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_EXE) --config job.yaml
+
+# every run of the bench in four states, as the sign-off runs name them
+BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_LIST ?= tb/crfd_tb.f
+bench-poppy:
+	@mkdir -p $(CI_BUILD)/bench
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d +); log=$(CI_BUILD)/bench/$$name.log; \
+	  if $(SIM_EXE) sim -f $(BENCH_LIST) --top $(BENCH_TOP) --seed 1 --threads $(CI_THREADS) --build-threads $(CI_THREADS) \
+	      $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	    && [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name, see $$log"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# reset from X in the RTL, the synthesized netlist and the final one
+own-four-state:
+	mkdir -p $(OWN_REPORTS)
+	$(PYTHON) tools/four_state.py --bench tb/four_state_tb.sv --rtl $(RTL_FILES) \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v \
+	  --model sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv --out $(OWN_REPORTS)/four_state \
+	  --threads $(CI_THREADS) > $(OWN_REPORTS)/four_state.txt; \
+	  status=$$?; cat $(OWN_REPORTS)/four_state.txt; exit $$status
