@@ -29,5 +29,5 @@ signoff: gds
 
 # the layout picture of the README, from the final DEF
 picture:
-	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/crfd_layout.png PICTURE_RESOLUTION=0.5 \
+	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/crfd_layout.png PICTURE_RESOLUTION=0.4 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1 || { tail build/picture.log; exit 1; }
