@@ -221,6 +221,11 @@ lanes    cells   registers  cell area (um2)
 
 The requirements' size is about 50,000 cells, and 8 lanes lie nearer to it, so ``LANES`` is 8. The throughput limit follows the lane count and is 27 cycles a timestep. Registers dominate both counts: the timestep buffers (5,200), the posterior unit, the bank registers (2,100) and the column store (4,100 at 8 lanes, with two sets).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6153582, with ``LANES`` = 8. The outline is frozen with it: a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), 2.16 um inside the die on every side. A later change of the RTL needs a reason from a report, a review or a failing test.
+
 Floorplan
 ---------
 
