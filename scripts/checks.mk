@@ -48,7 +48,7 @@ ci-early:
 	$(SIGNOFF) run signoff/crfd.toml --early $(CI_PLACED_DEF) -j $(CI_THREADS) --out build/signoff/ci-early
 
 ci-floorplan:
-	$(PYTHON) scripts/floorplan_check.py --def $(CI_PLACED_DEF) --lef $(CHECK_LEFS) --config $(FLOW_SETTINGS) \
+	$(PYTHON) scripts/floorplan_check.py --def $(CI_PLACED_DEF) --utilization 45 50 --lef $(CHECK_LEFS) --config $(FLOW_SETTINGS) \
 	  > $(CI_BUILD)/floorplan.txt; status=$$?; cat $(CI_BUILD)/floorplan.txt; exit $$status
 
 # the project's own checks of the final layout, each with its report in build/checks/final
