@@ -48,7 +48,8 @@
       "+test=saturation",
       "+test=ties",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=workload +order=beat"
     ]
   },
   "spec": "doc/spec.rst",

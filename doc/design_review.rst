@@ -41,11 +41,11 @@ R13       high      Quality from the log posterior at 1/16 nat jumps from 45    
 R14       high      After a lone reset the engine sends B's configuration,      A start must directly precede its chunk's P1. After a       run ``errors`` (resynchronization after a
                     A's P2, A's P3 and B's P1; an idle slot with a stored       reset or an error the slot discards score beats until the   reset and after each error)
                     configuration decodes them as B, and stays a pass off.      next start, and a start in mid-pass aborts the open chunk.
-R15       medium    Two chunks of one stream in slots 0 and 1 finish in the     The result beat carries the slot, and chunks of one slot    runs ``lengths`` and ``random`` (equal
-                    wrong order, and the sink cannot tell them apart.           are sent in order.                                          stream IDs in both slots)
-R16       medium    An engine that alternates slots beat by beat makes P2       The sender sends a timestep's four beats back to back and   run ``workload`` uses that order
-                    wait 16 cycles a timestep: 16.7 cycles overall.             alternates slots by timestep; other orders are legal and
-                                                                                only slower.
+R15       medium    Two chunks of one stream in slots 0 and 1 finish in the     The result beat carries the slot, and chunks of one slot    run ``lengths`` (stream 5 in both slots,
+                    wrong order, and the sink cannot tell them apart.           are sent in order.                                          128 steps on slot 0 and 64 on slot 1)
+R16       medium    An engine that alternates slots beat by beat makes P2       The sender sends a timestep's four beats back to back and   run ``workload`` uses that order (24.8);
+                    wait 16 cycles a timestep: 16.7 cycles overall at 16        alternates slots by timestep; other orders are legal and    run ``workload`` with ``+order=beat``
+                    lanes (36.8 measured at 8 lanes).                           only slower.                                                measures beat order (36.8)
 R17       medium    Windows that start on any cycle let a P2 read and a P1      Windows start on a grid of W cycles, on which two such      an assertion in the sequencer
                     write of one group meet at one bank 5 cycles apart.         accesses to one bank never meet.
 R18       medium    A chunk aborted in P2 can leave a qualities write in        An aborted chunk's in-flight writes are dropped, or the     run ``errors`` (abort in P2, then a new

@@ -20,6 +20,8 @@ Clock and timing
 
 The insertion delay from ``clk`` to the port registers is about 325 ps at the slow corner and 205 ps at the fast one, with the west and east chain registers within 4 ps of each other. The chain ports have budgets of 350 ps in and out and the score link 450 ps, both counted from the mean clock arrival at the registers. Every chain and score port is registered inside the block, so an abutted pair sees one register-to-register path across the boundary.
 
+The hand-off views (``make views``) are a LEF abstract, Liberty models at SS, TT and FF, the final netlist, its SPEF, the functional SDC and the GDS. The models' clock-to-output arcs carry no on-chip variation, so the chip applies the same 5% derate (``set_timing_derate -early 0.95 -late 1.05``) to them as to its own cells. The SDC sources the port-budget helper of the sign-off command.
+
 Scan
 ----
 

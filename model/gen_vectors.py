@@ -179,8 +179,13 @@ def lengths_case():
     rng = random.Random(202)
     plan = [(128, 0), (64, 1), (128, 0), (1, 1), (1, 0), (128, 1), (37, 0), (5, 1),
             (128, 0), (2, 0), (77, 0), (128, 1), (2, 1), (77, 1)]
-    return [chunk(structured_scores(rng, length), rng.randint(-8, 8), 20 + i, slot)
-            for i, (length, slot) in enumerate(plan)]
+    entries = [chunk(structured_scores(rng, length), rng.randint(-8, 8), 20 + i, slot)
+               for i, (length, slot) in enumerate(plan)]
+
+    # the first pair shares stream 5, so only the slot bit tells its result beats apart
+    for entry in entries[:2]:
+        entry["stream"] = 5
+    return entries
 
 
 def backpressure_case():

@@ -81,6 +81,7 @@ module crfd_tb;
   // clock and plusargs
   real   period_ns = 1.0;
   string test = "workload";
+  string order = "step";
   int    seed = 1;
   logic  clk = 1'b0;
 
@@ -231,6 +232,12 @@ module crfd_tb;
   group_t drv_group;
   int     drv_beat = 0;
   int     drv_last_slot = 1;
+  bit     beat_order = 1'b0;
+  bit     slot_busy [2] = '{1'b0, 1'b0};
+  group_t slot_group [2];
+  int     slot_beat [2] = '{0, 0};
+  int     last_beat_slot = -1;
+  int     slot_switches = 0;
   group_t wire_group;
   int     gap_group_permille = 0;
   int     gap_beat_permille = 0;
@@ -268,6 +275,7 @@ module crfd_tb;
   real      last_result_ns = 0.0;
   int       beats_accepted = 0;
   int       phase_checks = 0;
+  int       shared_stream_beats = 0;
   int       busy_checks = 0;
 
   // reporting
@@ -365,6 +373,17 @@ module crfd_tb;
 
   function automatic result_t exp_head(int s);
     return s == 0 ? exp_q0[0] : exp_q1[0];
+  endfunction
+
+  function automatic bit waits_on_stream(int s, int stream);
+    int n;
+    n = exp_size(s);
+    for (int i = 0; i < n; i++) begin
+      logic [63:0] v;
+      v = s == 0 ? exp_q0[i].value : exp_q1[i].value;
+      if (int'(v[61:55]) == stream) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit busy_exact(int s);
@@ -484,6 +503,8 @@ module crfd_tb;
   task automatic accept_beat(int s, bit user, bit last, logic [639:0] data, group_t g);
     beats_accepted++;
     progress = cycle;
+    if (last_beat_slot >= 0 && s != last_beat_slot) slot_switches++;
+    last_beat_slot = s;
     if (first_accept < 0) begin
       first_accept = cycle;
       first_accept_ns = $realtime;
@@ -583,6 +604,7 @@ module crfd_tb;
         end else begin
           result_t r;
           r = exp_head(s);
+          if (waits_on_stream(1 - s, int'(beat[61:55]))) shared_stream_beats++;
           if (s == 0) void'(exp_q0.pop_front());
           else void'(exp_q1.pop_front());
           if (beat !== r.value)
@@ -747,6 +769,18 @@ module crfd_tb;
     wire_group = g;
   endtask
 
+  task automatic offer_nothing();
+    score_tvalid <= 1'b0;
+    if (junk_idle) begin
+      logic [639:0] junk;
+      for (int i = 0; i < 20; i++) junk[32 * i +: 32] = eng_rand();
+      score_tdata <= junk;
+      score_tlast <= junk[0];
+      score_tuser <= junk[1];
+      score_tid <= junk[2];
+    end
+  endtask
+
   task automatic drive_link(bit taken);
     bit ready0;
     bit ready1;
@@ -774,16 +808,35 @@ module crfd_tb;
       drv_beat++;
       if (drv_beat == group_beats(drv_group)) drv_active = 1'b0;
     end else begin
-      score_tvalid <= 1'b0;
-      if (junk_idle) begin
-        logic [639:0] junk;
-        for (int i = 0; i < 20; i++) junk[32 * i +: 32] = eng_rand();
-        score_tdata <= junk;
-        score_tlast <= junk[0];
-        score_tuser <= junk[1];
-        score_tid <= junk[2];
-      end
+      offer_nothing();
     end
+  endtask
+
+  // the same groups, with the slots alternating beat by beat while both have one under way
+  task automatic drive_link_beats(bit taken);
+    int s;
+    if (score_tvalid === 1'b1 && !taken) return;
+    for (int x = 0; x < 2; x++) begin
+      if (slot_busy[x] || (x == 0 ? prog0.size() : prog1.size()) == 0) continue;
+      if (gap_group_permille > 0 && eng_pick(1000) < gap_group_permille) continue;
+      slot_group[x] = x == 0 ? prog0.pop_front() : prog1.pop_front();
+      slot_busy[x] = 1'b1;
+      slot_beat[x] = 0;
+    end
+    s = -1;
+    if (slot_busy[0] && slot_busy[1]) s = 1 - drv_last_slot;
+    else if (slot_busy[0]) s = 0;
+    else if (slot_busy[1]) s = 1;
+    if (s >= 0 && gap_beat_permille > 0 && eng_pick(1000) < gap_beat_permille) s = -1;
+    if (s >= 0) begin
+      present(slot_group[s], slot_beat[s]);
+      slot_beat[s]++;
+      if (slot_beat[s] == group_beats(slot_group[s])) slot_busy[s] = 1'b0;
+      drv_last_slot = s;
+    end else begin
+      offer_nothing();
+    end
+    drv_active = slot_busy[0] || slot_busy[1];
   endtask
 
   function automatic bit pending();
@@ -803,7 +856,8 @@ module crfd_tb;
     taken = score_tvalid === 1'b1 && score_tready === 1'b1;
     if (taken) accept_beat(int'(score_tid), score_tuser, score_tlast, score_tdata, wire_group);
     if (!rst_hist[0] && rst_hist[1]) flush();
-    drive_link(taken);
+    if (beat_order) drive_link_beats(taken);
+    else drive_link(taken);
     source_step(sampled_rst_n);
     if (!pending()) progress = cycle;
     if (!ended && cycle - progress > watchdog_cycles) begin
@@ -984,13 +1038,19 @@ module crfd_tb;
     wait_idle();
     if (total > 0 && last_result_cycle > first_accept) begin
       figure = real'(last_result_cycle - first_accept) / real'(total);
-      $display("FIGURE cycles_per_timestep %0.3f", figure);
-      $display("FIGURE cycles %0d", last_result_cycle - first_accept);
-      $display("FIGURE workload_from_ns %0.1f", first_accept_ns);
-      $display("FIGURE workload_to_ns %0.1f", last_result_ns);
+      if (beat_order) begin
+        $display("FIGURE cycles_per_timestep_beat_order %0.3f", figure);
+      end else begin
+        $display("FIGURE cycles_per_timestep %0.3f", figure);
+        $display("FIGURE cycles %0d", last_result_cycle - first_accept);
+        $display("FIGURE workload_from_ns %0.1f", first_accept_ns);
+        $display("FIGURE workload_to_ns %0.1f", last_result_ns);
+      end
     end else begin
       fail("workload gave no result beats");
     end
+    if (beat_order && 2 * slot_switches < beats_accepted)
+      fail($sformatf("beat order: the slot changed on only %0d of %0d link beats", slot_switches, beats_accepted));
     push_status(0);
     wait_idle();
   endtask
@@ -1017,6 +1077,8 @@ module crfd_tb;
     wait_idle();
     push_status(1);
     wait_idle();
+    $display("lengths: %0d result beats arrived while the other slot waited on the same stream", shared_stream_beats);
+    if (shared_stream_beats == 0) fail("no result beat arrived while the other slot waited on its stream");
   endtask
 
   task automatic run_backpressure();
@@ -1446,11 +1508,14 @@ module crfd_tb;
   initial begin : runs
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("order=%s", order));
+    if (order == "beat") beat_order = 1'b1;
+    else if (order != "step") fail($sformatf("unknown sender order %s", order));
     seq_state = 32'h9e37_79b9 ^ seed;
     eng_state = 32'h7f4a_7c15 ^ (seed * 32'h0001_0003);
     if (seq_state == 0) seq_state = 1;
     if (eng_state == 0) eng_state = 1;
-    $display("run %s, seed %0d, period %0.3f ns", test, seed, period_ns);
+    $display("run %s, seed %0d, %s order, period %0.3f ns", test, seed, order, period_ns);
     wait_cycles(8);
     rst_n = 1'b1;
     if (test == "workload") run_workload();
