@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 
 include flow/flow.mk
+include flow/views.mk
 include tests/unit/unit.mk
 include tools/checks.mk
 include scripts/checks.mk
