@@ -23,10 +23,11 @@ bench:
 
 test: model-test unit bench
 
-# every level from a clean checkout to GDS, then the sign-off command and the project's own scripts
+# every level from a clean checkout to GDS, then the sign-off command, the project's own scripts and the hand-off views
 signoff: gds
 	$(SIGNOFF) run signoff/crfd.toml -j $(SIGNOFF_JOBS) --out build/signoff/crfd; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory views check-models check-abutment || status=1; exit $$status
 
 # the layout picture of the README, from the final DEF
 picture:

@@ -48,4 +48,5 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 
 # routing
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
