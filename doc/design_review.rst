@@ -51,9 +51,10 @@ R17       medium    Windows that start on any cycle let a P2 read and a P1      
 R18       medium    A chunk aborted in P2 can leave a qualities write in        An aborted chunk's in-flight writes are dropped, or the     run ``errors`` (abort in P2, then a new
                     flight that lands after the next chunk's P1 has written     next chunk's P1 waits until they have drained.              chunk of length 1)
                     the same word.
-R19       low       A second status request cannot hold ``score_tready`` low   The request waits in the input queue, and the link is      run ``status`` (four requests behind a held
-                    before it is taken: the port is registered, and back-to-    held once the queue is full; every request gets its own     chain)
-                    back requests reach the block before the first is decoded.  status beat, in order.
+R19       low       A second status request cannot hold ``score_tready``        The request waits in the input queue, and the link is       run ``status`` (four requests behind a
+                    low before it is taken: the port is registered, and         held once the queue is full; every request gets its own     held chain)
+                    back-to-back requests reach the block before the first      status beat, in order.
+                    is decoded.
 ========  ========  ==========================================================  ==========================================================  ==========================================
 
 The slow-corner budget of a loop stage was also corrected to about 720 ps once skew and the scan flop overhead are counted. The loop stages R1 (about 500 ps) and R4 (about 600 ps) still fit it.

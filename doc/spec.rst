@@ -154,14 +154,14 @@ The macro's behaviour assumed everywhere: at a rising edge with ``ce_in`` set, a
 
 Memory map at address ``{slot, t}`` (slot in bit 7):
 
-=============  ========  =======================================================
-bank           pass      word
-=============  ========  =======================================================
-*b* = 0 to 7   P1        ``A[t][8*b + j]`` in ``[16*j +: 16]``, *j* = 0 to 7
-1              P2        ``quality[t][c]`` in ``[8*c +: 8]``, *c* = 0 to 4; zero above
-0, 2, 4, 6     P3        bank ``2*j``, at odd *t* and at *t* = T-1: ``ptr[t][16*j + i]`` in ``[3*i +: 3]``, *i* = 0 to 15, and for odd *t* ``ptr[t-1][16*j + i]`` in ``[48 + 3*i +: 3]``; zero above
-3              traceback at odd *t* and at *t* = T-1: the decoded class of *t* in ``[2:0]``, and for odd *t* that of *t-1* in ``[5:3]``; zero above
-=============  ========  =======================================================
+=============  =========  =======================================================
+bank           pass       word
+=============  =========  =======================================================
+*b* = 0 to 7   P1         ``A[t][8*b + j]`` in ``[16*j +: 16]``, *j* = 0 to 7
+1              P2         ``quality[t][c]`` in ``[8*c +: 8]``, *c* = 0 to 4; zero above
+0, 2, 4, 6     P3         bank ``2*j``, at odd *t* and at *t* = T-1: ``ptr[t][16*j + i]`` in ``[3*i +: 3]``, *i* = 0 to 15, and for odd *t* ``ptr[t-1][16*j + i]`` in ``[48 + 3*i +: 3]``; zero above
+3              traceback  at odd *t* and at *t* = T-1: the decoded class of *t* in ``[2:0]``, and for odd *t* that of *t-1* in ``[5:3]``; zero above
+=============  =========  =======================================================
 
 Group *g* of 8 states is bank *g*. The banks have no write mask, so every later use of a word writes it whole, and only once the forward value in it is dead. P2 reads ``A[t-1]`` while it writes the qualities of *t*, whose forward word was last read one timestep earlier. P3 and the traceback write words that P2 has finished with. A pointer word covers two groups and two timesteps, so P3 writes it in the R5 cycle of the odd group of an odd timestep (or of the last timestep), with the even group's pointers held one cycle and an even timestep's pointers held until the next. The traceback then reads two timesteps in one access, and the class word likewise holds a pair.
 
@@ -199,7 +199,7 @@ Both slots run side by side, and a slot's windows stand idle only during its own
 term                                          cycles, *T* = 128    8 lanes    16 lanes
 ============================================  ===================  =========  =========
 P1, P2, P3                                    ``3 * 2W * T``       6144       3072
-traceback, two steps a cycle, with pipeline  ``T/2 + 8``          72         72
+traceback, two steps a cycle, with pipeline   ``T/2 + 8``          72         72
 pipeline drain and turnaround, three passes   about ``3*2W + 10``  58         34
 per timestep, two slots                                            24.5       12.4
 limit                                                              27         15

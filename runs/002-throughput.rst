@@ -3,15 +3,15 @@ Throughput of the workload at 8 lanes
 
 The testbench's workload run (back-to-back chunk pairs of 128 timesteps, the sender offering a beat in every cycle in the interface's order) reported ``FIGURE cycles_per_timestep 34.326`` at commit a33b7fa, above the limit of 27. A monitor of window issue per slot and pass gave the breakdown below.
 
-======================================  ======  =====
-per chunk                               before  after
-======================================  ======  =====
+======================================  ===================  =====
+per chunk                               before               after
+======================================  ===================  =====
 P1, P2, P3, cycles a timestep           16, then 24 to 24.9  16.0
-gap between passes                      8       0
-traceback, slot 0                       139     73
-traceback, slot 1 (waits for slot 0)    265     129
-chunk period                            9,464   6,280
-======================================  ======  =====
+gap between passes                      8                    0
+traceback, slot 0                       139                  73
+traceback, slot 1 (waits for slot 0)    265                  129
+chunk period                            9,464                6,280
+======================================  ===================  =====
 
 Causes and fixes (commit 6153582):
 

@@ -1,14 +1,16 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is in ps at the sign-off corners with extracted parasitics where the stage says sign-off, and from the flow's own report otherwise. Overflow counts the global router's gcell edges over capacity; DRC counts the router's violations. Area is the standard-cell area without fill.
+One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 6 is the layout of the README's figures.
 
-====  =======================  ==========  ==================  =========  =====  =========  ========  =====  ==========  ===========================
-run   design                   stage       WNS setup (SS)      TNS        hold   overflow   DRC       area   cells       record
-====  =======================  ==========  ==================  =========  =====  =========  ========  =====  ==========  ===========================
-1     8510cb8, 16 and 8 lanes  synthesis   ideal clocks        \-         \-     \-         \-        24,288 90,430 (16)  ``001-lane-count.rst``
-                                                                                                      22,067 68,963 (8)
-2     a33b7fa                  bench       \-                  \-         \-     \-         \-        \-     \-          ``002-throughput.rst``
-3     22:59 layout (8 lanes)   sign-off    +59                 0          +2.1   1,931      0         13,923 73,231      ``003-first-signoff.rst``
-4     f7c6834                  sign-off    +54                 0          +1.4   1,951      0         13,574 68,354      ``003-first-signoff.rst``
-====  =======================  ==========  ==================  =========  =====  =========  ========  =====  ==========  ===========================
+===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
+run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  overflow  DRC  cell area (um2)  cells   record
+===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
+1    8510cb8, 16 lanes   synthesis  \-                  \-   \-             \-        \-   24,288           90,430  ``001-lane-count.rst``
+1    8510cb8, 8 lanes    synthesis  \-                  \-   \-             \-        \-   22,067           68,963  ``001-lane-count.rst``
+2    a33b7fa             bench      \-                  \-   \-             \-        \-   \-               \-      ``002-throughput.rst``
+3    layout of 22:59     sign-off   +59                 0    +2.1           1,931     0    13,923           73,231  ``003-first-signoff.rst``
+4    f7c6834             sign-off   +54                 0    +1.4           1,951     0    13,574           68,354  ``003-first-signoff.rst``
+5    M6 adjustment 0.15  sign-off   \-                  \-   -2.3           124       \-   \-               68,354  ``004-routing-and-hold.rst``
+6    479502e             sign-off   +52                 0    +9.5           129       0    \-               68,354  ``004-routing-and-hold.rst``
+===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
