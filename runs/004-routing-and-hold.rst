@@ -30,3 +30,15 @@ router violations      0          \-         0
 =====================  =========  =========  =========
 
 Overflow is still not zero before detailed routing; that item stays open.
+
+The full sign-off of run 6 (``--record``) ended as below, and the own checks, the hand-off views and their checks passed on the same layout (``make own-checks``, ``make views check-models check-abutment``):
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  mutants      2 of 2 items passed
+  OPEN  goals        1 of 2 items passed
+  SIGNOFF OPEN crfd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  SS      all                                3200  worst difference 0.97 ps
+  FF      b_to_a   hold       4          109.47  a/chain_out_credit[1]

@@ -4,30 +4,32 @@ crfd is the CRF decoder of a nanopore basecaller ASIC. It takes transition score
 
 ![crfd layout: banks along the north edge, M7 wiring](doc/crfd_layout.png)
 
-**Status: not signed off.** The last full sign-off run (run 4 in `runs/runs.rst`) ended SIGNOFF OPEN, with 27 checks passed. Its only open item is the throughput goal of the limits file, which was written for 16 lanes (see Open items). The figures below come from that run, on the layout built from commit `f7c6834`, unless a row says otherwise. The RTL is frozen at commit `6153582`.
+**Status: not signed off.** The last full sign-off run (run 6 in `runs/runs.rst`) ended SIGNOFF OPEN, with 27 checks passed. Its only open item is the throughput goal of the limits file, which was written for 16 lanes (see Open items). The figures below come from that run and from `make own-checks` and `make check-models` on the same layout, built from commit `479502e`, unless a row says otherwise. The RTL is frozen at commit `6153582`.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| function | bit-exact against `model/crfd_model.py` | 11 of 11 bench runs pass; coverage 97.5% of lines, 97.1% of branches; mutants 27 of 30, and 20 of 20 in control | sign-off bench, coverage, mutants |
+| function | bit-exact against `model/crfd_model.py` | 12 of 12 bench runs pass; coverage 97.5% of lines, 97.1% of branches; mutants 27 of 30, and 20 of 20 in control | sign-off bench, coverage, mutants |
 | netlists | equal to the RTL, bench passes on them | equiv, rtl and gatesim pass | sign-off |
 | throughput | 27 cycles a timestep at 8 lanes (15 in the limits file, for 16 lanes) | 24.79 | bench workload run |
 | lane count | nearest 50,000 cells of 8 or 16 lanes | 8 lanes: 68,963 cells (16 lanes: 90,430) | first synthesis, `runs/001-lane-count.rst` |
 | recurrence loop | at most 5 cycles | 5 stages, R1 to R5 | `doc/spec.rst` |
-| setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +54.0 ps (func), +9.05 ns (shift) | sign-off slack |
-| hold, FF | slack at least 0 | +1.4 ps at FF in both modes | sign-off slack |
-| insertion delay at port registers, SS | 280 to 350 ps | 317.6 to 337.6 ps | `make own-checks` (clock report) |
-| skew over all registers | at most 80 ps | 26.7 ps at SS, 22.0 ps at FF | clock report |
-| west and east chain registers | within 70 ps | 4.0 ps at SS | clock report |
-| port registers against their mean | within 50 ps (sign-off: 30 ps on ASAP7) | 12.4 ps | sign-off clocks |
-| SLVT share | at most 25% of cells | 2.07% | `scripts/vt_mix.py` |
+| setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +52.1 ps (func), +9.05 ns (shift) | sign-off slack |
+| hold, FF | slack at least 0 | +9.5 ps at FF in both modes | sign-off slack |
+| insertion delay at port registers, SS | 280 to 350 ps | 311.4 to 334.7 ps | `make own-checks` (clock report) |
+| skew over all registers | at most 80 ps | 30.7 ps at SS, 23.2 ps at FF | clock report |
+| west and east chain registers | within 70 ps | 6.3 ps at SS | clock report |
+| port registers against their mean | within 50 ps (sign-off: 30 ps on ASAP7) | 14.9 ps | sign-off clocks |
+| SLVT share | at most 25% of cells | 1.32% | `scripts/vt_mix.py` |
 | utilization | 46% at the floorplan | 46.5% at the floorplan, 46.8% placed | `scripts/floorplan_check.py` |
 | outline | about 2:1, long side east-west | die 324.00 x 164.16 um, core 319.68 x 159.84 um | `flow/config.mk` |
 | layers | signals on M1 to M7 | M7 and below, supply pins on M7 | sign-off routing |
-| static IR drop, 2.0 mW a bank | at most 2.5% per rail | 0.23% (1.6 mV) | sign-off ir |
+| static IR drop, 2.0 mW a bank | at most 2.5% per rail | 0.25% (1.8 mV) | sign-off ir |
 | scan | full scan, eight chains | 8 chains of 2,363 or 2,364 flops, shift simulation passes | `scripts/scan_shift.py` |
 | reset | no control output unknown after reset | passes on RTL, synthesized and final netlists | four-state simulation |
+| timing models | port arcs within 10 ps of the extracted block at SS, TT, FF | worst 0.97 ps (SS, 20 ps slew, 4 fF) | `make check-models` |
+| abutted pair | setup and hold met across the chain at SS and FF, from the models | worst setup +381.6 ps (SS), worst hold +109.5 ps (FF) | `make check-abutment` |
 | DRC, LVS | nothing beyond a stock block's | DRC: 0 markers beyond the stock classes; LVS passes (the bank is a black box) | sign-off drc, lvs |
 
 There is one level of hardening, the macro itself, so there is no flat timing across a hierarchy to check.
@@ -39,10 +41,10 @@ The RTL is frozen at commit `6153582`, with 8 lanes. The frozen outline is a die
 ## Open items
 
 - **Throughput goal of the limits file.** The limits file asks for at most 15 cycles a timestep, the figure of the 16-lane plan. The specification's rule sets the lane count from the first synthesis (the count nearest 50,000 cells), which chose 8 lanes, and the requirements allow 27 cycles there. The bench measures 24.79. The item stays in `signoff/pending`, and `signoff/crfd.toml` holds the 8-lane goal of 27.
-- **Global-route overflow.** The global router leaves one or two tracks of overflow on about 1,900 gcell edges, most of them on M6 over the east bank group, where M6 is the only horizontal layer above the banks. The detailed router clears it each time (0 violations). Seven attempts (two register fences, placement density 0.50 and 0.70, cell padding, a wider M6 strap pitch, wide clock rules) did not remove it; they are listed in `flow/README.rst`.
+- **Global-route overflow.** The global router leaves one track of overflow on 129 gcell edges (1,951 before M6 got more capacity), on M2, M4 and M6 at the west corner of the east bank group. The detailed router clears it (0 violations). Eight attempts are recorded in `runs/004-routing-and-hold.rst` and `flow/README.rst`.
+- **Sender order.** The throughput holds for the sender order that the interface specifies. A sender that alternates slots beat by beat gets 36.8 cycles a timestep (run `workload +order=beat`).
 - **Saturation at the top level.** The offsets keep every stored value within about 1,300 of zero, so the recursions' saturation points are reached only by the unit benches in `tests/unit/`, not by the top-level bench.
-- **Hand-off views.** The LEF abstract, the per-corner Liberty models, their check against the extracted block and the timing of two abutted instances are not built yet.
-- **Hold margin.** Hold at FF closes with +1.4 ps, on paths from `score_tdata` into the ingress input registers.
+- **Hold margin.** Hold at FF closes with +9.5 ps, on paths from `score_tdata` into the ingress input registers, after a flow-only 25 ps input hold margin.
 - **Bank timing views.** The bank has a typical Liberty view only. Paths through it carry a 10% derate, and its timing and power figures are estimates.
 
 ## Layout of the repository
@@ -70,7 +72,8 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make ci` | bench, coverage and mutants through sign-off; model and unit tests; the flow through global placement with its checks; equivalence of that netlist with the RTL; the early sign-off; the floorplan check |
 | `make test` | model tests, unit benches and the bench through sign-off |
 | `make gds` | synthesis to GDS under `build/flow/` |
-| `make signoff` | `make gds`, then the full sign-off and `make own-checks` |
+| `make signoff` | `make gds`, then the full sign-off, `make own-checks`, and the hand-off views with their checks |
+| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in `build/views/` |
 | `make vectors` | rewrites `tests/cases/` from the model |
 
 The test command is `bash .ci/run`.
