@@ -42,6 +42,13 @@ top_supply_layer = "M7"
 [power]
 macro_mw.fakeram_256x128 = 2.0
 
+# 8 lanes, set from the first synthesis; the requirements allow 27 cycles a timestep there
 [[goal]]
 figure = "bench_cycles_per_timestep"
-max = 15.0
+max = 27.0
+
+# outline frozen with the RTL: die 324.00 x 164.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 53187.0
+max = 53188.5

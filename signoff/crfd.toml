@@ -31,11 +31,6 @@ reason = "the scan chains are stitched by placement after global placement"
 [power]
 workload = "test=workload"
 
-# the lane count follows the cell count, and 8 lanes allow 27 cycles a timestep
-[[goal]]
-figure = "bench_cycles_per_timestep"
-max = 27.0
-
 # ports that the locked limits leave open, with the budgets of the specification's clocking table
 [[timing.port]]
 name = "clk"
