@@ -29,7 +29,14 @@ signoff: gds
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views check-models check-abutment || status=1; exit $$status
 
-# the layout picture of the README, from the final DEF
+# the layout picture of the README, from the final layout: make picture [PICTURE_SOURCE=folder] [PICTURE_PNG=file]
+PICTURE_SOURCE = $(FLOW_RESULTS)
+PICTURE_DEF = $(PICTURE_SOURCE)/6_final.def
+PICTURE_PNG = $(CURDIR)/doc/crfd_layout.png
+PICTURE_LOG = $(CURDIR)/build/picture.log
+PICTURE_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
 picture:
-	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/crfd_layout.png PICTURE_RESOLUTION=0.4 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1 || { tail build/picture.log; exit 1; }
+	mkdir -p $(dir $(PICTURE_PNG)) $(dir $(PICTURE_LOG))
+	$(PICTURE_PYTHON) flow/picture.py --def $(PICTURE_DEF) --lef $(CHECK_LEFS) --out $(PICTURE_PNG) \
+	  > $(PICTURE_LOG) 2>&1 || { tail $(PICTURE_LOG); exit 1; }
+	cat $(PICTURE_LOG)

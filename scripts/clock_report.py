@@ -10,6 +10,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+GROUPS = ("all registers", "port registers", "west and east chain")
+ROW = re.compile(r"^(" + "|".join(GROUPS) + r")\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
 
 
 def tcl_list(items):
@@ -43,7 +45,8 @@ def main():
     parasitics = parser.add_mutually_exclusive_group(required=True)
     parasitics.add_argument("--spef", help="extracted parasitics, used at every corner")
     parasitics.add_argument("--rcx", help="extraction rules, to extract in each session")
-    parser.add_argument("--latency", nargs=2, type=float, default=[280.0, 350.0], metavar=("MIN", "MAX"))
+    parser.add_argument("--latency", nargs=2, type=float, default=[280.0, 350.0], metavar=("MIN", "MAX"),
+                        help="insertion delay window at the port registers in ps")
     parser.add_argument("--latency-corners", nargs="+", default=["SS"],
                         help="corners at which the insertion delay window is judged")
     parser.add_argument("--flop-test-enable", nargs="+", default=[], metavar="MODE",
@@ -102,8 +105,9 @@ def main():
             if corner in args.latency_corners:
                 options += ["-latency", f"{args.latency[0]} {args.latency[1]}"]
             text = " ".join("{" + str(option) + "}" for option in options)
-            jobs.append({"name": name, "args": text, "openroad": openroad, "threads": max(1, args.threads // parallel),
-                         "log": os.path.join(args.out, f"{name}.log"), "timeout": args.timeout})
+            jobs.append({"name": name, "corner": corner, "args": text, "openroad": openroad,
+                         "threads": max(1, args.threads // parallel), "log": os.path.join(args.out, f"{name}.log"),
+                         "timeout": args.timeout})
 
     failed = False
     summary = []
@@ -118,21 +122,47 @@ def main():
                 shown = [line for line in lines if "cannot run" in line or "Error" in line or "ERROR" in line][:5]
             print("\n".join(shown))
             print()
-            ok = code == 0 and "PASS" in shown[-1:]
-            failed = failed or not ok
+            problems = [] if code == 0 and "PASS" in shown[-1:] else [f"exit {code}, {verdict or 'no verdict'}"]
             figures = {}
             for line in shown:
-                match = re.match(r"^(all registers|port registers|west and east chain)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+                match = ROW.match(line)
                 if match:
-                    figures[match.group(1)] = match.groups()[1:]
-            summary.append((job["name"], figures, "ok" if ok else f"FAIL (exit {code}, {verdict or 'no verdict'})"))
+                    rest = line[match.end():].split()
+                    figures[match.group(1)] = {"min": match.group(3), "max": match.group(4), "mean": match.group(5),
+                                               "spread": match.group(6), "target": " ".join(rest[:-1]),
+                                               "verdict": rest[-1] if rest else ""}
+            missing = [group for group in GROUPS if group not in figures]
+            if missing and code == 0:
+                problems.append(f"no row for {', '.join(missing)}")
+            insertion = "not judged"
+            if job["corner"] in args.latency_corners and "port registers" not in figures:
+                insertion = "judged, none"
+                problems.append("no insertion figures")
+            elif job["corner"] in args.latency_corners:
+                port = figures["port registers"]
+                inside = args.latency[0] <= float(port["min"]) and float(port["max"]) <= args.latency[1]
+                if not port["target"].startswith("insertion ") or port["verdict"] not in ("ok", "FAIL"):
+                    problems.append("insertion delay not judged")
+                elif (port["verdict"] == "ok") != inside:
+                    problems.append("insertion verdict disagrees with the figures")
+                insertion = "judged, " + ("ok" if inside else "FAIL")
+                if not inside:
+                    problems.append("insertion delay outside the window")
+            failed = failed or bool(problems)
+            summary.append((job["name"], figures, insertion, "ok" if not problems else f"FAIL ({'; '.join(problems)})"))
 
-    print(f"{'mode_corner':12} {'skew':>7} {'port min':>9} {'port max':>9} {'port mean':>9} {'chain spread':>12}  verdict")
-    for name, figures, verdict in summary:
-        every = figures.get("all registers", ("", "", "", "", ""))
-        port = figures.get("port registers", ("", "", "", "", ""))
-        chain = figures.get("west and east chain", ("", "", "", "", ""))
-        print(f"{name:12} {every[4]:>7} {port[1]:>9} {port[2]:>9} {port[3]:>9} {chain[4]:>12}  {verdict}")
+    corners = ", ".join(args.latency_corners)
+    print(f"insertion delay at the port registers, judged at {corners} against {args.latency[0]:g} to "
+          f"{args.latency[1]:g} ps, and shown at the other corners")
+    print(f"{'mode_corner':12} {'skew':>7} {'port min':>9} {'port max':>9} {'port mean':>9} {'chain spread':>12}  "
+          f"{'insertion':14}  verdict")
+    blank = {"min": "", "max": "", "mean": "", "spread": ""}
+    for name, figures, insertion, verdict in summary:
+        every = figures.get("all registers", blank)
+        port = figures.get("port registers", blank)
+        chain = figures.get("west and east chain", blank)
+        print(f"{name:12} {every['spread']:>7} {port['min']:>9} {port['max']:>9} {port['mean']:>9} "
+              f"{chain['spread']:>12}  {insertion:14}  {verdict}")
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
