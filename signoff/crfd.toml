@@ -30,6 +30,9 @@ reason = "the scan chains are stitched by placement after global placement"
 
 [power]
 workload = "test=workload"
+# the pass with upstream traffic alone
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 # ports that the locked limits leave open, with the budgets of the specification's clocking table
 [[timing.port]]

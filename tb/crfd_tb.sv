@@ -32,6 +32,15 @@ module crfd_tb;
   localparam int UP_RANDOM = 1;
   localparam int UP_PERIODIC = 2;
   localparam int UP_GREEDY = 3;
+  localparam int UP_PACED = 4;
+
+  // seven upstream instances at 27 cycles a timestep, each one beat of four results every 108 cycles
+  localparam int PACE_FRAME = 4 * 27;
+  localparam int PACE_BEATS = 7;
+
+  // with the sink free, an upstream beat waits at most for the merge buffer's other beats and one own beat
+  localparam int UPSTREAM_LATENCY = 4 + 7 + 1;
+  localparam int SINK_SETTLE = 32;
 
   // sink hold modes
   localparam int SINK_FREE = 0;
@@ -259,10 +268,25 @@ module crfd_tb;
   int       up_sent = 0;
   int       up_lost = 0;
   int       up_rx = 0;
+  int       up_flushed = 0;
+  int       up_missing = 0;
+  int       up_repeated = 0;
+  logic [63:0] up_last = '0;
+  bit       up_last_valid = 1'b0;
+  int       last_upstream_rx = -1000;
+  int       merged_behind = 0;
+  int       latency_max = 0;
+
+  // paced source
+  bit [PACE_FRAME-1:0] pace_mask = '0;
+  int       pace_origin = 0;
+  int       pace_backlog = 0;
+  int       pace_waits = 0;
 
   // downstream sink on the east port
   int       sink_mode = SINK_FREE;
   bit       sink_hold = 1'b0;
+  int       last_hold = -1000;
   int       hold_on = 0;
   int       hold_off = 0;
   int       sink_fill = 0;
@@ -297,8 +321,9 @@ module crfd_tb;
   task automatic end_run();
     if (ended) return;
     ended = 1'b1;
-    $display("run %s: %0d cycles, %0d link beats, %0d result beats, %0d status beats (%0d phases and %0d busy fields checked), upstream %0d sent %0d lost %0d forwarded, %0d resets, %0d chunks cut",
-             test, cycle, beats_accepted, result_rx, status_rx, phase_checks, busy_checks, up_sent, up_lost, up_rx, resets, cut_chunks);
+    $display("run %s: %0d cycles, %0d link beats, %0d result beats, %0d status beats (%0d phases and %0d busy fields checked), upstream %0d sent %0d lost %0d forwarded %0d flushed %0d missing %0d repeated (at most %0d cycles with the sink free), %0d resets, %0d chunks cut",
+             test, cycle, beats_accepted, result_rx, status_rx, phase_checks, busy_checks, up_sent, up_lost, up_rx, up_flushed,
+             up_missing, up_repeated, latency_max, resets, cut_chunks);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -535,7 +560,9 @@ module crfd_tb;
     exp_q0.delete();
     exp_q1.delete();
     status_q.delete();
+    up_flushed += up_q.size();
     up_q.delete();
+    up_last_valid = 1'b0;
     p_total = 0;
     a_total = 0;
     p_hist = '{0, 0, 0};
@@ -577,24 +604,49 @@ module crfd_tb;
       fail($sformatf("status beat\n    got      %s\n    expected %s\n    checked  %016h", status_text(beat), status_text(e.value), mask));
   endtask
 
+  task automatic check_latency(upstream_t u);
+    int latency;
+    latency = cycle - u.placed;
+    if (u.placed - last_hold <= SINK_SETTLE) return;
+    if (latency > latency_max) latency_max = latency;
+    if (latency > UPSTREAM_LATENCY)
+      fail($sformatf("upstream beat placed in cycle %0d left after %0d cycles with the sink free", u.placed, latency));
+  endtask
+
   task automatic receive(logic [63:0] beat);
     progress = cycle;
     if (up_q.size() > 0 && beat === up_q[0].value) begin
+      check_latency(up_q[0]);
       void'(up_q.pop_front());
       a_total++;
       up_rx++;
+      up_last = beat;
+      up_last_valid = 1'b1;
+      last_upstream_rx = cycle;
+      return;
+    end
+    if (up_last_valid && beat === up_last) begin
+      up_repeated++;
+      fail($sformatf("upstream beat %016h forwarded twice", beat));
       return;
     end
     for (int i = 1; i < up_q.size(); i++) begin
       if (beat === up_q[i].value) begin
         fail($sformatf("upstream beat %016h forwarded out of order, %0d older beats missing", beat, i));
+        check_latency(up_q[i]);
         for (int j = 0; j <= i; j++) void'(up_q.pop_front());
         a_total += i + 1;
+        up_rx++;
+        up_missing += i;
+        up_last = beat;
+        up_last_valid = 1'b1;
+        last_upstream_rx = cycle;
         return;
       end
     end
     if (up_q.size() > 0 && up_q[0].placed <= cycle - 4)
       fail($sformatf("own beat sent while the upstream beat placed in cycle %0d waited in the merge buffer", up_q[0].placed));
+    if (last_upstream_rx == cycle - 1) merged_behind++;
     case (beat[63:62])
       2'b01: begin
         int s;
@@ -676,6 +728,7 @@ module crfd_tb;
         else if (!sink_hold && eng_pick(1000) < hold_on) sink_hold = 1'b1;
       end
     endcase
+    if (sink_hold) last_hold = cycle;
 
     credit_next = 8 - sink_fill - int'(sink_reg);
     pop = !sink_hold && sink_fill > 0;
@@ -691,6 +744,23 @@ module crfd_tb;
     cred_hist[0] = credit_next;
   endtask
 
+  // frame of the paced source, its beats at distinct random cycles
+  function automatic bit [PACE_FRAME-1:0] pace_draw();
+    bit [PACE_FRAME-1:0] mask;
+    int drawn;
+    mask = '0;
+    drawn = 0;
+    while (drawn < PACE_BEATS) begin
+      int offset;
+      offset = eng_pick(PACE_FRAME);
+      if (!mask[offset]) begin
+        mask[offset] = 1'b1;
+        drawn++;
+      end
+    end
+    return mask;
+  endfunction
+
   // upstream instance, which places a beat only as the credit rule allows
   task automatic source_step(bit sampled_rst_n);
     bit want;
@@ -701,10 +771,21 @@ module crfd_tb;
       UP_RANDOM: want = eng_pick(1000) < up_permille;
       UP_PERIODIC: want = (cycle % up_period) == up_phase;
       UP_GREEDY: want = 1'b1;
+      UP_PACED: begin
+        int offset;
+        offset = (cycle - pace_origin) % PACE_FRAME;
+        if (offset == 0) pace_mask = pace_draw();
+        if (pace_mask[offset]) pace_backlog++;
+        want = pace_backlog > 0;
+      end
       default: want = 1'b0;
     endcase
     want = want && armed && up_budget != 0;
     place = want && allowed >= 1;
+    if (up_mode == UP_PACED && want && !place) begin
+      if (pace_waits == 0) fail($sformatf("the upstream source waited for credit, %0d beats due", pace_backlog));
+      pace_waits++;
+    end
     if (place) begin
       logic [63:0] beat;
       beat[63:32] = eng_rand();
@@ -714,6 +795,7 @@ module crfd_tb;
       chain_in_data <= beat;
       up_sent++;
       if (up_budget > 0) up_budget--;
+      if (up_mode == UP_PACED) pace_backlog--;
       if (sampled_rst_n) begin
         upstream_t u;
         u.value = beat;
@@ -987,8 +1069,21 @@ module crfd_tb;
     return !pending() && (up_mode == UP_OFF ? up_q.size() == 0 : 1'b1);
   endfunction
 
+  // with the source off and the sink free, a beat still missing after 200 cycles is lost
   task automatic wait_idle();
-    while (!idle_now()) @(negedge clk);
+    int stuck;
+    stuck = 0;
+    while (!idle_now()) begin
+      @(negedge clk);
+      if (!pending() && up_mode == UP_OFF && sink_mode == SINK_FREE && up_q.size() > 0) stuck++;
+      else stuck = 0;
+      if (stuck > 200) begin
+        fail($sformatf("%0d upstream beats never left on the east port, the first placed in cycle %0d", up_q.size(), up_q[0].placed));
+        up_missing += up_q.size();
+        a_total += up_q.size();
+        up_q.delete();
+      end
+    end
     repeat (16) @(negedge clk);
   endtask
 
@@ -1020,37 +1115,75 @@ module crfd_tb;
   endtask
 
   // runs
-  task automatic run_workload();
-    int first;
-    int n;
+  // the workload case once, timed from its first link beat to its last result beat
+  task automatic time_workload(input int first, input int n, input bit upstream, output bit timed,
+                               output real figure, output int cycles);
     int total;
-    real figure;
-    load_case("workload", first, n);
-    up_mode = UP_RANDOM;
-    up_permille = 40;
+    int sent_before;
+    int merged_before;
     total = 0;
+    timed = 1'b0;
+    figure = 0.0;
+    cycles = 0;
+    first_accept = -1;
+    last_result_cycle = -1;
+    sent_before = up_sent;
+    merged_before = merged_behind;
+    if (upstream) begin
+      // the source starts once it has sampled the full credit after reset, because a beat due before then waits
+      while (src_credit != 8) @(negedge clk);
+      up_mode = UP_PACED;
+      pace_origin = cycle + 1;
+      pace_backlog = 0;
+      pace_waits = 0;
+    end
     for (int i = 0; i < n; i++) begin
       if (!ck_sendable(first + i) || ck_abort(first + i)) continue;
       push_chunk(first + i, ck_slot(first + i));
       total += ck_length(first + i);
     end
+
+    // upstream beats flow until the last own result beat has left
+    while (pending()) @(negedge clk);
     quiet_settings();
     wait_idle();
-    if (total > 0 && last_result_cycle > first_accept) begin
-      figure = real'(last_result_cycle - first_accept) / real'(total);
-      if (beat_order) begin
-        $display("FIGURE cycles_per_timestep_beat_order %0.3f", figure);
-      end else begin
+    if (total == 0 || first_accept < 0 || last_result_cycle <= first_accept) begin
+      fail("workload gave no result beats");
+      return;
+    end
+    timed = 1'b1;
+    cycles = last_result_cycle - first_accept;
+    figure = real'(cycles) / real'(total);
+
+    if (upstream) begin
+      $display("workload: %0d upstream beats in %0d cycles, %0d every %0d cycles, %0d own beats sent in the cycle after an upstream beat, %0d cycles waited for credit",
+               up_sent - sent_before, cycles, PACE_BEATS, PACE_FRAME, merged_behind - merged_before, pace_waits);
+    end
+  endtask
+
+  task automatic run_workload();
+    int first;
+    int n;
+    bit timed;
+    real figure;
+    int cycles;
+    load_case("workload", first, n);
+    if (beat_order) begin
+      time_workload(first, n, 1'b0, timed, figure, cycles);
+      if (timed) $display("FIGURE cycles_per_timestep_beat_order %0.3f", figure);
+      if (2 * slot_switches < beats_accepted)
+        fail($sformatf("beat order: the slot changed on only %0d of %0d link beats", slot_switches, beats_accepted));
+    end else begin
+      time_workload(first, n, 1'b1, timed, figure, cycles);
+      if (timed) begin
         $display("FIGURE cycles_per_timestep %0.3f", figure);
-        $display("FIGURE cycles %0d", last_result_cycle - first_accept);
+        $display("FIGURE cycles %0d", cycles);
         $display("FIGURE workload_from_ns %0.1f", first_accept_ns);
         $display("FIGURE workload_to_ns %0.1f", last_result_ns);
       end
-    end else begin
-      fail("workload gave no result beats");
+      time_workload(first, n, 1'b0, timed, figure, cycles);
+      if (timed) $display("FIGURE cycles_per_timestep_no_upstream %0.3f", figure);
     end
-    if (beat_order && 2 * slot_switches < beats_accepted)
-      fail($sformatf("beat order: the slot changed on only %0d of %0d link beats", slot_switches, beats_accepted));
     push_status(0);
     wait_idle();
   endtask

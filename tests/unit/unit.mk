@@ -14,9 +14,9 @@ POSTERIOR_RTL := rtl/crfd_posterior.sv rtl/crfd_lse2.sv
 
 VERILATE := $(VERILATOR) --binary --timing --assert -j $(UNIT_JOBS) $(UNIT_LINT)
 
-.PHONY: unit unit-vectors unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8
+.PHONY: unit unit-vectors unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-gates unit-faults
 
-unit: unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8
+unit: unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-gates unit-faults
 
 unit-vectors: $(UNIT_VECTORS)
 
@@ -64,3 +64,78 @@ unit-posterior: $(UNIT_BUILD)/posterior/tb $(UNIT_VECTORS)
 
 unit-posterior-8: $(UNIT_BUILD)/posterior_8/tb $(UNIT_VECTORS)
 	$(call run_bench,$<,$(UNIT_BUILD)/posterior_8.log)
+
+# the banks' clock gates against their requests, on the top-level testbench's traffic
+# the C++ is built without optimization, since the runs are short and the build dominates
+GATES_RTL := $(sort $(wildcard rtl/*.sv))
+GATES_SOURCES := sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv tb/crfd_tb.sv tests/unit/tb_crfd_gates.sv
+GATES_RUNS := test=workload test=reset_transfer test=chain_reset test=random
+GATES_VERILATE := $(VERILATOR) --binary --timing --assert -j $(UNIT_JOBS) --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-TICKCOUNT \
+  -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' --top-module tb_crfd_gates
+
+$(UNIT_BUILD)/gates/obj/tb: $(GATES_RTL) $(GATES_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(GATES_VERILATE) -Mdir $(@D) -o tb $(GATES_RTL) $(GATES_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+# a run passes with the testbench's pass line and a count line of no gate failures
+unit-gates: $(UNIT_BUILD)/gates/obj/tb
+	@passed=0; failed=0; \
+	for run in $(GATES_RUNS); do \
+	  log=$(UNIT_BUILD)/gates/$$run.log; \
+	  if $< +verilator+seed+$(UNIT_SEED) $$(echo +$$run | sed 's/,/ +/g') > $$log 2>&1 \
+	    && grep -q '^BENCH PASS$$' $$log && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$run  $$(grep -E '^[0-9]+ passed' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$run, see $$log"; grep -E '^ERROR' $$log | head -5; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# faults on a patched copy of the RTL, each of which a run must catch with the line given
+# a fault takes the patch of its own name unless FAULT_PATCH names another
+FAULTS := bank5_read_gate_open chain_drop_upstream chain_repeat_upstream chain_hold_upstream chain_hold_last \
+  chain_stall_east
+FAULT_RUN_bank5_read_gate_open := test=workload
+FAULT_LINE_bank5_read_gate_open := u_bank\[5\].u_gates: read gate gave 1 edges, expected 0
+FAULT_RUN_chain_drop_upstream := test=workload
+FAULT_LINE_chain_drop_upstream := forwarded out of order, 1 older beats missing
+FAULT_RUN_chain_repeat_upstream := test=workload
+FAULT_LINE_chain_repeat_upstream := forwarded twice
+FAULT_RUN_chain_hold_upstream := test=workload
+FAULT_LINE_chain_hold_upstream := left after [0-9]+ cycles with the sink free
+FAULT_PATCH_chain_hold_last := chain_hold_upstream
+FAULT_RUN_chain_hold_last := test=chain_reset
+FAULT_LINE_chain_hold_last := upstream beats never left on the east port
+FAULT_RUN_chain_stall_east := test=workload
+FAULT_LINE_chain_stall_east := the upstream source waited for credit
+
+fault_patch = $(or $(FAULT_PATCH_$(1)),$(1))
+
+$(UNIT_BUILD)/faults/%/obj/tb: tests/cases/faults/%.patch $(GATES_RTL) $(GATES_SOURCES)
+	rm -rf $(UNIT_BUILD)/faults/$*
+	mkdir -p $(@D)
+	cp -r rtl $(UNIT_BUILD)/faults/$*/rtl
+	patch -s -p1 -d $(UNIT_BUILD)/faults/$* < $<
+	$(GATES_VERILATE) -Mdir $(@D) -o tb $(addprefix $(UNIT_BUILD)/faults/$*/,$(GATES_RTL)) $(GATES_SOURCES) \
+	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+$(foreach fault,$(FAULTS),$(eval unit-fault-$(fault): $(UNIT_BUILD)/faults/$(call fault_patch,$(fault))/obj/tb))
+
+# a fault passes when its run fails and prints the line given
+unit-faults: $(addprefix unit-fault-,$(FAULTS))
+
+unit-fault-%:
+	@log=$(UNIT_BUILD)/faults/$*.log; \
+	$(firstword $^) +verilator+seed+$(UNIT_SEED) $$(echo +$(FAULT_RUN_$*) | sed 's/,/ +/g') > $$log 2>&1; \
+	if [ -z '$(firstword $^)' ] || [ -z '$(FAULT_RUN_$*)' ] || [ -z '$(FAULT_LINE_$*)' ]; then \
+	  echo "FAIL  $*: no testbench, run or line given"; exit 1; \
+	elif grep -q '^BENCH PASS$$' $$log && grep -Eq '^[0-9]+ passed, 0 failed$$' $$log; then \
+	  echo "FAIL  $*: run $(FAULT_RUN_$*) passed"; exit 1; \
+	elif grep -Eq '$(FAULT_LINE_$*)' $$log; then \
+	  echo "pass  $*: run $(FAULT_RUN_$*) caught it"; grep -E '$(FAULT_LINE_$*)' $$log | head -3; \
+	else \
+	  echo "FAIL  $*: run $(FAULT_RUN_$*) failed without the line '$(FAULT_LINE_$*)', see $$log"; tail -5 $$log; exit 1; \
+	fi
