@@ -28,26 +28,23 @@ set_load 4 $chain_outputs
 set_load 4 [get_ports {scan_out[*]}]
 
 # budgets from the mean clock arrival at the registers
-# Inputs get 25 ps of extra hold in the flow alone: the extracted sign-off read input hold up to 17 ps
-# below the flow's estimate, and missed on score_tdata by 2 ps with the flow's 15 ps margin.
-set input_hold_margin -25
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # score link
 set_input_delay {*}$outside -max 450 $score_inputs
-set_input_delay {*}$outside -min $input_hold_margin $score_inputs
+set_input_delay {*}$outside -min 0 $score_inputs
 set_output_delay {*}$outside -max 450 [get_ports score_tready]
 set_output_delay {*}$outside -min 0 [get_ports score_tready]
 
 # result chain
 set_input_delay {*}$outside -max 350 $chain_inputs
-set_input_delay {*}$outside -min $input_hold_margin $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
 set_output_delay {*}$outside -max 350 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
 # reset and scan
 set_input_delay {*}$outside -max 300 $control_inputs
-set_input_delay {*}$outside -min $input_hold_margin $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -9,7 +9,7 @@ LANES ?= 8
 # the platform's list, and DFFHQx4, which has no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: synth place route gds report
+.PHONY: synth place route eco gds report
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
@@ -21,7 +21,16 @@ route: place
 	$(LAYOUT_FLOW) route
 	for stage in 4_cts 5_route; do $(call layout_def,$(FLOW_RESULTS)/$$stage); done
 
-gds: route
+# repair on extracted parasitics and reroute what changed, for the finish stage to read as 5_route.odb
+eco: route
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl \
+  constraints/crfd_flow.sdc constraints/crfd_func.sdc constraints/crfd_shift.sdc
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+gds: eco
 	$(LAYOUT_FLOW) finish
 	$(call layout_def,$(FLOW_RESULTS)/6_final)
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
