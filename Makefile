@@ -27,7 +27,7 @@ test: model-test unit bench
 signoff: gds
 	$(SIGNOFF) run signoff/crfd.toml -j $(SIGNOFF_JOBS) --out build/signoff/crfd; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory views check-models check-abutment || status=1; exit $$status
+	  $(MAKE) --no-print-directory views check-lef check-models check-abutment || status=1; exit $$status
 
 # the layout picture of the README, from the final layout: make picture [PICTURE_SOURCE=folder] [PICTURE_PNG=file]
 PICTURE_SOURCE = $(FLOW_RESULTS)

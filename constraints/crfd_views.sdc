@@ -3,9 +3,8 @@
 # clk
 create_clock -name clk -period 1000 [get_ports clk]
 
-# scan_en is held low in functional operation, which selects D on every scan flop
-# and leaves the clock gates to their enables.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, since write_timing_model writes a port held by case analysis as a bare pin
+# without arcs. Free, it gets its setup and hold, and every other arc is the same as with it held at 0 or 1.
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -6,7 +6,7 @@ An instance of ``crfd`` is a rectangular ASAP7 macro of 324.00 by 164.16 um. The
 Placement and abutment
 ----------------------
 
-The chain pins are on M4. Every pin of the west edge has a partner on the east edge at the same height: ``chain_in_data[i]`` with ``chain_out_data[i]``, ``chain_in_valid`` with ``chain_out_valid``, and ``chain_in_credit[i]`` with ``chain_out_credit[i]``. Two instances placed side by side with their die edges touching therefore connect every chain signal. The first instance's west chain inputs are tied off (``chain_in_valid`` 0) and its ``chain_in_credit`` is left open. The last instance's east port drives the chip's result sink, which returns a credit count by the rule of ``doc/interface.rst``.
+The chain pins are on M4. Every pin of the west edge has a partner on the east edge at the same height: ``chain_in_data[i]`` with ``chain_out_data[i]``, ``chain_in_valid`` with ``chain_out_valid``, and ``chain_in_credit[i]`` with ``chain_out_credit[i]``. Two instances placed side by side with their die edges touching therefore connect every chain signal. The ports left at the two ends of the row are given under "Ends of the row" below.
 
 The score pins are on M5 along the south edge, lane field *l* of ``score_tdata`` under the *l*-th sixteenth of the edge. ``clk`` is on M5 at the west end of the south edge, over the chip's clock spine. ``rst_n`` and the scan pins are on M5 in the middle of the north edge.
 
@@ -18,11 +18,148 @@ The macro's supply pins are the M7 straps of its grid, at a pitch of 10.8 um. Th
 Clock and timing
 ----------------
 
-The insertion delay from ``clk`` to the port registers is about 325 ps at the slow corner and 205 ps at the fast one, with the west and east chain registers within 4 ps of each other. The chain ports have budgets of 350 ps in and out and the score link 450 ps, both counted from the mean clock arrival at the registers. Every chain and score port is registered inside the block, so an abutted pair sees one register-to-register path across the boundary.
+The insertion delay from ``clk`` to the port registers, and the spread of the west and east chain registers, are given for each corner under "Insertion delay" below. The chain ports have budgets of 350 ps in and out and the score link 450 ps, both counted from the mean clock arrival at the registers. Every chain and score port is registered inside the block, so an abutted pair sees one register-to-register path across the boundary.
 
-The hand-off views (``make views``) are a LEF abstract, Liberty models at SS, TT and FF, the final netlist, its SPEF, the functional SDC and the GDS. The models' clock-to-output arcs carry no on-chip variation, so the chip applies the same 5% derate (``set_timing_derate -early 0.95 -late 1.05``) to them as to its own cells. The SDC sources the port-budget helper of the sign-off command.
+The hand-off views (``make views``) are a LEF abstract, Liberty models at SS, TT and FF, the final netlist, its SPEF, the hand-off SDC and the GDS. The models' clock-to-output arcs carry no on-chip variation, so the chip applies the same 5% derate (``set_timing_derate -early 0.95 -late 1.05``) to them as to its own cells.
+
+The hand-off SDC (``crfd.sdc``) times the final netlist with its SPEF in mode ``func`` and holds plain SDC commands only: the clock, the case analysis of ``scan_en``, the derates, drivers and loads of ``constraints/crfd_func.sdc``, and the port budgets. ``make views`` writes it from ``constraints/crfd_handoff.sdc`` and states the budgets' reference as a number for each corner, the mean clock arrival at the registers measured on the final tree with the same constraints. The integrator sets ``crfd_corner`` to ``SS``, ``TT`` or ``FF`` before reading the file, once for each corner timed, and reading it without that variable fails. On the layout of run 6 the reference is 320.7 ps at SS, 239.4 ps at TT and 193.7 ps at FF. The functional SDC names the register nearest the mean as a reference pin instead, and the timer takes that pin's late arrival for max delays and its early arrival for min delays, which at SS lie 22.4 ps after and before the mean. Timed on the views at SS, the input paths therefore show 22.4 ps more setup and hold slack with the hand-off SDC than with the functional one, and the output paths 22.4 ps less. ``make views`` also loads every view alone in fresh timing sessions with the kit's files only (``check-views-load``).
+
+Timing models
+-------------
+
+One Liberty model a corner (``crfd_SS.lib``, ``crfd_TT.lib``, ``crfd_FF.lib``) serves both modes. ``write_timing_model`` writes a port held by case analysis as a bare pin with its capacitance and no arc, so the models are written with ``scan_en`` free, which gives it setup and hold arcs. Every other arc came out identical to the models written with ``scan_en`` held at 0, and at SS within 0.3 ps (on ``clk``'s own arcs only) of a model written in mode ``shift`` with ``scan_en`` held at 1. Separate shift models would therefore repeat the same arcs, and the chip's case analysis on ``scan_en`` turns its arcs off in every mode that holds it.
+
+``make check-models`` times every port of each model and of the extracted block in sta, in mode ``func`` (1 ns, ``scan_en`` held at 0) and in mode ``shift`` (10 ns). Mode ``shift`` leaves ``scan_en`` free, because held at 1 it stops every rising edge at the clock gates in sta and leaves the registers behind them untimed. Each setup, hold and clock-to-output figure of the model must lie within 10 ps of the block's in each of five conditions:
+
+==========  ==================  ===========================================  ================================================
+condition   ``clk`` slew        input slew                                   output load
+==========  ==================  ===========================================  ================================================
+nominal     20 ps               20 ps                                        4 fF
+chip min    chip range, low     low end of the group's chip range            low end of the group's chip range
+chip max    chip range, high    high end of the group's chip range           high end of the group's chip range
+table min   first index         first index of the port's own tables         first index less the pin's capacitance
+table max   last index          last index of the port's own tables          last index less the pin's capacitance
+==========  ==================  ===========================================  ================================================
+
+The chip range is derived from the port table. Each input is driven by its driver (``BUFx4_ASAP7_75t_L`` for ``clk`` and the score inputs, ``BUFx2_ASAP7_75t_L`` for the chain and control inputs) from a step, as ``set_driving_cell`` drives it, into the port's capacitance in the model. A chain or scan input may also be driven by the neighbour's partner output (``chain_out_data`` into ``chain_in_data``, ``chain_out_valid`` into ``chain_in_valid``, ``chain_in_credit`` into ``chain_out_credit``, ``scan_out`` into ``scan_in``), so its range reaches the slew that the same model gives at that output's largest load. An output's load runs from the capacitance of the neighbour's partner input, abutted without wire, to the SDC's load (10 fF on ``score_tready``, 4 fF on the chain and scan outputs), and down to 0 on ``chain_in_credit``, which the first instance leaves open. Every bit of a bus is checked at the ends of the whole bus's range.
+
+=====================  ==============  ==============  ==============  =============  ====
+ports                  SS              TT              FF              table, SS      unit
+=====================  ==============  ==============  ==============  =============  ====
+``clk``                32.8 to 39.4    22.8 to 26.3    17.5 to 19.6    0 to 302.9     ps
+``score_tdata``        11.6 to 110.5   8.0 to 72.4     6.2 to 52.6     0 to 319.8     ps
+``score_tvalid``       46.1 to 58.8    32.4 to 38.8    24.8 to 28.4    0 to 292.0     ps
+``score_tlast``        48.5 to 62.2    34.1 to 41.0    26.2 to 30.0    0 to 284.3     ps
+``score_tuser``        12.2 to 13.4    8.4 to 8.8      6.5 to 6.7      0 to 319.8     ps
+``score_tid``          52.2 to 67.6    36.8 to 44.5    28.2 to 32.5    0 to 269.1     ps
+``chain_in_data``      10.3 to 398.1   7.0 to 365.2    5.3 to 348.0    0 to 319.8     ps
+``chain_in_valid``     18.5 to 199.0   12.8 to 157.3   9.8 to 137.4    0 to 317.5     ps
+``chain_out_credit``   23.5 to 165.8   16.5 to 108.6   12.6 to 78.3    0 to 316.1     ps
+``rst_n``              16.6 to 19.8    11.5 to 13.1    8.7 to 9.6      0 to 318.8     ps
+``scan_en``            16.6 to 19.8    11.9 to 13.7    9.6 to 10.7     0 to 319.3     ps
+``scan_in``            11.9 to 245.2   8.2 to 169.9    6.3 to 154.1    0 to 319.7     ps
+``score_tready``       10.0            10.0            10.0            0 to 91.8      fF
+``chain_out_data``     0.9 to 4.2      0.9 to 4.2      1.0 to 4.2      0 to 68.2      fF
+``chain_out_valid``    3.0 to 4.0      3.0 to 4.0      3.0 to 4.0      0 to 60.8      fF
+``chain_in_credit``    0 to 7.3        0 to 7.3        0 to 7.4        0 to 89.6      fF
+``scan_out``           1.3 to 13.2     1.4 to 13.2     1.4 to 13.4     0 to 71.4      fF
+=====================  ==============  ==============  ==============  =============  ====
+
+The worst differences of the hand-off copy of the layout of run 6 (``build/handoff``, the netlist and SPEF of run 6) are below, from ``make views check-models`` with ``VIEWS_THREADS=4``, which took 7 minutes. Both modes give the same figures within 0.01 ps. The largest difference is on ``score_tready`` at 91.8 fF, where the model is 4.9 ps early, and the next is on ``score_tdata`` at the high end of its chip range (2.3 ps at SS). Every arc is listed in ``check/compare_MODE_CORNER.txt`` of the views folder.
+
+======  ======  =======  ========  ========  =========  =========
+corner  mode    nominal  chip min  chip max  table min  table max
+======  ======  =======  ========  ========  =========  =========
+SS      func    0.97     0.74      2.33      1.09       4.87
+SS      shift   0.97     0.74      2.33      1.09       4.87
+TT      func    0.84     0.47      0.69      0.88       4.90
+TT      shift   0.84     0.47      0.69      0.88       4.90
+FF      func    0.64     0.56      0.88      0.66       4.85
+FF      shift   0.63     0.55      0.88      0.66       4.85
+======  ======  =======  ========  ========  =========  =========
+
+The chain outputs are long port nets, with 24 to 40 fF inside the block. Abutted, 20 of the 64 ``chain_out_data`` bits give the neighbour's ``chain_in_data`` a slew above its ``max_transition`` of 317 to 320 ps at SS (up to 380 ps), 5 bits at TT and 1 at FF. Those slews also lie past the end of the models' tables, where the chip's timer extrapolates, as the check does at the high end of the chain range (the differences there stay within 0.2 ps). The limit itself is missed at the abutment and is not judged by this check.
 
 Scan
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each of about 2,364 flops. The kit's scan flop has only an inverting output, so the shifted data inverts at every flop of a chain; the order and length of each chain are written by the flow with the layout. ``scan_en`` is 0 in functional operation and also holds every clock gate open in shift.
+
+The chains of the layout of run 6 are listed below, with the lengths of the flow's chain report and the inverting stages that the scan shift check (``make own-scan``) counted in the final netlist. Besides the flops, some links pass through inverters, which come in even numbers on every chain. A bit applied at ``scan_in[i]`` reaches ``scan_out[i]`` after as many shifts as the chain has flops, inverted when that number is odd.
+
+=====  =====  ==========  =====================================
+chain  flops  inversions  ``scan_out`` after as many shifts
+=====  =====  ==========  =====================================
+0      2,363  2,369       ``scan_in`` inverted
+1      2,363  2,367       ``scan_in`` inverted
+2      2,364  2,398       ``scan_in``
+3      2,363  2,425       ``scan_in`` inverted
+4      2,363  2,577       ``scan_in`` inverted
+5      2,364  2,372       ``scan_in``
+6      2,363  2,369       ``scan_in`` inverted
+7      2,364  2,406       ``scan_in``
+=====  =====  ==========  =====================================
+
+Clock skew between neighbours
+-----------------------------
+
+The chain across an abutted pair is timed by ``make check-abutment`` on the layout of run 6. It joins two copies of the Liberty model, instance *a* west of instance *b*, on one clock with no skew between their ``clk`` pins, at SS and FF. ``chain_out_data`` and ``chain_out_valid`` of *a* reach *b* (a to b), and ``chain_in_credit`` of *b* returns to *a* (b to a). The run applies the chip's 5% derate to the models' delay arcs (``set_timing_derate -early 0.95 -late 1.05``), 30 ps of setup uncertainty, 10 ps of hold uncertainty and a 20 ps transition at ``clk``. The models' setup and hold arcs were written from the block with its own 5% derate.
+
+A ``clk`` pin of *b* later than that of *a* uses up the hold slack of a to b and the setup slack of b to a, and a later pin of *a* uses up the other two. The largest skew that the chain tolerates in each direction is the smaller slack of its pair:
+
+======  =============  ==================  ==================  ============
+corner  later ``clk``  a to b slack (ps)   b to a slack (ps)   largest skew
+======  =============  ==================  ==================  ============
+SS      *b* (east)     hold 299.8          setup 461.5         299.8 ps
+SS      *a* (west)     setup 381.6         hold 211.9          211.9 ps
+FF      *b* (east)     hold 160.8          setup 706.7         160.8 ps
+FF      *a* (west)     setup 608.2         hold 109.5          109.5 ps
+======  =============  ==================  ==================  ============
+
+The figures hold on top of the run's uncertainty, so a chip that uses more than 30 ps of setup or 10 ps of hold uncertainty takes the excess off them.
+
+Insertion delay
+---------------
+
+The clock report (``make own-clock``) gives the arrival of ``clk`` at the registers of the score and chain ports on the layout of run 6, with its extracted parasitics, in mode ``func``. Mode ``shift`` gives the same figures. Each arrival is taken midway between the early and late arrival, so it carries no derate. The window of 280 to 350 ps is judged at SS, as ``doc/spec.rst`` gives it.
+
+======  ========  ========  =========  ===========================  ==============
+corner  min (ps)  max (ps)  mean (ps)  west and east chain spread   window
+======  ========  ========  =========  ===========================  ==============
+SS      311.4     334.7     324.4      6.3 ps                       judged, met
+TT      230.9     251.0     244.2      5.7 ps                       not judged
+FF      184.4     203.9     199.1      6.2 ps                       not judged
+======  ========  ========  =========  ===========================  ==============
+
+Static IR drop
+--------------
+
+The requirements allow a static drop of 2.5% on each rail, and the drop of the chip's grid adds to that of the macro. The ir check of sign-off run 6 measured the block's own drop from its M7 pins to its cells, which leaves the rest to the chip's grid up to those pins:
+
+====  =================  =================
+rail  block, run 6       left for the chip
+====  =================  =================
+VDD   0.25% (1.78 mV)    2.25%
+VSS   0.23% (1.58 mV)    2.27%
+====  =================  =================
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous (``doc/interface.rst``). It must be held at 0 for at least 4 consecutive ``clk`` edges with the clock running, and every register is then cleared. The SRAM contents are not cleared. During the reset ``score_tready``, ``chain_in_credit`` and ``chain_out_valid`` are 0. One edge after the first edge that samples ``rst_n`` at 1, ``score_tready`` is 1 and ``chain_in_credit`` is 8. A reset of one instance alone needs no action from its neighbours, whose credit counts agree again within the chain's round trip.
+
+Ends of the row
+---------------
+
+The chain ports at the two ends of the row are connected as below. A constant credit of 8, the count of an empty merge buffer, lets the last instance send a beat in every cycle, so it suits only a sink that takes every beat. Any other sink returns its free count by the credit rule of ``doc/interface.rst``.
+
+=================  =========================  ============================================
+instance           port                       connection
+=================  =========================  ============================================
+first (west end)   ``chain_in_data[63:0]``    tied to 0
+first (west end)   ``chain_in_valid``         tied to 0
+first (west end)   ``chain_in_credit[3:0]``   left open (output)
+last (east end)    ``chain_out_credit[3:0]``  tied to 8 (``4'b1000``), or the sink's count
+last (east end)    ``chain_out_data[63:0]``   to the chip's result sink
+last (east end)    ``chain_out_valid``        to the chip's result sink
+=================  =========================  ============================================

@@ -26,13 +26,25 @@ $(VIEWS_DIR)/crfd.spef: $(VIEWS_SOURCE)/6_final.spef
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/crfd.sdc: constraints/crfd_func.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
+# plain SDC for the integrator, with the budgets' reference measured on the final tree at each corner
+$(VIEWS_DIR)/crfd.sdc: constraints/crfd_handoff.sdc flow/views_sdc.tcl \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/arrival/crfd_$(corner).tcl)
+	tclsh flow/views_sdc.tcl $< $(VIEWS_SOURCE)/6_final.odb $@.part $(filter $(VIEWS_DIR)/arrival/%,$^)
+	mv $@.part $@
 
-$(VIEWS_DIR)/crfd.lef: $(VIEWS_SOURCE)/6_final.odb flow/views_abstract.tcl
+$(VIEWS_DIR)/arrival/crfd_%.tcl: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef constraints/crfd_handoff.sdc \
+    flow/views_arrival.tcl
 	mkdir -p $(dir $@)
-	$(call views_session,flow/views_abstract.tcl,VIEWS_LEF=$@.part,$(VIEWS_DIR)/crfd_lef.log)
+	$(call views_session,flow/views_arrival.tcl,VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" \
+	  VIEWS_SPEF=$(VIEWS_SOURCE)/6_final.spef VIEWS_SDC=$(CURDIR)/constraints/crfd_handoff.sdc VIEWS_ARRIVAL=$@.part,\
+	  $(VIEWS_DIR)/arrival/crfd_$*.log)
+	mv $@.part $@
+
+# the abstract blocks M1 to M7 whole, then each pin with its layer's spacing is cut out for access
+$(VIEWS_DIR)/crfd.lef: $(VIEWS_SOURCE)/6_final.odb flow/views_abstract.tcl scripts/lef_pin_access.py
+	mkdir -p $(dir $@)
+	$(call views_session,flow/views_abstract.tcl,VIEWS_LEF=$@.whole,$(VIEWS_DIR)/crfd_lef.log)
+	$(PYTHON) scripts/lef_pin_access.py --lef $@.whole --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef --out $@.part
 	mv $@.part $@
 
 # one session a corner, since with several corners loaded every model takes the slow clock-to-output
@@ -49,10 +61,18 @@ $(VIEWS_DIR)/crfd_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spe
 MODEL_DIR = $(VIEWS_DIR)
 MODEL_CHECK_SLEW = 20
 MODEL_CHECK_LOAD = 4
+# modes: name, period in ps, the block's SDC and the ports held
+MODEL_CHECK_MODES = --mode func 1000 constraints/crfd_views.sdc scan_en=0 \
+  --mode shift 10000 constraints/crfd_views_shift.sdc
+# the chip's drivers and loads, and the neighbour's port that each chain and scan output drives
+MODEL_CHECK_CHIP = --drive BUFx4_ASAP7_75t_L clk 'score_*' --drive BUFx2_ASAP7_75t_L 'chain_*' rst_n 'scan_*' \
+  --chip-load 10 score_tready --chip-load 4 'chain_*' 'scan_out*' \
+  --link chain_out_data chain_in_data --link chain_out_valid chain_in_valid \
+  --link chain_in_credit chain_out_credit --link scan_out scan_in --open 'chain_in_credit*'
 check-models: $(foreach corner,$(VIEWS_CORNERS),$(MODEL_DIR)/crfd_$(corner).lib) $(VIEWS_DIR)/crfd.v $(VIEWS_DIR)/crfd.spef
 	mkdir -p $(MODEL_DIR)/check
 	$(PYTHON) scripts/model_check.py ports --netlist $(VIEWS_DIR)/crfd.v --spef $(VIEWS_DIR)/crfd.spef \
-	  --sdc constraints/crfd_views.sdc \
+	  $(MODEL_CHECK_MODES) $(MODEL_CHECK_CHIP) \
 	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(MODEL_DIR)/crfd_$(corner).lib $(call views_libs,$(corner))) \
 	  --slew $(MODEL_CHECK_SLEW) --load $(MODEL_CHECK_LOAD) --out $(MODEL_DIR)/check --threads $(VIEWS_THREADS) \
 	  > $(MODEL_DIR)/check/models.txt; status=$$?; cat $(MODEL_DIR)/check/models.txt; exit $$status
@@ -67,3 +87,23 @@ check-abutment: $(foreach corner,$(ABUTMENT_CORNERS),$(MODEL_DIR)/crfd_$(corner)
 	  > $(MODEL_DIR)/abutment/abutment.txt; status=$$?; cat $(MODEL_DIR)/abutment/abutment.txt; exit $$status
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/views.mk
+
+# every view in a fresh timing session with the kit's files alone: the block, then its model and abstract in a
+# one-cell top, at each corner
+VIEWS_KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+.PHONY: check-views-load check-lef
+views: check-views-load
+check-views-load: $(VIEWS)
+	mkdir -p $(VIEWS_DIR)/load
+	$(PYTHON) scripts/views_load.py --views $(VIEWS_DIR) --lef $(VIEWS_KIT_LEFS) \
+	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(call views_libs,$(corner))) \
+	  --out $(VIEWS_DIR)/load --threads $(VIEWS_THREADS) \
+	  > $(VIEWS_DIR)/load/load.txt; status=$$?; cat $(VIEWS_DIR)/load/load.txt; exit $$status
+
+# the abstract against the final DEF and the frozen die
+VIEWS_DIE = 324.00 164.16
+check-lef: $(VIEWS_DIR)/crfd.lef $(VIEWS_SOURCE)/6_final.def
+	$(PYTHON) scripts/lef_check.py --lef $< --def $(VIEWS_SOURCE)/6_final.def --die $(VIEWS_DIE) \
+	  --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+	  > $(VIEWS_DIR)/lef_check.txt; status=$$?; cat $(VIEWS_DIR)/lef_check.txt; exit $$status

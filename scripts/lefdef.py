@@ -177,6 +177,22 @@ class Lef:
         return self.routing_layers.index(name)
 
 
+def layer_spacing(tech_lef):
+    """Minimum spacing of each routing layer of a technology LEF, in um."""
+    spacing = {}
+    layer = None
+    with open_text(tech_lef) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif words[:1] == ["SPACING"] and len(words) > 1 and layer and layer not in spacing:
+                spacing[layer] = float(words[1])
+            elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
+                layer = None
+    return spacing
+
+
 def read_lefs(paths):
     lef = Lef()
     for path in paths:
