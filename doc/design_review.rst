@@ -32,7 +32,7 @@ R9        medium    One result per chain beat: eight instances need 2,048       
 R10       medium    The bank's view charges 1.345 pJ on every clock edge, 2.7   One clock gate per bank, enabled on its access cycles.      sign-off ``power`` and ``ir``
                     mW per bank at 1 GHz, on top of the 2.0 mW of the limits.
 R11       medium    The bank has a typical view only and 50 ps of hold on       10% derate on the bank, bank clocks ahead of their          sign-off ``sdc`` and ``slack`` at FF
-                    every input.                                                registers, hold buffers in the pin channels.
+                    every input.                                                registers, room for hold buffers in the pin channels.
 R12       medium    An own clock trunk leaves gated branches unbalanced (84 ps  Every clock gate below a tap with its net listed; the       the clock report script
                     at 72 gates), past the 80 ps and 70 ps windows.             trunk is kept only if it beats the stock tree.
 R13       high      Quality from the log posterior at 1/16 nat jumps from 45    Quality is ``Z - R`` with ``R`` the log-sum-exp of the      model tests; runs ``saturation`` and
@@ -55,6 +55,11 @@ R19       low       A second status request cannot hold ``score_tready``        
                     low before it is taken: the port is registered, and         held once the queue is full; every request gets its own     held chain)
                     back-to-back requests reach the block before the first      status beat, in order.
                     is decoded.
+R20       medium    Banks in pairs facing a shared channel turn half of their   Every bank turns its pin edge towards the gap between the   the floorplan check (bank pins rows); the
+                    pin edges away from the central logic. Each such bank's     groups, with a channel of its own, and the groups stand at  global route of ``runs/006-global-
+                    data crosses the bank on M6, the only horizontal layer      the core's edges, which leaves the gap to the column        routing.rst``
+                    over the banks, and the global router overflows on 1,763    store.
+                    gcell edges over banks 1 and 6.
 ========  ========  ==========================================================  ==========================================================  ==========================================
 
 The slow-corner budget of a loop stage was also corrected to about 720 ps once skew and the scan flop overhead are counted. The loop stages R1 (about 500 ps) and R4 (about 600 ps) still fit it.

@@ -148,7 +148,19 @@ stay sc.  state *s*, index 0, plus the bias    state *s*, index 0, plus the bias
 Banks
 ~~~~~
 
-Each bank is one ``fakeram_256x128`` behind ``crfd_bank``, which registers the address, write enable, write data and chip enable on their way in and registers the read data on its way out. A request in cycle *c* reaches the macro at E\ :sub:`c+2` and its read data is available in cycle *c+3*. Each bank has its own clock gate, enabled in the cycles the macro is accessed, because the macro's view charges 1.345 pJ on every clock edge.
+Each bank is one ``fakeram_256x128`` behind ``crfd_bank``, which registers the address, write enable, write data and chip enable on their way in and registers the read data on its way out. A request in cycle *c* reaches the macro at E\ :sub:`c+2` and its read data is available in cycle *c+3*.
+
+Each bank has three clock gates of its own, because the macro's view charges 1.345 pJ on every clock edge. A gate enabled in cycle *k* passes edge E\ :sub:`k+1`. With ``scan_en`` at 0, a request in cycle *c* enables them as follows, and a gate is enabled in no other cycle:
+
+=======  ================================================  ====================================
+gate     clocks                                            enabled in cycle
+=======  ================================================  ====================================
+request  address, write enable and write data registers    *c*, for a read or a write
+macro    the macro                                         *c+1*, for a read or a write
+read     read data register                                *c+2*, for a read only
+=======  ================================================  ====================================
+
+The chip enable register and the read's pending flag are clocked in every cycle and cleared by the internal reset. Neither the macro gate nor the read gate is therefore enabled in the cycle after a cycle of internal reset, and a read that lost its macro cycle gets no read enable either. The request gate follows the request alone, in reset too. With ``scan_en`` at 1 every gate is enabled.
 
 The macro's behaviour assumed everywhere: at a rising edge with ``ce_in`` set, a write replaces the addressed word, and the read data returns the word as it was before the edge. The kit's simulation view ORs a write into the stored word instead, so the project's own view (``sim/fakeram_256x128.sv``) is named as the macro's model for every simulation.
 
@@ -233,18 +245,17 @@ The outline is a rectangle of about 2:1, long side east-west, with the standard 
 
 ::
 
-  north  rst_n, scan ............................................
-         [bank 0][bank 2][bank 4][bank 6]  posterior   [bank 1][bank 3][bank 5][bank 7]
-          (pairs facing a pin channel)     traceback    (pairs facing a pin channel)
-  west   chain_in  ---------- lanes 0..7 and column store, west to east ---------- chain_out  east
+  north  rst_n, scan ..............................................................
+         [0]>[2]>[4]>[6]>   posterior   lanes   column store   <[1]<[3]<[5]<[7]
+  west   chain_in   -------------------- lanes 0..7 --------------------   chain_out  east
   south  clk  ingress, timestep buffers, score pins under their lanes ....................
 
-The banks stand upright along the north edge, in pairs whose pin edges face a shared channel. Every lane writes each bank in turn (group *g* is bank *g*), so the bank order is free, and the even banks sit over the west half and the odd banks over the east half, with the posterior unit and the traceback between them. The score pins are spread along the south edge under the lanes that read them. The chain pins sit at the lanes' height, each at the same offset and layer on the west and east edges, so that abutted copies join without routing. Signals route on M7 and below.
+The banks stand upright along the north edge, the even banks from the west edge of the core and the odd banks up to its east edge, so that the gap between the two groups (137 um between banks 6 and 1) is as wide as the outline allows. Every bank turns its pin edge towards that gap (``>`` and ``<`` above), with a pin channel of its own at least 6 um wide, because everything that the banks read and write lies between the groups or below them. A pin edge turned away from the gap sends the bank's own data across the bank on M6, the only horizontal layer that the banks leave free, and the global router then overflowed over the innermost banks (1,763 gcell edges at the stock capacity, in the layout of commit 479502e). The data of an outer bank still crosses the banks between it and the gap: about 620 nets cross bank 1 on M6, against 841 tracks there that the global router can use. Every lane writes each bank in turn (group *g* is bank *g*), so the bank order within a group is free. The score pins are spread along the south edge under the lanes that read them. The chain pins sit at the lanes' height, each at the same offset and layer on the west and east edges, so that abutted copies join without routing. Signals route on M7 and below.
 
 Clocking
 --------
 
-There is one clock, ``clk``, at 1.0 GHz in functional mode and 10 MHz in scan shift. All flops are scan flops, in eight chains stitched by placement. The kit's scan flop has no asynchronous reset, so the reset is synchronous everywhere. Clock gates are instantiated through ``crfd_clock_gate``, whose test enable is ``scan_en``, for every bank and for the column store, timestep buffers and idle pipeline stages.
+There is one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz in scan shift. All flops are scan flops, in eight chains stitched by placement. The kit's scan flop has no asynchronous reset, so the reset is synchronous everywhere. Clock gates are instantiated through ``crfd_clock_gate``, whose test enable is ``scan_en``, for every bank and for the column store, timestep buffers and idle pipeline stages.
 
 The slow-corner budget of a loop stage is 1000 ps, less 30 ps of setup uncertainty, up to 80 ps of skew, about 110 ps of scan flop overhead and 5% derate: about 720 ps of logic and wire. A pairwise log-sum-exp is estimated at 550 ps there. R1 carries the operand select across the whole lane row.
 
@@ -259,12 +270,18 @@ score link budget      ``score_*`` input and output 450 ps, mode ``func``
 chain budget           ``chain_*`` input and output 350 ps, mode ``func``
 reset and scan ports   ``rst_n``, ``scan_*`` input and output 300 ps, driven by ``BUFx2_ASAP7_75t_L``, 4 fF
 shift mode ports       the score and chain budgets of mode ``func`` hold in mode ``shift`` too
-insertion delay        280 to 350 ps at every port register
+insertion delay        280 to 350 ps at every score and chain port register, at SS
 skew                   80 ps over all registers, 70 ps between the west and east chain
                        registers, every port register within 50 ps of the mean arrival
 =====================  ================================================================
+
+The insertion delay window is judged at SS, the corner of setup sign-off. The requirements give it without a corner, and the tree of about 325 ps at SS gives about 245 ps at TT and 200 ps at FF, so one window cannot hold at every corner. The port budgets are counted from the mean clock arrival at the port registers at each corner, so the port timing does not rest on the window at TT and FF, where the clock report gives the insertion delay without judging it.
 
 Verification
 ------------
 
 The Python model is the reference and defines every bit of the chain output from the score link input. The self-checking testbench compares every chain beat with vectors that the model writes, and one of its runs is the sustained workload that gives throughput and the activity for power.
+
+Every instance but the first runs behind upstream traffic, and the workload run (``+test=workload``) sends the workload case twice, with that traffic and without it. In the first pass the west port carries the beats of seven upstream instances at the throughput limit. An instance at 27 cycles a timestep sends one result beat every 108 cycles, so the testbench places seven beats in every frame of 108 cycles, at random cycles of the frame, as the credit rule allows. Every upstream beat must leave the east port unchanged and in the order placed, the instance's own beats must follow the merge rule and still match the model's vectors in order per slot, no beat may be lost or repeated, and the upstream source must never wait for credit. This pass gives the figure ``cycles_per_timestep`` and its window, ``workload_from_ns`` to ``workload_to_ns``, from the first beat taken on the score link to the last result beat. In the second pass the west port stays idle, and the figure is ``cycles_per_timestep_no_upstream``.
+
+The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.

@@ -1,5 +1,5 @@
-# bank pairs along the north edge, pin edges facing a shared channel
-set channel 12.096
+# banks along the north edge, each with its pin edge towards the central gap and a pin channel of its own
+set channel 6.048
 set back_gap 2.160
 
 set block [ord::get_db_block]
@@ -27,20 +27,21 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
 set master [[dict get $banks 0] getMaster]
 set bank_w [expr {[$master getWidth] / double($dbu)}]
 set bank_h [expr {[$master getHeight] / double($dbu)}]
-set group_w [expr {4 * $bank_w + 2 * $channel + $back_gap}]
-set half [expr {($core_ux - $core_lx) / 2}]
+set group_w [expr {4 * $bank_w + 4 * $channel + 3 * $back_gap}]
 set y [expr {$core_uy - $bank_h}]
 
-# even banks over the west half, odd banks over the east half; the macro's pins are on its west edge,
-# so the west bank of each pair is mirrored
-foreach {side order} {0 {0 2 4 6} 1 {1 3 5 7}} {
-  set x [expr {$core_lx + $side * $half + ($half - $group_w) / 2}]
-  set x [expr {round($x / 0.432) * 0.432}]
-  foreach {west east} $order {
-    place_macro -macro_name [[dict get $banks $west] getName] -location [list $x $y] -orientation MY
-    set x [expr {$x + $bank_w + $channel}]
-    place_macro -macro_name [[dict get $banks $east] getName] -location [list $x $y] -orientation R0
+# even banks from the west edge of the core, odd banks up to its east edge, in index order from west to east,
+# which leaves the widest gap between the groups for the column store above the lanes;
+# the macro's pins are on its west edge, so the west group is mirrored and its pins face east,
+# since everything the banks read and write lies between the groups or below them
+foreach {side order orient} {0 {0 2 4 6} MY 1 {1 3 5 7} R0} {
+  set x [expr {$side == 0 ? $core_lx : $core_ux - $group_w}]
+  set x [expr {($side == 0 ? ceil($x / 0.432) : floor($x / 0.432)) * 0.432}]
+  foreach index $order {
+    if {$orient eq "R0"} { set x [expr {$x + $channel}] }
+    place_macro -macro_name [[dict get $banks $index] getName] -location [list $x $y] -orientation $orient
     set x [expr {$x + $bank_w + $back_gap}]
+    if {$orient eq "MY"} { set x [expr {$x + $channel}] }
   }
 }
 

@@ -107,8 +107,6 @@ def pin_side_in_bank(lef_macro, component, box):
     return max(sides, key=sides.get)
 
 
-MIRRORS = ({"N", "FN"}, {"S", "FS"})
-
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -119,6 +117,7 @@ def main():
     parser.add_argument("--setting", nargs="*", default=[], help="NAME=VALUE to set after the make files")
     parser.add_argument("--bank-master", default="fakeram_256x128")
     parser.add_argument("--banks", type=int, default=8)
+    parser.add_argument("--bank-channel", type=float, default=6.0, help="free width on a bank's pin edge, um")
     parser.add_argument("--chains", type=int, default=8, help="scan chains expected; 0 before stitching")
     parser.add_argument("--floorplan", action="store_true",
                         help="a floorplan DEF: standard cells may be unplaced, and chains are not stitched yet")
@@ -220,24 +219,23 @@ def main():
                    + (f": {', '.join(problems)}" if problems else ""),
                    f"in the core, upright, gap 0 to 1, {wanted}", not problems)
 
-    # mirrored pairs facing a pin channel
-    for half, parity in (("west", 0), ("east", 1)):
-        members = sorted((index for index in boxes if index % 2 == parity), key=lambda index: boxes[index][0])
-        if len(members) % 2:
-            report.add(f"{half} banks in pairs", len(members), "an even count", False)
-            continue
-        for first, second in zip(members[0::2], members[1::2]):
-            left = banks[indexed[first]]
-            right = banks[indexed[second]]
-            left_side = pin_side_in_bank(bank_macro, left, boxes[first])
-            right_side = pin_side_in_bank(bank_macro, right, boxes[second])
-            mirrored = {left.orient, right.orient} in MIRRORS
-            facing = left_side == "east" and right_side == "west"
-            channel = boxes[second][0] - boxes[first][2]
-            side_by_side = min(boxes[first][3], boxes[second][3]) - max(boxes[first][1], boxes[second][1]) > 0
-            report.add(f"banks {first} and {second} pins ({left.orient} {left_side}, {right.orient} {right_side})",
-                       f"channel {channel:.3f} um", "mirrored, facing",
-                       mirrored and facing and side_by_side and channel >= 0)
+    # every bank's pins towards the gap between the groups, with a channel of its own
+    for index in sorted(boxes):
+        component = banks[indexed[index]]
+        box = boxes[index]
+        side = pin_side_in_bank(bank_macro, component, box)
+        wanted = "east" if index % 2 == 0 else "west"
+        if side == "east":
+            ahead = [boxes[other][0] for other in boxes if other != index and boxes[other][0] >= box[2] - 1e-6
+                     and min(box[3], boxes[other][3]) > max(box[1], boxes[other][1])]
+            channel = min(ahead + [core[2]]) - box[2]
+        else:
+            ahead = [boxes[other][2] for other in boxes if other != index and boxes[other][2] <= box[0] + 1e-6
+                     and min(box[3], boxes[other][3]) > max(box[1], boxes[other][1])]
+            channel = box[0] - max(ahead + [core[0]])
+        report.add(f"bank {index} pins ({component.orient} {side})", f"channel {channel:.3f} um",
+                   f"{wanted}, channel >= {args.bank_channel:g}",
+                   side == wanted and channel >= args.bank_channel - 1e-6)
 
     # keep-outs around the banks
     halo_settings = {name: settings[name] for name in

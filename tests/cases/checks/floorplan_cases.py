@@ -49,16 +49,13 @@ class Layout:
         top = self.core[3]
         left = self.core[0] + 8.0
         right = self.core[2] - 8.0
-        pitch = 2 * BANK[0] + CHANNEL + 4.0
-        # pairs (0, 2), (4, 6) from the west; (1, 3), (5, 7) towards the east edge
-        for pair, (first, second) in enumerate(((0, 2), (4, 6))):
-            x = left + pair * pitch
-            self.banks[first] = [x, top - BANK[1], "FN"]
-            self.banks[second] = [x + BANK[0] + CHANNEL, top - BANK[1], "N"]
-        for pair, (first, second) in enumerate(((5, 7), (1, 3))):
-            x = right - (pair + 1) * pitch + 4.0
-            self.banks[first] = [x, top - BANK[1], "FN"]
-            self.banks[second] = [x + BANK[0] + CHANNEL, top - BANK[1], "N"]
+        pitch = BANK[0] + CHANNEL + 2.0
+        # even banks from the west, mirrored so that their pins face east; odd banks towards the east edge,
+        # pins facing west; every bank with a channel of its own on its pin edge
+        for slot, index in enumerate((0, 2, 4, 6)):
+            self.banks[index] = [left + slot * pitch, top - BANK[1], "FN"]
+        for slot, index in enumerate((7, 5, 3, 1)):
+            self.banks[index] = [right - BANK[0] - slot * pitch, top - BANK[1], "N"]
 
         for side, names in self.pin_plan().items():
             for name, position in names:
@@ -227,7 +224,8 @@ def variants():
     layout = case("bank_wrong_half", "bank 0 (")
     layout.banks[0][0], layout.banks[1][0] = base.banks[1][0], base.banks[0][0]
     layout.banks[0][2], layout.banks[1][2] = base.banks[1][2], base.banks[0][2]
-    case("bank_pins_away", "banks 4 and 6 pins").banks[4][2] = "N"
+    case("bank_pins_away", "bank 4 pins").banks[4][2] = "N"
+    case("bank_channel_narrow", "bank 2 pins").banks[4][0] = base.banks[2][0] + BANK[0] + 3.0
     case("pin_wrong_edge", "signal pins on their edges").pins["chain_out_valid"]["side"] = "west"
     case("score_pin_north", "signal pins on their edges").pins["score_tlast"]["side"] = "north"
     case("clock_east", "clk from the west end").pins["clk"]["at"] = 200.0
