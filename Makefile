@@ -1,6 +1,8 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
+# such as --record, or --release
+SIGNOFF_ARGS ?=
 
 include flow/flow.mk
 include flow/views.mk
@@ -25,7 +27,7 @@ test: model-test unit bench
 
 # every level from a clean checkout to GDS, then the sign-off command, the project's own scripts and the hand-off views
 signoff: gds
-	$(SIGNOFF) run signoff/crfd.toml -j $(SIGNOFF_JOBS) --out build/signoff/crfd; status=$$?; \
+	$(SIGNOFF) run signoff/crfd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/crfd; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views check-lef check-models check-abutment || status=1; exit $$status
 

@@ -30,6 +30,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $control_inputs
 set_load 10 [get_ports score_tready]
 set_load 4 $chain_outputs
 set_load 4 [get_ports {scan_out[*]}]
+# Chain and scan outputs drive the neighbour's input over the abutment, whose model accepts 317 ps of slew at SS,
+# so the edge at the pin is held to half of that, whatever the wire inside the block.
+set_max_transition 160 $chain_outputs
+set_max_transition 160 [get_ports {scan_out[*]}]
 
 # reference of the budgets
 # The budgets count from the mean clock arrival at the registers, which differs by corner. clock_arrival
