@@ -63,3 +63,30 @@ R20       medium    Banks in pairs facing a shared channel turn half of their   
 ========  ========  ==========================================================  ==========================================================  ==========================================
 
 The slow-corner budget of a loop stage was also corrected to about 720 ps once skew and the scan flop overhead are counted. The loop stages R1 (about 500 ps) and R4 (about 600 ps) still fit it.
+
+Closure of the layout
+---------------------
+
+The items below were raised against the signed-off layout of run 6, after the review above. Each is either closed by the change named or stays open with its figure.
+
+================================  ======  ==================================================================
+item                              state   change or reason
+================================  ======  ==================================================================
+throughput goal of the limits     closed  the limits now hold 27 cycles a timestep for 8 lanes and the
+                                          frozen die area; the pending row is gone
+global-route overflow             open    27 gcell edges at the stock capacity of every layer (1,763 before
+                                          the banks faced the gap); ``runs/006-global-routing.rst``
+ECO on the routed database        closed  ``flow/eco.tcl`` in ``make gds``, correlated in
+                                          ``runs/005-eco-correlation.rst``; the flow-only input hold margin
+                                          is gone
+mutant 10 (bank 5 read gate)      closed  caught by the white-box bench ``make unit-gates``; sign-off's
+                                          benches may not reach inside the block, so sign-off still counts it
+mutants 17 and 27                 open    equivalent by the argument in ``runs/007-closure.rst``; no
+                                          specified signal meaning that an assertion could state tells them
+                                          apart
+throughput behind upstream        closed  the workload run carries seven upstream instances' beats and checks
+traffic                                   each; ``FIGURE cycles_per_timestep`` comes from that pass
+chain output slew at abutment     closed  160 ps limit on chain and scan outputs in every SDC
+layout picture, clock report      closed  ``flow/picture.py``; the clock report prints SS, TT and FF and
+                                          judges the window at SS, as ``doc/spec.rst`` says
+================================  ======  ==================================================================

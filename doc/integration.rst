@@ -22,7 +22,7 @@ The insertion delay from ``clk`` to the port registers, and the spread of the we
 
 The hand-off views (``make views``) are a LEF abstract, Liberty models at SS, TT and FF, the final netlist, its SPEF, the hand-off SDC and the GDS. The models' clock-to-output arcs carry no on-chip variation, so the chip applies the same 5% derate (``set_timing_derate -early 0.95 -late 1.05``) to them as to its own cells.
 
-The hand-off SDC (``crfd.sdc``) times the final netlist with its SPEF in mode ``func`` and holds plain SDC commands only: the clock, the case analysis of ``scan_en``, the derates, drivers and loads of ``constraints/crfd_func.sdc``, and the port budgets. ``make views`` writes it from ``constraints/crfd_handoff.sdc`` and states the budgets' reference as a number for each corner, the mean clock arrival at the registers measured on the final tree with the same constraints. The integrator sets ``crfd_corner`` to ``SS``, ``TT`` or ``FF`` before reading the file, once for each corner timed, and reading it without that variable fails. On the layout of run 6 the reference is 320.7 ps at SS, 239.4 ps at TT and 193.7 ps at FF. The functional SDC names the register nearest the mean as a reference pin instead, and the timer takes that pin's late arrival for max delays and its early arrival for min delays, which at SS lie 22.4 ps after and before the mean. Timed on the views at SS, the input paths therefore show 22.4 ps more setup and hold slack with the hand-off SDC than with the functional one, and the output paths 22.4 ps less. ``make views`` also loads every view alone in fresh timing sessions with the kit's files only (``check-views-load``).
+The hand-off SDC (``crfd.sdc``) times the final netlist with its SPEF in mode ``func`` and holds plain SDC commands only: the clock, the case analysis of ``scan_en``, the derates, drivers and loads of ``constraints/crfd_func.sdc``, and the port budgets. ``make views`` writes it from ``constraints/crfd_handoff.sdc`` and states the budgets' reference as a number for each corner, the mean clock arrival at the registers measured on the final tree with the same constraints. The integrator sets ``crfd_corner`` to ``SS``, ``TT`` or ``FF`` before reading the file, once for each corner timed, and reading it without that variable fails. On the final layout (run 11) the reference is 303.5 ps at SS, 228.3 ps at TT and 186.0 ps at FF. The functional SDC names the register nearest the mean as a reference pin instead, and the timer takes that pin's late arrival for max delays and its early arrival for min delays, which on the layout of run 6 lay 22.4 ps after and before the mean at SS. Timed on the views, the input paths therefore show about that much more setup and hold slack with the hand-off SDC than with the functional one, and the output paths that much less. ``make views`` also loads every view alone in fresh timing sessions with the kit's files only (``check-views-load``).
 
 Timing models
 -------------
@@ -46,74 +46,74 @@ The chip range is derived from the port table. Each input is driven by its drive
 =====================  ==============  ==============  ==============  =============  ====
 ports                  SS              TT              FF              table, SS      unit
 =====================  ==============  ==============  ==============  =============  ====
-``clk``                32.8 to 39.4    22.8 to 26.3    17.5 to 19.6    0 to 302.9     ps
-``score_tdata``        11.6 to 110.5   8.0 to 72.4     6.2 to 52.6     0 to 319.8     ps
-``score_tvalid``       46.1 to 58.8    32.4 to 38.8    24.8 to 28.4    0 to 292.0     ps
-``score_tlast``        48.5 to 62.2    34.1 to 41.0    26.2 to 30.0    0 to 284.3     ps
-``score_tuser``        12.2 to 13.4    8.4 to 8.8      6.5 to 6.7      0 to 319.8     ps
-``score_tid``          52.2 to 67.6    36.8 to 44.5    28.2 to 32.5    0 to 269.1     ps
-``chain_in_data``      10.3 to 398.1   7.0 to 365.2    5.3 to 348.0    0 to 319.8     ps
-``chain_in_valid``     18.5 to 199.0   12.8 to 157.3   9.8 to 137.4    0 to 317.5     ps
-``chain_out_credit``   23.5 to 165.8   16.5 to 108.6   12.6 to 78.3    0 to 316.1     ps
-``rst_n``              16.6 to 19.8    11.5 to 13.1    8.7 to 9.6      0 to 318.8     ps
-``scan_en``            16.6 to 19.8    11.9 to 13.7    9.6 to 10.7     0 to 319.3     ps
-``scan_in``            11.9 to 245.2   8.2 to 169.9    6.3 to 154.1    0 to 319.7     ps
-``score_tready``       10.0            10.0            10.0            0 to 91.8      fF
-``chain_out_data``     0.9 to 4.2      0.9 to 4.2      1.0 to 4.2      0 to 68.2      fF
-``chain_out_valid``    3.0 to 4.0      3.0 to 4.0      3.0 to 4.0      0 to 60.8      fF
-``chain_in_credit``    0 to 7.3        0 to 7.3        0 to 7.4        0 to 89.6      fF
-``scan_out``           1.3 to 13.2     1.4 to 13.2     1.4 to 13.4     0 to 71.4      fF
+``clk``                34.5 to 41.9    24.2 to 28.1    18.7 to 21.0    0 to 300.7     ps
+``score_tdata``        11.6 to 98.0    8.1 to 64.3     6.3 to 46.7     0 to 319.8     ps
+``score_tvalid``       42.3 to 53.2    29.6 to 35.2    22.7 to 25.8    0 to 298.1     ps
+``score_tlast``        43.9 to 55.5    30.7 to 36.7    23.6 to 26.9    0 to 287.8     ps
+``score_tuser``        37.2 to 45.9    25.9 to 30.4    19.9 to 22.4    0 to 297.8     ps
+``score_tid``          18.4 to 19.1    12.3 to 13.0    9.4 to 9.8      0 to 318.3     ps
+``chain_in_data``      19.2 to 81.7    13.3 to 57.3    10.2 to 44.9    0 to 317.5     ps
+``chain_in_valid``     22.3 to 38.5    15.6 to 28.4    11.9 to 23.5    0 to 316.2     ps
+``chain_out_credit``   26.8 to 55.2    18.8 to 42.0    14.3 to 35.6    0 to 313.6     ps
+``rst_n``              40.8 to 54.7    28.9 to 35.6    22.1 to 25.7    0 to 307.3     ps
+``scan_en``            26.1 to 33.3    18.5 to 22.1    14.4 to 16.4    0 to 315.9     ps
+``scan_in``            12.1 to 112.3   8.3 to 77.6     6.4 to 59.7     0 to 319.5     ps
+``score_tready``       10.0            10.0            10.0            0 to 91.5      fF
+``chain_out_data``     3.2 to 7.6      3.2 to 7.6      3.2 to 7.6      0 to 89.8      fF
+``chain_out_valid``    4.0             4.0             4.0             0 to 178.4     fF
+``chain_in_credit``    0 to 5.9        0 to 6.0        0 to 6.0        0 to 179.6     fF
+``scan_out``           1.4 to 12.1     1.4 to 12.2     1.5 to 12.2     0 to 177.2     fF
 =====================  ==============  ==============  ==============  =============  ====
 
-The worst differences of the hand-off copy of the layout of run 6 (``build/handoff``, the netlist and SPEF of run 6) are below, from ``make views check-models`` with ``VIEWS_THREADS=4``, which took 7 minutes. Both modes give the same figures within 0.01 ps. The largest difference is on ``score_tready`` at 91.8 fF, where the model is 4.9 ps early, and the next is on ``score_tdata`` at the high end of its chip range (2.3 ps at SS). Every arc is listed in ``check/compare_MODE_CORNER.txt`` of the views folder.
+The worst differences on the final layout are below, from ``make views check-models`` of sign-off run 11, in ps. The largest is on ``chain_out_data`` at the end of its load table (2.1 ps at SS). Every arc is listed in ``check/compare_MODE_CORNER.txt`` of the views folder.
 
 ======  ======  =======  ========  ========  =========  =========
 corner  mode    nominal  chip min  chip max  table min  table max
 ======  ======  =======  ========  ========  =========  =========
-SS      func    0.97     0.74      2.33      1.09       4.87
-SS      shift   0.97     0.74      2.33      1.09       4.87
-TT      func    0.84     0.47      0.69      0.88       4.90
-TT      shift   0.84     0.47      0.69      0.88       4.90
-FF      func    0.64     0.56      0.88      0.66       4.85
-FF      shift   0.63     0.55      0.88      0.66       4.85
+SS      func    0.95     1.13      1.15      1.10       2.11
+SS      shift   0.95     1.13      1.15      1.10       2.11
+TT      func    0.73     0.77      0.90      0.91       1.56
+TT      shift   0.73     0.77      0.90      0.91       1.55
+FF      func    0.54     0.58      0.69      0.69       1.13
+FF      shift   0.54     0.58      0.69      0.69       1.13
 ======  ======  =======  ========  ========  =========  =========
 
-The chain outputs are long port nets, with 24 to 40 fF inside the block. Abutted, 20 of the 64 ``chain_out_data`` bits give the neighbour's ``chain_in_data`` a slew above its ``max_transition`` of 317 to 320 ps at SS (up to 380 ps), 5 bits at TT and 1 at FF. Those slews also lie past the end of the models' tables, where the chip's timer extrapolates, as the check does at the high end of the chain range (the differences there stay within 0.2 ps). The limit itself is missed at the abutment and is not judged by this check.
+The chain and scan outputs are limited to 160 ps of slew at the pin in every SDC, because each drives the neighbour's input over the abutment, whose model accepts 317 ps at SS. With that limit the neighbour's ``chain_in_data`` sees at most 81.7 ps at SS. Without it, the chain's output registers sat in the west of the block and 24 to 40 fF of wire gave up to 380 ps.
 
 Scan
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each of about 2,364 flops. The kit's scan flop has only an inverting output, so the shifted data inverts at every flop of a chain; the order and length of each chain are written by the flow with the layout. ``scan_en`` is 0 in functional operation and also holds every clock gate open in shift.
 
-The chains of the layout of run 6 are listed below, with the lengths of the flow's chain report and the inverting stages that the scan shift check (``make own-scan``) counted in the final netlist. Besides the flops, some links pass through inverters, which come in even numbers on every chain. A bit applied at ``scan_in[i]`` reaches ``scan_out[i]`` after as many shifts as the chain has flops, inverted when that number is odd.
+The chains of the final layout (run 11) are listed below, with the lengths of the flow's chain report and the inverting stages that the scan shift check (``make own-scan``) counted in the final netlist. Besides the flops, some links pass through inverters, which come in even numbers on every chain. A bit applied at ``scan_in[i]`` reaches ``scan_out[i]`` after as many shifts as the chain has flops, inverted when that number is odd.
 
 =====  =====  ==========  =====================================
 chain  flops  inversions  ``scan_out`` after as many shifts
 =====  =====  ==========  =====================================
-0      2,363  2,369       ``scan_in`` inverted
-1      2,363  2,367       ``scan_in`` inverted
-2      2,364  2,398       ``scan_in``
-3      2,363  2,425       ``scan_in`` inverted
-4      2,363  2,577       ``scan_in`` inverted
-5      2,364  2,372       ``scan_in``
-6      2,363  2,369       ``scan_in`` inverted
-7      2,364  2,406       ``scan_in``
+0      2,363  2,379       ``scan_in`` inverted
+1      2,363  2,381       ``scan_in`` inverted
+2      2,364  2,392       ``scan_in``
+3      2,363  2,437       ``scan_in`` inverted
+4      2,363  2,553       ``scan_in`` inverted
+5      2,364  2,366       ``scan_in``
+6      2,363  2,371       ``scan_in`` inverted
+7      2,364  2,410       ``scan_in``
 =====  =====  ==========  =====================================
 
 Clock skew between neighbours
 -----------------------------
 
-The chain across an abutted pair is timed by ``make check-abutment`` on the layout of run 6. It joins two copies of the Liberty model, instance *a* west of instance *b*, on one clock with no skew between their ``clk`` pins, at SS and FF. ``chain_out_data`` and ``chain_out_valid`` of *a* reach *b* (a to b), and ``chain_in_credit`` of *b* returns to *a* (b to a). The run applies the chip's 5% derate to the models' delay arcs (``set_timing_derate -early 0.95 -late 1.05``), 30 ps of setup uncertainty, 10 ps of hold uncertainty and a 20 ps transition at ``clk``. The models' setup and hold arcs were written from the block with its own 5% derate.
+The chain across an abutted pair is timed by ``make check-abutment`` on the final layout (run 11). It joins two copies of the Liberty model, instance *a* west of instance *b*, on one clock with no skew between their ``clk`` pins, at SS and FF. ``chain_out_data`` and ``chain_out_valid`` of *a* reach *b* (a to b), and ``chain_in_credit`` of *b* returns to *a* (b to a). The run applies the chip's 5% derate to the models' delay arcs (``set_timing_derate -early 0.95 -late 1.05``), 30 ps of setup uncertainty, 10 ps of hold uncertainty and a 20 ps transition at ``clk``. The models' setup and hold arcs were written from the block with its own 5% derate.
 
 A ``clk`` pin of *b* later than that of *a* uses up the hold slack of a to b and the setup slack of b to a, and a later pin of *a* uses up the other two. The largest skew that the chain tolerates in each direction is the smaller slack of its pair:
 
 ======  =============  ==================  ==================  ============
 corner  later ``clk``  a to b slack (ps)   b to a slack (ps)   largest skew
 ======  =============  ==================  ==================  ============
-SS      *b* (east)     hold 299.8          setup 461.5         299.8 ps
-SS      *a* (west)     setup 381.6         hold 211.9          211.9 ps
-FF      *b* (east)     hold 160.8          setup 706.7         160.8 ps
-FF      *a* (west)     setup 608.2         hold 109.5          109.5 ps
+SS      *b* (east)     hold 229.1          setup 607.9         229.1 ps
+SS      *a* (west)     setup 349.1         hold 184.3          184.3 ps
+FF      *b* (east)     hold 110.0          setup 772.4         110.0 ps
+FF      *a* (west)     setup 641.8         hold 90.1           90.1 ps
 ======  =============  ==================  ==================  ============
 
 The figures hold on top of the run's uncertainty, so a chip that uses more than 30 ps of setup or 10 ps of hold uncertainty takes the excess off them.
@@ -121,26 +121,26 @@ The figures hold on top of the run's uncertainty, so a chip that uses more than 
 Insertion delay
 ---------------
 
-The clock report (``make own-clock``) gives the arrival of ``clk`` at the registers of the score and chain ports on the layout of run 6, with its extracted parasitics, in mode ``func``. Mode ``shift`` gives the same figures. Each arrival is taken midway between the early and late arrival, so it carries no derate. The window of 280 to 350 ps is judged at SS, as ``doc/spec.rst`` gives it.
+The clock report (``make own-clock``) gives the arrival of ``clk`` at the registers of the score and chain ports on the final layout (run 11), with its extracted parasitics, in mode ``func``. Mode ``shift`` gives the same figures. Each arrival is taken midway between the early and late arrival, so it carries no derate. The window of 280 to 350 ps is judged at SS, as ``doc/spec.rst`` gives it.
 
 ======  ========  ========  =========  ===========================  ==============
 corner  min (ps)  max (ps)  mean (ps)  west and east chain spread   window
 ======  ========  ========  =========  ===========================  ==============
-SS      311.4     334.7     324.4      6.3 ps                       judged, met
-TT      230.9     251.0     244.2      5.7 ps                       not judged
-FF      184.4     203.9     199.1      6.2 ps                       not judged
+SS      295.4     313.2     302.1      17.9 ps                      judged, met
+TT      221.9     234.4     227.9      12.5 ps                      not judged
+FF      179.9     189.7     186.5      9.8 ps                       not judged
 ======  ========  ========  =========  ===========================  ==============
 
 Static IR drop
 --------------
 
-The requirements allow a static drop of 2.5% on each rail, and the drop of the chip's grid adds to that of the macro. The ir check of sign-off run 6 measured the block's own drop from its M7 pins to its cells, which leaves the rest to the chip's grid up to those pins:
+The requirements allow a static drop of 2.5% on each rail, and the drop of the chip's grid adds to that of the macro. The ir check of sign-off run 11 measured the block's own drop from its M7 pins to its cells, which leaves the rest to the chip's grid up to those pins:
 
 ====  =================  =================
-rail  block, run 6       left for the chip
+rail  block, run 11      left for the chip
 ====  =================  =================
-VDD   0.25% (1.78 mV)    2.25%
-VSS   0.23% (1.58 mV)    2.27%
+VDD   0.28% (1.93 mV)    2.22%
+VSS   0.27% (1.89 mV)    2.23%
 ====  =================  =================
 
 Reset

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 6 is the layout of the README's figures.
+One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run.
 
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
 run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  overflow  DRC  cell area (um2)  cells   record
@@ -13,4 +13,9 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 4    f7c6834             sign-off   +54                 0    +1.4           1,951     0    13,574           68,354  ``003-first-signoff.rst``
 5    M6 adjustment 0.15  sign-off   \-                  \-   -2.3           124       \-   \-               68,354  ``004-routing-and-hold.rst``
 6    479502e             sign-off   +52                 0    +9.5           129       0    \-               68,354  ``004-routing-and-hold.rst``
+7    ECO stage, margin   slack      +53.4               0    +12.0          \-        0    \-               68,354  ``005-eco-correlation.rst``
+8    ECO, no margin      slack      +50.1               0    +12.7          \-        0    \-               68,354  ``005-eco-correlation.rst``
+9    ECO at 8 and 12 ps  slack      +50.4               0    +12.6          \-        0    \-               68,354  ``005-eco-correlation.rst``
+10   floorplan, a to i   routing    \-                  \-   \-             15        \-   \-               68,354  ``006-global-routing.rst``
+11   8813fe8, clean      sign-off   +64                 0    +13.2          27        0    13,670           68,354  ``007-closure.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

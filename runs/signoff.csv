@@ -1,18 +1,19 @@
 name,figure,value
-crfd,bench_cycles,25385
-crfd,bench_cycles_per_timestep,24.79
+crfd,bench_cycles,25396
+crfd,bench_cycles_per_timestep,24.801
 crfd,bench_cycles_per_timestep_beat_order,36.767
-crfd,bench_workload_from_ns,10.5
-crfd,bench_workload_to_ns,25395.5
-crfd,cell_area_um2,13715.9
+crfd,bench_cycles_per_timestep_no_upstream,24.794
+crfd,bench_workload_from_ns,12.5
+crfd,bench_workload_to_ns,25408.5
+crfd,cell_area_um2,13669.5
 crfd,core_area_um2,51097.7
 crfd,die_area_um2,53187.8
 crfd,excepted_endpoints,0
 crfd,exceptions,2
-crfd,hold_slack_ns,0.009525
+crfd,hold_slack_ns,0.013213
 crfd,period_ns,1
-crfd,power_mw,52.2874
-crfd,setup_slack_ns,0.052073
+crfd,power_mw,51.6606
+crfd,setup_slack_ns,0.063977
 crfd,synth_cells,68354
 crfd,timed_endpoints,78144
-crfd,wire_length_um,926342
+crfd,wire_length_um,892582
