@@ -165,8 +165,8 @@ left setup at -57.62 ps in mode ``func``:
   [ERROR FLW-0925] ECO failed: slack is negative in mode func.
 
 Both ran as ``make flow-run RUN_SCRIPT=$PWD/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco`` in a build folder of
-their own, and make exited with status 2. The two bad inputs are made as described here and are not kept in
-``tests/cases/``.
+their own, and make exited with status 2. The second is kept as ``tests/cases/checks/eco_cases.py``, which was
+run again on the final layout and failed as expected; the first was made by hand as described here.
 
 Not checked
 -----------
