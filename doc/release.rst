@@ -1,7 +1,7 @@
 crfd release 1.0
 ================
 
-Release 1.0 is the crfd macro of RTL commit ``6153582`` (8 lanes), built by the flow as it stands at commit ``8813fe8``. The commits after ``8813fe8`` change documents and run records only, so a clean checkout of the release builds the same layout (``6_final.def`` came out byte for byte equal in runs 11 and 12). The release run (run 12) is recorded in ``runs/008-release.rst``.
+Release 1.0 is the crfd macro of RTL commit ``6153582`` (8 lanes), built by the flow as it stands at commit ``8813fe8``. The commits after ``8813fe8`` change documents, run records and one bad input of the own checks only, so a clean checkout of the release builds the same layout (``6_final.def`` came out byte for byte equal in runs 11 and 12). The release run (run 12) is recorded in ``runs/008-release.rst``.
 
 Hand-off views
 --------------
@@ -28,7 +28,7 @@ SDC                   ``crfd.sdc``                  ``flow/views_sdc.tcl`` from 
 What was run
 ------------
 
-Run 11 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ``8813fe8``: synthesis, the flow with its ECO stage and the GDS, the full sign-off (SIGNOFF PASS, 28 checks passed), ``make own-checks`` (clock, floorplan, Vt mix, scan shift, four-state reset) and the views with ``check-views-load``, ``check-lef``, ``check-models`` and ``check-abutment``, all passing. Run 12 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the release commit, the same steps under the release bars. CI (``bash .ci/run``) passed on a clean clone of ``8813fe8``.
+Run 11 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ``8813fe8``: synthesis, the flow with its ECO stage and the GDS, the full sign-off (SIGNOFF PASS, 28 checks passed), ``make own-checks`` (clock, floorplan, Vt mix, scan shift, four-state reset) and the views with ``check-views-load``, ``check-lef``, ``check-models`` and ``check-abutment``, all passing. Run 12 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``4a5d5da``, the same steps under the release bars: SIGNOFF PASS with 29 checks passed and nothing open, the record within its bounds of run 11, and every own check and view check passing. CI (``bash .ci/run``) passed on a clean clone of ``8813fe8``.
 
 Not run: DRC and LVS against any deck but the ones the sign-off command runs (for ASAP7, the flow's own), timing of the abutted pair beyond the chain (the models are joined only across the chain ports), a chip-level run with eight instances, and power or IR at SS.
 

@@ -18,4 +18,5 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 9    ECO at 8 and 12 ps  slack      +50.4               0    +12.6          \-        0    \-               68,354  ``005-eco-correlation.rst``
 10   floorplan, a to i   routing    \-                  \-   \-             15        \-   \-               68,354  ``006-global-routing.rst``
 11   8813fe8, clean      sign-off   +64                 0    +13.2          27        0    13,670           68,354  ``007-closure.rst``
+12   4a5d5da, release    sign-off   +64                 0    +13.2          27        0    13,670           68,354  ``008-release.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

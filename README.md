@@ -4,7 +4,7 @@ crfd is the CRF decoder of a nanopore basecaller ASIC. It takes transition score
 
 ![crfd layout: banks along the north edge, standard cells coloured by unit, clock tree in black](doc/crfd_layout.png)
 
-**Status: release 1.0, signed off.** The figures below come from sign-off run 11 (`runs/runs.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `8813fe8`, which rebuilt the layout from the RTL and ended **SIGNOFF PASS** with 28 checks passed, and `make own-checks`, `check-views-load`, `check-lef`, `check-models` and `check-abutment` passing on the same layout. Release 1.0 is described in `doc/release.rst`, and its release run in `runs/008-release.rst`. The commits after `8813fe8` change documents and run records only. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
+**Status: release 1.0, signed off.** The figures below come from sign-off run 11 (`runs/runs.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `8813fe8`, which rebuilt the layout from the RTL and ended **SIGNOFF PASS** with 28 checks passed, and `make own-checks`, `check-views-load`, `check-lef`, `check-models` and `check-abutment` passing on the same layout. Release 1.0 is described in `doc/release.rst`. Its release run (run 12, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `4a5d5da`) also ended SIGNOFF PASS with nothing open, and gave the same layout and figures (`runs/008-release.rst`). The commits after `8813fe8` change documents, run records and one bad input of the own checks only. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
 
 ## Targets and results
 
