@@ -284,4 +284,4 @@ The Python model is the reference and defines every bit of the chain output from
 
 Every instance but the first runs behind upstream traffic, and the workload run (``+test=workload``) sends the workload case twice, with that traffic and without it. In the first pass the west port carries the beats of seven upstream instances at the throughput limit. An instance at 27 cycles a timestep sends one result beat every 108 cycles, so the testbench places seven beats in every frame of 108 cycles, at random cycles of the frame, as the credit rule allows. Every upstream beat must leave the east port unchanged and in the order placed, the instance's own beats must follow the merge rule and still match the model's vectors in order per slot, no beat may be lost or repeated, and the upstream source must never wait for credit. This pass gives the figure ``cycles_per_timestep`` and its window, ``workload_from_ns`` to ``workload_to_ns``, from the first beat taken on the score link to the last result beat. In the second pass the west port stays idle, and the figure is ``cycles_per_timestep_no_upstream``.
 
-The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.
+The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. A second checker is bound into every clock gate of the block (91 gates). The bench holds ``scan_en`` at 1 for three rising edges of the first reset, when every gate's own enable is 0, and each gate must pass each of those edges. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.

@@ -9,6 +9,9 @@ package crfd_gates_pkg;
   int    read_edges [8];
   int    reads [8];
   int    cycles [8];
+  bit    shift = 1'b0;
+  int    gates = 0;
+  int    shift_passed = 0;
 
 endpackage
 
@@ -105,9 +108,60 @@ bind crfd_bank crfd_bank_gates u_gates (
   .read_clock    (read_clock)
 );
 
+// every clock gate passes each edge while scan_en is held at 1, whatever its own enable
+module crfd_gate_shift (
+  input logic clk,
+  input logic gated_clock
+);
+
+  int  edges = 0;
+  bit  held = 1'b0;
+
+  initial crfd_gates_pkg::gates++;
+
+  always @(posedge gated_clock) edges++;
+
+  always @(posedge clk) held = crfd_gates_pkg::shift;
+
+  always @(negedge clk) begin
+    if (held) begin
+      if (edges == 1) begin
+        crfd_gates_pkg::shift_passed++;
+      end else begin
+        crfd_gates_pkg::failures++;
+        if (crfd_gates_pkg::failures <= 20)
+          $display("ERROR at %0.1f ns, %m: %0d gated edges with scan_en at 1, expected 1", $realtime, edges);
+      end
+    end
+    edges = 0;
+  end
+
+endmodule
+
+bind crfd_clock_gate crfd_gate_shift u_shift (
+  .clk         (clk),
+  .gated_clock (gated_clock)
+);
+
 module tb_crfd_gates;
 
   crfd_tb bench ();
+
+  // scan_en at 1 for the 4th to 6th rising edges of the first reset, when every enable is 0 and the gated
+  // registers hold nothing that is read later. It changes 100 ps after a rising edge, so that the gate
+  // checkers, which sample it at either edge, see it steady up to the next rising edge.
+  initial begin
+    repeat (3) @(posedge bench.clk);
+    #0.1;
+    force bench.dut.scan_en = 1'b1;
+    crfd_gates_pkg::shift = 1'b1;
+    repeat (3) @(posedge bench.clk);
+    #0.1;
+    // a release leaves this port at its forced value in Verilator, so it is forced back to the value that
+    // the testbench ties it to
+    force bench.dut.scan_en = 1'b0;
+    crfd_gates_pkg::shift = 1'b0;
+  end
 
   final begin
     if (crfd_gates_pkg::banks != 8) begin
@@ -123,7 +177,15 @@ module tb_crfd_gates;
         $display("ERROR: the run made no read of %s", crfd_gates_pkg::name[b]);
       end
     end
-    $display("%0d passed, %0d failed", crfd_gates_pkg::passed, crfd_gates_pkg::failures);
+    $display("%0d clock gates, %0d gated edges checked with scan_en at 1", crfd_gates_pkg::gates,
+             crfd_gates_pkg::shift_passed);
+    if (crfd_gates_pkg::shift_passed != 3 * crfd_gates_pkg::gates) begin
+      crfd_gates_pkg::failures++;
+      $display("ERROR: %0d gated edges passed with scan_en at 1, expected 3 for each of %0d gates",
+               crfd_gates_pkg::shift_passed, crfd_gates_pkg::gates);
+    end
+    $display("%0d passed, %0d failed", crfd_gates_pkg::passed + crfd_gates_pkg::shift_passed,
+             crfd_gates_pkg::failures);
   end
 
 endmodule

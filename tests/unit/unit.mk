@@ -97,7 +97,7 @@ unit-gates: $(UNIT_BUILD)/gates/obj/tb
 # faults on a patched copy of the RTL, each of which a run must catch with the line given
 # a fault takes the patch of its own name unless FAULT_PATCH names another
 FAULTS := bank5_read_gate_open chain_drop_upstream chain_repeat_upstream chain_hold_upstream chain_hold_last \
-  chain_stall_east
+  chain_stall_east column_gate_scan_low
 FAULT_RUN_bank5_read_gate_open := test=workload
 FAULT_LINE_bank5_read_gate_open := u_bank\[5\].u_gates: read gate gave 1 edges, expected 0
 FAULT_RUN_chain_drop_upstream := test=workload
@@ -111,6 +111,8 @@ FAULT_RUN_chain_hold_last := test=chain_reset
 FAULT_LINE_chain_hold_last := upstream beats never left on the east port
 FAULT_RUN_chain_stall_east := test=workload
 FAULT_LINE_chain_stall_east := the upstream source waited for credit
+FAULT_RUN_column_gate_scan_low := test=workload
+FAULT_LINE_column_gate_scan_low := u_column_store\.g_slot\[[01]\]\.g_set\[[01]\]\.g_group\[[0-7]\]\.u_gate\.u_shift: 0 gated edges with scan_en at 1
 
 fault_patch = $(or $(FAULT_PATCH_$(1)),$(1))
 
