@@ -31,9 +31,6 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
-# The tree, repair and hold buffers add about 8% to the placer's route demand in the busiest gcells,
-# so the placer makes room for routes at 90% of their capacity rather than at 100%.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
