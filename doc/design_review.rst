@@ -75,7 +75,9 @@ item                              state   change or reason
 throughput goal of the limits     closed  the limits now hold 27 cycles a timestep for 8 lanes and the
                                           frozen die area; the pending row is gone
 global-route overflow             open    27 gcell edges at the stock capacity of every layer (1,763 before
-                                          the banks faced the gap); ``runs/006-global-routing.rst``
+                                          the banks faced the gap); ``runs/006-global-routing.rst``; a
+                                          routability target of 90% left 9 but raised the insertion delay
+                                          to 347 ps, ``runs/009-placement-routability.rst``
 ECO on the routed database        closed  ``flow/eco.tcl`` in ``make gds``, correlated in
                                           ``runs/005-eco-correlation.rst``; the flow-only input hold margin
                                           is gone
@@ -87,6 +89,8 @@ mutants 17 and 27                 open    equivalent by the argument in ``runs/0
 throughput behind upstream        closed  the workload run carries seven upstream instances' beats and checks
 traffic                                   each; ``FIGURE cycles_per_timestep`` comes from that pass
 chain output slew at abutment     closed  160 ps limit on chain and scan outputs in every SDC
+clock gates in shift              closed  the white-box bench holds ``scan_en`` at 1 in reset and checks
+                                          all 91 gates; fault ``column_gate_scan_low`` shows it fail
 layout picture, clock report      closed  ``flow/picture.py``; the clock report prints SS, TT and FF and
                                           judges the window at SS, as ``doc/spec.rst`` says
 ================================  ======  ==================================================================

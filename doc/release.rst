@@ -1,7 +1,7 @@
 crfd release 1.0
 ================
 
-Release 1.0 is the crfd macro of RTL commit ``6153582`` (8 lanes), built by the flow as it stands at commit ``8813fe8``. The commits after ``8813fe8`` change documents, run records and one bad input of the own checks only, so a clean checkout of the release builds the same layout (``6_final.def`` came out byte for byte equal in runs 11 and 12). The release run (run 12) is recorded in ``runs/008-release.rst``.
+Release 1.0 is the crfd macro of RTL commit ``6153582`` (8 lanes), built by the flow as it stands at commit ``8813fe8``. The commits after ``8813fe8`` change documents, run records, the own checks' bad inputs and the white-box bench, and a placement setting that run 13 tried was taken back, so a clean checkout of the release builds the same layout (``6_final.def`` came out byte for byte equal in runs 11 and 12). The release run (run 12) is recorded in ``runs/008-release.rst``.
 
 Hand-off views
 --------------
@@ -42,7 +42,7 @@ Open items
 
 Nothing is open for the sign-off: the release run applies the release bars with no pending list. These items of the project stay open, as the README lists them:
 
-- Global routing reaches detailed routing with 27 gcell edges over capacity by one track, at the stock capacity of every layer (``runs/006-global-routing.rst``). The detailed router and the ECO stage leave 0 violations.
+- Global routing reaches detailed routing with 27 gcell edges over capacity by one track, at the stock capacity of every layer (``runs/006-global-routing.rst``). A placement with more room for routes left 9 but put the port registers' insertion delay within 3.1 ps of its bound, and was not kept (``runs/009-placement-routability.rst``). The detailed router and the ECO stage leave 0 violations.
 - Mutants 10, 17 and 27 survive the sign-off's benches. Mutant 10 is caught by the white-box bench (``make unit-gates``); 17 and 27 are equivalent by the arguments in ``runs/007-closure.rst``.
 - A sender that alternates slots beat by beat gets 36.8 cycles a timestep, above the 27 of the specified order.
 - The recursions' saturation points are reached by the unit benches only.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run.
+One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why).
 
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
 run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  overflow  DRC  cell area (um2)  cells   record
@@ -19,4 +19,5 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 10   floorplan, a to i   routing    \-                  \-   \-             15        \-   \-               68,354  ``006-global-routing.rst``
 11   8813fe8, clean      sign-off   +64                 0    +13.2          27        0    13,670           68,354  ``007-closure.rst``
 12   4a5d5da, release    sign-off   +64                 0    +13.2          27        0    13,670           68,354  ``008-release.rst``
+13   47fd4b6, route 0.9  sign-off   +77                 0    +11.4          9         0    13,689           68,354  ``009-placement-routability.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

@@ -4,7 +4,7 @@ crfd is the CRF decoder of a nanopore basecaller ASIC. It takes transition score
 
 ![crfd layout: banks along the north edge, standard cells coloured by unit, clock tree in black](doc/crfd_layout.png)
 
-**Status: release 1.0, signed off.** The figures below come from sign-off run 11 (`runs/runs.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `8813fe8`, which rebuilt the layout from the RTL and ended **SIGNOFF PASS** with 28 checks passed, and `make own-checks`, `check-views-load`, `check-lef`, `check-models` and `check-abutment` passing on the same layout. Release 1.0 is described in `doc/release.rst`. Its release run (run 12, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `4a5d5da`) also ended SIGNOFF PASS with nothing open, and gave the same layout and figures (`runs/008-release.rst`). The commits after `8813fe8` change documents, run records and one bad input of the own checks only. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
+**Status: release 1.0, signed off.** The figures below come from sign-off run 11 (`runs/runs.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `8813fe8`, which rebuilt the layout from the RTL and ended **SIGNOFF PASS** with 28 checks passed, and `make own-checks`, `check-views-load`, `check-lef`, `check-models` and `check-abutment` passing on the same layout. Release 1.0 is described in `doc/release.rst`. Its release run (run 12, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `4a5d5da`) also ended SIGNOFF PASS with nothing open, and gave the same layout and figures (`runs/008-release.rst`). The commits after `8813fe8` change documents, run records, the own checks' bad inputs and the white-box bench; a placement setting tried in run 13 was taken back, so the layout is the same. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ crfd is the CRF decoder of a nanopore basecaller ASIC. It takes transition score
 | utilization | 46% at the floorplan | 46.5% at the floorplan, 46.7% placed | `scripts/floorplan_check.py` |
 | outline | about 2:1, long side east-west; die frozen at 53,188 um2 | die 324.00 x 164.16 um, core 319.68 x 159.84 um | sign-off goals |
 | layers | signals on M1 to M7 | M7 and below, supply pins on M7 | sign-off routing, `make check-lef` |
-| global routing | no overflow before detailed routing | 27 gcell edges over by one track (1,763 before); 0 router violations | `runs/006-global-routing.rst` |
+| global routing | no overflow before detailed routing | 27 gcell edges over by one track (1,763 before); 0 router violations | `runs/006-global-routing.rst`, `runs/009-placement-routability.rst` |
 | static IR drop, 2.0 mW a bank | at most 2.5% per rail | 0.28% (1.93 mV) | sign-off ir (estimate: typical bank view) |
 | power, workload at TT | none | 51.7 mW | sign-off power (estimate: typical bank view) |
 | scan | full scan, eight chains | 8 chains of 2,363 or 2,364 flops, shift simulation passes | `scripts/scan_shift.py` |
@@ -43,8 +43,8 @@ The RTL is frozen at commit `6153582`, with 8 lanes. The frozen outline is a die
 
 ## Open items
 
-- **Global-route overflow.** The global router leaves one track of overflow on 27 gcell edges at the stock capacity of every layer, at the foot of banks 6 and 1 and in one column where the column store meets the lanes. Turning every bank's pins towards the gap and moving the bank groups to the core's edges took it from 1,763; density, strap pitch and three register regions were tried and each made it worse. The detailed router and the ECO stage leave 0 violations. `runs/006-global-routing.rst` has the analysis.
-- **Mutants that the sign-off counts as survivors.** Mutant 10 (bank 5's read gate held open) changes power only; the white-box bench `make unit-gates` catches it, but the sign-off's benches may not reach inside the block. Mutants 17 and 27 are equivalent by the arguments in `runs/007-closure.rst`. The white-box bench does not exercise `scan_en` at 1.
+- **Global-route overflow.** The global router leaves one track of overflow on 27 gcell edges at the stock capacity of every layer, at the foot of banks 6 and 1 and in one column where the column store meets the lanes. Turning every bank's pins towards the gap and moving the bank groups to the core's edges took it from 1,763; density, strap pitch and three register regions were tried and each made it worse. A placer that made room for routes at 90% of the capacity (run 13) left 9 edges and passed sign-off, but its deeper clock tree put the port registers at 335 to 347 ps against the bound of 350 ps, so that layout was not kept. The detailed router and the ECO stage leave 0 violations. `runs/006-global-routing.rst` and `runs/009-placement-routability.rst` have the analysis.
+- **Mutants that the sign-off counts as survivors.** Mutant 10 (bank 5's read gate held open) changes power only; the white-box bench `make unit-gates` catches it, but the sign-off's benches may not reach inside the block. Mutants 17 and 27 are equivalent by the arguments in `runs/007-closure.rst`.
 - **Sender order.** The throughput holds for the sender order that the interface specifies. A sender that alternates slots beat by beat gets 36.8 cycles a timestep (run `workload +order=beat`).
 - **Saturation at the top level.** The offsets keep every stored value within about 1,300 of zero, so the recursions' saturation points are reached only by the unit benches in `tests/unit/`.
 - **Bank timing views.** The bank has a typical Liberty view only. Paths through it carry a 10% derate, and its timing, power and IR figures are estimates.
