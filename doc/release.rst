@@ -28,7 +28,7 @@ SDC                   ``crfd.sdc``                  ``flow/views_sdc.tcl`` from 
 What was run
 ------------
 
-Run 11 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ``8813fe8``: synthesis, the flow with its ECO stage and the GDS, the full sign-off (SIGNOFF PASS, 28 checks passed), ``make own-checks`` (clock, floorplan, Vt mix, scan shift, four-state reset) and the views with ``check-views-load``, ``check-lef``, ``check-models`` and ``check-abutment``, all passing. Run 12 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``4a5d5da``, the same steps under the release bars: SIGNOFF PASS with 29 checks passed and nothing open, the record within its bounds of run 11, and every own check and view check passing. CI (``bash .ci/run``) passed on a clean clone of ``8813fe8``. After run 13 took its placement setting back, ``make gds`` from a clean checkout of commit ``7e6f18a`` rebuilt ``6_final.def`` byte for byte equal to that of runs 11 and 12, with the same 27 edges of global-route overflow.
+Run 11 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ``8813fe8``: synthesis, the flow with its ECO stage and the GDS, the full sign-off (SIGNOFF PASS, 28 checks passed), ``make own-checks`` (clock, floorplan, Vt mix, scan shift, four-state reset) and the views with ``check-views-load``, ``check-lef``, ``check-models`` and ``check-abutment``, all passing. Run 12 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``4a5d5da``, the same steps under the release bars: SIGNOFF PASS with 29 checks passed and nothing open, the record within its bounds of run 11, and every own check and view check passing. CI (``bash .ci/run``) passed on a clean clone of ``8813fe8``. After run 13 took its placement setting back, ``make gds`` from a clean checkout of commit ``7e6f18a`` rebuilt ``6_final.def`` byte for byte equal to that of runs 11 and 12, with the same 27 edges of global-route overflow. CI passed on a clean clone of commit ``780d72e`` with an empty ``HOME`` (8 steps in 8 minutes, the white-box bench's new shift check and its fault included).
 
 Not run: DRC and LVS against any deck but the ones the sign-off command runs (for ASAP7, the flow's own), timing of the abutted pair beyond the chain (the models are joined only across the chain ports), a chip-level run with eight instances, and power or IR at SS.
 
