@@ -28,7 +28,8 @@ set master [[dict get $banks 0] getMaster]
 set bank_w [expr {[$master getWidth] / double($dbu)}]
 set bank_h [expr {[$master getHeight] / double($dbu)}]
 set group_w [expr {4 * $bank_w + 4 * $channel + 3 * $back_gap}]
-set y [expr {$core_uy - $bank_h}]
+# place_macro snaps to the 48 nm grid, so the bank's top is kept on it inside the core
+set y [expr {floor(($core_uy - $bank_h) / 0.048 + 1e-6) * 0.048}]
 
 # even banks from the west edge of the core, odd banks up to its east edge, in index order from west to east,
 # which leaves the widest gap between the groups for the column store above the lanes;
