@@ -6,7 +6,7 @@ CHECK_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.l
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(SYNTH_LIB_DIR)/asap7sc7p5t_$(group))) \
   $(SYNTH_LIB_DIR)/fakeram_256x128.lib
 
-.PHONY: ci-layout-checks ci-equivalence bench-poppy own-four-state
+.PHONY: ci-layout-checks ci-equivalence ci-release-equivalence bench-poppy own-four-state
 
 # constraints, banks and supplies of the placed database, then its legalized DEF and its netlist
 ci-layout-checks:
@@ -17,22 +17,22 @@ ci-layout-checks:
 	  $(LAYOUT_EXE) -no_init -threads $(CI_THREADS) -exit flow/ci_checks.tcl
 	test -s $(CI_PLACED_DEF) && test -s $(CI_PLACED_NETLIST)
 
-# the placed netlist against the RTL, with scan held off and the scan outputs taken off both
+# the placed netlist against an RTL, with scan held off and the scan outputs taken off both
 # eqcheck refuses symbolic links and inputs in its working folder, so it runs in the real folder with them one below
 # the reference holds x where the RTL leaves a value open (see its findings), and golden_x dont_care lets it take any value
-EQUIVALENCE_DIR = $(CI_BUILD)/equivalence
-ci-equivalence:
-	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTH_EXE) ref --top crfd $(addprefix --lib ,$(CHECK_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
-	cp $(CI_PLACED_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
-	cp -r $(CI_FLOW)/synth/stages $(EQUIVALENCE_DIR)/in/stages
+# arguments: folder, RTL files
+define equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTH_EXE) ref --top $(LEVEL) $(addprefix --lib ,$(CHECK_LIBS)) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2)
+	cp $(CI_PLACED_NETLIST) $(1)/in/net.v
+	cp -r $(CI_FLOW)/synth/stages $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'crfd'"; \
-	  echo "verilog_design2_top: 'crfd'"; \
+	  echo "verilog_design1_top: '$(LEVEL)'"; \
+	  echo "verilog_design2_top: '$(LEVEL)'"; \
 	  echo "liberty_files: [$$(printf "'%s', " $(CHECK_LIBS) | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
@@ -43,20 +43,38 @@ ci-equivalence:
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
 	  echo "threads: $(CI_THREADS)"; \
-	  echo "budget_wall_s: 900"; } > $(EQUIVALENCE_DIR)/job.yaml
-	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_EXE) --config job.yaml
+	  echo "budget_wall_s: 900"; } > $(1)/job.yaml
+	cd $$(readlink -f $(1)) && $(EQUIVALENCE_EXE) --config job.yaml
+endef
+
+EQUIVALENCE_DIR = $(CI_BUILD)/equivalence
+ci-equivalence:
+	$(call equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES))
+
+# crfd as it now stands against the RTL of release 1.0, through the netlist that CI placed;
+# the release's sources come from the repository's history, so a checkout without it fails here
+RELEASE_COMMIT = 6153582
+RELEASE_DIR = $(CI_BUILD)/release_equivalence
+ci-release-equivalence:
+	test "$(LEVEL)" = crfd
+	rm -rf $(RELEASE_DIR)/release
+	mkdir -p $(RELEASE_DIR)/release
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)/release
+	$(call equivalence,$(RELEASE_DIR)/check,$(addprefix $(RELEASE_DIR)/release/rtl/,$(notdir $(RTL_FILES))))
 
 # every run of the bench in four states, as the sign-off runs name them
-BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_LIST ?= tb/crfd_tb.f
+BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+BENCH_DEFINES = $(shell $(PYTHON) -c 'import json; print(" ".join(f"-D{k}={v}" for k, v in json.load(open("$(DESIGN_JSON)"))["bench"]["defines"].items()))')
+BENCH_SOURCES = $(RTL_FILES) sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv \
+  $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 bench-poppy:
 	@mkdir -p $(CI_BUILD)/bench
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | tr -d +); log=$(CI_BUILD)/bench/$$name.log; \
-	  if $(SIM_EXE) sim -f $(BENCH_LIST) --top $(BENCH_TOP) --seed 1 --threads $(CI_THREADS) --build-threads $(CI_THREADS) \
+	  if $(SIM_EXE) sim $(BENCH_DEFINES) $(BENCH_SOURCES) --top $(BENCH_TOP) --seed 1 --threads $(CI_THREADS) --build-threads $(CI_THREADS) \
 	      $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
 	    && [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "pass  $$name"; \

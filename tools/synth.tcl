@@ -6,7 +6,11 @@ foreach lib $::env(SYNTH_LIBS) {
 }
 set_dont_use $::env(SYNTH_DONT_USE)
 
-read_rtl -top crfd -parameter LANES=$::env(SYNTH_LANES) {*}$::env(SYNTH_RTL)
+set parameters {}
+foreach setting $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $setting
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 set_reset_inputs rst_n
 
 # registers pair by name with the RTL, so that equivalence and rtl checks can follow them
