@@ -1,5 +1,21 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
+
+# the level to build: crfd (8 lanes, release 1.0) or crfd16 (16 lanes); each builds in build/LEVEL
+LEVELS = crfd crfd16
+LEVEL ?= crfd
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+LEVEL_BUILD = $(CURDIR)/build/$(LEVEL)
+DESIGN_JSON = designs/$(LEVEL).json
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_OUT = build/signoff/$(LEVEL)
+# synthesis parameters of each level's top
+PARAMETERS_crfd = LANES=8
+PARAMETERS_crfd16 =
+LEVEL_PARAMETERS = $(PARAMETERS_$(LEVEL))
+RTL_FILES := $(sort $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 SIGNOFF_JOBS ?= 6
 # such as --record, or --release
 SIGNOFF_ARGS ?=
@@ -21,21 +37,21 @@ model-test:
 
 # the bench's runs as sign-off runs them, with the model's and units' own tests
 bench:
-	$(SIGNOFF) run signoff/crfd.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)-bench
 
 test: model-test unit bench
 
 # every level from a clean checkout to GDS, then the sign-off command, the project's own scripts and the hand-off views
 signoff: gds
-	$(SIGNOFF) run signoff/crfd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/crfd; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views check-lef check-models check-abutment || status=1; exit $$status
 
 # the layout picture of the README, from the final layout: make picture [PICTURE_SOURCE=folder] [PICTURE_PNG=file]
 PICTURE_SOURCE = $(FLOW_RESULTS)
 PICTURE_DEF = $(PICTURE_SOURCE)/6_final.def
-PICTURE_PNG = $(CURDIR)/doc/crfd_layout.png
-PICTURE_LOG = $(CURDIR)/build/picture.log
+PICTURE_PNG = $(CURDIR)/doc/$(LEVEL)_layout.png
+PICTURE_LOG = $(LEVEL_BUILD)/picture.log
 PICTURE_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
 picture:
 	mkdir -p $(dir $(PICTURE_PNG)) $(dir $(PICTURE_LOG))

@@ -1,9 +1,12 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
+# the level, crfd or crfd16, with its own settings
+LEVEL ?= crfd
 export PLATFORM = asap7
-export DESIGN_NAME = crfd
-export DESIGN_NICKNAME = crfd
+export DESIGN_NAME = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
+include $(FLOW_DIR)/$(LEVEL).mk
 
 # libraries: LVT cells, SLVT for repair, slow corner for setup and fast for hold
 export ASAP7_USE_VT = LVT SLVT
@@ -18,9 +21,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/crfd_flow.sdc
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/crfd_flow.sdc
 
-# floorplan
-export DIE_AREA = 0 0 324.00 164.16
-export CORE_AREA = 2.16 2.16 321.84 162.00
+# floorplan, with the outline in the level's settings
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/banks.tcl

@@ -1,10 +1,7 @@
-FLOW_BUILD = $(CURDIR)/build/flow
+FLOW_BUILD = $(LEVEL_BUILD)/flow
 FLOW_VARIANT ?= base
-FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/crfd/$(FLOW_VARIANT)
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
 FLOW_THREADS = 8
-
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-LANES ?= 8
 
 # the platform's list, and DFFHQx4, which has no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

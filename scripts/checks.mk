@@ -1,34 +1,37 @@
-CI_BUILD = $(CURDIR)/build/ci
+CI_BUILD = $(LEVEL_BUILD)/ci
 CI_THREADS = 8
 CI_FLOW = $(CI_BUILD)/flow
-CI_RESULTS = $(CI_FLOW)/results/asap7/crfd/$(FLOW_VARIANT)
+CI_RESULTS = $(CI_FLOW)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
 CI_STAGE = 3_3_place_gp
-CI_PLACED_DEF = $(CI_BUILD)/placed/crfd.def
-CI_PLACED_NETLIST = $(CI_BUILD)/placed/crfd.v
+CI_PLACED_DEF = $(CI_BUILD)/placed/$(LEVEL).def
+CI_PLACED_NETLIST = $(CI_BUILD)/placed/$(LEVEL).v
 
 KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
-FLOW_SETTINGS = flow/config.mk $(FLOW_HOME)/platforms/asap7/config.mk
+FLOW_SETTINGS = flow/config.mk flow/$(LEVEL).mk $(FLOW_HOME)/platforms/asap7/config.mk
 kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(foreach vt,LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
 
 .PHONY: ci-function ci-flow ci-early ci-floorplan \
   own-clock own-floorplan own-vt own-scan
 
-# every step in order; the first failure ends the run
-CI_STEPS = ci-function model-test unit ci-flow ci-layout-checks ci-equivalence ci-early ci-floorplan
+# every step in order, each as STEP@LEVEL or STEP alone; the first failure ends the run
+CI_STEPS = ci-function@crfd ci-function@crfd16 model-test unit \
+  ci-flow@crfd ci-layout-checks@crfd ci-equivalence@crfd ci-release-equivalence@crfd ci-early@crfd ci-floorplan@crfd \
+  ci-flow@crfd16 ci-layout-checks@crfd16 ci-equivalence@crfd16 ci-early@crfd16 ci-floorplan@crfd16
 ci:
-	@mkdir -p $(CI_BUILD)/logs
+	@mkdir -p build/ci-logs
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/logs/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "pass  $$step  $$(($$(date +%s) - start)) s"; \
+	for entry in $(CI_STEPS); do \
+	  step=$${entry%@*}; level=$$(echo $$entry | sed -n 's/.*@//p'); level=$${level:-$(LEVEL)}; \
+	  log=build/ci-logs/$$step-$$level.log; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory LEVEL=$$level $$step > $$log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  $$step  $$level  $$(($$(date +%s) - start)) s"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step  $$(($$(date +%s) - start)) s, see $(CI_BUILD)/logs/$$step.log"; \
-	    tail -30 $(CI_BUILD)/logs/$$step.log; \
+	    failed=$$((failed + 1)); echo "FAIL  $$step  $$level  $$(($$(date +%s) - start)) s, see $$log"; \
+	    tail -30 $$log; \
 	    break; \
 	  fi; \
 	done; \
@@ -37,7 +40,7 @@ ci:
 
 # function: the bench, its coverage and mutants, as the sign-off judges them
 ci-function:
-	$(SIGNOFF) run signoff/crfd.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-function
 
 # synthesis to global placement with the stitched chains, in a folder of its own
 ci-flow:
@@ -45,14 +48,14 @@ ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) synth flow-$(CI_STAGE)
 
 ci-early:
-	$(SIGNOFF) run signoff/crfd.toml --early $(CI_PLACED_DEF) -j $(CI_THREADS) --out build/signoff/ci-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-early
 
 ci-floorplan:
 	$(PYTHON) scripts/floorplan_check.py --def $(CI_PLACED_DEF) --utilization 45 50 --lef $(CHECK_LEFS) --config $(FLOW_SETTINGS) \
 	  > $(CI_BUILD)/floorplan.txt; status=$$?; cat $(CI_BUILD)/floorplan.txt; exit $$status
 
-# the project's own checks of the final layout, each with its report in build/checks/final
-OWN_REPORTS = $(CURDIR)/build/checks/final
+# the project's own checks of the final layout, each with its report in build/LEVEL/checks/final
+OWN_REPORTS = $(LEVEL_BUILD)/checks/final
 OWN_CHECKS = own-clock own-floorplan own-vt own-scan own-four-state
 own-checks:
 	@mkdir -p $(OWN_REPORTS)
@@ -95,6 +98,6 @@ own-scan:
 	mkdir -p $(OWN_REPORTS)
 	$(PYTHON) scripts/scan_shift.py --verilog $(FLOW_RESULTS)/6_final.v --lef $(CHECK_LEFS) \
 	  --liberty $(call kit_corner_libs,TT) --model sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv \
-	  --chain-report $(FLOW_BUILD)/reports/asap7/crfd/$(FLOW_VARIANT)/scan_chains.txt \
+	  --chain-report $(FLOW_BUILD)/reports/asap7/$(LEVEL)/$(FLOW_VARIANT)/scan_chains.txt \
 	  --out $(OWN_REPORTS)/scan --threads $(CI_THREADS) > $(OWN_REPORTS)/scan.txt; \
 	  status=$$?; cat $(OWN_REPORTS)/scan.txt; exit $$status

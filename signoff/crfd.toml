@@ -1,9 +1,9 @@
 include = "signoff/crfd.limits.toml"
-design = "design.json"
+design = "designs/crfd.json"
 
 [vars]
-synth = "build/flow/synth"
-layout = "build/flow/results/asap7/crfd/base"
+synth = "build/crfd/flow/synth"
+layout = "build/crfd/flow/results/asap7/crfd/base"
 
 [files]
 synth = "$synth/crfd.v"
@@ -29,7 +29,7 @@ stage = "layout"
 reason = "the scan chains are stitched by placement after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,upstream_frame=108"
 # the pass with upstream traffic alone
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"

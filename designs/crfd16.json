@@ -1,5 +1,5 @@
 {
-  "top": "crfd",
+  "top": "crfd16",
   "files": [
     "rtl/crfd_lse2.sv",
     "rtl/crfd_lane.sv",
@@ -12,7 +12,8 @@
     "rtl/crfd_emission.sv",
     "rtl/crfd_traceback.sv",
     "rtl/crfd_chain.sv",
-    "rtl/crfd.sv"
+    "rtl/crfd.sv",
+    "rtl/crfd16.sv"
   ],
   "inc": [],
   "clocks": [
@@ -38,7 +39,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +upstream_frame=60",
       "+test=lengths",
       "+test=backpressure",
       "+test=chain_reset",
@@ -49,8 +50,11 @@
       "+test=ties",
       "+test=random",
       "+test=random +seed=2",
-      "+test=workload +order=beat"
-    ]
+      "+test=workload +order=beat +upstream_frame=60"
+    ],
+    "defines": {
+      "CRFD_TOP": "crfd16"
+    }
   },
   "spec": "doc/spec.rst",
   "model": "model/crfd_model.py",
