@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CRFD_TOP
+`define CRFD_TOP crfd
+`endif
+
 module crfd_tb;
 
   localparam int MAX_CHUNKS = 1024;
@@ -34,9 +38,13 @@ module crfd_tb;
   localparam int UP_GREEDY = 3;
   localparam int UP_PACED = 4;
 
-  // seven upstream instances at 27 cycles a timestep, each one beat of four results every 108 cycles
-  localparam int PACE_FRAME = 4 * 27;
+  // seven upstream instances of the same grade, each one beat of four results a frame
   localparam int PACE_BEATS = 7;
+
+  // frame range of +upstream_frame
+  // a timestep takes twelve link beats over its three passes, so no grade is faster than 12 cycles a timestep
+  localparam int FRAME_MIN = 4 * 12;
+  localparam int FRAME_MAX = 4 * 64;
 
   // with the sink free, an upstream beat waits at most for the merge buffer's other beats and one own beat
   localparam int UPSTREAM_LATENCY = 4 + 7 + 1;
@@ -92,6 +100,7 @@ module crfd_tb;
   string test = "workload";
   string order = "step";
   int    seed = 1;
+  int    upstream_frame = 0;
   logic  clk = 1'b0;
 
   initial begin
@@ -115,7 +124,7 @@ module crfd_tb;
   logic [3:0]   chain_out_credit = 4'd8;
   wire  [7:0]   scan_out;
 
-  crfd dut (
+  `CRFD_TOP dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
@@ -278,7 +287,7 @@ module crfd_tb;
   int       latency_max = 0;
 
   // paced source
-  bit [PACE_FRAME-1:0] pace_mask = '0;
+  bit [FRAME_MAX-1:0] pace_mask = '0;
   int       pace_origin = 0;
   int       pace_backlog = 0;
   int       pace_waits = 0;
@@ -745,14 +754,14 @@ module crfd_tb;
   endtask
 
   // frame of the paced source, its beats at distinct random cycles
-  function automatic bit [PACE_FRAME-1:0] pace_draw();
-    bit [PACE_FRAME-1:0] mask;
+  function automatic bit [FRAME_MAX-1:0] pace_draw();
+    bit [FRAME_MAX-1:0] mask;
     int drawn;
     mask = '0;
     drawn = 0;
     while (drawn < PACE_BEATS) begin
       int offset;
-      offset = eng_pick(PACE_FRAME);
+      offset = eng_pick(upstream_frame);
       if (!mask[offset]) begin
         mask[offset] = 1'b1;
         drawn++;
@@ -773,7 +782,7 @@ module crfd_tb;
       UP_GREEDY: want = 1'b1;
       UP_PACED: begin
         int offset;
-        offset = (cycle - pace_origin) % PACE_FRAME;
+        offset = (cycle - pace_origin) % upstream_frame;
         if (offset == 0) pace_mask = pace_draw();
         if (pace_mask[offset]) pace_backlog++;
         want = pace_backlog > 0;
@@ -1157,7 +1166,7 @@ module crfd_tb;
 
     if (upstream) begin
       $display("workload: %0d upstream beats in %0d cycles, %0d every %0d cycles, %0d own beats sent in the cycle after an upstream beat, %0d cycles waited for credit",
-               up_sent - sent_before, cycles, PACE_BEATS, PACE_FRAME, merged_behind - merged_before, pace_waits);
+               up_sent - sent_before, cycles, PACE_BEATS, upstream_frame, merged_behind - merged_before, pace_waits);
     end
   endtask
 
@@ -1644,6 +1653,18 @@ module crfd_tb;
     void'($value$plusargs("order=%s", order));
     if (order == "beat") beat_order = 1'b1;
     else if (order != "step") fail($sformatf("unknown sender order %s", order));
+
+    // upstream pace, with no default
+    if ($value$plusargs("upstream_frame=%d", upstream_frame)) begin
+      if (upstream_frame < FRAME_MIN || upstream_frame > FRAME_MAX) begin
+        fail($sformatf("+upstream_frame=%0d outside %0d to %0d cycles", upstream_frame, FRAME_MIN, FRAME_MAX));
+        end_run();
+      end
+    end else if (test == "workload") begin
+      fail("the workload run needs +upstream_frame=N: the cycles in which the seven upstream instances place a beat each, four times the grade's limit of cycles a timestep");
+      end_run();
+    end
+
     seq_state = 32'h9e37_79b9 ^ seed;
     eng_state = 32'h7f4a_7c15 ^ (seed * 32'h0001_0003);
     if (seq_state == 0) seq_state = 1;

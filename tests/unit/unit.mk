@@ -69,7 +69,7 @@ unit-posterior-8: $(UNIT_BUILD)/posterior_8/tb $(UNIT_VECTORS)
 # the C++ is built without optimization, since the runs are short and the build dominates
 GATES_RTL := $(sort $(wildcard rtl/*.sv))
 GATES_SOURCES := sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv tb/crfd_tb.sv tests/unit/tb_crfd_gates.sv
-GATES_RUNS := test=workload test=reset_transfer test=chain_reset test=random
+GATES_RUNS := test=workload,upstream_frame=108 test=reset_transfer test=chain_reset test=random
 GATES_VERILATE := $(VERILATOR) --binary --timing --assert -j $(UNIT_JOBS) --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-TICKCOUNT \
   -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' --top-module tb_crfd_gates
@@ -98,20 +98,20 @@ unit-gates: $(UNIT_BUILD)/gates/obj/tb
 # a fault takes the patch of its own name unless FAULT_PATCH names another
 FAULTS := bank5_read_gate_open chain_drop_upstream chain_repeat_upstream chain_hold_upstream chain_hold_last \
   chain_stall_east column_gate_scan_low
-FAULT_RUN_bank5_read_gate_open := test=workload
+FAULT_RUN_bank5_read_gate_open := test=workload,upstream_frame=108
 FAULT_LINE_bank5_read_gate_open := u_bank\[5\].u_gates: read gate gave 1 edges, expected 0
-FAULT_RUN_chain_drop_upstream := test=workload
+FAULT_RUN_chain_drop_upstream := test=workload,upstream_frame=108
 FAULT_LINE_chain_drop_upstream := forwarded out of order, 1 older beats missing
-FAULT_RUN_chain_repeat_upstream := test=workload
+FAULT_RUN_chain_repeat_upstream := test=workload,upstream_frame=108
 FAULT_LINE_chain_repeat_upstream := forwarded twice
-FAULT_RUN_chain_hold_upstream := test=workload
+FAULT_RUN_chain_hold_upstream := test=workload,upstream_frame=108
 FAULT_LINE_chain_hold_upstream := left after [0-9]+ cycles with the sink free
 FAULT_PATCH_chain_hold_last := chain_hold_upstream
 FAULT_RUN_chain_hold_last := test=chain_reset
 FAULT_LINE_chain_hold_last := upstream beats never left on the east port
-FAULT_RUN_chain_stall_east := test=workload
+FAULT_RUN_chain_stall_east := test=workload,upstream_frame=108
 FAULT_LINE_chain_stall_east := the upstream source waited for credit
-FAULT_RUN_column_gate_scan_low := test=workload
+FAULT_RUN_column_gate_scan_low := test=workload,upstream_frame=108
 FAULT_LINE_column_gate_scan_low := u_column_store\.g_slot\[[01]\]\.g_set\[[01]\]\.g_group\[[0-7]\]\.u_gate\.u_shift: 0 gated edges with scan_en at 1
 
 fault_patch = $(or $(FAULT_PATCH_$(1)),$(1))
