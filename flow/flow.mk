@@ -6,7 +6,7 @@ FLOW_THREADS = 8
 # the platform's list, and DFFHQx4, which has no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: synth place route eco gds report
+.PHONY: synth place route eco gds report paths
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
@@ -30,4 +30,18 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl \
 gds: eco
 	$(LAYOUT_FLOW) finish
 	$(call layout_def,$(FLOW_RESULTS)/6_final)
+
+# worst paths by unit and loop stage at SS and FF, with the clock at the registers once the tree is built:
+# make paths STAGE=4_cts [MODE=func]
+PATHS_REPORT = $(FLOW_BUILD)/reports/$(FLOW_VARIANT)_$(STAGE)_$(MODE)
+paths:
+	mkdir -p $(FLOW_BUILD)/reports
+	for corner in slow fast; do STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_SDC=$(CURDIR)/constraints/crfd_$(MODE).sdc \
+	  STAGE_CORNER=$$corner $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit flow/report_paths.tcl \
+	  > $(PATHS_REPORT)_$${corner}_paths.txt 2>&1 || exit 1; \
+	  sed -n '/^stage/,$$p' $(PATHS_REPORT)_$${corner}_paths.txt; done
+	case $(STAGE) in 4_*|5_*|6_*) STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_SDC=$(CURDIR)/constraints/crfd_$(MODE).sdc \
+	  STAGE_CORNER=slow $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit flow/report_clock.tcl \
+	  > $(PATHS_REPORT)_slow_clock.txt 2>&1 && sed -n '/^corner/,$$p' $(PATHS_REPORT)_slow_clock.txt;; esac
+
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk

@@ -44,6 +44,9 @@ IGNORED_PINS = {"SI", "SE", "CLK", "clk"}
 
 def named_unit(name):
     levels = [re.sub(r"\[\d+\]$", "", level) for level in name.split(".")[:-1]]
+    # crfd16 holds crfd as u_crfd
+    if levels[:1] == ["u_crfd"]:
+        levels = levels[1:]
     for index, (_, prefix, _) in sorted(enumerate(UNITS), key=lambda item: -len(item[1][1])):
         depth = prefix.count(".") + 1
         if ".".join(levels[:depth]) == prefix:

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why).
+One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis.
 
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
 run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  overflow  DRC  cell area (um2)  cells   record
@@ -20,4 +20,5 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 11   8813fe8, clean      sign-off   +64                 0    +13.2          27        0    13,670           68,354  ``007-closure.rst``
 12   4a5d5da, release    sign-off   +64                 0    +13.2          27        0    13,670           68,354  ``008-release.rst``
 13   47fd4b6, route 0.9  sign-off   +77                 0    +11.4          9         0    13,689           68,354  ``009-placement-routability.rst``
+15   crfd16 trial        routing    +27.1               0    +15.0          34        \-   15,969           88,442  ``011-crfd16-trial.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
