@@ -1,7 +1,9 @@
 crfd specification
 ==================
 
-crfd decodes a 64-state CRF over read chunks of up to 128 timesteps, for a nanopore basecaller. It takes transition scores from a neural-network score engine over a 640-bit AXI4-Stream link, runs the forward, backward and Viterbi recursions, and sends a move, a base and an 8-bit quality for every timestep on a 64-bit result chain. It is hardened as one ASAP7 macro at 1.0 GHz with eight ``fakeram_256x128`` banks, and the chip places eight instances side by side, each behind its own score engine and joined to its neighbours by the chain.
+crfd decodes a 64-state CRF over read chunks of up to 128 timesteps, for a nanopore basecaller. It takes transition scores from a neural-network score engine over a 640-bit AXI4-Stream link, runs the forward, backward and Viterbi recursions, and sends a move, a base and an 8-bit quality for every timestep on a 64-bit result chain. It is hardened as one ASAP7 macro at 1.0 GHz with eight ``fakeram_256x128`` banks, and the chip places eight instances of one grade side by side, each behind its own score engine and joined to its neighbours by the chain.
+
+The block comes in two speed grades, which differ in the number of lanes and in the outline. Level ``crfd`` (8 lanes) is release 1.0, and level ``crfd16`` (16 lanes) is described under "Speed grade crfd16". Both grades give the same result bits for each chunk.
 
 The ports, beat formats, errors and reset are given in ``doc/interface.rst``. The Python model in ``model/`` is the reference for every bit of the chain output and follows this document.
 
@@ -110,7 +112,7 @@ Micro-architecture
 Lanes and windows
 ~~~~~~~~~~~~~~~~~
 
-The recurrence array has ``LANES`` lanes, set to 8 (see "Size and lane count"). A column is computed in ``W = 64 / LANES`` = 8 cycles, one group of 8 states a cycle, and lane ``l`` of group ``g`` computes state ``LANES*g + l`` in every pass. The groups of one column form a window. Windows start on a fixed grid of ``W`` cycles, and a slot may start a window when it has the four beats of its next timestep buffered and its previous window started at least ``2*W`` cycles before. When both slots are ready, the one whose timestep was complete first goes first. (Taking turns instead lets a slot whose beats wait at the head of the link hold the other back, and the two settle at 24 cycles a timestep.) A slot that has no complete timestep leaves its grid place empty, and the other slot may take it.
+The recurrence array has ``LANES`` lanes: 8 in ``crfd`` and 16 in ``crfd16`` (see "Size and lane count"). A column is computed in ``W = 64 / LANES`` cycles (8 in ``crfd``, 4 in ``crfd16``), one group of ``LANES`` states a cycle, and lane ``l`` of group ``g`` computes state ``LANES*g + l`` in every pass. The groups of one column form a window. Windows start on a fixed grid of ``W`` cycles, and a slot may start a window when it has the four beats of its next timestep buffered and its previous window started at least ``2*W`` cycles before. When both slots are ready, the one whose timestep was complete first goes first. (Taking turns instead lets a slot whose beats wait at the head of the link hold the other back, and in ``crfd`` the two settle at 24 cycles a timestep.) A slot that has no complete timestep leaves its grid place empty, and the other slot may take it.
 
 Recurrence loop
 ~~~~~~~~~~~~~~~
@@ -127,7 +129,7 @@ R4     ``U`` and the pointer select
 R5     subtract the offset, saturate, write the column store; P1 and P3 write the bank registers
 =====  ====================================================================================
 
-The last group of a column is read in window cycle ``W-1`` and the first group of the slot's next column in cycle ``2W``, after the last write at the end of cycle ``W+3``. At 8 lanes the first write of a column (cycle 4) comes before its last read (cycle 7), so each slot keeps two register sets of 64 values: a window reads one and writes the other, and the next window of the slot swaps them. (At 16 lanes one set per slot would serve as both columns.) The offset (the previous column's state 0) is latched in the cycle that group 0 is read. The first window of each pass reads zero for every state and uses a zero offset.
+The last group of a column is read in window cycle ``W-1`` and the first group of the slot's next column in cycle ``2W``, after the last write at the end of cycle ``W+3``. In ``crfd`` the first write of a column (cycle 4) comes before its last read (cycle 7), so each slot keeps two register sets of 64 values: a window reads one and writes the other, and the next window of the slot swaps them. In ``crfd16`` the first write comes after the last read, and each slot keeps one set (see "Windows and loop at 16 lanes"). The offset (the previous column's state 0) is latched in the cycle that group 0 is read. The first window of each pass reads zero for every state and uses a zero offset.
 
 Shuffles
 ~~~~~~~~
@@ -175,17 +177,17 @@ bank           pass       word
 3              traceback  at odd *t* and at *t* = T-1: the decoded class of *t* in ``[2:0]``, and for odd *t* that of *t-1* in ``[5:3]``; zero above
 =============  =========  =======================================================
 
-Group *g* of 8 states is bank *g*. The banks have no write mask, so every later use of a word writes it whole, and only once the forward value in it is dead. P2 reads ``A[t-1]`` while it writes the qualities of *t*, whose forward word was last read one timestep earlier. P3 and the traceback write words that P2 has finished with. A pointer word covers two groups and two timesteps, so P3 writes it in the R5 cycle of the odd group of an odd timestep (or of the last timestep), with the even group's pointers held one cycle and an even timestep's pointers held until the next. The traceback then reads two timesteps in one access, and the class word likewise holds a pair.
+In ``crfd`` group *g* of 8 states is bank *g*. In ``crfd16`` group *g* of 16 states is banks ``2g`` and ``2g+1``, which hold the same words (see "Banks at 16 lanes"). The banks have no write mask, so every later use of a word writes it whole, and only once the forward value in it is dead. P2 reads ``A[t-1]`` while it writes the qualities of *t*, whose forward word was last read one timestep earlier. P3 and the traceback write words that P2 has finished with. A pointer word covers 16 states and two timesteps, and P3 writes it at an odd timestep (or at the last timestep), with an even timestep's pointers held until the next. In ``crfd`` the 16 states are two groups, and the word is written in the R5 cycle of the odd group, with the even group's pointers held one cycle. In ``crfd16`` they are one group, and the word is written in that group's R5 cycle. The traceback then reads two timesteps in one access, and the class word likewise holds a pair.
 
 Bank cycles
 ~~~~~~~~~~~
 
-The passes use fixed bank cycles, relative to the R1 cycle of group *g*: a P1 or P3 write of group *g* is requested in its R5 cycle, and a P2 read of group *g* one cycle before its R1, so that the forward values meet the edge terms in R3. On the window grid two such requests to one bank never fall in one cycle: they would need two windows of one group 5 cycles apart. The qualities write, the traceback and the emission take the cycles that the passes leave free, in that order of priority. Each bank sees at most one pass access in eight cycles.
+The passes use fixed bank cycles, relative to the R1 cycle of group *g*: a P1 or P3 write of group *g* is requested in its R5 cycle, and a P2 read of group *g* one cycle before its R1, so that the forward values meet the edge terms in R3. On the window grid two such requests to one bank never fall in one cycle: they would need two windows of one group 5 cycles apart. The first read of a P2 window is decided in the cycle that decides the window, so in that cycle the banks of group 0 are kept from other requests whenever either slot is in P2. The qualities write, the traceback and the emission take the cycles that the passes leave free, in that order of priority. A window requests each bank at most once, so a bank sees at most one pass access for each grid place of ``W`` cycles, which is one in 8 cycles in ``crfd``.
 
 Posterior reduction
 ~~~~~~~~~~~~~~~~~~~
 
-In P2 the lanes' R1 registers hold the five edge terms of each lane. The posterior unit delays them one cycle, adds the forward values read from the banks in R3, reduces each class over the 8 lanes in three ``lse2`` levels, joins the trees of groups ``2j`` and ``2j+1`` into ``G[j]``, and accumulates the four ``G[j]`` of a window in order. It then forms ``Z``, the five ``R`` and the five qualities, and writes them to bank 1.
+In P2 the lanes' R1 registers hold the five edge terms of each lane. The posterior unit delays them one cycle, adds the forward values read from the banks in R3, and reduces each class over the group's lanes in a balanced tree in index order. In ``crfd`` the tree has three ``lse2`` levels over 8 lanes, and the trees of groups ``2j`` and ``2j+1`` are joined into ``G[j]``. In ``crfd16`` it has four levels over 16 lanes and gives ``G[g]`` directly. The unit accumulates the four ``G[j]`` of a window in order. It then forms ``Z``, the five ``R`` and the five qualities, and writes them to bank 1.
 
 Traceback and emission
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -205,24 +207,36 @@ Reset
 Throughput
 ----------
 
-Both slots run side by side, and a slot's windows stand idle only during its own traceback.
+Both slots run side by side. A slot's windows stand idle during its own traceback, and also during most of the other slot's, because the link delivers beats in the order sent. Once a tracing slot has buffered the first timestep of its next chunk, its next beat waits at the head of the link, and the other slot's beats wait behind it. The two walks of a chunk pair therefore count in series.
 
-============================================  ===================  =========  =========
-term                                          cycles, *T* = 128    8 lanes    16 lanes
-============================================  ===================  =========  =========
-P1, P2, P3                                    ``3 * 2W * T``       6144       3072
-traceback, two steps a cycle, with pipeline   ``T/2 + 8``          72         72
-pipeline drain and turnaround, three passes   about ``3*2W + 10``  58         34
-per timestep, two slots                                            24.5       12.4
-limit                                                              27         15
-============================================  ===================  =========  =========
+=============================================  ===================  ======  ======
+term                                           cycles, *T* = 128    crfd    crfd16
+=============================================  ===================  ======  ======
+P1, P2, P3, both slots side by side            ``3 * 2W * T``       6,144   3,072
+pipeline drain and turnaround, three passes    about ``3*2W + 10``  58      34
+two tracebacks in series, two steps a cycle    ``2 * (T/2 + 8)``    144     144
+chunk pair, ``2T`` timesteps                                        6,346   3,250
+per timestep                                                        24.8    12.7
+limit                                                               27      15
+=============================================  ===================  ======  ======
 
-Both slots together need four beats every ``2W`` cycles, one beat every two cycles at 8 lanes. A chain beat carries four results, so eight instances fill about 8% of the chain at its east end at 8 lanes. The margin covers gaps on the link, configuration beats and a slow chain.
+If the walks in ``crfd16`` overlapped the other slot's windows (see "Traceback and emission at 16 lanes"), each would take about ``T + 8`` cycles, and the chunk pair 3,378 cycles, 13.2 a timestep.
+
+Each slot needs the four beats of a timestep every ``2W`` cycles, so both slots together need four beats every ``W`` cycles: one beat every two cycles in ``crfd`` and one a cycle in ``crfd16``. A chain beat carries four results, so eight instances fill about 8% of the chain at its east end in ``crfd`` and about 16% in ``crfd16``. The margin covers gaps on the link, configuration beats and a slow chain.
+
+The workload run of the testbench (see "Verification") measures the figure behind the traffic of seven upstream instances:
+
+=======  ==============  ==================  ====================================================
+level    upstream frame  cycles a timestep   run
+=======  ==============  ==================  ====================================================
+crfd     108 cycles      24.80               run 12, ``runs/008-release.rst``
+crfd16   60 cycles       12.81               run 14, ``runs/010-crfd16-bench.rst``
+=======  ==============  ==================  ====================================================
 
 Size and lane count
 -------------------
 
-``LANES`` is the sizing parameter of ``crfd``. The first synthesis (slow corner, scan flops not yet swapped) counted the design at both lane counts:
+``LANES`` is the sizing parameter of ``crfd``. The first synthesis of the complete RTL (slow corner, scan flops not yet swapped) counted the design at both lane counts:
 
 =======  ======  =========  ==================
 lanes    cells   registers  cell area (um2)
@@ -231,12 +245,14 @@ lanes    cells   registers  cell area (um2)
 8        68,963  19,213     22,067
 =======  ======  =========  ==================
 
-The requirements' size is about 50,000 cells, and 8 lanes lie nearer to it, so ``LANES`` is 8. The throughput limit follows the lane count and is 27 cycles a timestep. Registers dominate both counts: the timestep buffers (5,200), the posterior unit, the bank registers (2,100) and the column store (4,100 at 8 lanes, with two sets).
+The requirements' size is about 50,000 cells, and 8 lanes lie nearer to it, so release 1.0 (``crfd``) has 8 lanes. Its throughput limit follows the lane count and is 27 cycles a timestep. The specification's own throughput of at most 15 cycles a timestep (about 67 M timesteps a second at 1.0 GHz) needs 16 lanes, which level ``crfd16`` provides. Registers dominate both counts: the timestep buffers (5,200), the posterior unit, the bank registers (2,100) and the column store (4,100 at 8 lanes, with two sets). The counts of the current RTL are given under "Size and trial outline".
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6153582, with ``LANES`` = 8. The outline is frozen with it: a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), 2.16 um inside the die on every side. A later change of the RTL needs a reason from a report, a review or a failing test.
+The RTL of release 1.0 (``crfd``, ``LANES`` = 8) is frozen at commit 6153582. The outline is frozen with it: a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), 2.16 um inside the die on every side. A later change of the RTL needs a reason from a report, a review or a failing test.
+
+A change of the RTL for 16 lanes must leave ``crfd`` logically equal to the RTL of commit 6153582. CI checks this with the equivalence check between the placed netlist of ``crfd`` and that RTL. If the netlist or layout of ``crfd`` changes all the same, ``crfd`` is signed off again before the next release. The outline of ``crfd16`` is a trial until its RTL is frozen, and it is then derived again from the synthesis of the frozen RTL.
 
 Floorplan
 ---------
@@ -247,17 +263,17 @@ The outline is a rectangle of about 2:1, long side east-west, with the standard 
 
   north  rst_n, scan ..............................................................
          [0]>[2]>[4]>[6]>   posterior   lanes   column store   <[1]<[3]<[5]<[7]
-  west   chain_in   -------------------- lanes 0..7 --------------------   chain_out  east
+  west   chain_in   ---------------- lanes 0..LANES-1 ----------------   chain_out  east
   south  clk  ingress, timestep buffers, score pins under their lanes ....................
 
-The banks stand upright along the north edge, the even banks from the west edge of the core and the odd banks up to its east edge, so that the gap between the two groups (137 um between banks 6 and 1) is as wide as the outline allows. Every bank turns its pin edge towards that gap (``>`` and ``<`` above), with a pin channel of its own at least 6 um wide, because everything that the banks read and write lies between the groups or below them. A pin edge turned away from the gap sends the bank's own data across the bank on M6, the only horizontal layer that the banks leave free, and the global router then overflowed over the innermost banks (1,763 gcell edges at the stock capacity, in the layout of commit 479502e). The data of an outer bank still crosses the banks between it and the gap: about 620 nets cross bank 1 on M6, against 841 tracks there that the global router can use. Every lane writes each bank in turn (group *g* is bank *g*), so the bank order within a group is free. The score pins are spread along the south edge under the lanes that read them. The chain pins sit at the lanes' height, each at the same offset and layer on the west and east edges, so that abutted copies join without routing. Signals route on M7 and below.
+The banks stand upright along the north edge, the even banks from the west edge of the core and the odd banks up to its east edge, so that the gap between the two groups (137 um between banks 6 and 1 in ``crfd``, 153 um in ``crfd16``) is as wide as the outline allows. Every bank turns its pin edge towards that gap (``>`` and ``<`` above), with a pin channel of its own at least 6 um wide, because everything that the banks read and write lies between the groups or below them. A pin edge turned away from the gap sends the bank's own data across the bank on M6, the only horizontal layer that the banks leave free, and the global router then overflowed over the innermost banks (1,763 gcell edges at the stock capacity, in the layout of commit 479502e). The data of an outer bank still crosses the banks between it and the gap: in the layout of ``crfd`` about 620 nets cross bank 1 on M6, against 841 tracks there that the global router can use. In ``crfd`` every lane writes each bank in turn (group *g* is bank *g*), and in ``crfd16`` each lane writes the four banks of the west or the east bank group in turn (see "Floorplan at 16 lanes"), so the bank order within a group is free at both grades. The score pins are spread along the south edge under the lanes that read them. The chain pins sit at the lanes' height, each at the same offset and layer on the west and east edges, so that abutted copies join without routing. Signals route on M7 and below.
 
 Clocking
 --------
 
 There is one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz in scan shift. All flops are scan flops, in eight chains stitched by placement. The kit's scan flop has no asynchronous reset, so the reset is synchronous everywhere. Clock gates are instantiated through ``crfd_clock_gate``, whose test enable is ``scan_en``, for every bank and for the column store, timestep buffers and idle pipeline stages.
 
-The slow-corner budget of a loop stage is 1000 ps, less 30 ps of setup uncertainty, up to 80 ps of skew, about 110 ps of scan flop overhead and 5% derate: about 720 ps of logic and wire. A pairwise log-sum-exp is estimated at 550 ps there. R1 carries the operand select across the whole lane row.
+The slow-corner budget of a loop stage is 1000 ps, less 30 ps of setup uncertainty, up to 80 ps of skew, about 110 ps of scan flop overhead and 5% derate: about 720 ps of logic and wire. A pairwise log-sum-exp is estimated at 550 ps there. R1 carries the operand select across the whole lane row. The table below holds for both grades.
 
 =====================  ================================================================
 item                   value
@@ -277,11 +293,169 @@ skew                   80 ps over all registers, 70 ps between the west and east
 
 The insertion delay window is judged at SS, the corner of setup sign-off. The requirements give it without a corner, and the tree of about 325 ps at SS gives about 245 ps at TT and 200 ps at FF, so one window cannot hold at every corner. The port budgets are counted from the mean clock arrival at the port registers at each corner, so the port timing does not rest on the window at TT and FF, where the clock report gives the insertion delay without judging it.
 
+Speed grade crfd16
+------------------
+
+Level ``crfd16`` is the top module ``crfd16`` (``rtl/crfd16.sv``), which instantiates ``crfd`` with ``LANES`` = 16. It has the ports, pin edges, clock, modes, port budgets, insertion delay window, skew limits, threshold voltages, routing layers and IR drop limit of ``crfd``, and an outline of its own.
+
+Each view of the grade carries the name ``crfd16``: the module, the LEF macro, the Liberty cell, the GDS top cell and the netlist. The synthesized netlist is flat. It defines module ``crfd16`` alone and no module that the netlist of ``crfd`` defines, and a chip can read the views of both grades at once. The chip places eight instances of one grade in a row, and a chain pin of ``crfd16`` need only match the same pin of another ``crfd16``.
+
+Windows and loop at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``W`` = 4 a window reads one group of 16 states a cycle, and a slot starts a window at most every ``2W`` = 8 cycles. The cycles of one window, counted from the R1 cycle of group 0, are:
+
+==============================================  ==============  ==============
+event                                           crfd            crfd16
+==============================================  ==============  ==============
+window decided (grid cycle ``W-1``)             -1              -1
+group *g* read (R1)                             *g* = 0 to 7    *g* = 0 to 3
+offset latched                                  0               0
+group *g* written (end of R5)                   4 to 11         4 to 7
+first write against last read                   4 before 7      4 after 3
+group 0 of the slot's next column read          16              8
+spare cycles before that read                   4               0
+==============================================  ==============  ==============
+
+In P1 and P3 group 0 of the next column reads states 0 to 3, 16 to 19, 32 to 35 and 48 to 51, which lie in all four groups, and in P2 it reads every state. It needs the last group of the previous column, which is written at the end of cycle 7 and read in cycle 8. The loop R1 to R5 fits with no spare cycle. A long path in R1 to R5 must be fixed by moving work between stages or by placement, because a sixth stage would write the last group at the end of cycle 8, after the read that needs it.
+
+The first write of a window (end of cycle 4) comes after its last read (cycle 3), and one register set per slot serves as both columns (``SETS`` = 1 in ``crfd_column_store`` and ``crfd_sequencer``). A window reads the whole previous column in cycles 0 to 3 and overwrites group *g* at the end of cycle ``4+g``. The offset, state 0 of the previous column, is latched in cycle 0, before the write of group 0 overwrites state 0, and is used in R5 in cycles 4 to 7. The traceback's argmax reads the slot's single set.
+
+=================================  ===================  ===================
+column store                       crfd                 crfd16
+=================================  ===================  ===================
+register sets per slot             2                    1
+column registers, both slots       4,096                2,048
+offset registers, both slots       32                   32
+clock gates (slot, set, group)     32                   8
+set that a window reads            alternates           the only set
+=================================  ===================  ===================
+
+Banks at 16 lanes
+~~~~~~~~~~~~~~~~~
+
+Group *g* of 16 states uses banks ``2g`` and ``2g+1``. Lanes 0 to 7 write the even bank and lanes 8 to 15 the odd bank, lane *l* in ``[16*(l mod 8) +: 16]``. Bank *b* then holds states ``8b`` to ``8b+7`` as in ``crfd``, and the memory map is the same at both grades. A P2 read of group *g* takes both banks in one cycle and gives the group's 16 forward values. The pointer word of bank ``2g`` covers group *g* alone. P3 writes it from the group's 16 pointers in the group's R5 cycle, and unlike in ``crfd`` no pointers of an even group are held.
+
+The bank cycles of a window, counted from the R1 cycle of group 0, are:
+
+=====  ===========  =======  ===  ========  ===========
+group  banks        P2 read  R1   P1 write  P3 write
+=====  ===========  =======  ===  ========  ===========
+0      0 and 1      -1       0    4         4, bank 0
+1      2 and 3      0        1    5         5, bank 2
+2      4 and 5      1        2    6         6, bank 4
+3      6 and 7      2        3    7         7, bank 6
+=====  ===========  =======  ===  ========  ===========
+
+P3 writes only at odd *t* and at *t* = T-1, and P2 reads nothing at *t* = 0. A write of group *g* by a window that starts in cycle *S* falls in cycle ``S+4+g``, and a P2 read of group *g* by a window that starts in cycle *S'* falls in cycle ``S'+g-1``. The two meet only for ``S' = S+5``, which the grid of 4 cycles excludes, so no pass write meets a P2 read on one bank. Two writes, or two reads, of one bank could fall in one cycle only within a single window, which requests each bank once. A bank sees at most one pass access for each window, that is at most two in 8 cycles, against one in ``crfd``.
+
+Posterior reduction at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Group *g* holds predecessors ``16*g`` to ``16*g+15``, the terms of ``G[g]``. The posterior unit reduces each class over the 16 lanes in four ``lse2`` levels, in pairs in index order, which is the tree of "Posteriors and quality" itself, and it joins no group trees. It accumulates the four ``G[j]`` in order as in ``crfd``. The qualities of a window come 11 cycles after the edge terms of its last group at both grades.
+
+=========================================  ============  ============
+posterior unit                             crfd          crfd16
+=========================================  ============  ============
+edge terms a cycle                         8 x 5         16 x 5
+tree levels                                3             4
+join of groups ``2j`` and ``2j+1``         1 level       none
+``lse2`` in trees and joins, five classes  40            75
+=========================================  ============  ============
+
+Traceback and emission at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The traceback and emission units have no lane parameter and work as in ``crfd``. The argmax reads the slot's last column eight states a cycle from the cycle after group 0 is written, which keeps it behind the column writes at both grades. The walk reads the four pointer words at ``{slot, t}`` and takes two timesteps a cycle, one unit serves both slots, and the emission reads banks 1 and 3.
+
+Both units take the bank cycles that the passes leave free. A read of the walk needs banks 0, 2, 4 and 6 in one cycle, and a window holds one of them in each of four cycles (cycles 4 to 7 for a P1 or P3 write, -1 to 2 for a P2 read). While the other slot's windows run, a walk in ``crfd16`` gets about four reads in 8 cycles and advances about one step a cycle. In ``crfd`` a window holds them in four of its 16 cycles.
+
+Score link at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot buffers one timestep. The buffer is released in the R1 cycle of the window's last group (cycle ``W-1`` = 3), and the slot's next window is decided in cycle ``2W-1`` = 7, so the four beats of its next timestep must reach the buffer in cycles 3 to 7. The other slot's window, one grid place later, takes its beats in cycles 7 to 11. The link has no idle cycle during the passes, and a beat that comes late delays its slot's window by at least one grid place of 4 cycles. The sender's order of the interface, with the four beats of a timestep back to back and the slots alternating by timestep, meets this rate.
+
+The link alone bounds both grades at 12.0 cycles a timestep. A chunk of length *T* crosses the link three times as ``4*T`` beats, which makes 12 beats a timestep, and the link takes at most one beat a cycle. In ``crfd16`` the passes ask for exactly that rate, ``3 * 2W`` = 24 cycles a timestep in each of two slots. Each cycle in which the link stands still, during a walk, a drain or a configuration beat, adds to the time of a chunk pair (see "Throughput").
+
+Size and trial outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the current RTL (slow-corner LVT libraries, registers kept by name, scan flops not yet swapped, banks included) gives the counts below. Those of "Size and lane count" come from an older RTL and stand as the record of the lane-count decision.
+
+=======  ======  =========  ===============
+level    cells   registers  cell area (um2)
+=======  ======  =========  ===============
+crfd     68,362  18,907     21,945.5
+crfd16   88,442  20,122     24,098.0
+=======  ======  =========  ===============
+
+The registers, counted by unit from their names in the two netlists:
+
+=========================================  ======  ======
+unit                                       crfd    crfd16
+=========================================  ======  ======
+ingress (input queue, timestep buffers)    6,754   6,754
+column store                               4,128   2,080
+lanes                                      1,544   3,088
+posterior unit                             2,540   4,295
+bank wrappers                              2,136   2,136
+sequencer                                  629     593
+traceback and emission                     513     513
+result chain                               662     662
+internal reset                             1       1
+total                                      18,907  20,122
+=========================================  ======  ======
+
+The trial outline of ``crfd16`` is derived from the synthesized area, as that of ``crfd`` was, and not from the cell count. The scan flop ``SDFHx1`` (0.3645 um2) is 0.0729 um2 larger than ``DFFHQNx1`` (0.2916 um2), the flop that synthesis maps. At the floorplan of ``crfd`` the standard cells came to 12,530 um2, against 12,088 um2 from synthesis at scan size. The difference of 442 um2 (tap, tie and other cells that the flow adds) is 0.87% of the core of ``crfd``, and the same share of the core is taken here.
+
+==================================================  ==============
+step                                                area (um2)
+==================================================  ==============
+cell area from synthesis, banks included            24,098.0
+banks, 8 x 16.72 x 84 um                            11,235.8
+standard cells from synthesis                       12,862.2
+scan flops, 20,122 registers x 0.0729 um2           1,466.9
+standard cells at scan size                         14,329.1
+standard cells at scan size and banks               25,564.9
+core at 46%: 25,564.9 / (0.46 - 0.0087)             about 56,650
+==================================================  ==============
+
+At 2:1 that core is about 336 by 168 um. Snapped to the placement grid (0.432 um in x, rows of 0.27 um), the trial core is 336.528 by 168.21 um, 2.16 um inside the die on every side. The standard cells at scan size, the cells that the flow adds and the banks fill 46.0% of it.
+
+=============  ==================================  ==================================
+outline        crfd, frozen                        crfd16, trial
+=============  ==================================  ==================================
+core           319.68 x 159.84 um (51,098 um2)     336.528 x 168.21 um (56,607 um2)
+die            324.00 x 164.16 um (53,188 um2)     340.848 x 172.53 um (58,807 um2)
+die aspect     1.97                                1.98
+=============  ==================================  ==================================
+
+The outline of ``crfd16`` is frozen later, from the synthesis of its RTL as frozen, because the RTL changes for the grade move the area.
+
+Floorplan at 16 lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan scripts are the same for both levels and find the outline, the banks and the pins by query. The floorplan of "Floorplan" then reads as follows at 16 lanes:
+
+- The bank groups stand at the core's west and east edges with their pin edges towards the gap.
+- Lanes 0 to 15 stand in index order from west to east above the ingress. Lanes 0 to 7 write the even banks of the west group, and lanes 8 to 15 the odd banks of the east group.
+- Score field *l* lies on the south edge in the *l*-th sixteenth, under lane *l*, which reads it in P1 and P3.
+- The column store stands above the lanes in the gap, and the posterior unit and the traceback beside the banks that they read.
+- The chain pins lie at the lanes' height, at identical offsets on the west and east edges, between 10 um above the core's south edge and 10 um below the banks.
+- ``clk`` is at the southwest corner, and ``rst_n`` and the scan pins are in the middle of the north edge.
+
+R1 carries the operand select across a row of 16 lanes. The shuffle fans out to 80 lane operands (16 lanes x 5), and the 640-bit score bus reaches all 16 lanes.
+
+Clock at 16 lanes
+~~~~~~~~~~~~~~~~~
+
+The clock requirements of "Clocking" hold unchanged. The tree must keep each score and chain port register between 280 and 350 ps at SS on a core 16.85 um wider and 8.37 um taller than that of ``crfd``, and it clocks 6% more registers. ``clk`` enters at the southwest corner, and the east chain registers, the port registers farthest from it, lie about 17 um farther east than in ``crfd``. The upper bound is the one at risk. On the final layout of ``crfd`` the port registers' arrivals at SS were 295.4 to 313.2 ps (crfd integration notes, "Insertion delay"), and a wider placement of the same netlist built a tree three levels deeper, whose port registers reached 346.9 ps (run record "Placement for routability").
+
 Verification
 ------------
 
-The Python model is the reference and defines every bit of the chain output from the score link input. The self-checking testbench compares every chain beat with vectors that the model writes, and one of its runs is the sustained workload that gives throughput and the activity for power.
+The Python model is the reference and defines every bit of the chain output from the score link input. The self-checking testbench compares every chain beat with vectors that the model writes, and one of its runs is the sustained workload that gives throughput and the activity for power. One testbench serves both grades. It instantiates the level's top, which a define in each level's design description chooses, and nothing else in it depends on the lane count.
 
-Every instance but the first runs behind upstream traffic, and the workload run (``+test=workload``) sends the workload case twice, with that traffic and without it. In the first pass the west port carries the beats of seven upstream instances at the throughput limit. An instance at 27 cycles a timestep sends one result beat every 108 cycles, so the testbench places seven beats in every frame of 108 cycles, at random cycles of the frame, as the credit rule allows. Every upstream beat must leave the east port unchanged and in the order placed, the instance's own beats must follow the merge rule and still match the model's vectors in order per slot, no beat may be lost or repeated, and the upstream source must never wait for credit. This pass gives the figure ``cycles_per_timestep`` and its window, ``workload_from_ns`` to ``workload_to_ns``, from the first beat taken on the score link to the last result beat. In the second pass the west port stays idle, and the figure is ``cycles_per_timestep_no_upstream``.
+Every instance but the first runs behind upstream traffic, and the workload run (``+test=workload``) sends the workload case twice, with that traffic and without it. In the first pass the west port carries the beats of seven upstream instances of the same grade at its throughput limit. An instance at the limit of *L* cycles a timestep sends one result beat every ``4*L`` cycles, so the testbench places seven beats in every frame of ``4*L`` cycles, at random cycles of the frame, as the credit rule allows. The frame is the run setting ``+upstream_frame=N``, which each level's design description gives: 108 cycles for ``crfd`` and 60 for ``crfd16``. It must lie between 48 and 256 cycles, and the workload run fails without it. Every upstream beat must leave the east port unchanged and in the order placed, the instance's own beats must follow the merge rule and still match the model's vectors in order per slot, no beat may be lost or repeated, and the upstream source must never wait for credit. This pass gives the figure ``cycles_per_timestep`` and its window, ``workload_from_ns`` to ``workload_to_ns``, from the first beat taken on the score link to the last result beat. In the second pass the west port stays idle, and the figure is ``cycles_per_timestep_no_upstream``.
 
-The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. A second checker is bound into every clock gate of the block (91 gates). The bench holds ``scan_en`` at 1 for three rising edges of the first reset, when every gate's own enable is 0, and each gate must pass each of those edges. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.
+The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. The bench is built on ``crfd``. A second checker is bound into every clock gate of the block (91 gates, against 67 in ``crfd16``). The bench holds ``scan_en`` at 1 for three rising edges of the first reset, when every gate's own enable is 0, and each gate must pass each of those edges. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.
