@@ -10,6 +10,13 @@ VIEWS = $(addprefix $(VIEWS_DIR)/crfd,.gds .lef .v .spef .sdc $(foreach corner,$
 
 .PHONY: views check-models check-abutment
 
+# the views and their checks still carry the name crfd, so they serve that level alone until crfd16 is routed
+ifneq ($(LEVEL),crfd)
+ifneq ($(filter views check-models check-abutment check-views-load check-lef,$(MAKECMDGOALS)),)
+$(error no hand-off views of $(LEVEL) yet: they come with its routed layout)
+endif
+endif
+
 # hand-off views of the final layout
 views: $(VIEWS)
 	ls -l $(VIEWS)
