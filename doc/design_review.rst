@@ -94,3 +94,63 @@ clock gates in shift              closed  the white-box bench holds ``scan_en`` 
 layout picture, clock report      closed  ``flow/picture.py``; the clock report prints SS, TT and FF and
                                           judges the window at SS, as ``doc/spec.rst`` says
 ================================  ======  ==================================================================
+
+Speed grade crfd16
+------------------
+
+The plan of the 16-lane grade was reviewed in the same way, by working cases at 16 lanes through it (C1 to C5),
+and the grade's section of the specification was then given, with the requirements alone, to a reviewer who had
+no part in it (D1 onwards).
+
+========  ========  ==========================================================  ==========================================================  ==========================================
+id        severity  failing case                                                fix                                                         covered by
+========  ========  ==========================================================  ==========================================================  ==========================================
+C1        medium    Both slots end P3 four cycles apart and one traceback       The throughput table counts both walks in series, 12.7      ``FIGURE cycles_per_timestep`` of level
+                    unit walks them one after the other, while the other        cycles a timestep at *T* = 128 and two steps a cycle.       ``crfd16``: 12.81 (run 14,
+                    slot's beats wait on the shared link. A table that counts                                                               ``runs/010-crfd16-bench.rst``)
+                    one walk (12.4) is too low.
+C2        medium    One column-store set a slot, adopted after the outline is   A trial outline serves the placed trial. The outline that   the floorplan check at the trial: 45.97%
+                    frozen, removes about 2,000 flops and leaves the frozen     is frozen comes from the synthesis of the grade's RTL as    (run 15); the frozen outline stays open
+                    core at 44.5 to 44.9%.                                      frozen.                                                     until the grade's RTL freeze
+C3        medium    A loop path moved between stages in ``crfd_lane`` changes   ``crfd`` stays equal to the RTL of release 1.0, proved in   CI step ``ci-release-equivalence``; its bad
+                    the 8-lane netlist too, and ``make signoff`` no longer      CI; a change that moves ``crfd``'s netlist or layout all    input (one credit less on the west port)
+                    rebuilds release 1.0.                                       the same means ``crfd`` is signed off again.                ends with a counterexample
+C4        medium    Both grades as top ``crfd`` give the chip two LEF macros,   Top module ``crfd16`` around the same RTL; every view of    both synthesized netlists are flat and
+                    Liberty cells, GDS cells and netlists of one name.          the grade is named ``crfd16``, and its netlist shares no    define one module each, ``crfd`` and
+                                                                                module name with that of ``crfd``.                          ``crfd16``; the joint check of both grades'
+                                                                                                                                            views stays open until ``crfd16`` has views
+C5        low       The 8-lane throughput row is 24.76, not 24.9, and scaling   The outline is derived from the synthesized areas.          the derivation of "Size and trial outline"
+                    cell area by cell count overstates the 16-lane core                                                                     in ``doc/spec.rst``; the trial's floorplan
+                    (345 by 172 um would start near 43.5%).                                                                                 check (run 15)
+D1        medium    The 15-cycle limit fails for short chunks by the            The limit is stated for back-to-back pairs of full chunks   ``FIGURE cycles_per_timestep`` of run
+                    specification's own formula (a pair of chunks of 8 takes    of 128 timesteps, with the formula for any *T* and the      ``workload``: 12.81 (run 14)
+                    about 15.6 cycles a timestep), and the workload case that   lengths from which it holds; the workload case is
+                    measures it was not defined.                                defined (eight chunks of 128, slots alternating).
+D2        medium    The window's bound of 350 ps at the port registers has no   Open. The trial confirms it: 370 to 376 ps, and 350 to 355  the clock report of run 15 and its
+                    shown margin at the larger outline: a wider placement of    with clustered sinks. The tree of the larger outline is     variant (``runs/011-crfd16-trial.rst``)
+                    ``crfd`` already reached 346.9 ps.                          work of the layout's closure.
+D3        medium    The white-box test of the clock gates builds ``crfd``       Open: the white-box bench is to take the level's top like   none yet
+                    alone, so the 8 column-store gates of ``crfd16`` and its    the testbench, with 91 gates for ``crfd`` and 67 for
+                    denser bank traffic are never checked.                      ``crfd16``.
+D4        low       The interface gave the link rate of ``crfd`` alone (a beat  The interface names both grades and gives their rates.      the workload run of each level
+                    every two cycles); a sender sized to it gives about 24
+                    cycles a timestep at ``crfd16``.
+D5        low       A walk while the other slot is in P2 gets three bank        The walk rate is given per pass of the other slot, and      ``FIGURE cycles_per_timestep``, 12.81
+                    cycles in 8, not four, and the figure of 3,378 cycles       the 3,378 figure is gone.                                   against the table's 12.7
+                    added walks that the other slot's windows would hide.
+D6        low       The text had the emission read bank 3 at ``{slot, t}``,     The text gives the word of the pair, as the RTL reads it.   every bench run (results of even
+                    but the class of an even *t* below T-1 is in the word of                                                                timesteps)
+                    *t+1*; word 0 of a chunk of 4 holds forward values.
+D7        low       The P1 rule "or when that chunk is shorter than *t*" lets   "or when that chunk has no timestep *t*".                   run ``backpressure`` (128, 1, 1, 128)
+                    a chunk of 5 hold back the next chunk's P1 at *t* = 5
+                    until its emission ends.
+D8        low       The interface said every register is cleared by reset, but  The interface lists them as the exception, harmless since   the four-state reset simulation (no
+                    each bank's address, write enable and write data            the chip enable register is cleared.                        control output unknown after reset)
+                    registers are gated by requests alone and hold through a
+                    reset.
+D9        low       Utilization was defined two ways, with and without the      One definition: every cell of the floorplan and the banks   the floorplan check: 45.97% (run 15)
+                    cells that the flow adds (45.16% or 46.0% for the trial).   over the core, as the floorplan check counts them.
+D10       low       The insertion window named score and chain port registers   Not changed: the reset register is a port register of the   sign-off ``clocks`` (``crfd``: port
+                    only; the reset register samples a port too.                sign-off's clock check, which holds every port path's       registers within 10.0 ps)
+                                                                                registers within 30 ps of the mean arrival.
+========  ========  ==========================================================  ==========================================================  ==========================================

@@ -1,7 +1,7 @@
 crfd interface
 ==============
 
-This is what an instance of ``crfd`` shows at its ports. A testbench can be written from it and from the arithmetic in the specification (``doc/spec.rst``). Every port is synchronous to the rising edge of ``clk``. Edges are counted as E\ :sub:`k`, and cycle *k* is the time between E\ :sub:`k` and E\ :sub:`k+1`. A value "sampled at E\ :sub:`k`" is the value held during cycle *k-1*.
+This is what an instance of ``crfd`` or of its 16-lane grade ``crfd16`` shows at its ports. Both grades have the same ports, formats, credit rule and reset, and differ only in how fast they take score beats and send results. A testbench can be written from it and from the arithmetic in the specification (``doc/spec.rst``). Every port is synchronous to the rising edge of ``clk``. Edges are counted as E\ :sub:`k`, and cycle *k* is the time between E\ :sub:`k` and E\ :sub:`k+1`. A value "sampled at E\ :sub:`k`" is the value held during cycle *k-1*.
 
 Ports
 -----
@@ -52,7 +52,7 @@ P3     0, 1, ..., T-1                   beat 0, 1, 2, 3
 
 ``score_tlast`` is 1 on the last beat of each pass (beat 3 of the pass's last timestep) and 0 on every other score beat.
 
-To reach the stated throughput, the sender offers a beat in every cycle while both slots are in a pass (the block takes about one beat every two cycles then), sends the four beats of a timestep back to back, and alternates the slots timestep by timestep while both are active. Any other order gives the same results, only slower.
+To reach the stated throughput, the sender offers a beat in every cycle while both slots are in a pass (the block takes about one beat every two cycles then in ``crfd``, and one beat every cycle in ``crfd16``), sends the four beats of a timestep back to back, and alternates the slots timestep by timestep while both are active. Any other order gives the same results, only slower.
 
 Configuration beats
 ~~~~~~~~~~~~~~~~~~~
@@ -165,7 +165,7 @@ A sender may place a new beat on the wire at edge E\ :sub:`k` only if the credit
 Reset
 -----
 
-``rst_n`` is sampled at every edge into the internal reset register. Let E\ :sub:`a` be the first edge at which ``rst_n`` is sampled 0 and E\ :sub:`b` the first edge after it at which it is sampled 1. The internal reset is asserted in cycles *a* to *b-1*, and every register of the block is cleared at edges E\ :sub:`a+1` to E\ :sub:`b`. The SRAM contents are not cleared and need not be.
+``rst_n`` is sampled at every edge into the internal reset register. Let E\ :sub:`a` be the first edge at which ``rst_n`` is sampled 0 and E\ :sub:`b` the first edge after it at which it is sampled 1. The internal reset is asserted in cycles *a* to *b-1*, and every register of the block is cleared at edges E\ :sub:`a+1` to E\ :sub:`b`, except the address, write enable and write data registers of each bank, whose clock gate follows the bank's requests alone and so holds them through a reset without requests. They are harmless, because the bank's chip enable register is cleared. The SRAM contents are not cleared and need not be.
 
 - ``rst_n`` must stay 0 for at least 4 consecutive edges (*b* - *a* at least 4). The chain's round trip needs 2 of them.
 - ``score_tready``, ``chain_in_credit`` and ``chain_out_valid`` are 0 in cycles *a+1* to *b*. No score beat is taken at edges E\ :sub:`a+2` to E\ :sub:`b+1`, and the west port takes no chain beat from E\ :sub:`a+1` to E\ :sub:`b`.

@@ -101,10 +101,10 @@ P1         forward      log-sum-exp          writes ``A[t]`` to all eight banks 
 P2         reversed     log-sum-exp          reads ``A[t-1]``; writes the five qualities to bank 1 at ``{slot, t}``
 P3         forward      max-plus             writes the pointers to banks 0, 2, 4 and 6 at ``{slot, t}``
 traceback  reversed     none                 reads the four pointer words at ``{slot, t}``; writes the class to bank 3
-emission   forward      none                 reads banks 1 and 3 at ``{slot, t}``; overlaps the slot's next P1
+emission   forward      none                 reads bank 1 at ``{slot, t}`` and the class pair of bank 3; overlaps the slot's next P1
 =========  ===========  ===================  ============================================================
 
-A slot holds at most two chunks in its passes, traceback and emission, plus the start of a third whose P1 waits. A chunk's P1 begins only when the previous chunk's traceback has ended and no chunk older than that one is still sending results. Its P1 writes ``{slot, t}`` only after the emitting chunk has read its result of timestep *t*, or when that chunk is shorter than *t*. Each chunk carries its own length, bias and stream ID through every stage.
+A slot holds at most two chunks in its passes, traceback and emission, plus the start of a third whose P1 waits. A chunk's P1 begins only when the previous chunk's traceback has ended and no chunk older than that one is still sending results. Its P1 writes ``{slot, t}`` only after the emitting chunk has read its result of timestep *t*, or when that chunk has no timestep *t* (its length is at most *t*). Each chunk carries its own length, bias and stream ID through every stage.
 
 Micro-architecture
 ------------------
@@ -192,7 +192,7 @@ In P2 the lanes' R1 registers hold the five edge terms of each lane. The posteri
 Traceback and emission
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After a slot's last P3 window has written its column, the traceback finds the starting state in its column store and walks two timesteps a cycle. The pointer address ``{slot, t}`` does not depend on the state, so the four pointer words are read ahead and only the 3-bit selects depend on the state just decoded. One traceback unit serves both slots; it fetches the next slot's words while the current slot walks, so two slots that end P3 together wait for each other only briefly. The emission reads banks 1 and 3 at ``{slot, t}`` in forward order, builds result beats and passes them to the chain.
+After a slot's last P3 window has written its column, the traceback finds the starting state in its column store and walks two timesteps a cycle. The pointer address ``{slot, t}`` does not depend on the state, so the four pointer words are read ahead and only the 3-bit selects depend on the state just decoded. One traceback unit serves both slots; it fetches the next slot's words while the current slot walks, so two slots that end P3 together wait for each other only briefly. The emission reads bank 1 at ``{slot, t}`` and bank 3 at the word that holds the class of *t*: ``{slot, t+1}`` for an even *t* below T-1, and ``{slot, t}`` otherwise. It works in forward order, builds result beats and passes them to the chain.
 
 Result chain
 ~~~~~~~~~~~~
@@ -207,6 +207,8 @@ Reset
 Throughput
 ----------
 
+The throughput limit (27 cycles a timestep for ``crfd``, 15 for ``crfd16``) holds for back-to-back pairs of full chunks of 128 timesteps, the chunk length of the score engine. For a chunk pair of length *T* the table below gives about ``6*W*T + 3*2W + 10 + 2*(ceil(T/2) + 8)`` cycles for ``2T`` timesteps, so short chunks cost more a timestep: the limit of ``crfd16`` holds from *T* = 10 and that of ``crfd`` from *T* = 15, and a pair of chunks of 8 takes about 15.6 cycles a timestep at 16 lanes.
+
 Both slots run side by side. A slot's windows stand idle during its own traceback, and also during most of the other slot's, because the link delivers beats in the order sent. Once a tracing slot has buffered the first timestep of its next chunk, its next beat waits at the head of the link, and the other slot's beats wait behind it. The two walks of a chunk pair therefore count in series.
 
 =============================================  ===================  ======  ======
@@ -220,11 +222,11 @@ per timestep                                                        24.8    12.7
 limit                                                               27      15
 =============================================  ===================  ======  ======
 
-If the walks in ``crfd16`` overlapped the other slot's windows (see "Traceback and emission at 16 lanes"), each would take about ``T + 8`` cycles, and the chunk pair 3,378 cycles, 13.2 a timestep.
+The two walks are counted at two steps a cycle. A walk that runs while the other slot's windows run is slower (see "Traceback and emission at 16 lanes"), but it is hidden behind those windows rather than added to them, so the table is the bound that the measurement is held to.
 
 Each slot needs the four beats of a timestep every ``2W`` cycles, so both slots together need four beats every ``W`` cycles: one beat every two cycles in ``crfd`` and one a cycle in ``crfd16``. A chain beat carries four results, so eight instances fill about 8% of the chain at its east end in ``crfd`` and about 16% in ``crfd16``. The margin covers gaps on the link, configuration beats and a slow chain.
 
-The workload run of the testbench (see "Verification") measures the figure behind the traffic of seven upstream instances:
+The workload run of the testbench (see "Verification") measures the figure on the workload case: eight chunks of 128 timesteps, of streams 10 to 17, sent in that order to slots 0, 1, 0, 1 and so on, in the sender's order of the interface, behind the traffic of seven upstream instances:
 
 =======  ==============  ==================  ====================================================
 level    upstream frame  cycles a timestep   run
@@ -257,7 +259,7 @@ A change of the RTL for 16 lanes must leave ``crfd`` logically equal to the RTL 
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1, long side east-west, with the standard cells (scan flops at their scan size) and the banks at 46% of the core after synthesis. The project's floorplan check holds the floorplan to 45 to 47% and the placed core, with the buffers that placement adds, to at most 50%.
+The outline is a rectangle of about 2:1, long side east-west, with the standard cells and the banks at 46% of the core at the floorplan. The figure counts every cell of the floorplan (the synthesized cells with scan flops at their scan size, and the tap and tie cells that the flow adds) and the banks, over the core; it is 46.5% for ``crfd`` and 45.97% for the trial outline of ``crfd16``. The project's floorplan check holds the floorplan to 45 to 47% and the placed core, with the buffers that placement adds, to at most 50%.
 
 ::
 
@@ -368,7 +370,7 @@ Traceback and emission at 16 lanes
 
 The traceback and emission units have no lane parameter and work as in ``crfd``. The argmax reads the slot's last column eight states a cycle from the cycle after group 0 is written, which keeps it behind the column writes at both grades. The walk reads the four pointer words at ``{slot, t}`` and takes two timesteps a cycle, one unit serves both slots, and the emission reads banks 1 and 3.
 
-Both units take the bank cycles that the passes leave free. A read of the walk needs banks 0, 2, 4 and 6 in one cycle, and a window holds one of them in each of four cycles (cycles 4 to 7 for a P1 or P3 write, -1 to 2 for a P2 read). While the other slot's windows run, a walk in ``crfd16`` gets about four reads in 8 cycles and advances about one step a cycle. In ``crfd`` a window holds them in four of its 16 cycles.
+Both units take the bank cycles that the passes leave free. A read of the walk needs banks 0, 2, 4 and 6 in one cycle, and a window holds one of them in each of four cycles (cycles 4 to 7 for a P1 or P3 write, -1 to 2 for a P2 read). While the other slot's windows run, a walk in ``crfd16`` gets the cycles that they leave: three in 8 while the other slot is in P2 (group 0's banks are also held in each deciding cycle then), four in P1, four at odd *t* and all eight at even *t* in P3. It then advances 0.75 to 2 steps a cycle. In ``crfd`` a window holds them in four of its 16 cycles.
 
 Score link at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~~
