@@ -131,6 +131,26 @@ tree to fix, with a shallower tree or stronger buffers on its trunk, and not for
 west end of the south edge, so the trunk crosses the whole 340 um width. The figures are estimates on placement
 parasitics, and sign-off judges them on extracted ones.
 
+One tree setting was tried on the same placement, in a flow variant of its own (``FLOW_VARIANT=tree``), because
+the flow's tree arguments replace the stock ones and so leave out sink clustering. With clustering of at most 30
+sinks within 50 um (``-sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50`` added
+to ``CTS_ARGS``), the tree kept 11 levels but its latency fell by about 21 ps:
+
+===============================  ==============  =================  =================
+figure                           limit           run 15, 4_cts      clustered sinks
+===============================  ==============  =================  =================
+mean over all registers          \-              373.1 ps           352.1 ps
+score port registers             280 to 350 ps   370.2 to 376.0 ps  350.1 to 354.2 ps
+chain port registers             280 to 350 ps   373.3 to 375.5 ps  351.0 to 355.2 ps
+skew over all registers          80 ps           11.4 ps            12.1 ps
+setup at SS, hold at FF          0               +23.9, +15.0 ps    +28.9, +15.0 ps
+hold buffers                     \-              13,135             13,019
+===============================  ==============  =================  =================
+
+The port registers are still 0.1 to 5.2 ps over the bound, so the clustering alone does not close the window, but
+it shows that the tree moves the latency without costing slack. The setting was not taken into the level's flow,
+since it would also change the tree of ``crfd``; a tree for the larger outline is work of the layout's closure.
+
 Hold
 ----
 
