@@ -129,9 +129,9 @@ D1        medium    The 15-cycle limit fails for short chunks by the            
 D2        medium    The window's bound of 350 ps at the port registers has no   Open. The trial confirms it: 370 to 376 ps, and 350 to 355  the clock report of run 15 and its
                     shown margin at the larger outline: a wider placement of    with clustered sinks. The tree of the larger outline is     variant (``runs/011-crfd16-trial.rst``)
                     ``crfd`` already reached 346.9 ps.                          work of the layout's closure.
-D3        medium    The white-box test of the clock gates builds ``crfd``       Open: the white-box bench is to take the level's top like   none yet
-                    alone, so the 8 column-store gates of ``crfd16`` and its    the testbench, with 91 gates for ``crfd`` and 67 for
-                    denser bank traffic are never checked.                      ``crfd16``.
+D3        medium    The white-box test of the clock gates builds ``crfd``       The white-box bench is also built on ``crfd16``, with its   ``make unit-gates-16`` (67 gates, 4 runs);
+                    alone, so the 8 column-store gates of ``crfd16`` and its    upstream frame, and checks its 67 gates and 8 banks.        fault ``column_gate_scan_low_16`` shows it
+                    denser bank traffic are never checked.                                                                                  fail
 D4        low       The interface gave the link rate of ``crfd`` alone (a beat  The interface names both grades and gives their rates.      the workload run of each level
                     every two cycles); a sender sized to it gives about 24
                     cycles a timestep at ``crfd16``.

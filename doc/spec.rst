@@ -460,4 +460,4 @@ The Python model is the reference and defines every bit of the chain output from
 
 Every instance but the first runs behind upstream traffic, and the workload run (``+test=workload``) sends the workload case twice, with that traffic and without it. In the first pass the west port carries the beats of seven upstream instances of the same grade at its throughput limit. An instance at the limit of *L* cycles a timestep sends one result beat every ``4*L`` cycles, so the testbench places seven beats in every frame of ``4*L`` cycles, at random cycles of the frame, as the credit rule allows. The frame is the run setting ``+upstream_frame=N``, which each level's design description gives: 108 cycles for ``crfd`` and 60 for ``crfd16``. It must lie between 48 and 256 cycles, and the workload run fails without it. Every upstream beat must leave the east port unchanged and in the order placed, the instance's own beats must follow the merge rule and still match the model's vectors in order per slot, no beat may be lost or repeated, and the upstream source must never wait for credit. This pass gives the figure ``cycles_per_timestep`` and its window, ``workload_from_ns`` to ``workload_to_ns``, from the first beat taken on the score link to the last result beat. In the second pass the west port stays idle, and the figure is ``cycles_per_timestep_no_upstream``.
 
-The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. The bench is built on ``crfd``. A second checker is bound into every clock gate of the block (91 gates, against 67 in ``crfd16``). The bench holds ``scan_en`` at 1 for three rising edges of the first reset, when every gate's own enable is 0, and each gate must pass each of those edges. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.
+The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. The bench is built on each level's top (``make unit-gates`` for ``crfd``, ``make unit-gates-16`` for ``crfd16``, with the upstream frame of each). A second checker is bound into every clock gate of the block (91 gates in ``crfd``, 67 in ``crfd16``). The bench holds ``scan_en`` at 1 for three rising edges of the first reset, when every gate's own enable is 0, and each gate must pass each of those edges. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.

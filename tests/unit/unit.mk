@@ -14,9 +14,9 @@ POSTERIOR_RTL := rtl/crfd_posterior.sv rtl/crfd_lse2.sv
 
 VERILATE := $(VERILATOR) --binary --timing --assert -j $(UNIT_JOBS) $(UNIT_LINT)
 
-.PHONY: unit unit-vectors unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-gates unit-faults
+.PHONY: unit unit-vectors unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-gates unit-gates-16 unit-faults
 
-unit: unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-gates unit-faults
+unit: unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-gates unit-gates-16 unit-faults
 
 unit-vectors: $(UNIT_VECTORS)
 
@@ -79,20 +79,37 @@ $(UNIT_BUILD)/gates/obj/tb: $(GATES_RTL) $(GATES_SOURCES)
 	mkdir -p $(@D)
 	$(GATES_VERILATE) -Mdir $(@D) -o tb $(GATES_RTL) $(GATES_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
+# the same checkers on crfd16, with the upstream pace of its limit
+GATES16_RUNS := test=workload,upstream_frame=60 test=reset_transfer test=chain_reset test=random
+
+$(UNIT_BUILD)/gates16/obj/tb: $(GATES_RTL) $(GATES_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(GATES_VERILATE) -DCRFD_TOP=crfd16 -Mdir $(@D) -o tb $(GATES_RTL) $(GATES_SOURCES) > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+
 # a run passes with the testbench's pass line and a count line of no gate failures
-unit-gates: $(UNIT_BUILD)/gates/obj/tb
+# arguments: testbench, log folder, runs
+define gates_runs
 	@passed=0; failed=0; \
-	for run in $(GATES_RUNS); do \
-	  log=$(UNIT_BUILD)/gates/$$run.log; \
-	  if $< +verilator+seed+$(UNIT_SEED) $$(echo +$$run | sed 's/,/ +/g') > $$log 2>&1 \
+	for run in $(3); do \
+	  log=$(2)/$$run.log; \
+	  if $(1) +verilator+seed+$(UNIT_SEED) $$(echo +$$run | sed 's/,/ +/g') > $$log 2>&1 \
 	    && grep -q '^BENCH PASS$$' $$log && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $$log; then \
-	    passed=$$((passed + 1)); echo "pass  $$run  $$(grep -E '^[0-9]+ passed' $$log)"; \
+	    passed=$$((passed + 1)); echo "pass  $$run  $$(grep -E '^[0-9]+ (passed|clock gates)' $$log | tr '\n' ' ')"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL  $$run, see $$log"; grep -E '^ERROR' $$log | head -5; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+unit-gates: $(UNIT_BUILD)/gates/obj/tb
+	$(call gates_runs,$<,$(UNIT_BUILD)/gates,$(GATES_RUNS))
+
+unit-gates-16: $(UNIT_BUILD)/gates16/obj/tb
+	$(call gates_runs,$<,$(UNIT_BUILD)/gates16,$(GATES16_RUNS))
 
 # faults on a patched copy of the RTL, each of which a run must catch with the line given
 # a fault takes the patch of its own name unless FAULT_PATCH names another
@@ -126,11 +143,26 @@ $(UNIT_BUILD)/faults/%/obj/tb: tests/cases/faults/%.patch $(GATES_RTL) $(GATES_S
 
 $(foreach fault,$(FAULTS),$(eval unit-fault-$(fault): $(UNIT_BUILD)/faults/$(call fault_patch,$(fault))/obj/tb))
 
+# the column store's gates of crfd16, one set a slot, cut off scan_en
+FAULT_PATCH_column_gate_scan_low_16 := column_gate_scan_low
+FAULT_RUN_column_gate_scan_low_16 := test=workload,upstream_frame=60
+FAULT_LINE_column_gate_scan_low_16 := u_crfd\.u_column_store\.g_slot\[[01]\]\.g_set\[0\]\.g_group\[[0-3]\]\.u_gate\.u_shift: 0 gated edges with scan_en at 1
+
+$(UNIT_BUILD)/faults16/%/obj/tb: tests/cases/faults/%.patch $(GATES_RTL) $(GATES_SOURCES)
+	rm -rf $(UNIT_BUILD)/faults16/$*
+	mkdir -p $(@D)
+	cp -r rtl $(UNIT_BUILD)/faults16/$*/rtl
+	patch -s -p1 -d $(UNIT_BUILD)/faults16/$* < $<
+	$(GATES_VERILATE) -DCRFD_TOP=crfd16 -Mdir $(@D) -o tb $(addprefix $(UNIT_BUILD)/faults16/$*/,$(GATES_RTL)) \
+	  $(GATES_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+unit-fault-column_gate_scan_low_16: $(UNIT_BUILD)/faults16/column_gate_scan_low/obj/tb
+
 # a fault passes when its run fails and prints the line given
-unit-faults: $(addprefix unit-fault-,$(FAULTS))
+unit-faults: $(addprefix unit-fault-,$(FAULTS)) unit-fault-column_gate_scan_low_16
 
 unit-fault-%:
-	@log=$(UNIT_BUILD)/faults/$*.log; \
+	@mkdir -p $(UNIT_BUILD)/faults; log=$(UNIT_BUILD)/faults/$*.log; \
 	$(firstword $^) +verilator+seed+$(UNIT_SEED) $$(echo +$(FAULT_RUN_$*) | sed 's/,/ +/g') > $$log 2>&1; \
 	if [ -z '$(firstword $^)' ] || [ -z '$(FAULT_RUN_$*)' ] || [ -z '$(FAULT_LINE_$*)' ]; then \
 	  echo "FAIL  $*: no testbench, run or line given"; exit 1; \
