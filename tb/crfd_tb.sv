@@ -56,6 +56,10 @@ module crfd_tb;
   localparam int SINK_RANDOM = 2;
   localparam int SINK_HELD = 3;
 
+  // beat indices of a link trace
+  localparam int CONFIG_BEAT = -1;
+  localparam int EVERY_BEAT = -2;
+
   typedef struct {
     bit           is_config;
     bit           pair;
@@ -257,11 +261,20 @@ module crfd_tb;
   int     last_beat_slot = -1;
   int     slot_switches = 0;
   group_t wire_group;
+  int     wire_beat = 0;
   int     gap_group_permille = 0;
   int     gap_beat_permille = 0;
+  int     late_beat = -1;
+  bit     late_waited = 1'b0;
   bit     junk_idle = 1'b0;
   int     first_accept = -1;
   real    first_accept_ns = 0.0;
+
+  // link trace of one send from a reset, each beat with its index in the group
+  bit     trace_on = 1'b0;
+  int     trace_origin = 0;
+  int     trace_cycles [$];
+  int     trace_beats [$];
 
   // upstream source on the west port
   int       up_mode = UP_OFF;
@@ -555,6 +568,10 @@ module crfd_tb;
     end
     accepts[s]++;
     last_accept[s] = cycle;
+    if (trace_on) begin
+      trace_cycles.push_back(cycle - trace_origin);
+      trace_beats.push_back(user ? CONFIG_BEAT : wire_beat);
+    end
   endtask
 
   // reset of the block, which clears every register at E(a+1)
@@ -858,7 +875,14 @@ module crfd_tb;
       score_tlast <= last;
     end
     wire_group = g;
+    wire_beat = b;
+    late_waited = 1'b0;
   endtask
+
+  // the idle cycle before a late beat, in every score group but the first of a chunk
+  function automatic bit late_due(group_t g, int b);
+    return b == late_beat && !late_waited && !g.is_config && !(g.pass == 1 && g.step == 0);
+  endfunction
 
   task automatic offer_nothing();
     score_tvalid <= 1'b0;
@@ -892,6 +916,11 @@ module crfd_tb;
       end
     end else if (gap_beat_permille > 0 && eng_pick(1000) < gap_beat_permille) begin
       score_tvalid <= 1'b0;
+      return;
+    end
+    if (drv_active && late_due(drv_group, drv_beat)) begin
+      late_waited = 1'b1;
+      offer_nothing();
       return;
     end
     if (drv_active) begin
@@ -1114,6 +1143,46 @@ module crfd_tb;
     gap_beat_permille = 0;
   endtask
 
+  // a send from a reset, with the link, the source and the sink quiet, so that two sends start from the same state
+  task automatic trace_begin();
+    quiet_settings();
+    wait_idle();
+    pulse_reset(4);
+    wait_cycles(4);
+    trace_origin = cycle;
+    trace_cycles.delete();
+    trace_beats.delete();
+    last_result_cycle = -1;
+    trace_on = 1'b1;
+  endtask
+
+  task automatic trace_end(output int cycles [$], output int beats [$], output int last);
+    wait_idle();
+    trace_on = 1'b0;
+    cycles = trace_cycles;
+    beats = trace_beats;
+    last = last_result_cycle - trace_origin;
+  endtask
+
+  // two traces beat by beat, for the beats of one index or every beat
+  task automatic compare_traces(string what, int index, int cycles_a [$], int beats_a [$], int cycles_b [$], int beats_b [$]);
+    int taken_a [$];
+    int taken_b [$];
+    foreach (cycles_a[i]) if (index == EVERY_BEAT || beats_a[i] == index) taken_a.push_back(cycles_a[i]);
+    foreach (cycles_b[i]) if (index == EVERY_BEAT || beats_b[i] == index) taken_b.push_back(cycles_b[i]);
+    if (taken_a.size() == 0 || taken_a.size() != taken_b.size()) begin
+      fail($sformatf("%s: %0d and %0d link beats traced", what, taken_a.size(), taken_b.size()));
+      return;
+    end
+    foreach (taken_a[i]) begin
+      if (taken_a[i] != taken_b[i]) begin
+        fail($sformatf("%s: traced beat %0d of %0d taken in cycle %0d after the reset, against %0d", what, i, taken_a.size(), taken_b[i], taken_a[i]));
+        return;
+      end
+    end
+    $display("%s: %0d traced beats taken in the same cycles", what, taken_a.size());
+  endtask
+
   task automatic finish_run();
     quiet_settings();
     wait_idle();
@@ -1226,7 +1295,9 @@ module crfd_tb;
   task automatic run_backpressure();
     int first;
     int n;
+    int late_chunk;
     load_case("backpressure", first, n);
+    late_chunk = first;
     sink_mode = SINK_PERIODIC;
     hold_on = 900;
     hold_off = 150;
@@ -1243,6 +1314,24 @@ module crfd_tb;
     up_permille = 100;
     for (int i = 0; i < 4 && i < n; i++) push_chunk(first + i, ck_slot(first + i));
     wait_idle();
+
+    // a late beat 3, after one idle cycle, still reaches the buffer by the cycle that decides the slot's next window,
+    // so a slot alone keeps every window, and every beat 2, taken two cycles after its buffer is released, keeps its cycle
+    begin
+      int cycles [2][$];
+      int beats [2][$];
+      int last [2];
+      for (int late = 0; late < 2; late++) begin
+        trace_begin();
+        late_beat = late ? 3 : -1;
+        push_chunk(late_chunk, ck_slot(late_chunk));
+        trace_end(cycles[late], beats[late], last[late]);
+        late_beat = -1;
+      end
+      compare_traces("late beat 3, beat 2 against the link without gaps", 2, cycles[0], beats[0], cycles[1], beats[1]);
+      if (last[1] != last[0])
+        fail($sformatf("late beat 3: last result beat in cycle %0d after the reset, against %0d without gaps", last[1], last[0]));
+    end
   endtask
 
   task automatic run_chain_reset();
@@ -1629,6 +1718,41 @@ module crfd_tb;
     wait_idle();
   endtask
 
+  // the ties case, then ties between the slots
+  task automatic run_ties();
+    int  first;
+    int  n;
+    int  cycles [2][$];
+    int  beats [2][$];
+    int  last [2];
+    bit  order_before;
+    load_case("ties", first, n);
+    for (int i = 0; i < n; i++) if (!ck_abort(first + i)) push_chunk(first + i, ck_slot(first + i));
+    wait_idle();
+    push_status(0);
+    wait_idle();
+    if (n < 2 || ck_abort(first) || ck_abort(first + 1) || ck_length(first) < 2 || ck_length(first + 1) < 2) begin
+      fail("ties case has no two whole chunks to send on both slots");
+      return;
+    end
+
+    // with the slots' beats alternating, both slots are often ready at once, and the slot whose timestep was complete
+    // first goes first, so a send and its mirror image with the slots swapped take the link in the same cycles
+    order_before = beat_order;
+    beat_order = 1'b1;
+    for (int lead = 0; lead < 2; lead++) begin
+      trace_begin();
+      drv_last_slot = 1 - lead;
+      push_chunk(first, lead);
+      push_chunk(first + 1, 1 - lead);
+      trace_end(cycles[lead], beats[lead], last[lead]);
+    end
+    beat_order = order_before;
+    compare_traces("slot ties, slot 1 leading against slot 0 leading", EVERY_BEAT, cycles[0], beats[0], cycles[1], beats[1]);
+    push_status(1);
+    wait_idle();
+  endtask
+
   task automatic run_random();
     int first;
     int n;
@@ -1680,7 +1804,7 @@ module crfd_tb;
     else if (test == "errors") run_errors();
     else if (test == "status") run_status();
     else if (test == "saturation") run_case("saturation");
-    else if (test == "ties") run_case("ties");
+    else if (test == "ties") run_ties();
     else if (test == "random") run_random();
     else fail($sformatf("unknown run %s", test));
     finish_run();
