@@ -2,7 +2,7 @@ Trial placement of crfd16
 =========================
 
 Run 15 analyses the placed trial of ``crfd16``, the 16-lane grade, on the trial outline of ``flow/crfd16.mk``
-(die 340.848 by 172.53 um). The flow ran from synthesis to the global route of the clock tree's database. Its
+(die 340.848 by 172.53 um). The flow ran on the tree of commit ``29d356c``, from synthesis to the global route of the clock tree's database. Its
 databases were timed again with the sign-off SDCs at SS and FF, the recurrence array path by path by loop stage,
 to tell which paths need a change of the RTL and which the placement or the clock tree can fix. The RTL was not
 changed.

@@ -20,5 +20,7 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 11   8813fe8, clean      sign-off   +64                 0    +13.2          27        0    13,670           68,354  ``007-closure.rst``
 12   4a5d5da, release    sign-off   +64                 0    +13.2          27        0    13,670           68,354  ``008-release.rst``
 13   47fd4b6, route 0.9  sign-off   +77                 0    +11.4          9         0    13,689           68,354  ``009-placement-routability.rst``
-15   crfd16 trial        routing    +27.1               0    +15.0          34        \-   15,969           88,442  ``011-crfd16-trial.rst``
+14   50fc426, crfd16     bench      \-                  \-   \-             \-        \-   \-               \-      ``010-crfd16-bench.rst``
+15   29d356c, crfd16     routing    +27.1               0    +15.0          34        \-   15,969           88,442  ``011-crfd16-trial.rst``
+16   29d356c, crfd       final      \-                  \-   \-             27        0    13,670           68,354  ``012-crfd-rebuild.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
