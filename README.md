@@ -8,7 +8,7 @@ The block comes in two speed grades, each a level of its own with its own top mo
 
 **Status of `crfd`: release 1.0, signed off.** The figures below come from sign-off run 11 (`runs/runs.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `8813fe8`, which rebuilt the layout from the RTL and ended **SIGNOFF PASS** with 28 checks passed, and `make own-checks`, `check-views-load`, `check-lef`, `check-models` and `check-abutment` passing on the same layout. Release 1.0 is described in `doc/release.rst`. Its release run (run 12, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `4a5d5da`) also ended SIGNOFF PASS with nothing open, and gave the same layout and figures (`runs/008-release.rst`). Later commits add the level `crfd16`, build each level in a folder of its own and round each bank's row to the placement grid. Rebuilt after them (run 16, tree of commit `29d356c`), `crfd`'s synthesized netlist and final DEF are equal byte for byte to those of release 1.0 (`runs/012-crfd-rebuild.rst`), and CI proves `crfd` equal to the RTL of release 1.0. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
 
-**Status of `crfd16`: not signed off; first step done.** The RTL of release 1.0 at 16 lanes, unchanged, passes all twelve bench runs at 12.81 cycles a timestep behind seven upstream instances' traffic paced at 15 (run 14), with the sign-off's bench, coverage and mutant checks passing; the white-box bench checks its 67 clock gates. A whole sign-off run of the grade ends SIGNOFF OPEN, with every check that needs a final layout in `tb/pending`. A placed trial on a trial outline reaches global routing with setup and hold met on estimated parasitics, but the port registers are clocked past the 350 ps bound and 34 gcell edges overflow (run 15). The grade has no routed layout and no hand-off views yet; the checks that need them are listed in `tb/pending`.
+**Status of `crfd16`: not signed off; first step done.** The RTL of release 1.0 at 16 lanes, unchanged, passes all twelve bench runs at 12.81 cycles a timestep behind seven upstream instances' traffic paced at 15 (run 14), with the sign-off's bench, coverage and mutant checks passing; the white-box bench checks its 67 clock gates. A whole sign-off run of the grade ends SIGNOFF OPEN, with every check that needs a final layout in `tb/pending`. CI (`bash .ci/run`, both levels) passed on a clean clone of commit `b7887db` with no HOME set, in 14 minutes. A placed trial on a trial outline reaches global routing with setup and hold met on estimated parasitics, but the port registers are clocked past the 350 ps bound and 34 gcell edges overflow (run 15). The grade has no routed layout and no hand-off views yet; the checks that need them are listed in `tb/pending`.
 
 ## Targets and results of `crfd`
 
