@@ -247,19 +247,21 @@ lanes    cells   registers  cell area (um2)
 8        68,963  19,213     22,067
 =======  ======  =========  ==================
 
-The requirements' size is about 50,000 cells, and 8 lanes lie nearer to it, so release 1.0 (``crfd``) has 8 lanes. Its throughput limit follows the lane count and is 27 cycles a timestep. The specification's own throughput of at most 15 cycles a timestep (about 67 M timesteps a second at 1.0 GHz) needs 16 lanes, which level ``crfd16`` provides. Registers dominate both counts: the timestep buffers (5,200), the posterior unit, the bank registers (2,100) and the column store (4,100 at 8 lanes, with two sets). The counts of the current RTL are given under "Size and trial outline".
+The requirements' size is about 50,000 cells, and 8 lanes lie nearer to it, so release 1.0 (``crfd``) has 8 lanes. Its throughput limit follows the lane count and is 27 cycles a timestep. The specification's own throughput of at most 15 cycles a timestep (about 67 M timesteps a second at 1.0 GHz) needs 16 lanes, which level ``crfd16`` provides. Registers dominate both counts: the timestep buffers (5,200), the posterior unit, the bank registers (2,100) and the column store (4,100 at 8 lanes, with two sets). The counts of the current RTL are given under "Size and outline".
 
 RTL freeze
 ----------
 
 The RTL of release 1.0 (``crfd``, ``LANES`` = 8) is frozen at commit 6153582. The outline is frozen with it: a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), 2.16 um inside the die on every side. A later change of the RTL needs a reason from a report, a review or a failing test.
 
-A change of the RTL for 16 lanes must leave ``crfd`` logically equal to the RTL of commit 6153582. CI checks this with the equivalence check between the placed netlist of ``crfd`` and that RTL. If the netlist or layout of ``crfd`` changes all the same, ``crfd`` is signed off again before the next release. The outline of ``crfd16`` is a trial until its RTL is frozen, and it is then derived again from the synthesis of the frozen RTL.
+The RTL of ``crfd16`` is frozen as it stands: the RTL of commit 6153582 with ``rtl/crfd16.sv`` around it, which sets ``LANES`` to 16. Its outline is frozen with it: a die of 340.848 by 172.53 um (58,807 um2) and a core of 336.528 by 168.21 um (56,607 um2), 2.16 um inside the die on every side, derived under "Size and outline" from the synthesized area of that RTL. Since the freeze the assertions of the RTL wait for the first reset before they are checked (``reset_seen``). They stand outside synthesis (``ifndef SYNTHESIS``), and both synthesized netlists are unchanged by it.
+
+A later change of the RTL of either grade must leave ``crfd`` logically equal to the RTL of commit 6153582. CI checks this with the equivalence check between the placed netlist of ``crfd`` and that RTL. If the netlist or layout of ``crfd`` changes all the same, ``crfd`` is signed off again before the next release.
 
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1, long side east-west, with the standard cells and the banks at 46% of the core at the floorplan. The figure counts every cell of the floorplan (the synthesized cells with scan flops at their scan size, and the tap and tie cells that the flow adds) and the banks, over the core; it is 46.5% for ``crfd`` and 45.97% for the trial outline of ``crfd16``. The project's floorplan check holds the floorplan to 45 to 47% and the placed core, with the buffers that placement adds, to at most 50%.
+The outline is a rectangle of about 2:1, long side east-west, with the standard cells and the banks at 46% of the core at the floorplan. The figure counts every cell of the floorplan (the synthesized cells with scan flops at their scan size, and the tap and tie cells that the flow adds) and the banks, over the core; it is 46.5% for ``crfd`` and 45.97% for ``crfd16``. The project's floorplan check holds the floorplan to 45 to 47% and the placed core, with the buffers that placement adds, to at most 50%.
 
 ::
 
@@ -379,8 +381,8 @@ Each slot buffers one timestep. The buffer is released in the R1 cycle of the wi
 
 The link alone bounds both grades at 12.0 cycles a timestep. A chunk of length *T* crosses the link three times as ``4*T`` beats, which makes 12 beats a timestep, and the link takes at most one beat a cycle. In ``crfd16`` the passes ask for exactly that rate, ``3 * 2W`` = 24 cycles a timestep in each of two slots. Each cycle in which the link stands still, during a walk, a drain or a configuration beat, adds to the time of a chunk pair (see "Throughput").
 
-Size and trial outline
-~~~~~~~~~~~~~~~~~~~~~~
+Size and outline
+~~~~~~~~~~~~~~~~
 
 Synthesis of the current RTL (slow-corner LVT libraries, registers kept by name, scan flops not yet swapped, banks included) gives the counts below. Those of "Size and lane count" come from an older RTL and stand as the record of the lane-count decision.
 
@@ -408,7 +410,7 @@ internal reset                             1       1
 total                                      18,907  20,122
 =========================================  ======  ======
 
-The trial outline of ``crfd16`` is derived from the synthesized area, as that of ``crfd`` was, and not from the cell count. The scan flop ``SDFHx1`` (0.3645 um2) is 0.0729 um2 larger than ``DFFHQNx1`` (0.2916 um2), the flop that synthesis maps. At the floorplan of ``crfd`` the standard cells came to 12,530 um2, against 12,088 um2 from synthesis at scan size. The difference of 442 um2 (tap, tie and other cells that the flow adds) is 0.87% of the core of ``crfd``, and the same share of the core is taken here.
+The outline of ``crfd16`` is derived from the synthesized area, as that of ``crfd`` was, and not from the cell count. The scan flop ``SDFHx1`` (0.3645 um2) is 0.0729 um2 larger than ``DFFHQNx1`` (0.2916 um2), the flop that synthesis maps. At the floorplan of ``crfd`` the standard cells came to 12,530 um2, against 12,088 um2 from synthesis at scan size. The difference of 442 um2 (tap, tie and other cells that the flow adds) is 0.87% of the core of ``crfd``, and the same share of the core is taken here.
 
 ==================================================  ==============
 step                                                area (um2)
@@ -422,17 +424,17 @@ standard cells at scan size and banks               25,564.9
 core at 46%: 25,564.9 / (0.46 - 0.0087)             about 56,650
 ==================================================  ==============
 
-At 2:1 that core is about 336 by 168 um. Snapped to the placement grid (0.432 um in x, rows of 0.27 um), the trial core is 336.528 by 168.21 um, 2.16 um inside the die on every side. The standard cells at scan size, the cells that the flow adds and the banks fill 46.0% of it.
+At 2:1 that core is about 336 by 168 um. Snapped to the placement grid (0.432 um in x, rows of 0.27 um), the core is 336.528 by 168.21 um, 2.16 um inside the die on every side. The standard cells at scan size, the cells that the flow adds and the banks fill 46.0% of it.
 
 =============  ==================================  ==================================
-outline        crfd, frozen                        crfd16, trial
+outline        crfd, frozen                        crfd16, frozen
 =============  ==================================  ==================================
 core           319.68 x 159.84 um (51,098 um2)     336.528 x 168.21 um (56,607 um2)
 die            324.00 x 164.16 um (53,188 um2)     340.848 x 172.53 um (58,807 um2)
 die aspect     1.97                                1.98
 =============  ==================================  ==================================
 
-The outline of ``crfd16`` is frozen later, from the synthesis of its RTL as frozen, because the RTL changes for the grade move the area.
+This outline was first the trial outline of the placed trial (run 15). No RTL change was needed for the grade, so the RTL and this outline were frozen together (see "RTL freeze").
 
 Floorplan at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~

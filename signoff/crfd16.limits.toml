@@ -47,3 +47,8 @@ macro_mw.fakeram_256x128 = 2.0
 figure = "bench_cycles_per_timestep"
 max = 15.0
 
+# outline fixed at the RTL freeze of crfd16: die 340.848 by 172.53 um, 46% at the floorplan, about 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 58806.0
+max = 58807.0
