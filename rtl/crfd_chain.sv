@@ -54,7 +54,18 @@ module crfd_chain (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(west_valid && merge_count == 4'd8));
+`ifndef SYNTHESIS
+  // the reset register starts unknown, so the assertions wait for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(west_valid && merge_count == 4'd8));
+`endif
 
   // east sender, credit less the beats of the last three edges
   logic [3:0] east_credit;

@@ -309,16 +309,27 @@ module crfd_posterior #(
     end
   end
 
+`ifndef SYNTHESIS
+  // the reset register starts unknown, so the assertions wait for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the groups of a window come in order on consecutive cycles
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !$past(term_valid && term_group != LAST_GROUP)
     || (term_valid && term_group == $past(term_group) + 1'b1 && term_slot == $past(term_slot)
         && term_timestep == $past(term_timestep)));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !term_valid || term_group == '0 || $past(term_valid && term_group != LAST_GROUP));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !quality_valid || $past(term_valid && term_group == LAST_GROUP, LATENCY));
+`endif
 
 endmodule

@@ -486,11 +486,22 @@ module crfd_sequencer #(
     end
   end
 
+`ifndef SYNTHESIS
+  // the reset register starts unknown, so the assertions wait for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // bank cycles of the passes never collide, and the late read only takes kept banks
-  assert property (@(posedge clk) disable iff (reset) (pass_write & pass_read) == 8'b0);
-  assert property (@(posedge clk) disable iff (reset) (pass_read_issue & ~pass_busy) == 8'b0);
-  assert property (@(posedge clk) disable iff (reset) (pass_busy & ~(pass_write | pass_read)
-                                                       & ~group_banks('0)) == 8'b0);
-  assert property (@(posedge clk) disable iff (reset) !(quality_valid && quality_pending && !quality_grant));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (pass_write & pass_read) == 8'b0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (pass_read_issue & ~pass_busy) == 8'b0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (pass_busy & ~(pass_write | pass_read)
+                                                                      & ~group_banks('0)) == 8'b0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(quality_valid && quality_pending && !quality_grant));
+`endif
 
 endmodule

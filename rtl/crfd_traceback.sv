@@ -102,7 +102,18 @@ module crfd_traceback (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(final_valid && entry_valid[final_slot][1]));
+`ifndef SYNTHESIS
+  // the reset register starts unknown, so the assertions wait for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(final_valid && entry_valid[final_slot][1]));
+`endif
 
   // argmax over the last column, eight states a cycle behind the column writes, lowest state on a tie
   logic        scan_active;
@@ -365,8 +376,10 @@ module crfd_traceback (
   end
 
   // one job per slot, so a new job never finds both places taken, and every word arrives for a walk
-  assert property (@(posedge clk) disable iff (reset) !(new_job && walk_active && !walk_done && next_valid));
-  assert property (@(posedge clk) disable iff (reset) !(arrival[2] && !walk_active));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(new_job && walk_active && !walk_done && next_valid));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(arrival[2] && !walk_active));
+`endif
 
   // emission
   crfd_emission u_emission (
