@@ -18,7 +18,7 @@ kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
   own-clock own-floorplan own-vt own-scan
 
 # every step in order, each as STEP@LEVEL or STEP alone; the first failure ends the run
-CI_STEPS = ci-function@crfd ci-function@crfd16 model-test unit \
+CI_STEPS = ci-function@crfd ci-function@crfd16 bench-random-start@crfd bench-random-start@crfd16 model-test unit \
   ci-flow@crfd ci-layout-checks@crfd ci-equivalence@crfd ci-release-equivalence@crfd ci-early@crfd ci-floorplan@crfd \
   ci-flow@crfd16 ci-layout-checks@crfd16 ci-equivalence@crfd16 ci-early@crfd16 ci-floorplan@crfd16
 ci:
@@ -101,3 +101,37 @@ own-scan:
 	  --chain-report $(FLOW_BUILD)/reports/asap7/$(LEVEL)/$(FLOW_VARIANT)/scan_chains.txt \
 	  --out $(OWN_REPORTS)/scan --threads $(CI_THREADS) > $(OWN_REPORTS)/scan.txt; \
 	  status=$$?; cat $(OWN_REPORTS)/scan.txt; exit $$status
+
+# the bench from a random start state, on every run of the design description, with the assertions on
+VERILATOR ?= verilator
+RANDOM_START_BUILD ?= $(LEVEL_BUILD)/checks/random_start
+RANDOM_START_SEED ?= 1
+RANDOM_START_RTL ?= $(RTL_FILES)
+RANDOM_START_TIMEOUT ?= 600
+RANDOM_START_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+RANDOM_START_VERILATE = $(VERILATOR) --binary --timing --assert --x-initial unique -j 4 --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-TICKCOUNT \
+  -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' --top-module $(BENCH_TOP) $(BENCH_DEFINES)
+
+# the build is redone every time, because RANDOM_START_RTL may name other files than the last build's
+.PHONY: bench-random-start
+bench-random-start:
+	rm -rf $(RANDOM_START_BUILD)
+	mkdir -p $(RANDOM_START_BUILD)
+	$(RANDOM_START_VERILATE) -Mdir $(RANDOM_START_BUILD)/obj -o tb $(RANDOM_START_RTL) \
+	  sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv $(RANDOM_START_BENCH) \
+	  > $(RANDOM_START_BUILD)/build.log 2>&1 || { tail -20 $(RANDOM_START_BUILD)/build.log; exit 1; }
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d + | tr , _); log=$(RANDOM_START_BUILD)/$$name.log; \
+	  timeout $(RANDOM_START_TIMEOUT) $(RANDOM_START_BUILD)/obj/tb $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) \
+	    +verilator+rand+reset+2 +verilator+seed+$(RANDOM_START_SEED) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$name  $$(grep -m1 -o '^run [^,]*: [0-9]* cycles' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name, exit $$status, see $$log"; \
+	    grep -m3 -E 'Assertion failed|%Error|^ERROR' $$log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

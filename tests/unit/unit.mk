@@ -1,5 +1,6 @@
 PYTHON ?= python3
 VERILATOR ?= verilator
+VERILATOR_COVERAGE ?= verilator_coverage
 UNIT_JOBS ?= 4
 UNIT_SEED ?= 1
 UNIT_BUILD ?= build/unit
@@ -11,12 +12,14 @@ UNIT_LINT := tests/unit/lint.vlt
 LSE2_RTL := rtl/crfd_lse2.sv
 LANE_RTL := rtl/crfd_lane.sv rtl/crfd_lse2.sv
 POSTERIOR_RTL := rtl/crfd_posterior.sv rtl/crfd_lse2.sv
+TRACEBACK_RTL := rtl/crfd_traceback.sv rtl/crfd_emission.sv
 
 VERILATE := $(VERILATOR) --binary --timing --assert -j $(UNIT_JOBS) $(UNIT_LINT)
 
-.PHONY: unit unit-vectors unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-gates unit-gates-16 unit-faults
+.PHONY: unit unit-vectors unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-traceback \
+  unit-traceback-coverage unit-gates unit-gates-16 unit-faults
 
-unit: unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-gates unit-gates-16 unit-faults
+unit: unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-traceback-coverage unit-gates unit-gates-16 unit-faults
 
 unit-vectors: $(UNIT_VECTORS)
 
@@ -64,6 +67,41 @@ unit-posterior: $(UNIT_BUILD)/posterior/tb $(UNIT_VECTORS)
 
 unit-posterior-8: $(UNIT_BUILD)/posterior_8/tb $(UNIT_VECTORS)
 	$(call run_bench,$<,$(UNIT_BUILD)/posterior_8.log)
+
+# the traceback and emission at the 16-lane window timing, with line coverage
+TRACEBACK_COVERAGE := $(UNIT_BUILD)/traceback/coverage.dat
+TRACEBACK_ARGS ?=
+
+$(UNIT_BUILD)/traceback/tb: tests/unit/tb_crfd_traceback.sv $(TRACEBACK_RTL) $(UNIT_LINT)
+	mkdir -p $(@D)
+	$(VERILATE) --coverage-line --top-module tb_crfd_traceback -Mdir $(@D) -o tb $(filter %.sv,$^)
+
+unit-traceback: $(UNIT_BUILD)/traceback/tb
+	rm -f $(TRACEBACK_COVERAGE)
+	$(call run_bench,$< +verilator+coverage+file+$(TRACEBACK_COVERAGE) $(TRACEBACK_ARGS),$(UNIT_BUILD)/traceback.log)
+
+# the chunk queue's pop branch must see a traceback end and a push, each statement found by its text
+TRACEBACK_ORDERS := trace_end push
+
+unit-traceback-coverage: unit-traceback
+	$(VERILATOR_COVERAGE) --annotate $(UNIT_BUILD)/traceback/annotated --annotate-points $(TRACEBACK_COVERAGE) > /dev/null
+	@status=0; \
+	for order in $(TRACEBACK_ORDERS); do \
+	  line=$$(awk -v statement="if ($$order[s]) begin" \
+	    'index($$0, "if (emit_pop[s]) begin") { inside = 1 } inside && /end else begin/ { exit } \
+	     inside && index($$0, statement) { print NR; exit }' rtl/crfd_traceback.sv); \
+	  if [ -z "$$line" ]; then \
+	    echo "FAIL  if ($$order[s]) not found in the pop branch of rtl/crfd_traceback.sv"; status=1; continue; \
+	  fi; \
+	  hits=$$(tr '\001\002' '|=' < $(TRACEBACK_COVERAGE) | awk -v line=$$line \
+	    'index($$0, "|f=rtl/crfd_traceback.sv|l=" line "|") && index($$0, "|o=if|") { hits += $$NF } END { print hits + 0 }'); \
+	  if [ "$$hits" -gt 0 ]; then \
+	    echo "pass  rtl/crfd_traceback.sv:$$line  if ($$order[s]) in the pop branch taken $$hits times"; \
+	  else \
+	    echo "FAIL  rtl/crfd_traceback.sv:$$line  if ($$order[s]) in the pop branch never taken"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # the banks' clock gates against their requests, on the top-level testbench's traffic
 # the C++ is built without optimization, since the runs are short and the build dominates
