@@ -1,12 +1,11 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-# the level, crfd or crfd16, with its own settings
+# the level, crfd or crfd16, whose own settings follow the shared ones
 LEVEL ?= crfd
 export PLATFORM = asap7
 export DESIGN_NAME = $(LEVEL)
 export DESIGN_NICKNAME = $(LEVEL)
-include $(FLOW_DIR)/$(LEVEL).mk
 
 # libraries: LVT cells, SLVT for repair, slow corner for setup and fast for hold
 export ASAP7_USE_VT = LVT SLVT
@@ -51,3 +50,5 @@ export HOLD_SLACK_MARGIN = 15
 # routing
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
+include $(FLOW_DIR)/$(LEVEL).mk

@@ -81,8 +81,11 @@ global_route -start_incremental
 # up to 7.3 ps better than sign-off's (runs/005-eco-correlation.rst)
 set setup_margin 8
 # hold aims 12 ps past zero, since on endpoints within 20 ps of zero at sign-off it read hold up to 10.6 ps
-# better, on input paths
+# better, on input paths; a level whose port registers sit at their pins may aim lower (ECO_HOLD_MARGIN)
 set hold_margin 12
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
