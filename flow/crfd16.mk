@@ -14,10 +14,10 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
 export PADDED_REGISTERS = u_crfd.u_column_store.*
 export PADDING_SITES = 4
 
-# clock tree: SLVT buffers, a strong root and clustered leaves hold the port registers under 350 ps at SS
-CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+# clock tree: clustered leaves, strong buffers and a strong root centre the port registers in the window at SS
+CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export CTS_ARGS = -max_skew 40 -latency_as_skew -sink_clustering_enable -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 50 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
+  -sink_clustering_max_diameter 50 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L
 
 # hold repair: an unloaded scan hop meets hold by about 12 ps, which the margin of crfd would buffer
 export HOLD_SLACK_MARGIN = 5

@@ -10,7 +10,22 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-place: $(FLOW_RESULTS)/1_synth.odb
+# the stock stages follow file dates alone, so a change in the settings, hooks or flow SDC redoes the layout
+# from the floorplan
+FLOW_HOOKS = banks.tcl fastroute.tcl grid.tcl pdn.tcl pins.tcl place_padding.tcl place_repair.tcl post_cts.tcl \
+  pre_cts.tcl regions.tcl scan_stitch.tcl scan_swap.tcl
+FLOW_INPUTS = flow/config.mk flow/$(LEVEL).mk $(addprefix flow/,$(FLOW_HOOKS)) constraints/crfd_flow.sdc
+FLOW_INPUTS_SUM = $(FLOW_RESULTS)/flow_inputs.sha256
+.PHONY: flow-inputs
+flow-inputs:
+	mkdir -p $(FLOW_RESULTS)
+	sum=$$(cat $(FLOW_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(FLOW_INPUTS_SUM) 2>/dev/null)" != "$$sum" ]; then \
+	  echo "flow inputs changed: the layout is redone from the floorplan"; \
+	  rm -f $(FLOW_RESULTS)/[2-6]_*; echo $$sum > $(FLOW_INPUTS_SUM); \
+	fi
+
+place: $(FLOW_RESULTS)/1_synth.odb flow-inputs
 	$(LAYOUT_FLOW) place
 	for stage in 2_floorplan 3_1_place_gp_skip_io 3_place; do $(call layout_def,$(FLOW_RESULTS)/$$stage); done
 
