@@ -32,13 +32,14 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(shell command -v $(LAYOUT_EXE)) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# copied only when the content differs, so that an unchanged netlist keeps the layout's stages
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/synth/$(LEVEL).v
 	mkdir -p $(dir $@)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: constraints/crfd_flow.sdc
 	mkdir -p $(dir $@)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth
