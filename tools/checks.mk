@@ -85,11 +85,11 @@ bench-poppy:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# reset from X in the RTL, the synthesized netlist and the final one
+# reset from X in the RTL, the synthesized netlist and the final one, with the bench's defines of the level
 own-four-state:
 	mkdir -p $(OWN_REPORTS)
-	$(PYTHON) tools/four_state.py --bench tb/four_state_tb.sv --rtl $(RTL_FILES) \
-	  --netlist $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v \
+	$(PYTHON) tools/four_state.py --bench tb/four_state_tb.sv $(patsubst -D%,--define %,$(BENCH_DEFINES)) \
+	  --rtl $(RTL_FILES) --netlist $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v \
 	  --model sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv --out $(OWN_REPORTS)/four_state \
 	  --threads $(CI_THREADS) > $(OWN_REPORTS)/four_state.txt; \
 	  status=$$?; cat $(OWN_REPORTS)/four_state.txt; exit $$status

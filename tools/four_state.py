@@ -72,8 +72,8 @@ def simulate(name, files, options, out, seed, threads, timeout):
     listing = os.path.join(out, f"{name}.f")
     with open(listing, "w") as stream:
         stream.write("\n".join(os.path.abspath(path) for path in files) + "\n")
-    command = ["poppy", "sim", "-f", listing, "--top", "four_state_tb", "--seed", str(seed),
-               "--threads", str(threads), "--build-threads", str(threads), *options]
+    command = ["poppy", "sim", *options, "-f", listing, "--top", "four_state_tb", "--seed", str(seed),
+               "--threads", str(threads), "--build-threads", str(threads)]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
         output, code = result.stdout + result.stderr, result.returncode
@@ -90,9 +90,11 @@ def simulate(name, files, options, out, seed, threads, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True, help="the four-state testbench")
-    parser.add_argument("--rtl", nargs="*", default=[], help="RTL files of crfd")
+    parser.add_argument("--rtl", nargs="*", default=[], help="RTL files of the level's top")
     parser.add_argument("--netlist", nargs="*", default=[], help="synthesized or final netlists")
     parser.add_argument("--model", nargs="*", default=[], help="own models of the clock gate and the bank")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the bench, such as the top that it instantiates")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                         "platforms", "asap7", "verilog", "stdcell"))
     parser.add_argument("--out", required=True)
@@ -111,9 +113,10 @@ def main():
         print("FAIL")
         return 1
 
+    defines = [f"-D{define}" for define in args.define]
     runs = []
     if args.rtl:
-        runs.append(("rtl", [*args.model, *args.rtl, args.bench], []))
+        runs.append(("rtl", [*args.model, *args.rtl, args.bench], defines))
     own = module_names(args.model)
     for index, netlist in enumerate(args.netlist):
         work = os.path.join(args.out, f"netlist_{index}")
@@ -124,7 +127,7 @@ def main():
             print(f"{netlist}: {error}")
             print("FAIL")
             return 1
-        runs.append((f"netlist_{index}", [cells, *args.model, netlist, args.bench], ["-nospecify"]))
+        runs.append((f"netlist_{index}", [cells, *args.model, netlist, args.bench], [*defines, "-nospecify"]))
 
     failed = False
     print(f"{'run':12} {'x at start':>10} {'cycles':>7} {'unknown':>8} {'beats in':>8} {'beats out':>9} {'exit':>5}  "
