@@ -6,13 +6,14 @@ proc fail {message} {
   exit 1
 }
 
-array set option {-lib "" -netlist "" -top crfd_pair -period 1000 -setup_uncertainty 30 -hold_uncertainty 10
+array set option {-lib "" -netlist "" -top "" -period 1000 -setup_uncertainty 30 -hold_uncertainty 10
   -derate {0.95 1.05} -slew 20}
 if {![info exists ::env(ABUTMENT_ARGS)]} { fail "ABUTMENT_ARGS is not set" }
 foreach {name value} $::env(ABUTMENT_ARGS) {
   if {![info exists option($name)]} { fail "unknown option $name" }
   set option($name) $value
 }
+if {$option(-top) eq ""} { fail "-top is required" }
 foreach file [list $option(-lib) $option(-netlist)] {
   if {![file readable $file]} { fail "cannot read $file" }
 }

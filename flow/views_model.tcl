@@ -8,4 +8,5 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name crfd_$::env(VIEWS_CORNER) -cell_name crfd $::env(VIEWS_LIB)
+set cell $::env(VIEWS_CELL)
+write_timing_model -library_name ${cell}_$::env(VIEWS_CORNER) -cell_name $cell $::env(VIEWS_LIB)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of crfd on a placed DEF and the flow's settings."""
+"""Floorplan and scan targets of the block on a placed DEF and the flow's settings."""
 
 import argparse
 import os
@@ -306,7 +306,7 @@ def main():
         pin_layers[name] = layer
         sides[name] = edge_of(rect, die)
         if wanted_side[name] is None:
-            misplaced.append(f"{name} (not a port of crfd)")
+            misplaced.append(f"{name} (not a port of the block)")
         elif sides[name] != wanted_side[name]:
             misplaced.append(f"{name} ({sides[name]})")
     report.add("signal pins on their edges", f"{len(signal_pins) - len(misplaced)} of {len(signal_pins)}"

@@ -723,6 +723,8 @@ def check_abutment(args):
     for name, model in args.corner:
         try:
             cell, ports, buses = model_ports(model)
+            if cell != args.top:
+                raise ValueError(f"the model's cell is {cell}, not {args.top}")
             netlist = os.path.join(args.out, f"pair_{name}.v")
             write_pair(netlist, cell, ports, buses)
         except (OSError, ValueError, KeyError, IndexError) as error:
@@ -789,7 +791,6 @@ def main():
     ports.add_argument("--mode", nargs="+", action="append", required=True,
                        metavar=("NAME PERIOD SDC", "PORT=VALUE"),
                        help="a mode: its clock period in ps, the block's SDC and the ports it holds; repeat")
-    ports.add_argument("--top", default="crfd")
     ports.add_argument("--corner", nargs="+", action="append", required=True, metavar=("NAME MODEL", "LIB"),
                        help="a corner, its model and the block's Liberty files; repeat for each corner")
     ports.add_argument("--drive", nargs="+", action="append", required=True, metavar=("CELL", "PORT"),
@@ -809,6 +810,7 @@ def main():
     pair.add_argument("--period", type=float, default=1000.0, help="clock period in ps")
 
     for command in (ports, pair):
+        command.add_argument("--top", required=True, help="the block's top, which names the model's cell")
         command.add_argument("--derate", nargs=2, type=float, default=[0.95, 1.05], metavar=("EARLY", "LATE"),
                              help="the chip's derate on the model's delay arcs")
         command.add_argument("--slew", type=float, default=20.0, help="nominal transition at every input in ps")

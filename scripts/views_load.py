@@ -70,39 +70,38 @@ def tcl_list(items):
     return "{" + " ".join("{" + os.path.abspath(item) + "}" for item in items) + "}"
 
 
-def block_script(views, corner, libs, work):
-    inputs = [os.path.join(views, name) for name in ("crfd.v", "crfd.spef", "crfd.sdc")] + libs
+def block_script(name, views, corner, libs, work):
+    netlist, spef, sdc = (os.path.abspath(os.path.join(views, name + suffix)) for suffix in (".v", ".spef", ".sdc"))
+    inputs = [netlist, spef, sdc] + libs
     lines = [GUARD.format(inputs=tcl_list(inputs), work=os.path.abspath(work))]
     lines += [f"step {{read_liberty {os.path.abspath(lib)}}}" for lib in libs]
-    lines += [f"step {{read_verilog {os.path.abspath(os.path.join(views, 'crfd.v'))}}}",
-              "step {link_design crfd}",
-              f"step {{read_spef {os.path.abspath(os.path.join(views, 'crfd.spef'))}}}", ""]
-    lines.append(TIMING.format(corner=corner, sdc=os.path.abspath(os.path.join(views, "crfd.sdc"))))
+    lines += [f"step {{read_verilog {netlist}}}", f"step {{link_design {name}}}", f"step {{read_spef {spef}}}", ""]
+    lines.append(TIMING.format(corner=corner, sdc=sdc))
     return "\n".join(lines)
 
 
-def model_script(views, corner, libs, lefs, top, work):
-    model = os.path.join(views, f"crfd_{corner}.lib")
-    abstract = os.path.join(views, "crfd.lef")
-    sdc = os.path.join(views, "crfd.sdc")
+def model_script(name, views, corner, libs, lefs, top, work):
+    model = os.path.join(views, f"{name}_{corner}.lib")
+    abstract = os.path.join(views, f"{name}.lef")
+    sdc = os.path.join(views, f"{name}.sdc")
     inputs = [model, abstract, sdc, top] + libs + lefs
     lines = [GUARD.format(inputs=tcl_list(inputs), work=os.path.abspath(work))]
     lines += [f"step {{read_lef {os.path.abspath(lef)}}}" for lef in lefs + [abstract]]
     lines += [f"step {{read_liberty {os.path.abspath(lib)}}}" for lib in libs + [model]]
-    lines += [f"step {{read_verilog {os.path.abspath(top)}}}", "step {link_design crfd_top}", ""]
+    lines += [f"step {{read_verilog {os.path.abspath(top)}}}", f"step {{link_design {name}_top}}", ""]
     lines.append(TIMING.format(corner=corner, sdc=os.path.abspath(sdc)))
     return "\n".join(lines)
 
 
-def abstract_pins(abstract):
+def abstract_pins(abstract, name):
     lef = Lef().read(abstract)
-    if "crfd" not in lef.macros:
-        raise ReadError(f"{abstract} has no macro crfd")
-    return [pin for pin in lef.macros["crfd"].pins.values() if pin.use not in ("POWER", "GROUND")]
+    if name not in lef.macros:
+        raise ReadError(f"{abstract} has no macro {name}")
+    return [pin for pin in lef.macros[name].pins.values() if pin.use not in ("POWER", "GROUND")]
 
 
-def write_top(path, pins, abstract):
-    """A top of one crfd, with a port of the same name on every signal pin of the abstract."""
+def write_top(path, block, pins, abstract):
+    """A top of one block, with a port of the same name on every signal pin of the abstract."""
     buses = {}
     for pin in pins:
         direction = {"INPUT": "input", "OUTPUT": "output"}.get(pin.direction)
@@ -120,9 +119,9 @@ def write_top(path, pins, abstract):
             declarations.append(f"  {direction} [{len(indices) - 1}:0] {name};")
         connections.append(f".{name}({name})")
     with open(path, "w") as stream:
-        stream.write(f"module crfd_top ({', '.join(sorted(buses))});\n")
+        stream.write(f"module {block}_top ({', '.join(sorted(buses))});\n")
         stream.write("\n".join(declarations) + "\n")
-        stream.write(f"  crfd u_crfd ({', '.join(connections)});\n")
+        stream.write(f"  {block} u_{block} ({', '.join(connections)});\n")
         stream.write("endmodule\n")
 
 
@@ -164,7 +163,9 @@ def judge(job, code, lines):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", required=True, help="folder of crfd.v, crfd.spef, crfd.sdc, crfd_CORNER.lib, crfd.lef")
+    parser.add_argument("--name", default="crfd", help="the block's top, which names its views, cell and macro")
+    parser.add_argument("--views", required=True,
+                        help="folder of NAME.v, NAME.spef, NAME.sdc, NAME_CORNER.lib and NAME.lef")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, cell LEFs and the banks' LEF")
     parser.add_argument("--corner", nargs="+", action="append", required=True, metavar=("NAME", "LIB"),
                         help="a corner and its cell and bank Liberty files; repeat for each corner")
@@ -181,8 +182,8 @@ def main():
         if path is None:
             faults.append(f"{name} is not on the path")
 
-    inputs = [os.path.join(args.views, name) for name in ("crfd.v", "crfd.spef", "crfd.sdc", "crfd.lef")]
-    inputs += [os.path.join(args.views, f"crfd_{entry[0]}.lib") for entry in args.corner]
+    inputs = [os.path.join(args.views, args.name + suffix) for suffix in (".v", ".spef", ".sdc", ".lef")]
+    inputs += [os.path.join(args.views, f"{args.name}_{entry[0]}.lib") for entry in args.corner]
     inputs += args.lef + [lib for entry in args.corner for lib in entry[1:]]
     for path in inputs:
         if not os.path.isfile(path):
@@ -191,26 +192,26 @@ def main():
         if len(entry) < 2:
             faults.append(f"corner {entry[0]}: no Liberty files of the kit")
 
-    top = os.path.join(work, "crfd_top.v")
-    abstract = os.path.join(args.views, "crfd.lef")
+    top = os.path.join(work, f"{args.name}_top.v")
+    abstract = os.path.join(args.views, f"{args.name}.lef")
     pins = []
     try:
-        pins = abstract_pins(abstract)
-        write_top(top, pins, abstract)
+        pins = abstract_pins(abstract, args.name)
+        write_top(top, args.name, pins, abstract)
     except (OSError, ReadError, StopIteration) as error:
         faults.append(f"cannot write the one-cell top: {error}")
     runnable = not faults
 
     # the model and the abstract must offer the same signal pins
     for entry in args.corner:
-        model = os.path.join(args.views, f"crfd_{entry[0]}.lib")
+        model = os.path.join(args.views, f"{args.name}_{entry[0]}.lib")
         if not pins or not os.path.isfile(model):
             continue
         with open(model, errors="replace") as stream:
             text = stream.read()
         cells = LIBERTY_CELL.findall(text)
-        if cells != ["crfd"]:
-            faults.append(f"corner {entry[0]}: the model holds the cells {cells or 'none'}, not crfd alone")
+        if cells != [args.name]:
+            faults.append(f"corner {entry[0]}: the model holds the cells {cells or 'none'}, not {args.name} alone")
             continue
         ports = set(LIBERTY_PIN.findall(text))
         names = {pin.name for pin in pins}
@@ -223,8 +224,9 @@ def main():
     if runnable:
         for entry in args.corner:
             corner, libs = entry[0], entry[1:]
-            scripts = {"block": (tools["sta"], block_script(args.views, corner, libs, work)),
-                       "model": (tools["openroad"], model_script(args.views, corner, libs, args.lef, top, work))}
+            scripts = {"block": (tools["sta"], block_script(args.name, args.views, corner, libs, work)),
+                       "model": (tools["openroad"],
+                                 model_script(args.name, args.views, corner, libs, args.lef, top, work))}
             for session, (tool, text) in scripts.items():
                 script = os.path.join(work, f"{session}_{corner}.tcl")
                 with open(script, "w") as stream:

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CRFD_TOP
+`define CRFD_TOP crfd
+`endif
+
 module four_state_tb;
 
   localparam int RESET_CYCLES = 4;
@@ -25,7 +29,7 @@ module four_state_tb;
   wire          chain_out_valid;
   logic [3:0]   chain_out_credit = 4'd8;
 
-  crfd dut (.*);
+  `CRFD_TOP dut (.*);
 
   always #5 clk = ~clk;
 
