@@ -26,7 +26,7 @@ include tests/unit/unit.mk
 include tools/checks.mk
 include scripts/checks.mk
 
-.PHONY: vectors model-test test bench ci signoff own-checks
+.PHONY: vectors model-test test bench ci signoff signoff-all own-checks
 
 # model and its vectors
 vectors:
@@ -46,6 +46,11 @@ signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views check-lef check-models check-abutment || status=1; exit $$status
+
+# both levels, then the views of both grades read together
+signoff-all:
+	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff || status=1; done; \
+	  $(MAKE) --no-print-directory check-views-joint || status=1; exit $$status
 
 # the layout picture of the README, from the final layout: make picture [PICTURE_SOURCE=folder] [PICTURE_PNG=file]
 PICTURE_SOURCE = $(FLOW_RESULTS)
