@@ -100,7 +100,7 @@ Speed grade crfd16
 
 The plan of the 16-lane grade was reviewed in the same way, by working cases at 16 lanes through it (C1 to C5),
 and the grade's section of the specification was then given, with the requirements alone, to a reviewer who had
-no part in it (D1 onwards).
+no part in it (D1 to D10). D11 to D14 were found while the grade's layout was closed and its tests completed.
 
 ========  ========  ==========================================================  ==========================================================  ==========================================
 id        severity  failing case                                                fix                                                         covered by
@@ -109,26 +109,27 @@ C1        medium    Both slots end P3 four cycles apart and one traceback       
                     unit walks them one after the other, while the other        cycles a timestep at *T* = 128 and two steps a cycle.       ``crfd16``: 12.81 (run 14,
                     slot's beats wait on the shared link. A table that counts                                                               ``runs/010-crfd16-bench.rst``)
                     one walk (12.4) is too low.
-C2        medium    One column-store set a slot, adopted after the outline is   A trial outline serves the placed trial. The outline that   the floorplan check at the trial: 45.97%
-                    frozen, removes about 2,000 flops and leaves the frozen     is frozen comes from the synthesis of the grade's RTL as    (run 15); the frozen outline stays open
-                    core at 44.5 to 44.9%.                                      frozen.                                                     until the grade's RTL freeze
+C2        medium    One column-store set a slot, adopted after the outline is   The outline is frozen from the synthesis of the grade's     the floorplan check of run 18: 45.97% at
+                    frozen, removes about 2,000 flops and leaves the frozen     RTL as frozen. No RTL change was needed, so the trial       the floorplan, 45.89% placed; the goal on
+                    core at 44.5 to 44.9%.                                      outline is the frozen one.                                  the die area in the locked limits
 C3        medium    A loop path moved between stages in ``crfd_lane`` changes   ``crfd`` stays equal to the RTL of release 1.0, proved in   CI step ``ci-release-equivalence``; its bad
                     the 8-lane netlist too, and ``make signoff`` no longer      CI; a change that moves ``crfd``'s netlist or layout all    input (one credit less on the west port)
                     rebuilds release 1.0.                                       the same means ``crfd`` is signed off again.                ends with a counterexample
-C4        medium    Both grades as top ``crfd`` give the chip two LEF macros,   Top module ``crfd16`` around the same RTL; every view of    both synthesized netlists are flat and
-                    Liberty cells, GDS cells and netlists of one name.          the grade is named ``crfd16``, and its netlist shares no    define one module each, ``crfd`` and
-                                                                                module name with that of ``crfd``.                          ``crfd16``; the joint check of both grades'
-                                                                                                                                            views stays open until ``crfd16`` has views
-C5        low       The 8-lane throughput row is 24.76, not 24.9, and scaling   The outline is derived from the synthesized areas.          the derivation of "Size and trial outline"
-                    cell area by cell count overstates the 16-lane core                                                                     in ``doc/spec.rst``; the trial's floorplan
-                    (345 by 172 um would start near 43.5%).                                                                                 check (run 15)
+C4        medium    Both grades as top ``crfd`` give the chip two LEF macros,   Top module ``crfd16`` around the same RTL; every view of    ``make check-views-joint``: both grades'
+                    Liberty cells, GDS cells and netlists of one name.          the grade is named ``crfd16``, and its netlist shares no    views in one session a corner at SS and
+                                                                                module name with that of ``crfd``.                          FF, each name defined once, each grade
+                                                                                                                                            timed; it fails with crfd16's views
+                                                                                                                                            renamed to crfd
+C5        low       The 8-lane throughput row is 24.76, not 24.9, and scaling   The outline is derived from the synthesized areas.          the derivation of "Size and outline" in
+                    cell area by cell count overstates the 16-lane core (345                                                                ``doc/spec.rst``; the floorplan check of
+                    by 172 um would start near 43.5%).                                                                                      run 18
 D1        medium    The 15-cycle limit fails for short chunks by the            The limit is stated for back-to-back pairs of full chunks   ``FIGURE cycles_per_timestep`` of run
                     specification's own formula (a pair of chunks of 8 takes    of 128 timesteps, with the formula for any *T* and the      ``workload``: 12.81 (run 14)
                     about 15.6 cycles a timestep), and the workload case that   lengths from which it holds; the workload case is
                     measures it was not defined.                                defined (eight chunks of 128, slots alternating).
-D2        medium    The window's bound of 350 ps at the port registers has no   Open. The trial confirms it: 370 to 376 ps, and 350 to 355  the clock report of run 15 and its
-                    shown margin at the larger outline: a wider placement of    with clustered sinks. The tree of the larger outline is     variant (``runs/011-crfd16-trial.rst``)
-                    ``crfd`` already reached 346.9 ps.                          work of the layout's closure.
+D2        medium    The window's bound of 350 ps at the port registers has no   Closed. The tree of ``crfd16`` clusters its leaves, uses    the clock report of run 18
+                    shown margin at the larger outline: a wider placement of    strong LVT buffers and a BUFx24 root: 302.1 to 328.4 ps at  (``runs/014-crfd16-closure.rst``, class a)
+                    ``crfd`` already reached 346.9 ps.                          SS (run 17 had 348.4 to 357.8).
 D3        medium    The white-box test of the clock gates builds ``crfd``       The white-box bench is also built on ``crfd16``, with its   ``make unit-gates-16`` (67 gates, 4 runs);
                     alone, so the 8 column-store gates of ``crfd16`` and its    upstream frame, and checks its 67 gates and 8 banks.        fault ``column_gate_scan_low_16`` shows it
                     denser bank traffic are never checked.                                                                                  fail
@@ -148,9 +149,26 @@ D8        low       The interface said every register is cleared by reset, but  
                     each bank's address, write enable and write data            the chip enable register is cleared.                        control output unknown after reset)
                     registers are gated by requests alone and hold through a
                     reset.
-D9        low       Utilization was defined two ways, with and without the      One definition: every cell of the floorplan and the banks   the floorplan check: 45.97% (run 15)
-                    cells that the flow adds (45.16% or 46.0% for the trial).   over the core, as the floorplan check counts them.
+D9        low       Utilization was defined two ways, with and without the      One definition: every cell of the floorplan and the banks   the floorplan check: 45.97% (runs 15 and
+                    cells that the flow adds (45.16% or 46.0% for the trial).   over the core, as the floorplan check counts them.          18)
 D10       low       The insertion window named score and chain port registers   Not changed: the reset register is a port register of the   sign-off ``clocks`` (``crfd``: port
                     only; the reset register samples a port too.                sign-off's clock check, which holds every port path's       registers within 10.0 ps)
                                                                                 registers within 30 ps of the mean arrival.
+D11       low       With a random start state (``+verilator+rand+reset+2``)     Every module with assertions disables them until its first  ``make bench-random-start`` at both
+                    the internal reset register starts at 0, and assertions in  reset (``reset_seen``, outside synthesis); both netlists    levels, 12 of 12 runs; it fails on the RTL
+                    the traceback, posterior and sequencer fire at the first    are unchanged.                                              before the change
+                    edge.
+D12       low       The chunk queue's order "traceback ends in the cycle of an  Not changed, since the RTL is frozen and the branch is      ``make unit-traceback-coverage`` (16-lane
+                    emission pop" (``crfd_traceback.sv`` line 81) needs a       harmless. The unit bench reaches it with both grants given  timing, 2,524 checks)
+                    class write and an emission read granted together, which    at once, and the other order (a push in the cycle of a
+                    bank 3's one port never allows: it is dead at both grades.  pop, line 84) with the block's own arbitration.
+D13       medium    Lanes 0 to 15 in index order from west to east take a       The specification describes the arrangement that is built:  variants v2 and v3 of
+                    quarter more wire and leave 123 gcell edges over capacity   the lanes round the column store, the index order at the    ``runs/014-crfd16-closure.rst``, class d
+                    at global routing, against 16 for the placer's              score pins, entry registers and timestep buffers.
+                    arrangement, since the shuffle joins each lane to four
+                    blocks of the column.
+D14       medium    The hold margins of ``crfd`` (15 ps after the tree, 12 ps   ``crfd16`` aims 5 ps and 4 ps past zero; its sign-off       run 18: 5,470 hold buffers, hold +7.1 ps
+                    in the ECO stage) buffer every scan hop whose flop drives   reads hold within 0.4 ps of the flow.                       at FF in both modes by sign-off
+                    only the next scan input, which meets hold by about 12 ps:
+                    16,898 hold buffers at 16 lanes.
 ========  ========  ==========================================================  ==========================================================  ==========================================

@@ -1,7 +1,31 @@
 crfd integration notes
 ======================
 
-An instance of ``crfd`` is a rectangular ASAP7 macro of 324.00 by 164.16 um. The chip places eight of them in a row, each fed by its own score engine from the south, and abuts them east to west so that the result chain joins without routing.
+An instance of ``crfd`` is a rectangular ASAP7 macro of 324.00 by 164.16 um. The chip places eight of them in a row, each fed by its own score engine from the south, and abuts them east to west so that the result chain joins without routing. The second speed grade, ``crfd16``, is a macro of 340.848 by 172.53 um with the same ports, pin edges and clocking. Unless a section names a grade, it holds for both, with the views' name ``crfd`` read as ``crfd16`` for the second grade.
+
+Choosing a grade
+----------------
+
+A chip uses one grade for all eight instances. The grades give the same result bits for every chunk and differ in throughput, size and power:
+
+==========================================  ==========================  ==========================
+item                                        ``crfd`` (8 lanes)          ``crfd16`` (16 lanes)
+==========================================  ==========================  ==========================
+throughput behind upstream traffic          24.80 cycles a timestep     12.81 cycles a timestep
+timesteps a second at 1.0 GHz               40.3 M                      78.1 M
+link rate that the passes need              a beat every 2 cycles       a beat every cycle
+die                                         324.00 x 164.16 um          340.848 x 172.53 um
+die area                                    53,188 um2                  58,807 um2
+chain pins (west and east, y of bit 0 to    12.588 to 67.596 um         12.636 to 75.900 um
+``chain_in_credit[3]``)
+score pins (x of bit 0 and bit 639)         3.084 and 321.660 um        3.084 and 338.508 um
+power, workload at TT (estimate)            51.7 mW                     73.0 mW
+cells at synthesis                          68,362                      88,442
+cells at sign-off, without fill and taps    87,176                      100,275
+views                                       ``crfd.*``, cell ``crfd``   ``crfd16.*``, cell ``crfd16``
+==========================================  ==========================  ==========================
+
+The chain pins of the two grades lie at different heights, so a ``crfd16`` does not abut a ``crfd``. The views of the two grades share no cell, macro, library or module name, so one chip database can hold both (``make check-views-joint``). Only ``crfd16`` meets the specification's own throughput of at most 15 cycles a timestep, and ``crfd`` the 27 cycles allowed at 8 lanes.
 
 Placement and abutment
 ----------------------
@@ -22,7 +46,7 @@ The insertion delay from ``clk`` to the port registers, and the spread of the we
 
 The hand-off views (``make views``) are a LEF abstract, Liberty models at SS, TT and FF, the final netlist, its SPEF, the hand-off SDC and the GDS. The models' clock-to-output arcs carry no on-chip variation, so the chip applies the same 5% derate (``set_timing_derate -early 0.95 -late 1.05``) to them as to its own cells.
 
-The hand-off SDC (``crfd.sdc``) times the final netlist with its SPEF in mode ``func`` and holds plain SDC commands only: the clock, the case analysis of ``scan_en``, the derates, drivers and loads of ``constraints/crfd_func.sdc``, and the port budgets. ``make views`` writes it from ``constraints/crfd_handoff.sdc`` and states the budgets' reference as a number for each corner, the mean clock arrival at the registers measured on the final tree with the same constraints. The integrator sets ``crfd_corner`` to ``SS``, ``TT`` or ``FF`` before reading the file, once for each corner timed, and reading it without that variable fails. On the final layout (run 11) the reference is 303.5 ps at SS, 228.3 ps at TT and 186.0 ps at FF. The functional SDC names the register nearest the mean as a reference pin instead, and the timer takes that pin's late arrival for max delays and its early arrival for min delays, which on the layout of run 6 lay 22.4 ps after and before the mean at SS. Timed on the views, the input paths therefore show about that much more setup and hold slack with the hand-off SDC than with the functional one, and the output paths that much less. ``make views`` also loads every view alone in fresh timing sessions with the kit's files only (``check-views-load``).
+The hand-off SDC (``crfd.sdc``) times the final netlist with its SPEF in mode ``func`` and holds plain SDC commands only: the clock, the case analysis of ``scan_en``, the derates, drivers and loads of ``constraints/crfd_func.sdc``, and the port budgets. ``make views`` writes it from ``constraints/crfd_handoff.sdc`` and states the budgets' reference as a number for each corner, the mean clock arrival at the registers measured on the final tree with the same constraints. The integrator sets ``crfd_corner`` to ``SS``, ``TT`` or ``FF`` before reading the file, once for each corner timed, and reading it without that variable fails. On the final layout (run 11) the reference is 303.5 ps at SS, 228.3 ps at TT and 186.0 ps at FF. The SDC of ``crfd16`` (``crfd16.sdc``) reads the same variable, and on its final layout (run 18) the reference is 323.4 ps at SS, 246.0 ps at TT and 201.9 ps at FF. The functional SDC names the register nearest the mean as a reference pin instead, and the timer takes that pin's late arrival for max delays and its early arrival for min delays, which on the layout of run 6 lay 22.4 ps after and before the mean at SS. Timed on the views, the input paths therefore show about that much more setup and hold slack with the hand-off SDC than with the functional one, and the output paths that much less. ``make views`` also loads every view alone in fresh timing sessions with the kit's files only (``check-views-load``).
 
 Timing models
 -------------
@@ -116,6 +140,17 @@ FF      *b* (east)     hold 110.0          setup 772.4         110.0 ps
 FF      *a* (west)     setup 641.8         hold 90.1           90.1 ps
 ======  =============  ==================  ==================  ============
 
+For ``crfd16`` the same check on the final layout (run 18) gives:
+
+======  =============  ==================  ==================  ============
+corner  later ``clk``  a to b slack (ps)   b to a slack (ps)   largest skew
+======  =============  ==================  ==================  ============
+SS      *b* (east)     hold 140.6          setup 626.2         140.6 ps
+SS      *a* (west)     setup 576.4         hold 176.3          176.3 ps
+FF      *b* (east)     hold 67.4           setup 793.6         67.4 ps
+FF      *a* (west)     setup 761.2         hold 72.5           72.5 ps
+======  =============  ==================  ==================  ============
+
 The figures hold on top of the run's uncertainty, so a chip that uses more than 30 ps of setup or 10 ps of hold uncertainty takes the excess off them.
 
 Insertion delay
@@ -131,6 +166,16 @@ TT      221.9     234.4     227.9      12.5 ps                      not judged
 FF      179.9     189.7     186.5      9.8 ps                       not judged
 ======  ========  ========  =========  ===========================  ==============
 
+For ``crfd16`` (run 18):
+
+======  ========  ========  =========  ===========================  ==============
+corner  min (ps)  max (ps)  mean (ps)  west and east chain spread   window
+======  ========  ========  =========  ===========================  ==============
+SS      302.1     328.4     322.5      11.3 ps                      judged, met
+TT      232.4     252.9     247.2      4.7 ps                       not judged
+FF      190.9     209.3     203.9      5.2 ps                       not judged
+======  ========  ========  =========  ===========================  ==============
+
 Static IR drop
 --------------
 
@@ -142,6 +187,8 @@ rail  block, run 11      left for the chip
 VDD   0.28% (1.93 mV)    2.22%
 VSS   0.27% (1.89 mV)    2.23%
 ====  =================  =================
+
+For ``crfd16`` (run 18) the block's own drop is 0.22% (1.52 mV) on VDD and 0.25% (1.73 mV) on VSS, which leaves 2.28% and 2.25% for the chip.
 
 Reset
 -----

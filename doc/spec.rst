@@ -441,19 +441,21 @@ Floorplan at 16 lanes
 
 The floorplan scripts are the same for both levels and find the outline, the banks and the pins by query. The floorplan of "Floorplan" then reads as follows at 16 lanes:
 
-- The bank groups stand at the core's west and east edges with their pin edges towards the gap.
-- Lanes 0 to 15 stand in index order from west to east above the ingress. Lanes 0 to 7 write the even banks of the west group, and lanes 8 to 15 the odd banks of the east group.
-- Score field *l* lies on the south edge in the *l*-th sixteenth, under lane *l*, which reads it in P1 and P3.
-- The column store stands above the lanes in the gap, and the posterior unit and the traceback beside the banks that they read.
-- The chain pins lie at the lanes' height, at identical offsets on the west and east edges, between 10 um above the core's south edge and 10 um below the banks.
+- The bank groups stand at the core's west and east edges with their pin edges towards the gap. Lanes 0 to 7 write the even banks of the west group, and lanes 8 to 15 the odd banks of the east group.
+- Score field *l* lies on the south edge in the *l*-th sixteenth, in index order. Its entry registers and its timestep buffers stand in the ingress band along the south edge, above the pins.
+- The lanes stand round the column store, above the ingress, where placement puts them, and not in index order. The shuffle joins each lane to four blocks of the column: lane *l* reads the states whose place in their group is ``l >> 2``, ``4 + (l >> 2)``, ``8 + (l >> 2)`` and ``12 + (l >> 2)``, so no order of the lanes makes it local. Lanes held in index order from west to east took a quarter more wire and left 123 gcell edges over capacity at global routing, against 16 without the order, at the same timing (run record "Closure of crfd16", class d). From the timestep buffers the score fields reach the lanes in R1 with more than 140 ps to spare.
+- The column store stands in the middle of the gap, above the ingress, with 4 placement sites of room on either side of each of its registers, because the shuffle's nets leave it on every side. The posterior unit and the traceback stand beside the banks that they read.
+- The chain pins lie at the lanes' height, at identical offsets on the west and east edges, between 10 um above the core's south edge and 10 um below the banks. The chain port registers stand in a strip 4.32 um wide at the core's edge beside their pins: ``west_data``, ``west_valid`` and ``chain_in_credit`` at the west edge, ``chain_out_data``, ``chain_out_valid`` and ``east_credit`` at the east edge. The chain unit stands where placement puts it.
 - ``clk`` is at the southwest corner, and ``rst_n`` and the scan pins are in the middle of the north edge.
 
-R1 carries the operand select across a row of 16 lanes. The shuffle fans out to 80 lane operands (16 lanes x 5), and the 640-bit score bus reaches all 16 lanes.
+R1 carries the operand select to 16 lanes. The shuffle fans out to 80 lane operands (16 lanes x 5), and the 640-bit score bus reaches all 16 lanes.
 
 Clock at 16 lanes
 ~~~~~~~~~~~~~~~~~
 
-The clock requirements of "Clocking" hold unchanged. The tree must keep each score and chain port register between 280 and 350 ps at SS on a core 16.85 um wider and 8.37 um taller than that of ``crfd``, and it clocks 6% more registers. ``clk`` enters at the southwest corner, and the east chain registers, the port registers farthest from it, lie about 17 um farther east than in ``crfd``. The upper bound is the one at risk. On the final layout of ``crfd`` the port registers' arrivals at SS were 295.4 to 313.2 ps (crfd integration notes, "Insertion delay"), and a wider placement of the same netlist built a tree three levels deeper, whose port registers reached 346.9 ps (run record "Placement for routability").
+The clock requirements of "Clocking" hold unchanged. The tree must keep each score and chain port register between 280 and 350 ps at SS on a core 16.85 um wider and 8.37 um taller than that of ``crfd``, and it clocks 6% more registers. The tree builder starts the tree at the centroid of the registers, near the centre of the die, so the clock runs about 250 um from the southwest corner before it branches, and most registers sit behind a clock gate and its own subtree. The tree of ``crfd`` (stock buffer list, no sink clustering) put the port registers of ``crfd16`` at 348 to 358 ps. The tree of ``crfd16`` therefore clusters its leaves (at most 30 sinks within 50 um), builds from the strong LVT buffers alone (BUFx4 to BUFx24) and drives the trunk from a BUFx24 root. It has 10 levels and about 1,000 buffers, and it places the port registers at 302 to 328 ps at SS, about 22 ps inside both bounds. SLVT buffers would clock them 20 to 25 ps earlier, close to the lower bound.
+
+The repair of ``crfd16`` aims 5 ps past zero for hold after the tree and 4 ps in the ECO stage, against 15 and 12 ps in ``crfd``. A scan hop whose flop drives nothing but the next flop's scan input meets hold at FF by about 12 ps, so the margins of ``crfd`` put a buffer into most hops of the timestep buffers. On ``crfd16`` the sign-off reads hold within 0.4 ps of the flow.
 
 Verification
 ------------
@@ -463,3 +465,7 @@ The Python model is the reference and defines every bit of the chain output from
 Every instance but the first runs behind upstream traffic, and the workload run (``+test=workload``) sends the workload case twice, with that traffic and without it. In the first pass the west port carries the beats of seven upstream instances of the same grade at its throughput limit. An instance at the limit of *L* cycles a timestep sends one result beat every ``4*L`` cycles, so the testbench places seven beats in every frame of ``4*L`` cycles, at random cycles of the frame, as the credit rule allows. The frame is the run setting ``+upstream_frame=N``, which each level's design description gives: 108 cycles for ``crfd`` and 60 for ``crfd16``. It must lie between 48 and 256 cycles, and the workload run fails without it. Every upstream beat must leave the east port unchanged and in the order placed, the instance's own beats must follow the merge rule and still match the model's vectors in order per slot, no beat may be lost or repeated, and the upstream source must never wait for credit. This pass gives the figure ``cycles_per_timestep`` and its window, ``workload_from_ns`` to ``workload_to_ns``, from the first beat taken on the score link to the last result beat. In the second pass the west port stays idle, and the figure is ``cycles_per_timestep_no_upstream``.
 
 The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. The bench is built on each level's top (``make unit-gates`` for ``crfd``, ``make unit-gates-16`` for ``crfd16``, with the upstream frame of each). A second checker is bound into every clock gate of the block (91 gates in ``crfd``, 67 in ``crfd16``). The bench holds ``scan_en`` at 1 for three rising edges of the first reset, when every gate's own enable is 0, and each gate must pass each of those edges. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.
+
+The traceback's chunk queue is checked at the window timing of 16 lanes by a unit testbench (``tests/unit/tb_crfd_traceback.sv``, run by ``make unit-traceback``), which stands in for the sequencer, the banks and the chain, and compares every result beat with the beats that this specification gives. ``make unit-traceback-coverage`` requires both orders of the queue's pop branch to be taken: a push in the cycle of a pop, which the block's own arbitration reaches, and a traceback end in the cycle of a pop, which needs the class write and the emission read of bank 3 in one cycle. The sequencer never grants those two together, so the bench reaches the second order only by granting both.
+
+The assertions of the RTL are checked from the first reset on. ``make bench-random-start`` runs every bench run of the level with a random start state (``+verilator+rand+reset+2``) and fails if an assertion fires or a run fails.

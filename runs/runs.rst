@@ -23,4 +23,6 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 14   50fc426, crfd16     bench      \-                  \-   \-             \-        \-   \-               \-      ``010-crfd16-bench.rst``
 15   29d356c, crfd16     routing    +27.1               0    +15.0          34        \-   15,969           88,442  ``011-crfd16-trial.rst``
 16   29d356c, crfd       final      \-                  \-   \-             27        0    13,670           68,354  ``012-crfd-rebuild.rst``
+17   74b6283, crfd16     sign-off   +41.9               0    +13.4          34        0    16,306           88,434  ``013-crfd16-first-pass.rst``
+18   ed318bd, crfd16     sign-off   +43.8               0    +7.1           2         0    15,432           88,434  ``014-crfd16-closure.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
