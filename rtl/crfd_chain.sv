@@ -56,7 +56,11 @@ module crfd_chain (
 
 `ifndef SYNTHESIS
   // the reset register starts unknown, so the assertions wait for the first reset
-  bit reset_seen = 1'b0;
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (reset) begin
