@@ -17,3 +17,21 @@ crfd,setup_slack_ns,0.063977
 crfd,synth_cells,68354
 crfd,timed_endpoints,78144
 crfd,wire_length_um,892582
+crfd16,bench_cycles,13121
+crfd16,bench_cycles_per_timestep,12.813
+crfd16,bench_cycles_per_timestep_beat_order,24.777
+crfd16,bench_cycles_per_timestep_no_upstream,12.808
+crfd16,bench_workload_from_ns,12.5
+crfd16,bench_workload_to_ns,13133.5
+crfd16,cell_area_um2,15203.3
+crfd16,core_area_um2,56607.4
+crfd16,die_area_um2,58806.5
+crfd16,excepted_endpoints,0
+crfd16,exceptions,2
+crfd16,hold_slack_ns,0.007053
+crfd16,period_ns,1
+crfd16,power_mw,73.022
+crfd16,setup_slack_ns,0.043764
+crfd16,synth_cells,88434
+crfd16,timed_endpoints,82924
+crfd16,wire_length_um,881445
