@@ -31,7 +31,7 @@ setup, SS, shift                    +9.04 ns               0
 hold, FF, both modes                +13.4 ps               0
 power, workload at TT               74.5 mW                none (estimate: typical bank view)
 cells at synthesis                  88,434 (sign-off)      \-
-standard cell area, final           16,306 um2             \-
+standard cell area (sign-off)       16,077 um2             \-
 mutants                             27 of 30, 20 of 20     as release 1.0
 ==================================  =====================  ==========================================
 

@@ -17,7 +17,7 @@ skew over all registers, SS          17.7 ps              38.2 ps              8
 west to east chain registers, SS     4.5 ps               11.3 ps              70 ps
 hold buffers (tree, route, ECO)      16,898               5,470                \-
 cells without fill and taps          111,070              100,275              \-
-standard cell area                   16,306 um2           15,432 um2           \-
+standard cell area (sign-off)        16,077 um2           15,203 um2           \-
 global-route overflow                34 edges             2 edges              0
 chain registers from their edge      44 to 277 um         4.9 to 5.8 um        at their pins
 setup at SS (sign-off)               +41.9 ps             +43.8 ps             0

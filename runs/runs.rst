@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis.
+One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis. Runs 18 to 20 are one layout of crfd16, and runs 20 and 21 the release runs of release 1.1; from run 17 on the cells and the cell area are the sign-off's figures.
 
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
 run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  overflow  DRC  cell area (um2)  cells   record
@@ -23,6 +23,9 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 14   50fc426, crfd16     bench      \-                  \-   \-             \-        \-   \-               \-      ``010-crfd16-bench.rst``
 15   29d356c, crfd16     routing    +27.1               0    +15.0          34        \-   15,969           88,442  ``011-crfd16-trial.rst``
 16   29d356c, crfd       final      \-                  \-   \-             27        0    13,670           68,354  ``012-crfd-rebuild.rst``
-17   74b6283, crfd16     sign-off   +41.9               0    +13.4          34        0    16,306           88,434  ``013-crfd16-first-pass.rst``
-18   ed318bd, crfd16     sign-off   +43.8               0    +7.1           2         0    15,432           88,434  ``014-crfd16-closure.rst``
+17   74b6283, crfd16     sign-off   +41.9               0    +13.4          34        0    16,077           88,434  ``013-crfd16-first-pass.rst``
+18   ed318bd, crfd16     sign-off   +43.8               0    +7.1           2         0    15,203           88,434  ``014-crfd16-closure.rst``
+19   3d8f292, crfd16     sign-off   +43.8               0    +7.1           2         0    15,203           88,434  ``015-release-1.1.rst``
+20   5a907a9, crfd16     release    +43.8               0    +7.1           2         0    15,203           88,434  ``015-release-1.1.rst``
+21   5a907a9, crfd       release    +64                 0    +13.2          27        0    13,670           68,354  ``015-release-1.1.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

@@ -6,15 +6,17 @@ The block comes in two speed grades, each a level of its own with its own top mo
 
 ![crfd layout: banks along the north edge, standard cells coloured by unit, clock tree in black](doc/crfd_layout.png)
 
-**Status of `crfd`: release 1.0, signed off.** The figures below come from sign-off run 11 (`runs/runs.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `8813fe8`, which rebuilt the layout from the RTL and ended **SIGNOFF PASS** with 28 checks passed, and `make own-checks`, `check-views-load`, `check-lef`, `check-models` and `check-abutment` passing on the same layout. Release 1.0 is described in `doc/release.rst`. Its release run (run 12, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `4a5d5da`) also ended SIGNOFF PASS with nothing open, and gave the same layout and figures (`runs/008-release.rst`). Later commits add the level `crfd16`, build each level in a folder of its own and round each bank's row to the placement grid. Rebuilt after them (run 16, tree of commit `29d356c`), `crfd`'s synthesized netlist and final DEF are equal byte for byte to those of release 1.0 (`runs/012-crfd-rebuild.rst`), and CI proves `crfd` equal to the RTL of release 1.0. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
+**Status of `crfd`: release 1.1 (unchanged since release 1.0), signed off.** Its release run for 1.1 (run 21, `make LEVEL=crfd signoff SIGNOFF_ARGS=--release` from a clean clone of commit `5a907a9`) rebuilt the layout from the RTL, whose final DEF is equal byte for byte to that of release 1.0, and ended **SIGNOFF PASS** with 29 checks passed and nothing open, its figures within the record of run 11; `make own-checks` and the view checks passed on the same layout (`runs/015-release-1.1.rst`). The figures below come from runs 11 and 21, which built that one layout. CI proves `crfd` equal to the RTL of release 1.0. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
 
-**Status of `crfd16`: not signed off; first step done.** The RTL of release 1.0 at 16 lanes, unchanged, passes all twelve bench runs at 12.81 cycles a timestep behind seven upstream instances' traffic paced at 15 (run 14), with the sign-off's bench, coverage and mutant checks passing; the white-box bench checks its 67 clock gates. A whole sign-off run of the grade ends SIGNOFF OPEN, with every check that needs a final layout in `tb/pending`. CI (`bash .ci/run`, both levels) passed on a clean clone of commit `b7887db` with no HOME set, in 14 minutes. A placed trial on a trial outline reaches global routing with setup and hold met on estimated parasitics, but the port registers are clocked past the 350 ps bound and 34 gcell edges overflow (run 15). The grade has no routed layout and no hand-off views yet; the checks that need them are listed in `tb/pending`.
+**Status of `crfd16`: release 1.1, signed off.** Its RTL is the frozen RTL of `crfd` with `rtl/crfd16.sv` around it, and its outline (die 340.848 by 172.53 um) was frozen with it. The layout of run 18 (`runs/014-crfd16-closure.rst`, picture `runs/014-crfd16-layout.png`) passes every check of the sign-off and every own check of the project, with the port registers clocked at 302.1 to 328.4 ps at SS; the first full pass (run 17) had missed the window at 348.4 to 357.8 ps. One stage condition stays open: global routing reaches detailed routing with 2 gcell edges over capacity at the north end of bank 6 (see Open items). Its release run (run 20, `make LEVEL=crfd16 signoff SIGNOFF_ARGS=--release` from a clean clone of commit `5a907a9`) ended **SIGNOFF PASS** with 29 checks passed and nothing open, its figures within the record of run 19, and `make own-checks`, the view checks and the joint view check of both grades passed (`runs/015-release-1.1.rst`). The layout of runs 18, 19 and 20 is one and the same, equal byte for byte.
+
+Release 1.1 holds both grades (`doc/release.rst`). CI (`bash .ci/run`, both levels, 17 steps) passed on a clean clone of commit `b7d5982` with no HOME set, in 19 minutes; later commits change only `runs/signoff.csv` and documents.
 
 ## Targets and results of `crfd`
 
 | target | limit | measured | source |
 |---|---|---|---|
-| function | bit-exact against `model/crfd_model.py` | 12 of 12 bench runs pass; coverage 97.5% of lines, 97.1% of branches; mutants 27 of 30, and 20 of 20 in control | sign-off bench, coverage, mutants |
+| function | bit-exact against `model/crfd_model.py` | 12 of 12 bench runs pass, also from a random start state; coverage 97.6% of lines, 97.2% of branches; mutants 27 of 30, and 20 of 20 in control | sign-off bench, coverage, mutants (run 21, coverage figures from `--only coverage` on commit `b7d5982`); `make bench-random-start` |
 | netlists | equal to the RTL, bench passes on them | equiv, rtl and gatesim pass | sign-off |
 | throughput | at most 27 cycles a timestep at 8 lanes | 24.80 behind seven upstream instances' traffic (24.79 without it) | bench workload run, sign-off goals |
 | lane count | nearest 50,000 cells of 8 or 16 lanes | 8 lanes: 68,963 cells (16 lanes: 90,430) | first synthesis, `runs/001-lane-count.rst` |
@@ -43,24 +45,39 @@ There is one level of hardening, the macro itself, so there is no flat timing ac
 
 ## Targets and results of `crfd16`
 
-The limits are those of `crfd` (`signoff/crfd16.limits.toml`), with a goal of at most 15 cycles a timestep. Figures from runs 14 and 15; slack and clock figures of run 15 rest on placement or global-route estimates, not on extraction.
+The limits are those of `crfd` (`signoff/crfd16.limits.toml`), with a goal of at most 15 cycles a timestep and the frozen die area. Figures from release run 20 (commit `5a907a9`) and its own checks and view checks; the closure record of the same layout is run 18 (`runs/014-crfd16-closure.rst`). Timing, clock and power figures rest on extracted parasitics.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| function | bit-exact against `model/crfd_model.py` | 12 of 12 bench runs pass; coverage 98.3% of lines, 98.2% of branches; mutants 27 of 30, and 20 of 20 in control | sign-off bench, coverage, mutants (run 14b, bench of `e7789af`) |
-| throughput | at most 15 cycles a timestep | 12.81 behind seven upstream instances at 7 beats every 60 cycles (12.81 without them) | bench workload run (run 14) |
-| netlist names | no module shared with `crfd`'s netlist | flat netlist, module `crfd16` alone | synthesis |
-| trial outline | about 2:1 at 46% | die 340.848 x 172.53 um, 45.97% at the floorplan | `make LEVEL=crfd16 own-floorplan` (run 15) |
-| setup, SS | slack at least 0 | +27.1 ps after global route (estimate) | `runs/011-crfd16-trial.rst` |
-| hold, FF | slack at least 0 | +15.0 ps in both modes (estimate) | `runs/011-crfd16-trial.rst` |
-| insertion delay at port registers, SS | 280 to 350 ps | 370.2 to 376.0 ps (estimate): **missed** | `runs/011-crfd16-trial.rst` |
-| skew over all registers | at most 80 ps | 11.4 ps (estimate) | `runs/011-crfd16-trial.rst` |
-| global routing | no overflow before detailed routing | 34 gcell edges | `runs/011-crfd16-trial.rst` |
-| layout, sign-off, views | SIGNOFF PASS, views within 10 ps | not run: no routed layout yet | `tb/pending` |
+| function | bit-exact against `model/crfd_model.py` | 12 of 12 bench runs pass, also from a random start state; coverage 98.4% of lines, 98.2% of branches; mutants 27 of 30, and 20 of 20 in control | sign-off bench, coverage, mutants (run 20, coverage figures from `--only coverage` on commit `b7d5982`); `make bench-random-start` |
+| netlists | equal to the RTL, bench passes on them | equiv, rtl and gatesim pass; flat netlist, module `crfd16` alone | sign-off |
+| throughput | at most 15 cycles a timestep | 12.81 behind seven upstream instances at 7 beats every 60 cycles (12.81 without them) | bench workload run, sign-off goals |
+| recurrence loop | at most 5 cycles | 5 stages, no spare cycle at 16 lanes | `doc/spec.rst` |
+| setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +43.8 ps (func), +9.04 ns (shift) | sign-off slack |
+| hold, FF | slack at least 0 | +7.1 ps at FF in both modes | sign-off slack |
+| insertion delay at port registers, SS | 280 to 350 ps | 302.1 to 328.4 ps (TT 232.4 to 252.9, FF 190.9 to 209.3, not judged) | `make LEVEL=crfd16 own-checks` (clock report) |
+| skew over all registers | at most 80 ps | 38.2 ps at SS, 19.5 ps at FF | clock report |
+| west and east chain registers | within 70 ps | 11.3 ps at SS | clock report |
+| port registers against their mean | within 50 ps (sign-off: 30 ps on ASAP7) | passes | sign-off clocks |
+| chain port registers | next to their pins | 4.9 to 5.8 um from their edge; clock to `chain_out_data[0]` 503.1 ps at SS | `runs/014-crfd16-closure.rst` |
+| SLVT share | at most 25% of cells | 1.92% | `scripts/vt_mix.py` |
+| utilization | 46% at the floorplan | 45.97% at the floorplan, 45.89% placed | `scripts/floorplan_check.py` |
+| outline | about 2:1, long side east-west; die frozen at 58,807 um2 | die 340.848 x 172.53 um, core 336.528 x 168.21 um | sign-off goals |
+| layers | signals on M1 to M7 | M7 and below, supply pins on M7 | sign-off routing, `make LEVEL=crfd16 check-lef` |
+| global routing | no overflow before detailed routing | 2 gcell edges over by one track (34 in the first pass); 0 router violations | `runs/014-crfd16-closure.rst` |
+| static IR drop, 2.0 mW a bank | at most 2.5% per rail | 0.25% (1.73 mV, VSS) | sign-off ir (estimate: typical bank view) |
+| power, workload at TT | none | 73.0 mW | sign-off power (estimate: typical bank view) |
+| cells | about 50,000 (estimate) | 88,442 at synthesis, 100,275 at sign-off without fill and taps | synthesis, final DEF |
+| scan | full scan, eight chains | 8 chains of 2,515 or 2,516 flops, shift simulation passes | `scripts/scan_shift.py` |
+| reset | no control output unknown after reset | passes on RTL, synthesized and final netlists | four-state simulation |
+| timing models | port arcs within 10 ps of the extracted block at SS, TT, FF | worst 5.36 ps, at the end of `score_tready`'s load table | `make LEVEL=crfd16 check-models` |
+| abutted pair | setup and hold met across the chain at SS and FF, from the models | worst setup +576.4 ps (SS), worst hold +67.4 ps (FF) | `make LEVEL=crfd16 check-abutment` |
+| hand-off views | load alone, and with the other grade's views | load and time at SS, TT and FF; both grades together at SS and FF, each name defined once | `check-views-load`, `make check-views-joint` |
+| DRC, LVS | nothing beyond a stock block's | DRC: 0 markers beyond the stock classes; LVS passes (the bank is a black box) | sign-off drc, lvs |
 
 ## RTL freeze
 
-The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the netlist of `crfd` as it now stands equal to that RTL (`ci-release-equivalence`). The frozen outline is a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), which the limits now hold as a goal on the die area. A later change of the RTL needs a reason from a report, a review or a failing test, and must leave `crfd` equal to release 1.0; if `crfd`'s netlist or layout moves all the same, `crfd` is signed off again before the next release. The RTL and outline of `crfd16` are not frozen yet.
+The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the netlist of `crfd` as it now stands equal to that RTL (`ci-release-equivalence`). The frozen outline is a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), which the limits now hold as a goal on the die area. A later change of the RTL needs a reason from a report, a review or a failing test, and must leave `crfd` equal to release 1.0; if `crfd`'s netlist or layout moves all the same, `crfd` is signed off again before the next release. The RTL of `crfd16` is frozen as the same RTL with `rtl/crfd16.sv` around it, which sets `LANES` to 16, and its outline with it: a die of 340.848 by 172.53 um (58,807 um2), which the limits hold as a goal. Since then the assertions of the RTL wait for the first reset (`reset_seen`, outside synthesis); both synthesized netlists stayed equal byte for byte.
 
 ## Open items
 
@@ -70,8 +87,9 @@ The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the
 - **Saturation at the top level.** The offsets keep every stored value within about 1,300 of zero, so the recursions' saturation points are reached only by the unit benches in `tests/unit/`.
 - **Bank timing views.** The bank has a typical Liberty view only. Paths through it carry a 10% derate, and its timing, power and IR figures are estimates.
 - **Models and hand-off SDC.** The models' clock-to-output arcs carry no derate, so the chip applies its 5% (`doc/integration.rst`). The hand-off SDC covers mode `func`; shift timing reaches the chip through the models' scan arcs. The flow's ECO stage reads hold on output ports 8 to 21 ps below the sign-off, on the safe side, and the cause in the timer was not looked into (`runs/005-eco-correlation.rst`).
-- **`crfd16` layout and sign-off.** The grade has a placed trial only. Its port registers are clocked 20 to 26 ps past the 350 ps bound on estimated parasitics, 34 gcell edges overflow in the south half of the column store where the shuffle meets the lanes, and the placer puts the lanes in four clusters round the column store rather than in index order from west to east (`runs/011-crfd16-trial.rst`). Every check that needs a routed layout is listed in `tb/pending`.
-- **`crfd16` tests.** Three mutants survive at 16 lanes, all at saturation points: two change no output for any input, and the third is reached only by the posterior's unit bench. Two orders in the traceback's chunk queue are not reached at this grade (`runs/010-crfd16-bench.rst`). The two control mutants that had survived are caught since the bench checks the window rule's timing. Beat order gives 24.78 cycles a timestep, above the grade's 15, as the specification allows for that order.
+- **`crfd16` global-route overflow.** 2 gcell edges stay over capacity by one track at the north end of bank 6's pin edge, where M6 is the only horizontal layer over the bank; their nets join logic in bank 4's channel to bank 2's write data registers, which the placer puts beside the sequencer. Padding round the column store took the overflow from 19 edges to 4 (2 with the final tree); a routability target, holding the sequencer away and holding the wrapper registers in their channels did not clear bank 6 (`runs/014-crfd16-closure.rst`, class c). The detailed router and the ECO stage leave 0 violations.
+- **`crfd16` lane order.** The lanes stand round the column store where the placer puts them, not in index order, which the specification now describes: index order cost a quarter more wire and 123 overflowing edges (class d).
+- **`crfd16` tests.** Three mutants survive at 16 lanes, all at saturation points: two change no output for any input, and the third is reached only by the posterior's unit bench. The traceback queue's order "traceback ends in the cycle of an emission pop" cannot occur in the block, since bank 3's one port never grants the class write and the emission read together; the unit bench `make unit-traceback-coverage` reaches it only by granting both (review row D12). Beat order gives 24.78 cycles a timestep, above the grade's 15, as the specification allows for that order.
 - **Port budgets of reset and scan.** The 300 ps budgets, drivers and loads of `rst_n` and the scan ports are the specification's own choice; the requirements give none.
 
 ## Layout of the repository
@@ -94,16 +112,19 @@ The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and its `sta`, KLayout's Python module (`$PYTHON_EXE`) for the pictures, Verilator, Python 3 with pytest, and the team's synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. `build/` may be a link to a cache folder.
 
-Every target takes `LEVEL=crfd` (the default) or `LEVEL=crfd16` and builds under `build/LEVEL/`; the sign-off command writes under `build/signoff/LEVEL`. The hand-off views exist for `crfd` alone so far.
+Every target takes `LEVEL=crfd` (the default) or `LEVEL=crfd16` and builds under `build/LEVEL/`; the sign-off command writes under `build/signoff/LEVEL`. The hand-off views of a level carry its name (`crfd16.lef`, `crfd16_SS.lib` with cell `crfd16`).
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | CI: installs pytest, then `make ci` |
-| `make ci` | for both levels: bench, coverage and mutants through sign-off, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off and the floorplan check; model and unit tests with the white-box bench and its faults; and `crfd`'s netlist proved equal to the RTL of release 1.0 |
+| `make ci` | for both levels: bench, coverage and mutants through sign-off, the bench from a random start state, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off and the floorplan check; model and unit tests with the traceback bench and its coverage, the white-box bench and its faults; and `crfd`'s netlist proved equal to the RTL of release 1.0 |
 | `make test` | model tests, unit benches and the bench through sign-off |
 | `make gds` | synthesis, the flow, the ECO stage and the GDS under `build/LEVEL/flow/` |
 | `make signoff` | `make gds`, then the full sign-off (`SIGNOFF_ARGS=--record` or `--release`), `make own-checks`, and the hand-off views with `check-views-load`, `check-lef`, `check-models` and `check-abutment` |
-| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS of `crfd` in `build/crfd/views/` |
+| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS of the level in `build/LEVEL/views/` |
+| `make check-views-joint` | both grades' views read together in one timing session a corner, at SS and FF |
+| `make signoff-all` | `make signoff` of both levels, then `check-views-joint` |
+| `make bench-random-start` | every bench run from a random start state (`+verilator+rand+reset+2`) |
 | `make picture` | the layout picture above, from the final layout |
 | `make paths STAGE=4_cts` | the worst paths of a stage by unit and loop stage, and where the lanes sit |
 | `make vectors` | rewrites `tests/cases/` from the model |
