@@ -10,7 +10,7 @@ The block comes in two speed grades, each a level of its own with its own top mo
 
 **Status of `crfd16`: release 1.1, signed off.** Its RTL is the frozen RTL of `crfd` with `rtl/crfd16.sv` around it, and its outline (die 340.848 by 172.53 um) was frozen with it. The layout of run 18 (`runs/014-crfd16-closure.rst`, picture `runs/014-crfd16-layout.png`) passes every check of the sign-off and every own check of the project, with the port registers clocked at 302.1 to 328.4 ps at SS; the first full pass (run 17) had missed the window at 348.4 to 357.8 ps. One stage condition stays open: global routing reaches detailed routing with 2 gcell edges over capacity at the north end of bank 6 (see Open items). Its release run (run 20, `make LEVEL=crfd16 signoff SIGNOFF_ARGS=--release` from a clean clone of commit `5a907a9`) ended **SIGNOFF PASS** with 29 checks passed and nothing open, its figures within the record of run 19, and `make own-checks`, the view checks and the joint view check of both grades passed (`runs/015-release-1.1.rst`). The layout of runs 18, 19 and 20 is one and the same, equal byte for byte.
 
-Release 1.1 holds both grades (`doc/release.rst`). CI (`bash .ci/run`, both levels, 17 steps) passed on a clean clone of commit `b7d5982` with no HOME set, in 19 minutes; later commits change only `runs/signoff.csv` and documents.
+Release 1.1 holds both grades (`doc/release.rst`). CI (`bash .ci/run`, both levels, 17 steps) passed on a clean clone of commit `23255ec` with no HOME set, in 17 minutes.
 
 ## Targets and results of `crfd`
 
