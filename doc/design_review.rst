@@ -172,3 +172,33 @@ D14       medium    The hold margins of ``crfd`` (15 ps after the tree, 12 ps   
                     only the next scan input, which meets hold by about 12 ps:
                     16,898 hold buffers at 16 lanes.
 ========  ========  ==========================================================  ==========================================================  ==========================================
+
+ECO 1
+-----
+
+The rows below were raised against the plan of ECO 1, the discarded-beat count of both grades, and against its application to the released layouts. The specification describes the change under "ECO 1: discarded-beat count".
+
+========  ========  ==========================================================  ==========================================================  ==========================================
+id        severity  failing case                                                fix                                                         covered by
+========  ========  ==========================================================  ==========================================================  ==========================================
+E1        high      The plan repaired the ECO's logic after the last route and  Repair on placement parasitics, route, repair again on      sign-off ``routing`` and ``lvs`` of
+                    then only filled. A new scan flop's hop needs a hold        extracted parasitics, route again, and fill last.           ``crfd_eco1`` and ``crfd16_eco1``
+                    buffer at FF and a long status net a repeater, and the
+                    nets of both buffers are left unrouted.
+E2        medium    The released routed database is filled, so a placement      Fill is taken out only under the new cells and listed in    sign-off ``frozen``, and the ECO's goals
+                    that keeps the released cells in place finds no free site.  the ECO's record. Fill, tap and decap cells are counted     on its cell figures
+                    A full refill moves fill cells, and each one shows as       apart from the logic, as the sign-off's ``[frozen]`` check
+                    removed and added in the sign-off's ``[frozen]`` placement  does too, and fill is added again last.
+                    and in the ECO's own cell goals.
+E3        medium    A 6-bit count saturates on any error at chunk level: a      An 11-bit count that saturates at 2,047, reported in 6      run ``discards`` through every exponent up
+                    chunk of 128 timesteps sent to an idle slot discards 1,536  bits as a 4-bit exponent and a 2-bit mantissa, rounded      to saturation, and mutants of the encoder
+                    beats, and a last left clear at the end of P1 discards      down.
+                    1,025.
+E4        medium    New flops on a leaf that also clocks a port register move   The new flops are spread over ungated leaves that clock no  the clock report of ``make own-checks`` at
+                    that register's insertion delay out of its window (280 to   port register, each leaf driver's load is checked, and a    ``crfd_eco1`` and ``crfd16_eco1``
+                    350 ps at SS).                                              resized leaf buffer is listed under ``except``.
+E5        low       A status beat lost downstream (an instance reset alone      The interface and the specification say that an error or a  run ``chain_reset``
+                    while the beat is in its merge buffer) loses its flags,     discard is reported at most once, and name the cases that
+                    and at ECO 1 its discard reports. "Every error is reported  lose a status beat.
+                    exactly once" was already too strong at release 1.1.
+========  ========  ==========================================================  ==========================================================  ==========================================

@@ -3,7 +3,7 @@ crfd specification
 
 crfd decodes a 64-state CRF over read chunks of up to 128 timesteps, for a nanopore basecaller. It takes transition scores from a neural-network score engine over a 640-bit AXI4-Stream link, runs the forward, backward and Viterbi recursions, and sends a move, a base and an 8-bit quality for every timestep on a 64-bit result chain. It is hardened as one ASAP7 macro at 1.0 GHz with eight ``fakeram_256x128`` banks, and the chip places eight instances of one grade side by side, each behind its own score engine and joined to its neighbours by the chain.
 
-The block comes in two speed grades, which differ in the number of lanes and in the outline. Level ``crfd`` (8 lanes) is release 1.0, and level ``crfd16`` (16 lanes) is described under "Speed grade crfd16". Both grades give the same result bits for each chunk.
+The block comes in two speed grades, which differ in the number of lanes and in the outline. Level ``crfd`` (8 lanes) is release 1.0, and level ``crfd16`` (16 lanes) is described under "Speed grade crfd16". Both grades give the same result bits for each chunk. Levels ``crfd_eco1`` and ``crfd16_eco1`` are the two grades with a count of discarded score beats in the status beat (see "ECO 1: discarded-beat count").
 
 The ports, beat formats, errors and reset are given in ``doc/interface.rst``. The Python model in ``model/`` is the reference for every bit of the chain output and follows this document.
 
@@ -456,6 +456,65 @@ Clock at 16 lanes
 The clock requirements of "Clocking" hold unchanged. The tree must keep each score and chain port register between 280 and 350 ps at SS on a core 16.85 um wider and 8.37 um taller than that of ``crfd``, and it clocks 6% more registers. The tree builder starts the tree at the centroid of the registers, near the centre of the die, so the clock runs about 250 um from the southwest corner before it branches, and most registers sit behind a clock gate and its own subtree. The tree of ``crfd`` (stock buffer list, no sink clustering) put the port registers of ``crfd16`` at 348 to 358 ps. The tree of ``crfd16`` therefore clusters its leaves (at most 30 sinks within 50 um), builds from the strong LVT buffers alone (BUFx4 to BUFx24) and drives the trunk from a BUFx24 root. It has 10 levels and about 1,000 buffers, and it places the port registers at 302 to 328 ps at SS, about 22 ps inside both bounds. SLVT buffers would clock them 20 to 25 ps earlier, close to the lower bound.
 
 The repair of ``crfd16`` aims 5 ps past zero for hold after the tree and 4 ps in the ECO stage, against 15 and 12 ps in ``crfd``. A scan hop whose flop drives nothing but the next flop's scan input meets hold at FF by about 12 ps, so the margins of ``crfd`` put a buffer into most hops of the timestep buffers. On ``crfd16`` the sign-off reads hold within 0.4 ps of the flow.
+
+ECO 1: discarded-beat count
+---------------------------
+
+ECO 1 gives each slot a count of the score beats that its ingress discarded, and reports the count in every status beat. Levels ``crfd_eco1`` and ``crfd16_eco1`` are the two grades with ECO 1. Each keeps its grade's top module and view names (``crfd`` and ``crfd16``), so a chip reads either the release's views of a grade or those of its ECO level. Each also keeps its grade's pins, port budgets, result beats, credits and throughput. Levels ``crfd`` and ``crfd16`` of release 1.1 are unchanged and hold bits ``[23:18]`` and ``[47:42]`` of the status beat at 0.
+
+The ECO is the patch set ``eco/*.patch``. ``make eco-source`` applies it in name order to a copy of ``rtl/``, ``model/``, ``tb/``, ``sim/`` and ``tests/cases/`` in ``build/eco1/src/``, and writes the copy's vectors again from the patched model. The released RTL, testbench, model and vectors stay as they are, and the vectors of the released cases come out equal to them.
+
+Counted beats
+~~~~~~~~~~~~~
+
+A slot counts the score beats (``score_tuser`` = 0) sent to it that its ingress discards as it decodes them:
+
+- a beat in state idle (error idle_beat);
+- a beat in state closed (error missing_config);
+- a beat with a misplaced ``score_tlast`` (error misplaced_last), which aborts the open chunk. The beats of the chunk that follow it arrive in state idle and are counted as such.
+
+A configuration beat is never counted, whatever it carries. Nor are the beats of a chunk that an abort (a misplaced last, or a start in state open) loses after they were written to the timestep buffer. One lost chunk discards many beats: a chunk of 128 timesteps sent to an idle slot discards all 1,536, and a misplaced last on beat *k* of a chunk of length *T* (beats counted from 0 over the three passes) discards ``12*T - k`` if the rest of the chunk follows.
+
+Count and report
+~~~~~~~~~~~~~~~~
+
+The count of each slot is 11 bits wide and saturates at 2,047. The status beat reports it in 6 bits, as a 4-bit exponent *e* in bits ``[5:2]`` and a 2-bit mantissa *m* in bits ``[1:0]``, rounded down. A count *c* below 4 has *e* = 0 and *m* = *c*. A larger count whose leading one is bit *k* has *e* = *k* - 1, and the two bits below the leading one (``c[k-1:k-2]``) are *m*. A report stands for the value *m* when *e* is 0 and ``(4 + m) << (e - 1)`` otherwise, which is exact up to 7 and above 7 at most 25% below the count. The exponent runs from 0 to 9 and the report from 0 to 39. Report 39 stands for 1,792 and covers every count from 1,792 to the saturated 2,047.
+
+=========  ========  ========  =============  ==========
+count      exponent  mantissa  report (hex)   stands for
+=========  ========  ========  =============  ==========
+0 to 3     0         *c*       0 to 3         *c*
+4 to 7     1         *c* - 4   4 to 7         *c*
+8          2         0         8 (08)         8
+11         2         1         9 (09)         10
+12         2         2         10 (0a)        12
+1,535      9         1         37 (25)        1,280
+1,536      9         2         38 (26)        1,536
+2,047      9         3         39 (27)        1,792
+=========  ========  ========  =============  ==========
+
+Reporting and reset
+~~~~~~~~~~~~~~~~~~~
+
+The report of a slot stands in bits ``[23:18]`` of its status field, which are bits ``[23:18]`` of the status beat for slot 0 and ``[47:42]`` for slot 1. It is reported and cleared under the rule of the error flags. A status beat reports the discards of the beats taken before the configuration beat that asked and not yet reported, and both slots' counts are cleared as they are copied. The ingress decodes one beat a cycle from one queue, and a discard is a score beat while a request is a configuration beat, so a discard and a status request never fall in one cycle.
+
+A reset clears both counts, and the discards not yet reported are lost. A beat taken before the edge at which the internal reset takes effect and not yet decoded is discarded with the state (see "Reset" in ``doc/interface.rst``) and is not counted.
+
+At every level a status beat can be lost on its way to the sink: it waits in the instance when that instance is reset, or an instance downstream is reset alone while the beat is in its merge buffer. Its error flags are then lost, and at the ECO levels its discard reports too, because the flags and counts were cleared when the beat was built. An error or a discard is therefore reported at most once.
+
+Layout at ECO 1
+~~~~~~~~~~~~~~~
+
+ECO 1 is placed and routed in the released layout of each grade, and every released logic cell keeps its place. The released database is filled, so fill is taken out only where the new cells go, and the ECO's record lists every fill cell taken out. Fill, tap and decap cells are counted apart from the logic in the ECO's cell figures, and the sign-off's ``[frozen]`` check counts them apart too, so fill taken out is no change there. The dead cells of the patch and the new flops in the clock tree are listed under ``except`` in that table.
+
+The new flops are spread over ungated clock leaves that clock no score or chain port register, because a new flop on a port register's leaf can move that register's insertion delay out of the window of 280 to 350 ps at SS. The load of each leaf driver is checked, and a leaf buffer that must be resized is listed under ``except`` as well.
+
+The new logic is repaired on placement parasitics, routed, repaired again on extracted parasitics and routed again, and fill is added last. A scan hop of a new flop needs a hold buffer at FF and a long status net a repeater, and a repair after the last route would leave their nets unrouted.
+
+Verification at ECO 1
+~~~~~~~~~~~~~~~~~~~~~
+
+The model's encoder is ``discard_report`` in ``model/crfd_model.py``, and the patched vector generator writes its table to ``discard_report.hex`` in the cases folder: 2,048 lines of two hex digits, line *c* (counted from 0) holding the report of count *c*. The file is plain ``$readmemh`` data with no title line. The testbench of the ECO levels counts each slot's discards itself, encodes its count with that table and checks bits ``[23:18]`` of each slot's status in every status beat. Its run ``discards`` takes a slot's count through every exponent to saturation. The model's tests check the boundaries of every exponent, the exact reports up to 7, the 25% bound for every count and the saturation.
 
 Verification
 ------------
