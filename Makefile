@@ -1,12 +1,18 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# the level to build: crfd (8 lanes, release 1.0) or crfd16 (16 lanes); each builds in build/LEVEL
-LEVELS = crfd crfd16
+# the level to build: crfd (8 lanes, release 1.0), crfd16 (16 lanes), or either grade with ECO 1 (crfd_eco1,
+# crfd16_eco1); each builds in build/LEVEL
+GRADES = crfd crfd16
+ECO_LEVELS = $(addsuffix _eco1,$(GRADES))
+LEVELS = $(GRADES) $(ECO_LEVELS)
 LEVEL ?= crfd
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
+# the grade names the top module and every view; an ECO level starts from its grade's released layout
+GRADE = $(LEVEL:_eco1=)
+ECO_LEVEL = $(filter $(ECO_LEVELS),$(LEVEL))
 LEVEL_BUILD = $(CURDIR)/build/$(LEVEL)
 DESIGN_JSON = designs/$(LEVEL).json
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
@@ -14,12 +20,13 @@ SIGNOFF_OUT = build/signoff/$(LEVEL)
 # synthesis parameters of each level's top
 PARAMETERS_crfd = LANES=8
 PARAMETERS_crfd16 =
-LEVEL_PARAMETERS = $(PARAMETERS_$(LEVEL))
+LEVEL_PARAMETERS = $(PARAMETERS_$(GRADE))
 RTL_FILES := $(sort $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 SIGNOFF_JOBS ?= 6
 # such as --record, or --release
 SIGNOFF_ARGS ?=
 
+include eco/eco.mk
 include flow/flow.mk
 include flow/views.mk
 include tests/unit/unit.mk
@@ -36,7 +43,7 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 # the bench's runs as sign-off runs them, with the model's and units' own tests
-bench:
+bench: $(if $(ECO_LEVEL),eco-source)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)-bench
 
 test: model-test unit bench
@@ -45,12 +52,14 @@ test: model-test unit bench
 signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory views check-lef check-models check-abutment || status=1; exit $$status
+	  $(MAKE) --no-print-directory views check-lef check-models check-abutment $(if $(ECO_LEVEL),check-lef-same) \
+	  || status=1; exit $$status
 
-# both levels, then the views of both grades read together
+# every level, then the views of both grades read together, released and with ECO 1
 signoff-all:
 	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff || status=1; done; \
-	  $(MAKE) --no-print-directory check-views-joint || status=1; exit $$status
+	  $(MAKE) --no-print-directory LEVEL=crfd check-views-joint || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=crfd_eco1 check-views-joint || status=1; exit $$status
 
 # the layout picture of the README, from the final layout: make picture [PICTURE_SOURCE=folder] [PICTURE_PNG=file]
 PICTURE_SOURCE = $(FLOW_RESULTS)
