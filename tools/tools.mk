@@ -9,14 +9,15 @@ SYNTH_LIBS = $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz AO_LVT_SS_nldm_211
   $(SYNTH_LIB_DIR)/fakeram_256x128.lib
 SYNTH_EFFORT ?= medium
 
-# arguments: top, its parameters, output folder, hints folder
+# arguments: top, its parameters, output folder, hints folder, and the netlist's name if not the top's
 synth_env = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
   SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(CURDIR)/constraints/crfd_flow.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
-  SYNTH_TOP=$(1) SYNTH_PARAMETERS="$(2)" SYNTH_OUT=$(3)/$(1).v SYNTH_REPORT=$(3)/cells.rpt SYNTH_STAGES=$(4)
+  SYNTH_TOP=$(1) SYNTH_PARAMETERS="$(2)" SYNTH_OUT=$(3)/$(or $(5),$(1)).v SYNTH_REPORT=$(3)/cells.rpt SYNTH_STAGES=$(4)
 
+# an ECO level's netlist has its grade's top under the level's name
 $(FLOW_BUILD)/synth/$(LEVEL).v: $(RTL_FILES) tools/synth.tcl constraints/crfd_flow.sdc
 	mkdir -p $(dir $@)
-	$(call synth_env,$(LEVEL),$(LEVEL_PARAMETERS),$(dir $@),$(dir $@)stages) $(SYNTH_EXE) tools/synth.tcl \
+	$(call synth_env,$(GRADE),$(LEVEL_PARAMETERS),$(dir $@),$(dir $@)stages,$(LEVEL)) $(SYNTH_EXE) tools/synth.tcl \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	grep -E '^(cells|registers|area) ' $(dir $@)synth.log
 
@@ -28,7 +29,7 @@ synth-lanes-%:
 	grep -E '^(cells|registers|area) ' $(FLOW_BUILD)/synth_lanes_$*/synth.log
 
 # layout: the stock flow's stages, run by the layout tool
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) \
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(GRADE) \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(shell command -v $(LAYOUT_EXE)) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
