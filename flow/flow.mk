@@ -1,6 +1,6 @@
 FLOW_BUILD = $(LEVEL_BUILD)/flow
 FLOW_VARIANT ?= base
-FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/$(GRADE)/$(FLOW_VARIANT)
 FLOW_THREADS = 8
 
 # the platform's list, and DFFHQx4, which has no scan twin
@@ -8,6 +8,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: synth place route eco gds report paths
 
+ifeq ($(ECO_LEVEL),)
 synth: $(FLOW_RESULTS)/1_synth.odb
 
 # the stock stages follow file dates alone, so a change in the settings, hooks or flow SDC redoes the layout
@@ -45,6 +46,9 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl \
 gds: eco
 	$(LAYOUT_FLOW) finish
 	$(call layout_def,$(FLOW_RESULTS)/6_final)
+else
+include $(dir $(lastword $(MAKEFILE_LIST)))eco1.mk
+endif
 
 # worst paths by unit and loop stage at SS and FF, with the clock at the registers once the tree is built:
 # make paths STAGE=4_cts [MODE=func]

@@ -6,8 +6,8 @@ VIEWS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 views_libs = $(sort $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,\
   $(VIEWS_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) $(VIEWS_LIB_DIR)/fakeram_256x128.lib
 
-# every view, Liberty cell and LEF macro carries the name of its level's top
-VIEWS = $(addprefix $(VIEWS_DIR)/$(LEVEL),.gds .lef .v .spef .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
+# every view, Liberty cell and LEF macro carries the name of its grade's top, also at an ECO level
+VIEWS = $(addprefix $(VIEWS_DIR)/$(GRADE),.gds .lef .v .spef .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
 
 .PHONY: views check-models check-abutment
 
@@ -15,47 +15,47 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(LEVEL),.gds .lef .v .spef .sdc $(foreach corn
 views: $(VIEWS)
 	ls -l $(VIEWS)
 
-$(VIEWS_DIR)/$(LEVEL).gds: $(VIEWS_SOURCE)/6_final.gds
+$(VIEWS_DIR)/$(GRADE).gds: $(VIEWS_SOURCE)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/$(LEVEL).v: $(VIEWS_SOURCE)/6_final.v
+$(VIEWS_DIR)/$(GRADE).v: $(VIEWS_SOURCE)/6_final.v
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/$(LEVEL).spef: $(VIEWS_SOURCE)/6_final.spef
+$(VIEWS_DIR)/$(GRADE).spef: $(VIEWS_SOURCE)/6_final.spef
 	mkdir -p $(dir $@)
 	cp $< $@
 
 # plain SDC for the integrator, with the budgets' reference measured on the final tree at each corner
-$(VIEWS_DIR)/$(LEVEL).sdc: constraints/crfd_handoff.sdc flow/views_sdc.tcl \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/arrival/$(LEVEL)_$(corner).tcl)
+$(VIEWS_DIR)/$(GRADE).sdc: constraints/crfd_handoff.sdc flow/views_sdc.tcl \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/arrival/$(GRADE)_$(corner).tcl)
 	tclsh flow/views_sdc.tcl $< $(VIEWS_SOURCE)/6_final.odb $@.part $(filter $(VIEWS_DIR)/arrival/%,$^)
 	mv $@.part $@
 
-$(VIEWS_DIR)/arrival/$(LEVEL)_%.tcl: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef constraints/crfd_handoff.sdc \
+$(VIEWS_DIR)/arrival/$(GRADE)_%.tcl: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef constraints/crfd_handoff.sdc \
     flow/views_arrival.tcl
 	mkdir -p $(dir $@)
 	$(call views_session,flow/views_arrival.tcl,VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" \
 	  VIEWS_SPEF=$(VIEWS_SOURCE)/6_final.spef VIEWS_SDC=$(CURDIR)/constraints/crfd_handoff.sdc VIEWS_ARRIVAL=$@.part,\
-	  $(VIEWS_DIR)/arrival/$(LEVEL)_$*.log)
+	  $(VIEWS_DIR)/arrival/$(GRADE)_$*.log)
 	mv $@.part $@
 
 # the abstract blocks M1 to M7 whole, then each pin with its layer's spacing is cut out for access
-$(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_SOURCE)/6_final.odb flow/views_abstract.tcl scripts/lef_pin_access.py
+$(VIEWS_DIR)/$(GRADE).lef: $(VIEWS_SOURCE)/6_final.odb flow/views_abstract.tcl scripts/lef_pin_access.py
 	mkdir -p $(dir $@)
-	$(call views_session,flow/views_abstract.tcl,VIEWS_LEF=$@.whole,$(VIEWS_DIR)/$(LEVEL)_lef.log)
+	$(call views_session,flow/views_abstract.tcl,VIEWS_LEF=$@.whole,$(VIEWS_DIR)/$(GRADE)_lef.log)
 	$(PYTHON) scripts/lef_pin_access.py --lef $@.whole --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef --out $@.part
 	mv $@.part $@
 
 # one session a corner, since with several corners loaded every model takes the slow clock-to-output
-$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef constraints/crfd_views.sdc \
+$(VIEWS_DIR)/$(GRADE)_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef constraints/crfd_views.sdc \
     flow/views_model.tcl
 	mkdir -p $(dir $@)
 	$(call views_session,flow/views_model.tcl,VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" \
-	  VIEWS_SPEF=$(VIEWS_SOURCE)/6_final.spef VIEWS_SDC=$(CURDIR)/constraints/crfd_views.sdc VIEWS_CELL=$(LEVEL) \
-	  VIEWS_LIB=$@.part,$(VIEWS_DIR)/$(LEVEL)_$*.log)
-	grep -q 'cell *( *"\?$(LEVEL)"\? *)' $@.part
+	  VIEWS_SPEF=$(VIEWS_SOURCE)/6_final.spef VIEWS_SDC=$(CURDIR)/constraints/crfd_views.sdc VIEWS_CELL=$(GRADE) \
+	  VIEWS_LIB=$@.part,$(VIEWS_DIR)/$(GRADE)_$*.log)
+	grep -q 'cell *( *"\?$(GRADE)"\? *)' $@.part
 	mv $@.part $@
 
 # every port arc of the models against the extracted block: make check-models [MODEL_DIR=folder]
@@ -70,22 +70,22 @@ MODEL_CHECK_CHIP = --drive BUFx4_ASAP7_75t_L clk 'score_*' --drive BUFx2_ASAP7_7
   --chip-load 10 score_tready --chip-load 4 'chain_*' 'scan_out*' \
   --link chain_out_data chain_in_data --link chain_out_valid chain_in_valid \
   --link chain_in_credit chain_out_credit --link scan_out scan_in --open 'chain_in_credit*'
-check-models: $(foreach corner,$(VIEWS_CORNERS),$(MODEL_DIR)/$(LEVEL)_$(corner).lib) $(VIEWS_DIR)/$(LEVEL).v \
-    $(VIEWS_DIR)/$(LEVEL).spef
+check-models: $(foreach corner,$(VIEWS_CORNERS),$(MODEL_DIR)/$(GRADE)_$(corner).lib) $(VIEWS_DIR)/$(GRADE).v \
+    $(VIEWS_DIR)/$(GRADE).spef
 	mkdir -p $(MODEL_DIR)/check
-	$(PYTHON) scripts/model_check.py ports --top $(LEVEL) --netlist $(VIEWS_DIR)/$(LEVEL).v \
-	  --spef $(VIEWS_DIR)/$(LEVEL).spef $(MODEL_CHECK_MODES) $(MODEL_CHECK_CHIP) \
+	$(PYTHON) scripts/model_check.py ports --top $(GRADE) --netlist $(VIEWS_DIR)/$(GRADE).v \
+	  --spef $(VIEWS_DIR)/$(GRADE).spef $(MODEL_CHECK_MODES) $(MODEL_CHECK_CHIP) \
 	  $(foreach corner,$(VIEWS_CORNERS),\
-	    --corner $(corner) $(MODEL_DIR)/$(LEVEL)_$(corner).lib $(call views_libs,$(corner))) \
+	    --corner $(corner) $(MODEL_DIR)/$(GRADE)_$(corner).lib $(call views_libs,$(corner))) \
 	  --slew $(MODEL_CHECK_SLEW) --load $(MODEL_CHECK_LOAD) --out $(MODEL_DIR)/check --threads $(VIEWS_THREADS) \
 	  > $(MODEL_DIR)/check/models.txt; status=$$?; cat $(MODEL_DIR)/check/models.txt; exit $$status
 
 # two abutted copies timed with the models across the chain
 ABUTMENT_CORNERS = SS FF
-check-abutment: $(foreach corner,$(ABUTMENT_CORNERS),$(MODEL_DIR)/$(LEVEL)_$(corner).lib)
+check-abutment: $(foreach corner,$(ABUTMENT_CORNERS),$(MODEL_DIR)/$(GRADE)_$(corner).lib)
 	mkdir -p $(MODEL_DIR)/abutment
-	$(PYTHON) scripts/model_check.py abutment --top $(LEVEL) \
-	  $(foreach corner,$(ABUTMENT_CORNERS),--corner $(corner) $(MODEL_DIR)/$(LEVEL)_$(corner).lib) \
+	$(PYTHON) scripts/model_check.py abutment --top $(GRADE) \
+	  $(foreach corner,$(ABUTMENT_CORNERS),--corner $(corner) $(MODEL_DIR)/$(GRADE)_$(corner).lib) \
 	  --slew $(MODEL_CHECK_SLEW) --out $(MODEL_DIR)/abutment --threads $(VIEWS_THREADS) \
 	  > $(MODEL_DIR)/abutment/abutment.txt; status=$$?; cat $(MODEL_DIR)/abutment/abutment.txt; exit $$status
 
@@ -99,31 +99,40 @@ VIEWS_KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
 views: check-views-load
 check-views-load: $(VIEWS)
 	mkdir -p $(VIEWS_DIR)/load
-	$(PYTHON) scripts/views_load.py --name $(LEVEL) --views $(VIEWS_DIR) --lef $(VIEWS_KIT_LEFS) \
+	$(PYTHON) scripts/views_load.py --name $(GRADE) --views $(VIEWS_DIR) --lef $(VIEWS_KIT_LEFS) \
 	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(call views_libs,$(corner))) \
 	  --out $(VIEWS_DIR)/load --threads $(VIEWS_THREADS) \
 	  > $(VIEWS_DIR)/load/load.txt; status=$$?; cat $(VIEWS_DIR)/load/load.txt; exit $$status
 
 # the abstract against the final DEF and the frozen die, whose width and height come from the level's outline
-VIEWS_DIE = $(shell sed -n 's/^ *export *DIE_AREA *= *//p' flow/$(LEVEL).mk | \
+VIEWS_DIE = $(shell sed -n 's/^ *export *DIE_AREA *= *//p' flow/$(GRADE).mk | \
   awk 'NF == 4 {print $$3 - $$1, $$4 - $$2}')
-check-lef: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_SOURCE)/6_final.def
-	$(PYTHON) scripts/lef_check.py --macro $(LEVEL) --lef $< --def $(VIEWS_SOURCE)/6_final.def --die $(VIEWS_DIE) \
+check-lef: $(VIEWS_DIR)/$(GRADE).lef $(VIEWS_SOURCE)/6_final.def
+	$(PYTHON) scripts/lef_check.py --macro $(GRADE) --lef $< --def $(VIEWS_SOURCE)/6_final.def --die $(VIEWS_DIE) \
 	  --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
 	  > $(VIEWS_DIR)/lef_check.txt; status=$$?; cat $(VIEWS_DIR)/lef_check.txt; exit $$status
 
-# the views of every level read together, in one session a corner for the models and one for the netlists
-JOINT_LEVELS = $(LEVELS)
+# an ECO level's abstract has the size and pins of its grade's released one
+.PHONY: check-lef-same
+check-lef-same: $(VIEWS_DIR)/$(GRADE).lef
+	test -n "$(ECO_LEVEL)"
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) $(CURDIR)/build/$(GRADE)/views/$(GRADE).lef
+	$(PYTHON) scripts/lef_same.py --macro $(GRADE) --lef $< --reference build/$(GRADE)/views/$(GRADE).lef \
+	  > $(VIEWS_DIR)/lef_same.txt; status=$$?; cat $(VIEWS_DIR)/lef_same.txt; exit $$status
+
+# the views of both grades read together, in one session a corner for the models and one for the netlists;
+# at an ECO level, both grades' ECO views
+JOINT_LEVELS = $(if $(ECO_LEVEL),$(ECO_LEVELS),$(GRADES))
 JOINT_CORNERS = SS FF
 JOINT_DIR = $(LEVEL_BUILD)/views-joint
-joint_views = $(addprefix $(CURDIR)/build/$(1)/views/$(1),.lef .v .spef .sdc \
+joint_views = $(addprefix $(CURDIR)/build/$(1)/views/$(1:_eco1=),.lef .v .spef .sdc \
   $(foreach corner,$(JOINT_CORNERS),_$(corner).lib))
 .PHONY: check-views-joint
 check-views-joint:
 	$(foreach level,$(JOINT_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) $(call joint_views,$(level)) &&) true
 	mkdir -p $(JOINT_DIR)
 	$(PYTHON) scripts/views_joint.py \
-	  $(foreach level,$(JOINT_LEVELS),--grade $(level) $(CURDIR)/build/$(level)/views) \
+	  $(foreach level,$(JOINT_LEVELS),--grade $(level:_eco1=) $(CURDIR)/build/$(level)/views) \
 	  --lef $(VIEWS_KIT_LEFS) $(foreach corner,$(JOINT_CORNERS),--corner $(corner) $(call views_libs,$(corner))) \
 	  --out $(JOINT_DIR) --threads $(VIEWS_THREADS) \
 	  > $(JOINT_DIR)/joint.txt; status=$$?; cat $(JOINT_DIR)/joint.txt; exit $$status
