@@ -5,7 +5,6 @@
 #   eco1_3_route   repair on extracted parasitics, routing again
 #   6_1_fill       fill and supplies, then the stock final report and GDS
 GRADE_RESULTS = $(CURDIR)/build/$(GRADE)/flow/results/asap7/$(GRADE)/base
-GRADE_SYNTH = $(CURDIR)/build/$(GRADE)/flow/synth/$(GRADE).v
 ECO_BUILD = $(LEVEL_BUILD)/eco
 ECO_PATCH = $(ECO_BUILD)/patch.tcl
 ECO_LIBERTY = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,LVT SLVT,\
@@ -31,9 +30,9 @@ gds:
 
 eco1-stages: $(FLOW_RESULTS)/6_final.def
 
-$(ECO_PATCH): $(FLOW_BUILD)/synth/$(LEVEL).v $(GRADE_SYNTH) $(GRADE_RESULTS)/6_final.v scripts/eco_patch.py
+$(ECO_PATCH): $(FLOW_BUILD)/synth/$(LEVEL).v $(GRADE_RESULTS)/6_final.v scripts/eco_patch.py
 	mkdir -p $(ECO_BUILD)
-	$(PYTHON) scripts/eco_patch.py --old $(GRADE_SYNTH) --new $(FLOW_BUILD)/synth/$(LEVEL).v \
+	$(PYTHON) scripts/eco_patch.py --new $(FLOW_BUILD)/synth/$(LEVEL).v \
 	  --final $(GRADE_RESULTS)/6_final.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
 	  --out $@.part --report $(ECO_BUILD)/patch.txt > $(ECO_BUILD)/patch.log 2>&1 || { tail $(ECO_BUILD)/patch.log; exit 1; }
 	mv $@.part $@
@@ -66,3 +65,14 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/eco1_3_route.odb flow/eco1_fill.tc
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_1_fill.odb
 	$(LAYOUT_FLOW) do-6_final.sdc do-6_report do-gds
 	$(call layout_def,$(FLOW_RESULTS)/6_final)
+
+# worst paths through the ECO's cells at SS and FF: make eco1-paths [MODE=func]
+ECO_RECORDS = $(addprefix $(FLOW_BUILD)/reports/asap7/$(GRADE)/$(FLOW_VARIANT)/,eco1_patch.txt eco1_2_route.txt eco1_3_route.txt)
+.PHONY: eco1-paths
+eco1-paths:
+	mkdir -p $(ECO_BUILD)
+	for corner in slow fast; do STAGE_ODB=$(FLOW_RESULTS)/6_final.odb STAGE_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  STAGE_SDC=$(CURDIR)/constraints/crfd_$(MODE).sdc STAGE_CORNER=$$corner ECO_CELLS="$(ECO_RECORDS)" \
+	  $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit flow/eco1_paths.tcl \
+	  > $(ECO_BUILD)/paths_$(MODE)_$$corner.txt 2>&1 || { tail $(ECO_BUILD)/paths_$(MODE)_$$corner.txt; exit 1; }; \
+	  sed -n '/^corner/,$$p' $(ECO_BUILD)/paths_$(MODE)_$$corner.txt | grep -E '^corner|slack|^Startpoint|^Endpoint' | head -12; done

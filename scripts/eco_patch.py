@@ -1,5 +1,5 @@
 """Functional patch of a routed layout: the fan-in cones of the registers whose next state differs between the
-released and the changed synthesized netlists, written as Tcl lists for the layout's ECO script."""
+released layout's netlist and the changed synthesized netlist, written as Tcl lists for the layout's ECO script."""
 
 import argparse
 import hashlib
@@ -164,7 +164,6 @@ def tcl_list(items):
 
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--old", required=True, help="synthesized netlist of the released layout")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--final", required=True, help="final netlist of the released layout")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -175,22 +174,22 @@ def main(argv):
 
     lef = read_lefs(args.lef)
     functions = read_functions(args.liberty)
-    old = Design(args.old, lef, functions)
+    # the released layout's own netlist is the reference, since repair moved inverters and buffers across
+    # the synthesized nets, so a net of the synthesized netlist can carry another function in the layout
+    old = Design(args.final, lef, functions)
     old_registers = set(old.registers())
     new = Design(args.new, lef, functions, old_registers)
-    final = Netlist.from_verilog(args.final)
 
-    # old nets by signature; a net is reused when its driver still stands in the final layout with its function
-    # (equivalence of the final netlist with the changed one is proved by the sign-off, so a match needs no proof here)
+    # nets of the layout by signature, driven by a gate; synthesized gates ahead of repair's buffers
+    # (equivalence of the ECO's final netlist with the changed one is proved by the sign-off, so a match needs no
+    # proof here)
     reusable = {}
-    for net, (instance, pin) in old.driver.items():
+    drivers = sorted(old.driver.items(), key=lambda item: (re.match(r"^_\d+_$", item[1][0]) is None, item[0]))
+    for net, (instance, pin) in drivers:
         if instance == PORT:
             continue
         master = old.masters[instance]
         if LEAF_CELLS.match(master) or TIE_CELLS.match(master):
-            continue
-        placed = final.instances.get(instance)
-        if placed is None or family(placed) != family(master):
             continue
         signature = old.signature[net]
         if signature not in (0, MASK):
@@ -215,9 +214,6 @@ def main(argv):
     removed = sorted(old_registers - set(new.registers()))
     if removed:
         raise ReadError(f"registers of the released netlist are gone: {', '.join(removed[:8])}")
-    for register in added:
-        if register in final.instances:
-            raise ReadError(f"new register {register} already stands in the final layout")
     for name, master in new.masters.items():
         if name not in old_registers and name in added and not master.startswith("DFF"):
             raise ReadError(f"new register {name} is a {master}, which the ECO does not place")
@@ -293,7 +289,7 @@ def main(argv):
 
     nets = sorted({reference for *_, kind, reference in connections + reconnect if kind == "net"})
     with open(args.out, "w") as stream:
-        stream.write(f"# written by scripts/eco_patch.py from {args.old} and {args.new}\n")
+        stream.write(f"# written by scripts/eco_patch.py from {args.final} and {args.new}\n")
         stream.write("set eco_cells {\n")
         for name, (master, _) in sorted(cells.items()):
             stream.write(f"  {{{tcl_list([name, master])}}}\n")
