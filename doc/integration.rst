@@ -27,6 +27,24 @@ views                                       ``crfd.*``, cell ``crfd``   ``crfd16
 
 The chain pins of the two grades lie at different heights, so a ``crfd16`` does not abut a ``crfd``. The views of the two grades share no cell, macro, library or module name, so one chip database can hold both (``make check-views-joint``). Only ``crfd16`` meets the specification's own throughput of at most 15 cycles a timestep, and ``crfd`` the 27 cycles allowed at 8 lanes.
 
+ECO 1
+-----
+
+ECO 1 adds a count of discarded score beats to the status beat of both grades (``doc/spec.rst``, "ECO 1: discarded-beat count"). The chip sees it in one place: bits ``[23:18]`` of each slot's status field (``[23:18]`` and ``[47:42]`` of the status beat) now carry the slot's discard report, where release 1.1 sends 0. Pins, pin order, footprint, port budgets, result beats, credits, clocking and throughput are those of release 1.1, and the ECO keeps every released cell in its place and the clock tree as it was, with 22 flops added to its leaves.
+
+Each ECO level is a drop-in replacement for its grade and keeps the grade's names: the cell, LEF macro, GDS top cell and netlist module of ``crfd_eco1`` are ``crfd``, and those of ``crfd16_eco1`` are ``crfd16``. A chip therefore swaps the files and keeps its floorplan and instances:
+
+=============================  ==========================================  ==========================================
+view                           release 1.1                                 release 1.2, with ECO 1
+=============================  ==========================================  ==========================================
+``crfd`` GDS, LEF, netlist,    ``make LEVEL=crfd views``,                  ``make LEVEL=crfd_eco1 views``,
+SPEF, SDC, Liberty SS TT FF    ``build/crfd/views/crfd.*``                 ``build/crfd_eco1/views/crfd.*``
+``crfd16`` the same            ``make LEVEL=crfd16 views``,                ``make LEVEL=crfd16_eco1 views``,
+                               ``build/crfd16/views/crfd16.*``             ``build/crfd16_eco1/views/crfd16.*``
+=============================  ==========================================  ==========================================
+
+``make LEVEL=crfd_eco1 check-lef-same`` (and the same at ``crfd16_eco1``) compares the ECO's abstract with the release's: size, class, site and every pin's layer and shapes must be equal. The two grades' ECO views load together as the release's do (``make LEVEL=crfd_eco1 check-views-joint``). A chip must not mix one grade's release and ECO views, since they share every name. Models, SDC reference and the figures of the sections below are those of release 1.1 unless the ECO's column in ``runs/016-eco1.rst`` gives others.
+
 Placement and abutment
 ----------------------
 

@@ -1,7 +1,7 @@
 CI_BUILD = $(LEVEL_BUILD)/ci
 CI_THREADS = 8
 CI_FLOW = $(CI_BUILD)/flow
-CI_RESULTS = $(CI_FLOW)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
+CI_RESULTS = $(CI_FLOW)/results/asap7/$(GRADE)/$(FLOW_VARIANT)
 CI_STAGE = 3_3_place_gp
 CI_PLACED_DEF = $(CI_BUILD)/placed/$(LEVEL).def
 CI_PLACED_NETLIST = $(CI_BUILD)/placed/$(LEVEL).v
@@ -10,37 +10,71 @@ KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
-FLOW_SETTINGS = flow/config.mk flow/$(LEVEL).mk $(FLOW_HOME)/platforms/asap7/config.mk
+FLOW_SETTINGS = flow/config.mk flow/$(GRADE).mk $(FLOW_HOME)/platforms/asap7/config.mk
 kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(foreach vt,LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
 
-.PHONY: ci-function ci-flow ci-early ci-floorplan \
+.PHONY: ci ci-function ci-eco-source ci-flow ci-early ci-floorplan \
   own-clock own-floorplan own-vt own-scan
 
-# every step in order, each as STEP@LEVEL or STEP alone; the first failure ends the run
-CI_STEPS = ci-function@crfd ci-function@crfd16 bench-random-start@crfd bench-random-start@crfd16 model-test unit \
+# steps in order, each as STEP@LEVEL or STEP alone: the first ones alone, then the lanes side by side, each with
+# its own thread count; a lane stops at its first failure, and the run fails if any step failed or was not run
+CI_FIRST = ci-eco-source
+CI_LANES = function flow
+CI_LANE_function = ci-function@crfd ci-function@crfd16 bench-random-start@crfd bench-random-start@crfd16 \
+  ci-function@crfd_eco1 ci-function@crfd16_eco1
+CI_LANE_flow = model-test unit \
   ci-flow@crfd ci-layout-checks@crfd ci-equivalence@crfd ci-release-equivalence@crfd ci-early@crfd ci-floorplan@crfd \
-  ci-flow@crfd16 ci-layout-checks@crfd16 ci-equivalence@crfd16 ci-early@crfd16 ci-floorplan@crfd16
+  ci-flow@crfd16 ci-layout-checks@crfd16 ci-equivalence@crfd16 ci-early@crfd16 ci-floorplan@crfd16 \
+  ci-eco-equivalence@crfd_eco1 ci-eco-equivalence@crfd16_eco1
+CI_THREADS_function ?= 6
+CI_THREADS_flow ?= 8
+CI_STEPS = $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_LOGS = build/ci-logs
 ci:
-	@mkdir -p build/ci-logs
-	@passed=0; failed=0; \
-	for entry in $(CI_STEPS); do \
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/*.steps
+	@ci_step() { \
+	  lane=$$1; threads=$$2; entry=$$3; \
 	  step=$${entry%@*}; level=$$(echo $$entry | sed -n 's/.*@//p'); level=$${level:-$(LEVEL)}; \
-	  log=build/ci-logs/$$step-$$level.log; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory LEVEL=$$level $$step > $$log 2>&1; then \
-	    passed=$$((passed + 1)); echo "pass  $$step  $$level  $$(($$(date +%s) - start)) s"; \
+	  log=$(CI_LOGS)/$$step-$$level.log; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory LEVEL=$$level CI_THREADS=$$threads FLOW_THREADS=$$threads $$step > $$log 2>&1; then \
+	    echo "pass  $$step  $$level  $$(($$(date +%s) - start)) s" | tee -a $(CI_LOGS)/$$lane.steps; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step  $$level  $$(($$(date +%s) - start)) s, see $$log"; \
-	    tail -30 $$log; \
-	    break; \
+	    echo "FAIL  $$step  $$level  $$(($$(date +%s) - start)) s, see $$log" | tee -a $(CI_LOGS)/$$lane.steps; \
+	    return 1; \
 	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	}; \
+	ci_lane() { \
+	  lane=$$1; threads=$$2; shift 2; begin=$$(date +%s); status=0; \
+	  for entry in "$$@"; do ci_step $$lane $$threads $$entry || { status=1; break; }; done; \
+	  echo "lane $$lane ($$threads threads)  $$(($$(date +%s) - begin)) s"; \
+	  return $$status; \
+	}; \
+	begin=$$(date +%s); \
+	if ci_lane first $(CI_THREADS) $(CI_FIRST); then \
+	  $(foreach lane,$(CI_LANES),ci_lane $(lane) $(CI_THREADS_$(lane)) $(CI_LANE_$(lane)) &) wait; \
+	fi; \
+	passed=$$(cat $(CI_LOGS)/*.steps | grep -c '^pass'); failed=$$(cat $(CI_LOGS)/*.steps | grep -c '^FAIL'); \
+	for log in $$(sed -n 's/^FAIL .*, see //p' $(CI_LOGS)/*.steps); do echo "$$log:"; tail -30 $$log; done; \
+	echo "all steps $$(($$(date +%s) - begin)) s"; \
+	echo "$$passed passed, $$failed failed, $$(($(words $(CI_STEPS)) - passed - failed)) skipped"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
-# function: the bench, its coverage and mutants, as the sign-off judges them
-ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-function
+# function: the bench, its coverage and mutants, as the sign-off judges them; at an ECO level the bench alone,
+# on the patched copy, because coverage and mutants of the ECO levels run in make signoff
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+ifneq ($(ECO_LEVEL),)
+CI_FUNCTION_CHECKS = lock,design,bench
+endif
+ci-function: $(if $(ECO_LEVEL),eco-source)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-function
+
+# the patch set applied to a clean copy
+ci-eco-source:
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE_SUM)
+	$(MAKE) --no-print-directory eco-source
+	test "$$(wc -l < $(ECO_SOURCE)/tests/cases/discard_report.hex)" -eq 2048
 
 # synthesis to global placement with the stitched chains, in a folder of its own
 ci-flow:
@@ -80,12 +114,16 @@ own-clock:
 	  --out $(OWN_REPORTS)/clock --threads $(CI_THREADS) > $(OWN_REPORTS)/clock.txt; \
 	  status=$$?; cat $(OWN_REPORTS)/clock.txt; exit $$status
 
+# an ECO level keeps its grade's floorplan, and its placed design is the ECO's final layout
+OWN_FLOORPLAN_DEF = $(if $(ECO_LEVEL),$(GRADE_RESULTS),$(FLOW_RESULTS))/2_floorplan.def
+OWN_PLACED_DEF = $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final,3_place).def
+OWN_SYNTH_NETLIST = $(if $(ECO_LEVEL),$(FLOW_BUILD)/synth/$(LEVEL).v,$(FLOW_RESULTS)/1_2_yosys.v)
 own-floorplan:
 	mkdir -p $(OWN_REPORTS)
 	status=0; \
-	$(PYTHON) scripts/floorplan_check.py --floorplan --def $(FLOW_RESULTS)/2_floorplan.def --lef $(CHECK_LEFS) \
+	$(PYTHON) scripts/floorplan_check.py --floorplan --def $(OWN_FLOORPLAN_DEF) --lef $(CHECK_LEFS) \
 	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_2.txt || status=1; \
-	$(PYTHON) scripts/floorplan_check.py --def $(FLOW_RESULTS)/3_place.def --utilization 45 50 --lef $(CHECK_LEFS) \
+	$(PYTHON) scripts/floorplan_check.py --def $(OWN_PLACED_DEF) --utilization 45 50 --lef $(CHECK_LEFS) \
 	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_3.txt || status=1; \
 	cat $(OWN_REPORTS)/floorplan_2.txt $(OWN_REPORTS)/floorplan_3.txt; exit $$status
 
@@ -98,14 +136,18 @@ own-scan:
 	mkdir -p $(OWN_REPORTS)
 	$(PYTHON) scripts/scan_shift.py --verilog $(FLOW_RESULTS)/6_final.v --lef $(CHECK_LEFS) \
 	  --liberty $(call kit_corner_libs,TT) --model sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv \
-	  --chain-report $(FLOW_BUILD)/reports/asap7/$(LEVEL)/$(FLOW_VARIANT)/scan_chains.txt \
+	  --chain-report $(FLOW_BUILD)/reports/asap7/$(GRADE)/$(FLOW_VARIANT)/scan_chains.txt \
 	  --out $(OWN_REPORTS)/scan --threads $(CI_THREADS) > $(OWN_REPORTS)/scan.txt; \
 	  status=$$?; cat $(OWN_REPORTS)/scan.txt; exit $$status
 
 # the bench from a random start state, on every run of the design description, with the assertions on
 VERILATOR ?= verilator
 RANDOM_START_BUILD ?= $(LEVEL_BUILD)/checks/random_start
-RANDOM_START_SEED ?= 1
+# start states whose first edges fired the assertions before they waited for reset (commit eb5b737), each
+# seed at a different assertion; a level takes its grade's seeds
+RANDOM_START_SEED_crfd = 2 5
+RANDOM_START_SEED_crfd16 = 1 3
+RANDOM_START_SEED ?= $(RANDOM_START_SEED_$(GRADE))
 RANDOM_START_RTL ?= $(RTL_FILES)
 RANDOM_START_TIMEOUT ?= 600
 RANDOM_START_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
@@ -122,16 +164,18 @@ bench-random-start:
 	  sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv $(RANDOM_START_BENCH) \
 	  > $(RANDOM_START_BUILD)/build.log 2>&1 || { tail -20 $(RANDOM_START_BUILD)/build.log; exit 1; }
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  name=$$(echo $$run | tr -d + | tr , _); log=$(RANDOM_START_BUILD)/$$name.log; \
-	  timeout $(RANDOM_START_TIMEOUT) $(RANDOM_START_BUILD)/obj/tb $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) \
-	    +verilator+rand+reset+2 +verilator+seed+$(RANDOM_START_SEED) > $$log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'Assertion failed' $$log; then \
-	    passed=$$((passed + 1)); echo "pass  $$name  $$(grep -m1 -o '^run [^,]*: [0-9]* cycles' $$log)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$name, exit $$status, see $$log"; \
-	    grep -m3 -E 'Assertion failed|%Error|^ERROR' $$log; \
-	  fi; \
+	for seed in $(RANDOM_START_SEED); do \
+	  for run in $(BENCH_RUNS); do \
+	    name=$$(echo $$run | tr -d + | tr , _); log=$(RANDOM_START_BUILD)/$${name}_start=$$seed.log; \
+	    timeout $(RANDOM_START_TIMEOUT) $(RANDOM_START_BUILD)/obj/tb $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) \
+	      +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'Assertion failed' $$log; then \
+	      passed=$$((passed + 1)); echo "pass  $$name  start $$seed  $$(grep -m1 -o '^run [^,]*: [0-9]* cycles' $$log)"; \
+	    else \
+	      failed=$$((failed + 1)); echo "FAIL  $$name  start $$seed, exit $$status, see $$log"; \
+	      grep -m3 -E 'Assertion failed|%Error|^ERROR' $$log; \
+	    fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
