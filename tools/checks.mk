@@ -6,7 +6,7 @@ CHECK_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.l
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(SYNTH_LIB_DIR)/asap7sc7p5t_$(group))) \
   $(SYNTH_LIB_DIR)/fakeram_256x128.lib
 
-.PHONY: ci-layout-checks ci-equivalence ci-release-equivalence bench-poppy own-four-state
+.PHONY: ci-layout-checks ci-equivalence ci-release-equivalence ci-eco-equivalence bench-poppy own-four-state
 
 # constraints, banks and supplies of the placed database, then its legalized DEF and its netlist
 ci-layout-checks:
@@ -17,22 +17,22 @@ ci-layout-checks:
 	  $(LAYOUT_EXE) -no_init -threads $(CI_THREADS) -exit flow/ci_checks.tcl
 	test -s $(CI_PLACED_DEF) && test -s $(CI_PLACED_NETLIST)
 
-# the placed netlist against an RTL, with scan held off and the scan outputs taken off both
+# a netlist against an RTL, with scan held off
 # eqcheck refuses symbolic links and inputs in its working folder, so it runs in the real folder with them one below
 # the reference holds x where the RTL leaves a value open (see its findings), and golden_x dont_care lets it take any value
-# arguments: folder, RTL files
+# arguments: folder, RTL files, top, netlist, hints folder of its synthesis, outputs that the netlist lacks
 define equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	$(SYNTH_EXE) ref --top $(LEVEL) $(addprefix --lib ,$(CHECK_LIBS)) --remove-port scan_out \
+	$(SYNTH_EXE) ref --top $(3) $(addprefix --lib ,$(CHECK_LIBS)) $(addprefix --remove-port ,$(6)) \
 	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2)
-	cp $(CI_PLACED_NETLIST) $(1)/in/net.v
-	cp -r $(CI_FLOW)/synth/stages $(1)/in/stages
+	cp $(4) $(1)/in/net.v
+	cp -r $(5) $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(LEVEL)'"; \
-	  echo "verilog_design2_top: '$(LEVEL)'"; \
+	  echo "verilog_design1_top: '$(3)'"; \
+	  echo "verilog_design2_top: '$(3)'"; \
 	  echo "liberty_files: [$$(printf "'%s', " $(CHECK_LIBS) | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
@@ -47,9 +47,11 @@ define equivalence
 	cd $$(readlink -f $(1)) && $(EQUIVALENCE_EXE) --config job.yaml
 endef
 
+# the placed netlist, whose scan outputs flow/ci_checks.tcl took off because the RTL ties them to 0
 EQUIVALENCE_DIR = $(CI_BUILD)/equivalence
+placed_equivalence = $(call equivalence,$(1),$(2),$(GRADE),$(CI_PLACED_NETLIST),$(CI_FLOW)/synth/stages,scan_out)
 ci-equivalence:
-	$(call equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES))
+	$(call placed_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES))
 
 # crfd as it now stands against the RTL of release 1.0, through the netlist that CI placed;
 # the release's sources come from the repository's history, so a checkout without it fails here
@@ -60,7 +62,17 @@ ci-release-equivalence:
 	rm -rf $(RELEASE_DIR)/release
 	mkdir -p $(RELEASE_DIR)/release
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)/release
-	$(call equivalence,$(RELEASE_DIR)/check,$(addprefix $(RELEASE_DIR)/release/rtl/,$(notdir $(RTL_FILES))))
+	$(call placed_equivalence,$(RELEASE_DIR)/check,$(addprefix $(RELEASE_DIR)/release/rtl/,$(notdir $(RTL_FILES))))
+
+# an ECO level's synthesized netlist against the patched RTL; it has no scan chains yet, so its scan outputs are
+# tied to 0 as in the RTL and stay on both, and scan_en reaches the clock gates alone
+ECO_EQUIVALENCE_DIR = $(CI_BUILD)/eco_equivalence
+ECO_EQUIVALENCE_RTL = $(RTL_FILES)
+ECO_NETLIST = $(FLOW_BUILD)/synth/$(LEVEL).v
+ci-eco-equivalence:
+	@test -n "$(ECO_LEVEL)" || { echo "$(LEVEL) is no ECO level"; exit 1; }
+	$(MAKE) --no-print-directory synth
+	$(call equivalence,$(ECO_EQUIVALENCE_DIR),$(ECO_EQUIVALENCE_RTL),$(GRADE),$(ECO_NETLIST),$(dir $(ECO_NETLIST))stages,)
 
 # every run of the bench in four states, as the sign-off runs name them
 BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
@@ -89,7 +101,7 @@ bench-poppy:
 own-four-state:
 	mkdir -p $(OWN_REPORTS)
 	$(PYTHON) tools/four_state.py --bench tb/four_state_tb.sv $(patsubst -D%,--define %,$(BENCH_DEFINES)) \
-	  --rtl $(RTL_FILES) --netlist $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v \
+	  --rtl $(RTL_FILES) --netlist $(OWN_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v \
 	  --model sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv --out $(OWN_REPORTS)/four_state \
 	  --threads $(CI_THREADS) > $(OWN_REPORTS)/four_state.txt; \
 	  status=$$?; cat $(OWN_REPORTS)/four_state.txt; exit $$status
