@@ -34,6 +34,7 @@ STYLES = {
     "clock root": 0x000000,
     "text": 0x000000,
     "die": 0x000000,
+    "added": 0xd62728,
 }
 OUTLINES = {"bank outline", "die"}
 WIDTHS = {"clock leaf": 0.08, "clock gated": 0.12, "clock root": 0.5}
@@ -211,6 +212,8 @@ def main():
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=1500, help="image width in pixels")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--added", nargs="*", default=[],
+                        help="records whose 'cells added' sections name cells to mark, such as an ECO's")
     args = parser.parse_args()
 
     try:
@@ -294,12 +297,39 @@ def main():
         top.shapes(layer["clock root"]).insert(marker.to_itype(layout.dbu))
         top.shapes(layer["text"]).insert(text(layout, args.clock, 3.6, marker.right + 1.2, marker.bottom + 0.6))
 
+    # cells that a record names, each marked 2 um wide, since most are a pixel at this scale
+    added = set()
+    for record in args.added:
+        section = ""
+        with open(record) as stream:
+            for line in stream:
+                heading = re.match(r"^(\S.*?) \d+$", line)
+                if heading:
+                    section = heading.group(1)
+                elif section == "cells added" and line.startswith("  "):
+                    added.add(unescape(line.split()[0]))
+    marked = 0
+    for name in added:
+        component = design.components.get(name)
+        if component is None:
+            print(f"no cell {name} in the layout")
+            return 1
+        macro = lef.macros[component.master]
+        rect = placed_rect(component.orient, macro.width, macro.height, (component.x, component.y),
+                           (0, 0, macro.width, macro.height))
+        centre = db.DBox(*rect).center()
+        top.shapes(layer["added"]).insert(db.DBox(centre.x - 1.0, centre.y - 1.0, centre.x + 1.0, centre.y + 1.0)
+                                          .to_itype(layout.dbu))
+        marked += 1
+
     die = db.DBox(*design.die)
     top.shapes(layer["die"]).insert(die.to_itype(layout.dbu))
 
     # legend under the die
     entries = [(unit[0], unit[0]) for unit in UNITS] + [("other", "other cells"), ("bank", "bank"),
                                                         ("clock root", "clock tree")]
+    if added:
+        entries.append(("added", "added cells"))
     columns = 6
     pitch = die.width() / columns
     for index, (kind, caption) in enumerate(entries):
@@ -338,6 +368,8 @@ def main():
     for kind in [unit[0] for unit in UNITS] + ["other", "clock cells"]:
         print(f"{kind:16} {counts[kind]:7d} cells")
     print(f"banks: {len(banks)}")
+    if added:
+        print(f"added cells marked: {marked}")
     print(f"wrote {args.out}, {args.width} x {height} pixels")
     return 0
 
