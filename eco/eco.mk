@@ -6,8 +6,13 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl model tb sim tests/cases
 ECO_SOURCE_SUM = $(ECO_SOURCE).sha256
 
-.PHONY: eco-source
+.PHONY: eco-source eco-source-copy
+# the ECO levels of one checkout share the copy, so two that start together take turns
 eco-source:
+	@mkdir -p $(dir $(ECO_SOURCE))
+	@flock $(ECO_SOURCE).lock $(MAKE) --no-print-directory eco-source-copy
+
+eco-source-copy:
 	@sum=$$(find $(ECO_COPIED) $(ECO_PATCHES) -type f -not -name '*.pyc' | LC_ALL=C sort | xargs cat | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(ECO_SOURCE_SUM) 2>/dev/null)" = "$$sum" ] && [ -d $(ECO_SOURCE) ]; then \
 	  echo "$(ECO_SOURCE) is up to date"; exit 0; fi; \
