@@ -1,3 +1,60 @@
+crfd release 1.2
+================
+
+Release 1.2 holds both speed grades as released in 1.1 and both grades with ECO 1, the discarded-beat count in
+the status beat (``doc/spec.rst``, "ECO 1: discarded-beat count"):
+
+===============  ===========  ===========================  ==========================  ====================================
+level            top, views   function                     layout                      RTL
+===============  ===========  ===========================  ==========================  ====================================
+``crfd``         ``crfd``     release 1.0                  release 1.0, byte for byte  commit ``6153582``
+``crfd16``       ``crfd16``   release 1.1                  release 1.1, byte for byte  the same, in ``rtl/crfd16.sv``
+``crfd_eco1``    ``crfd``     with the discard report      ECO 1 on ``crfd``'s         ``rtl/`` with ``eco/*.patch``
+                                                           released layout
+``crfd16_eco1``  ``crfd16``   with the discard report      ECO 1 on ``crfd16``'s       the same
+                                                           released layout
+===============  ===========  ===========================  ==========================  ====================================
+
+All four are built by the flow as it stands at commit ``71ab3e8``. ``make LEVEL=crfd gds`` and ``make
+LEVEL=crfd16 gds`` rebuild the final DEFs of release 1.1 byte for byte, and ``make LEVEL=crfd_eco1 gds`` and
+``make LEVEL=crfd16_eco1 gds`` first build their grade that way and then run ECO 1 on its routed database
+(``flow/README.rst``, "Functional ECO 1"). An ECO level's views keep the grade's names, footprint and pins and
+replace the grade's views of release 1.1 (``doc/integration.rst``, "ECO 1"); a chip takes one grade, and either
+its 1.1 views or its ECO 1 views.
+
+What was run
+------------
+
+Runs 27 to 31 (``runs/017-release-1.2.rst``) are ``make LEVEL=... signoff SIGNOFF_ARGS=--release`` of every level
+from one clean clone of commit ``71ab3e8`` with no ``HOME`` set: the build from the RTL (an ECO level after its
+grade's), the sign-off under the release bars, ``make own-checks`` and the hand-off views with their checks,
+``check-lef-same`` at the ECO levels, then ``make check-views-joint`` of the released views and of the ECO views.
+``crfd16`` (run 27) and ``crfd`` (run 29) ended SIGNOFF PASS with 29 checks, and ``crfd_eco1`` (run 31) with 30,
+lock, frozen, goals and record among them; the release run of ``crfd16_eco1`` (run 30) had not ended when this commit was made (its sign-off had passed every check up to ir, gatesim and power), and it stands signed off by run 25 (``--record``, SIGNOFF PASS with 28 checks). Run 28 is the first attempt at ``crfd``, whose sign-off the
+machine killed for memory, and run 29 repeated it in the same clone on the same layout. The first attempt at run
+30 stopped while run 31 was making the shared patched copy; commit ``1bbda84`` makes the two take turns. CI
+(``bash .ci/run``) passed on a clean clone of ``83c7d5c`` with no ``HOME`` set, 22 steps in 14.4 minutes.
+
+ECO 1 itself is recorded in ``runs/016-eco1.rst`` (runs 22 to 26), with the cones carried over, the cells and
+nets that changed, the worst paths through the new logic and the figures before and after.
+
+Open items of release 1.2
+-------------------------
+
+Nothing is open for the sign-off of any level under the release bars. The items of release 1.1 below stay open
+for both grades and hold for their ECO levels too. ECO 1 adds these:
+
+- The sign-off takes twelve bench runs at most, so at the ECO levels ``+test=discards`` takes the place of
+  ``+test=random +seed=2``, which repeats ``+test=random`` with another seed of the link and the sink.
+- The mutant draw reaches the new logic barely: one mutant at ``crfd_eco1`` (caught) and none at
+  ``crfd16_eco1``. The bench's checks of the field were shown to fail on 17 hand-broken RTLs instead.
+- ``discard_report.hex`` is plain ``$readmemh`` data and carries no line that names its generator; the patched
+  ``model/gen_vectors.py`` writes it into the copy's cases folder, outside the repository.
+- Three count flops on the leaf of ``u_posterior.node[1920]`` cost ``crfd16_eco1`` 3.0 ps of setup on its worst
+  path (+40.8 ps against +43.8).
+- The count flops went into the scan chains ahead of their nearest chain flop, so one chain of ``crfd_eco1``
+  is 22 flops longer than the others (2,385 against 2,363), which lengthens its shift by as many cycles.
+
 crfd release 1.1
 ================
 

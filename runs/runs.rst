@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis. Runs 18 to 20 are one layout of crfd16, and runs 20 and 21 the release runs of release 1.1; from run 17 on the cells and the cell area are the sign-off's figures. Runs 22 to 26 are ECO 1 on the released layouts: their cells are those of the patched RTL's synthesis, the ECO routes incrementally and runs no global routing of the whole layout, so overflow does not apply, and runs 22 and 23 were stopped before their report was written, with slack passing.
+One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis. Runs 18 to 20 are one layout of crfd16, and runs 20 and 21 the release runs of release 1.1; from run 17 on the cells and the cell area are the sign-off's figures. Runs 22 to 26 are ECO 1 on the released layouts: their cells are those of the patched RTL's synthesis, the ECO routes incrementally and runs no global routing of the whole layout, so overflow does not apply, and runs 22 and 23 were stopped before their report was written, with slack passing. Runs 27 to 31 are the release runs of release 1.2; run 28 was stopped by the machine's memory.
 
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
 run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  overflow  DRC  cell area (um2)  cells   record
@@ -33,4 +33,9 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 24   ECO, crfd_eco1      sign-off   +64                 0    +13.2          \-        0    13,693           68,363  ``016-eco1.rst``
 25   60b95a7, crfd16     ECO        +40.8               0    +7.1           \-        0    15,226           88,821  ``016-eco1.rst``
 26   60b95a7, crfd       ECO        +64                 0    +13.2          \-        0    13,693           68,363  ``016-eco1.rst``
+27   71ab3e8, crfd16     release    +43.8               0    +7.1           2         0    15,203           88,434  ``017-release-1.2.rst``
+28   71ab3e8, crfd       stopped    \-                  \-   \-             27        0    \-               68,354  ``017-release-1.2.rst``
+29   71ab3e8, crfd       release    +64                 0    +13.2          27        0    13,670           68,354  ``017-release-1.2.rst``
+30   71ab3e8, crfd16     running    \-                  \-   \-             \-        0    \-               88,821  ``017-release-1.2.rst``
+31   71ab3e8, crfd       ECO        +64                 0    +13.2          \-        0    13,693           68,363  ``017-release-1.2.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

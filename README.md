@@ -4,13 +4,19 @@ crfd is the CRF decoder of a nanopore basecaller ASIC. It takes transition score
 
 The block comes in two speed grades, each a level of its own with its own top module, design description (`designs/`), sign-off configuration (`signoff/`) and flow settings (`flow/LEVEL.mk`): `crfd`, with 8 lanes and at most 27 cycles a timestep, and `crfd16`, with 16 lanes and at most 15 cycles a timestep, the specification's own throughput. `crfd16` is a top module that sets `LANES` to 16 around the same RTL, and keeps the ports, pin edges, clock, modes and limits of `crfd`.
 
+ECO 1 adds a count of discarded score beats to each slot's status field (`doc/spec.rst`, "ECO 1: discarded-beat count"). It is a functional ECO on the released layout of each grade, at the levels `crfd_eco1` and `crfd16_eco1`: the RTL, model and bench changes are the patch set in `eco/`, applied to a copy under `build/eco1/src`, and the layout change is a script on the grade's routed database (`flow/README.rst`, "Functional ECO 1"). Each ECO level keeps its grade's module and view names, footprint and pins, and is a drop-in replacement for it (`doc/integration.rst`).
+
 ![crfd layout: banks along the north edge, standard cells coloured by unit, clock tree in black](doc/crfd_layout.png)
 
-**Status of `crfd`: release 1.1 (unchanged since release 1.0), signed off.** Its release run for 1.1 (run 21, `make LEVEL=crfd signoff SIGNOFF_ARGS=--release` from a clean clone of commit `5a907a9`) rebuilt the layout from the RTL, whose final DEF is equal byte for byte to that of release 1.0, and ended **SIGNOFF PASS** with 29 checks passed and nothing open, its figures within the record of run 11; `make own-checks` and the view checks passed on the same layout (`runs/015-release-1.1.rst`). The figures below come from runs 11 and 21, which built that one layout. CI proves `crfd` equal to the RTL of release 1.0. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
+**Release 1.2** holds four levels (`doc/release.rst`): `crfd` and `crfd16` as in release 1.1, and `crfd_eco1` and `crfd16_eco1`, the two grades with ECO 1. The release runs are runs 27 to 31, `make LEVEL=... signoff SIGNOFF_ARGS=--release` of every level from one clean clone of commit `71ab3e8` with no HOME set (`runs/017-release-1.2.rst`). `crfd`, `crfd16` and `crfd_eco1` ended SIGNOFF PASS there with their own and view checks passing; the release run of `crfd16_eco1` had not ended when this commit was made (its sign-off had passed every check up to ir, gatesim and power).
 
-**Status of `crfd16`: release 1.1, signed off.** Its RTL is the frozen RTL of `crfd` with `rtl/crfd16.sv` around it, and its outline (die 340.848 by 172.53 um) was frozen with it. The layout of run 18 (`runs/014-crfd16-closure.rst`, picture `runs/014-crfd16-layout.png`) passes every check of the sign-off and every own check of the project, with the port registers clocked at 302.1 to 328.4 ps at SS; the first full pass (run 17) had missed the window at 348.4 to 357.8 ps. One stage condition stays open: global routing reaches detailed routing with 2 gcell edges over capacity at the north end of bank 6 (see Open items). Its release run (run 20, `make LEVEL=crfd16 signoff SIGNOFF_ARGS=--release` from a clean clone of commit `5a907a9`) ended **SIGNOFF PASS** with 29 checks passed and nothing open, its figures within the record of run 19, and `make own-checks`, the view checks and the joint view check of both grades passed (`runs/015-release-1.1.rst`). The layout of runs 18, 19 and 20 is one and the same, equal byte for byte.
+**Status of `crfd`: release 1.2, unchanged since release 1.0, signed off.** Its final DEF is equal byte for byte to that of release 1.0, and the figures below come from runs 11 and 21, which built that one layout, and release run 29 rebuilt the same final DEF and ended **SIGNOFF PASS** with 29 checks under the release bars, its figures equal to run 21's. CI proves `crfd` equal to the RTL of release 1.0. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
 
-Release 1.1 holds both grades (`doc/release.rst`). CI (`bash .ci/run`, both levels, 17 steps) passed on a clean clone of commit `23255ec` with no HOME set, in 17 minutes.
+**Status of `crfd16`: release 1.2, unchanged since release 1.1, signed off.** Its RTL is the frozen RTL of `crfd` with `rtl/crfd16.sv` around it, and its outline (die 340.848 by 172.53 um) was frozen with it. The layout of run 18 (`runs/014-crfd16-closure.rst`, picture `runs/014-crfd16-layout.png`) passes every check of the sign-off and every own check of the project, with the port registers clocked at 302.1 to 328.4 ps at SS. Runs 18, 19, 20 and release run 27 built one and the same final DEF, equal byte for byte, and run 27 ended **SIGNOFF PASS** with 29 checks under the release bars, its figures equal to run 20's. One stage condition stays open: global routing reaches detailed routing with 2 gcell edges over capacity at the north end of bank 6 (see Open items).
+
+**Status of `crfd16_eco1` and `crfd_eco1`: signed off (runs 25 and 26); `crfd_eco1` also under the release bars.** ECO 1 is laid out on the released routed database of each grade: 163 gates and 22 count flops go in, twelve dead gates come out, and no released cell moves or changes size (`runs/016-eco1.rst`, pictures `runs/016-crfd16-eco1.png` and `runs/016-crfd-eco1.png`). Runs 25 and 26 (`make LEVEL=... signoff SIGNOFF_ARGS=--record` from clean clones of commit `60b95a7`) ended **SIGNOFF PASS** with 28 checks each, with `[frozen]` and the ECO's own goals passing, and wrote the levels' rows of `runs/signoff.csv`; the own checks and the view checks passed there. Under the release bars, from the clone of runs 27 and 29, `crfd_eco1` (run 31) ended **SIGNOFF PASS** with 30 checks, lock, frozen, goals and record among them, and the release run of `crfd16_eco1` (run 30) had not ended when this commit was made (its sign-off had passed every check up to ir, gatesim and power); it stands signed off by run 25.
+
+CI (`bash .ci/run`, 22 steps in two lanes) passed on a clean clone of commit `83c7d5c` with no HOME set, in 14.4 minutes with each lane on 4 threads, beside the release runs; the later commits change only documents and records.
 
 ## Targets and results of `crfd`
 
@@ -75,6 +81,34 @@ The limits are those of `crfd` (`signoff/crfd16.limits.toml`), with a goal of at
 | hand-off views | load alone, and with the other grade's views | load and time at SS, TT and FF; both grades together at SS and FF, each name defined once | `check-views-load`, `make check-views-joint` |
 | DRC, LVS | nothing beyond a stock block's | DRC: 0 markers beyond the stock classes; LVS passes (the bank is a black box) | sign-off drc, lvs |
 
+## Targets and results of `crfd16_eco1` and `crfd_eco1`
+
+Each ECO level includes the locked limits of its name, which are those of its grade (`signoff/LEVEL_eco1.limits.toml`), and adds the ECO's `[frozen]` table and own goals. Figures from runs 25 and 26 (commit `60b95a7`) and their own checks, with the grade's release figure in parentheses where it moved.
+
+| target | limit | `crfd16_eco1` | `crfd_eco1` | source |
+|---|---|---|---|---|
+| function | bit-exact against the patched model | 12 of 12 bench runs, with `discards` in place of `random` seed 2; coverage 98.41% of lines, 98.27% of branches; mutants 27 of 30, 20 of 20 in control | 12 of 12; 97.62%, 97.19%; 27 of 30, 20 of 20 | sign-off bench, coverage, mutants |
+| new field | discard report in every status beat | checked in every status beat of every run; `discards` reaches every exponent and saturation in both slots | the same | patched bench |
+| netlists | equal to the patched RTL | equiv, rtl and gatesim pass | the same | sign-off; `ci-eco-equivalence` |
+| frozen | ports, pins, pin order, outline, placement and clock tree of the release | pass; except the 12 dead gates and the 22 count flops | pass, the same | sign-off frozen |
+| ECO size | goals from the patch's size | 187 cells added (at most 253), 12 removed (12), 0 resized, 0 moved, 290 nets rerouted (at most 447) | 195 added, 12, 0, 0, 305 (at most 445) | sign-off goals |
+| setup, SS, 5% OCV | slack at least 0 | +40.8 ps (+43.8) func, +9.04 ns shift | +64.0 ps func, +9.06 ns shift | sign-off slack |
+| hold, FF | slack at least 0 | +7.1 ps | +13.2 ps | sign-off slack |
+| paths through the added cells | slack at least 0 | setup +46.2 ps at SS, hold +18.2 ps at FF | +131.1 ps, +21.4 ps | `make eco1-paths` |
+| insertion delay at port registers, SS | 280 to 350 ps | 302.3 to 328.4 ps (302.1 to 328.4) | 295.6 to 313.3 ps (295.4 to 313.2) | own clock report |
+| skew over all registers, with the count flops | at most 80 ps | 38.1 ps | 25.4 ps | own clock report |
+| west and east chain registers | within 70 ps | 11.2 ps | 17.8 ps | own clock report |
+| throughput | at most 15 and 27 cycles a timestep | 12.81 | 24.80 | bench workload run |
+| static IR drop, 2.0 mW a bank | at most 2.5% per rail | 0.25% | 0.28% | sign-off ir (estimate) |
+| power, workload at TT | none | 73.1 mW | 51.7 mW | sign-off power (estimate) |
+| cells | about 50,000 (estimate) | 88,821 at synthesis of the patched RTL, 100,442 placed without fill and taps | 68,363, 87,351 | synthesis, sign-off |
+| SLVT share | at most 25% of cells | 1.92% | 0.88% | `scripts/vt_mix.py` |
+| utilization | 46% at the floorplan | the grade's floorplan; 47.16% in the final layout | 49.21% in the final layout | `scripts/floorplan_check.py` |
+| scan | full scan, eight chains | 8 chains of 2,515 to 2,527 flops, shift simulation passes | 2,363 to 2,385 | `scripts/scan_shift.py` |
+| reset | no control output unknown after reset | passes on the patched RTL, its netlist and the final netlist | the same | four-state simulation |
+| hand-off views | drop-in: same size and pins as the release's | abstract equal in size and all 804 pins to the release's; models within 5.37 ps of the extracted block; abutted pair +576.4 ps setup (SS), +67.4 ps hold (FF); views load alone | the same check passes; models within 2.12 ps; +349.1 ps, +90.1 ps | `check-lef-same`, `check-models`, `check-abutment`, `check-views-load`, `check-views-joint` |
+| DRC, LVS | nothing beyond a stock block's | pass | pass | sign-off drc, lvs |
+
 ## RTL freeze
 
 The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the netlist of `crfd` as it now stands equal to that RTL (`ci-release-equivalence`). The frozen outline is a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), which the limits now hold as a goal on the die area. A later change of the RTL needs a reason from a report, a review or a failing test, and must leave `crfd` equal to release 1.0; if `crfd`'s netlist or layout moves all the same, `crfd` is signed off again before the next release. The RTL of `crfd16` is frozen as the same RTL with `rtl/crfd16.sv` around it, which sets `LANES` to 16, and its outline with it: a die of 340.848 by 172.53 um (58,807 um2), which the limits hold as a goal. Since then the assertions of the RTL wait for the first reset (`reset_seen`, outside synthesis); both synthesized netlists stayed equal byte for byte.
@@ -90,6 +124,10 @@ The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the
 - **`crfd16` global-route overflow.** 2 gcell edges stay over capacity by one track at the north end of bank 6's pin edge, where M6 is the only horizontal layer over the bank; their nets join logic in bank 4's channel to bank 2's write data registers, which the placer puts beside the sequencer. Padding round the column store took the overflow from 19 edges to 4 (2 with the final tree); a routability target, holding the sequencer away and holding the wrapper registers in their channels did not clear bank 6 (`runs/014-crfd16-closure.rst`, class c). The detailed router and the ECO stage leave 0 violations.
 - **`crfd16` lane order.** The lanes stand round the column store where the placer puts them, not in index order, which the specification now describes: index order cost a quarter more wire and 123 overflowing edges (class d).
 - **`crfd16` tests.** Three mutants survive at 16 lanes, all at saturation points: two change no output for any input, and the third is reached only by the posterior's unit bench. The traceback queue's order "traceback ends in the cycle of an emission pop" cannot occur in the block, since bank 3's one port never grants the class write and the emission read together; the unit bench `make unit-traceback-coverage` reaches it only by granting both (review row D12). Beat order gives 24.78 cycles a timestep, above the grade's 15, as the specification allows for that order.
+- **ECO 1 bench runs.** The sign-off takes twelve bench runs at most, so at the ECO levels `+test=discards` takes the place of `+test=random +seed=2`, which repeats `+test=random` with another seed of the link and the sink. The mutant draw reaches the new logic barely (one mutant at `crfd_eco1`, caught, none at `crfd16_eco1`); the checks of the new field were shown to fail on 17 hand-broken RTLs instead (`runs/016-eco1.rst`).
+- **ECO 1 table file.** `discard_report.hex`, written by the patched model into the copy's cases folder, is plain `$readmemh` data and names no generator.
+- **ECO 1 clock leaves.** Three count flops on the leaf of `u_posterior.node[1920]` cost `crfd16_eco1` 3.0 ps of setup on its worst path (+40.8 ps against +43.8); the port registers moved by 0.2 ps at most.
+- **ECO 1 scan chains.** The count flops went into the chain of their nearest chain flop, so one chain of `crfd_eco1` holds all 22 (2,385 flops against 2,363) and the shift takes 22 cycles more.
 - **Port budgets of reset and scan.** The 300 ps budgets, drivers and loads of `rst_n` and the scan ports are the specification's own choice; the requirements give none.
 
 ## Layout of the repository
@@ -104,6 +142,7 @@ The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the
 | `flow/` | floorplan, pins, power grid, scan, clock tree, repair and ECO hooks, settings by stage and by level (`crfd.mk`, `crfd16.mk`), the path report, the views and the picture (`flow/README.rst`) |
 | `scripts/` | the project's own checks (clock, floorplan, Vt mix, scan shift, models, abstract, views) and the congestion map |
 | `designs/` | the design description of each level: top, files, bench runs and defines |
+| `eco/` | ECO 1: the patch set of the RTL, the model and the bench, and the make include that applies it to `build/eco1/src` |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `runs/` | the table of runs and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
@@ -112,21 +151,26 @@ The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and its `sta`, KLayout's Python module (`$PYTHON_EXE`) for the pictures, Verilator, Python 3 with pytest, and the team's synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. `build/` may be a link to a cache folder.
 
-Every target takes `LEVEL=crfd` (the default) or `LEVEL=crfd16` and builds under `build/LEVEL/`; the sign-off command writes under `build/signoff/LEVEL`. The hand-off views of a level carry its name (`crfd16.lef`, `crfd16_SS.lib` with cell `crfd16`).
+Every target takes `LEVEL=crfd` (the default), `crfd16`, `crfd_eco1` or `crfd16_eco1` and builds under `build/LEVEL/`; the sign-off command writes under `build/signoff/LEVEL`. The hand-off views of a level carry its grade's name (`crfd16.lef`, `crfd16_SS.lib` with cell `crfd16`, also at `crfd16_eco1`).
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | CI: installs pytest, then `make ci` |
-| `make ci` | for both levels: bench, coverage and mutants through sign-off, the bench from a random start state, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off and the floorplan check; model and unit tests with the traceback bench and its coverage, the white-box bench and its faults; and `crfd`'s netlist proved equal to the RTL of release 1.0 |
+| `make ci` | in two lanes side by side: for both grades, bench, coverage and mutants through sign-off, the bench from a random start state, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off and the floorplan check; model and unit tests with the traceback bench and its coverage, the white-box bench and its faults; `crfd`'s netlist proved equal to the RTL of release 1.0; and for both ECO levels the patch applied to a clean copy, lock, design and bench through sign-off, and the synthesized netlist proved equal to the patched RTL |
 | `make test` | model tests, unit benches and the bench through sign-off |
-| `make gds` | synthesis, the flow, the ECO stage and the GDS under `build/LEVEL/flow/` |
-| `make signoff` | `make gds`, then the full sign-off (`SIGNOFF_ARGS=--record` or `--release`), `make own-checks`, and the hand-off views with `check-views-load`, `check-lef`, `check-models` and `check-abutment` |
+| `make gds` | synthesis, the flow, the ECO stage and the GDS under `build/LEVEL/flow/`; at an ECO level, the grade's `make gds`, then the synthesis of the patched RTL and the ECO's steps on the grade's routed database |
+| `make eco-source` | the patched copy of the sources in `build/eco1/src`, with its vectors written by the patched model |
+| `make LEVEL=crfd16_eco1 eco1-paths` | the worst paths through the ECO's added cells at SS and FF |
+| `make LEVEL=crfd16_eco1 ci-eco-equivalence` | the ECO level's synthesized netlist proved equal to the patched RTL |
+| `make signoff` | `make gds`, then the full sign-off (`SIGNOFF_ARGS=--record` or `--release`), `make own-checks`, and the hand-off views with `check-views-load`, `check-lef`, `check-models` and `check-abutment`, and at an ECO level `check-lef-same` against the grade's abstract |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS of the level in `build/LEVEL/views/` |
-| `make check-views-joint` | both grades' views read together in one timing session a corner, at SS and FF |
-| `make signoff-all` | `make signoff` of both levels, then `check-views-joint` |
-| `make bench-random-start` | every bench run from a random start state (`+verilator+rand+reset+2`) |
+| `make check-views-joint` | both grades' views read together in one timing session a corner, at SS and FF; with `LEVEL=crfd_eco1`, both grades' ECO views |
+| `make signoff-all` | `make signoff` of every level, then `check-views-joint` of the released and of the ECO views |
+| `make bench-random-start` | every bench run from random start states (`+verilator+rand+reset+2`), with the grade's seeds (2 and 5 at `crfd`, 1 and 3 at `crfd16`), each of which fails on the RTL before the assertions waited for reset (commit `eb5b737`) |
 | `make picture` | the layout picture above, from the final layout |
 | `make paths STAGE=4_cts` | the worst paths of a stage by unit and loop stage, and where the lanes sit |
 | `make vectors` | rewrites `tests/cases/` from the model |
+
+CI runs at both ECO levels the sign-off's lock, design and bench on the patched copy, applies the patch set to a clean copy and proves each ECO level's synthesized netlist equal to the patched RTL. Coverage and mutants of the ECO levels, the layout ECO, the full sign-off, the own checks and the views run only in `make signoff`.
 
 The test command is `bash .ci/run`.
