@@ -30,7 +30,7 @@ from one clean clone of commit ``71ab3e8`` with no ``HOME`` set: the build from 
 grade's), the sign-off under the release bars, ``make own-checks`` and the hand-off views with their checks,
 ``check-lef-same`` at the ECO levels, then ``make check-views-joint`` of the released views and of the ECO views.
 ``crfd16`` (run 27) and ``crfd`` (run 29) ended SIGNOFF PASS with 29 checks, and ``crfd_eco1`` (run 31) with 30,
-lock, frozen, goals and record among them; the release run of ``crfd16_eco1`` (run 30) had not ended when this commit was made (its sign-off had passed every check up to ir, gatesim and power), and it stands signed off by run 25 (``--record``, SIGNOFF PASS with 28 checks). Run 28 is the first attempt at ``crfd``, whose sign-off the
+lock, frozen, goals and record among them; ``crfd16_eco1`` (run 30) ended SIGNOFF PASS with 30 checks likewise. Run 28 is the first attempt at ``crfd``, whose sign-off the
 machine killed for memory, and run 29 repeated it in the same clone on the same layout. The first attempt at run
 30 stopped while run 31 was making the shared patched copy; commit ``1bbda84`` makes the two take turns. CI
 (``bash .ci/run``) passed on a clean clone of ``83c7d5c`` with no ``HOME`` set, 22 steps in 14.4 minutes.

@@ -12,7 +12,7 @@ run  command                                                     result
 27   ``make LEVEL=crfd16 signoff SIGNOFF_ARGS=--release``        SIGNOFF PASS, 29 checks; own and view checks pass
 28   ``make LEVEL=crfd signoff SIGNOFF_ARGS=--release``          stopped: the sign-off was killed for memory
 29   the same again, in the same clone                           SIGNOFF PASS, 29 checks; own and view checks pass
-30   ``make LEVEL=crfd16_eco1 signoff SIGNOFF_ARGS=--release``   stopped in ``eco-source``, then running
+30   ``make LEVEL=crfd16_eco1 signoff SIGNOFF_ARGS=--release``   stopped in ``eco-source``, then SIGNOFF PASS, 30 checks
 31   ``make LEVEL=crfd_eco1 signoff SIGNOFF_ARGS=--release``     SIGNOFF PASS, 30 checks; own and view checks pass
 ===  ==========================================================  ==================================================
 
@@ -46,10 +46,12 @@ Each run under the release bars, with the record of runs 11, 19, 25 and 26::
     setup_slack_ns=0.063977 hold_slack_ns=0.013213 power_mw=51.661 cell_area_um2=13670
   SIGNOFF PASS crfd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     PASS  lock, frozen (7 of 7), goals (9 of 9), record (20 of 20)
-  crfd16_eco1: had not ended when this record was written
+  SIGNOFF PASS crfd16_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  lock, frozen (7 of 7), goals (9 of 9), record (20 of 20)
 
-The own checks (clock report, floorplan, Vt mix, scan shift, four-state reset) passed at every level, and the
-view checks (``check-views-load``, ``check-lef``, ``check-models``, ``check-abutment``, and ``check-lef-same`` at
+The own checks (clock report, floorplan, Vt mix, scan shift, four-state reset) passed in runs 27, 29 and 31,
+and the view checks (``check-views-load``, ``check-lef``, ``check-models``, ``check-abutment``, and ``check-lef-same`` at
 the ECO levels) too; their figures are those of the README's tables.
 
-The joint view checks run after run 30 and had not run when this record was written.
+At the time of this record the own and view checks of run 30 and the joint view checks were still running; the
+own and view checks of ``crfd16_eco1`` passed on the same layout in run 25.

@@ -36,6 +36,6 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 27   71ab3e8, crfd16     release    +43.8               0    +7.1           2         0    15,203           88,434  ``017-release-1.2.rst``
 28   71ab3e8, crfd       stopped    \-                  \-   \-             27        0    \-               68,354  ``017-release-1.2.rst``
 29   71ab3e8, crfd       release    +64                 0    +13.2          27        0    13,670           68,354  ``017-release-1.2.rst``
-30   71ab3e8, crfd16     running    \-                  \-   \-             \-        0    \-               88,821  ``017-release-1.2.rst``
+30   71ab3e8, crfd16     ECO        +40.8               0    +7.1           \-        0    15,226           88,821  ``017-release-1.2.rst``
 31   71ab3e8, crfd       ECO        +64                 0    +13.2          \-        0    13,693           68,363  ``017-release-1.2.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

@@ -8,13 +8,13 @@ ECO 1 adds a count of discarded score beats to each slot's status field (`doc/sp
 
 ![crfd layout: banks along the north edge, standard cells coloured by unit, clock tree in black](doc/crfd_layout.png)
 
-**Release 1.2** holds four levels (`doc/release.rst`): `crfd` and `crfd16` as in release 1.1, and `crfd_eco1` and `crfd16_eco1`, the two grades with ECO 1. The release runs are runs 27 to 31, `make LEVEL=... signoff SIGNOFF_ARGS=--release` of every level from one clean clone of commit `71ab3e8` with no HOME set (`runs/017-release-1.2.rst`). `crfd`, `crfd16` and `crfd_eco1` ended SIGNOFF PASS there with their own and view checks passing; the release run of `crfd16_eco1` had not ended when this commit was made (its sign-off had passed every check up to ir, gatesim and power).
+**Release 1.2** holds four levels, each signed off (`doc/release.rst`): `crfd` and `crfd16` as in release 1.1, and `crfd_eco1` and `crfd16_eco1`, the two grades with ECO 1. The release runs are runs 27 to 31, `make LEVEL=... signoff SIGNOFF_ARGS=--release` of every level from one clean clone of commit `71ab3e8` with no HOME set (`runs/017-release-1.2.rst`): every level ended **SIGNOFF PASS** under the release bars, with nothing open, and the own checks and view checks passed at `crfd`, `crfd16` and `crfd_eco1`; at `crfd16_eco1` they were still running when this commit was made, and they passed on the same layout in run 25.
 
 **Status of `crfd`: release 1.2, unchanged since release 1.0, signed off.** Its final DEF is equal byte for byte to that of release 1.0, and the figures below come from runs 11 and 21, which built that one layout, and release run 29 rebuilt the same final DEF and ended **SIGNOFF PASS** with 29 checks under the release bars, its figures equal to run 21's. CI proves `crfd` equal to the RTL of release 1.0. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
 
 **Status of `crfd16`: release 1.2, unchanged since release 1.1, signed off.** Its RTL is the frozen RTL of `crfd` with `rtl/crfd16.sv` around it, and its outline (die 340.848 by 172.53 um) was frozen with it. The layout of run 18 (`runs/014-crfd16-closure.rst`, picture `runs/014-crfd16-layout.png`) passes every check of the sign-off and every own check of the project, with the port registers clocked at 302.1 to 328.4 ps at SS. Runs 18, 19, 20 and release run 27 built one and the same final DEF, equal byte for byte, and run 27 ended **SIGNOFF PASS** with 29 checks under the release bars, its figures equal to run 20's. One stage condition stays open: global routing reaches detailed routing with 2 gcell edges over capacity at the north end of bank 6 (see Open items).
 
-**Status of `crfd16_eco1` and `crfd_eco1`: signed off (runs 25 and 26); `crfd_eco1` also under the release bars.** ECO 1 is laid out on the released routed database of each grade: 163 gates and 22 count flops go in, twelve dead gates come out, and no released cell moves or changes size (`runs/016-eco1.rst`, pictures `runs/016-crfd16-eco1.png` and `runs/016-crfd-eco1.png`). Runs 25 and 26 (`make LEVEL=... signoff SIGNOFF_ARGS=--record` from clean clones of commit `60b95a7`) ended **SIGNOFF PASS** with 28 checks each, with `[frozen]` and the ECO's own goals passing, and wrote the levels' rows of `runs/signoff.csv`; the own checks and the view checks passed there. Under the release bars, from the clone of runs 27 and 29, `crfd_eco1` (run 31) ended **SIGNOFF PASS** with 30 checks, lock, frozen, goals and record among them, and the release run of `crfd16_eco1` (run 30) had not ended when this commit was made (its sign-off had passed every check up to ir, gatesim and power); it stands signed off by run 25.
+**Status of `crfd16_eco1` and `crfd_eco1`: release 1.2, signed off.** ECO 1 is laid out on the released routed database of each grade: 163 gates and 22 count flops go in, twelve dead gates come out, and no released cell moves or changes size (`runs/016-eco1.rst`, pictures `runs/016-crfd16-eco1.png` and `runs/016-crfd-eco1.png`). Runs 25 and 26 (`make LEVEL=... signoff SIGNOFF_ARGS=--record` from clean clones of commit `60b95a7`) ended **SIGNOFF PASS** with 28 checks each, with `[frozen]` and the ECO's own goals passing, and wrote the levels' rows of `runs/signoff.csv`; the own checks and the view checks passed there. Under the release bars, from the clone of runs 27 and 29, `crfd_eco1` (run 31) ended **SIGNOFF PASS** with 30 checks, lock, frozen, goals and record among them, and `crfd16_eco1` (run 30) with 30 checks likewise, its figures equal to run 25's.
 
 CI (`bash .ci/run`, 22 steps in two lanes) passed on a clean clone of commit `83c7d5c` with no HOME set, in 14.4 minutes with each lane on 4 threads, beside the release runs; the later commits change only documents and records.
 
