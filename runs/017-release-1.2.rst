@@ -49,9 +49,20 @@ Each run under the release bars, with the record of runs 11, 19, 25 and 26::
   SIGNOFF PASS crfd16_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     PASS  lock, frozen (7 of 7), goals (9 of 9), record (20 of 20)
 
-The own checks (clock report, floorplan, Vt mix, scan shift, four-state reset) passed in runs 27, 29 and 31,
-and the view checks (``check-views-load``, ``check-lef``, ``check-models``, ``check-abutment``, and ``check-lef-same`` at
+The own checks (clock report, floorplan, Vt mix, scan shift, four-state reset) passed in runs 27, 29, 30 and
+31, and the view checks (``check-views-load``, ``check-lef``, ``check-models``, ``check-abutment``, and ``check-lef-same`` at
 the ECO levels) too; their figures are those of the README's tables.
 
-At the time of this record the own and view checks of run 30 and the joint view checks were still running; the
-own and view checks of ``crfd16_eco1`` passed on the same layout in run 25.
+Both joint view checks passed. The ECO views of both grades, read together::
+
+  names: LEF macros 427, netlist modules 2; SS: Liberty libraries 13, cells 407
+  corner  session   grade     setup ps   hold ps  faults
+  SS      models    crfd        130.59     63.14       0
+  SS      models    crfd16      136.56     60.31       0
+  SS      netlists  crfd         56.32     38.31       0
+  SS      netlists  crfd16       31.97     26.81       0
+  FF      models    crfd        292.58     30.80       0
+  FF      models    crfd16      301.07     25.01       0
+  FF      netlists  crfd        293.46     13.32       0
+  FF      netlists  crfd16      301.23      7.49       0
+  PASS

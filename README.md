@@ -8,7 +8,7 @@ ECO 1 adds a count of discarded score beats to each slot's status field (`doc/sp
 
 ![crfd layout: banks along the north edge, standard cells coloured by unit, clock tree in black](doc/crfd_layout.png)
 
-**Release 1.2** holds four levels, each signed off (`doc/release.rst`): `crfd` and `crfd16` as in release 1.1, and `crfd_eco1` and `crfd16_eco1`, the two grades with ECO 1. The release runs are runs 27 to 31, `make LEVEL=... signoff SIGNOFF_ARGS=--release` of every level from one clean clone of commit `71ab3e8` with no HOME set (`runs/017-release-1.2.rst`): every level ended **SIGNOFF PASS** under the release bars, with nothing open, and the own checks and view checks passed at `crfd`, `crfd16` and `crfd_eco1`; at `crfd16_eco1` they were still running when this commit was made, and they passed on the same layout in run 25.
+**Release 1.2** holds four levels, each signed off (`doc/release.rst`): `crfd` and `crfd16` as in release 1.1, and `crfd_eco1` and `crfd16_eco1`, the two grades with ECO 1. The release runs are runs 27 to 31, `make LEVEL=... signoff SIGNOFF_ARGS=--release` of every level from one clean clone of commit `71ab3e8` with no HOME set (`runs/017-release-1.2.rst`): every level ended **SIGNOFF PASS** under the release bars, with nothing open, and the own checks and view checks passed at every level, and `check-views-joint` passed on both grades' released views and on both grades' ECO views.
 
 **Status of `crfd`: release 1.2, unchanged since release 1.0, signed off.** Its final DEF is equal byte for byte to that of release 1.0, and the figures below come from runs 11 and 21, which built that one layout, and release run 29 rebuilt the same final DEF and ended **SIGNOFF PASS** with 29 checks under the release bars, its figures equal to run 21's. CI proves `crfd` equal to the RTL of release 1.0. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
 
