@@ -13,6 +13,8 @@ endif
 # the grade names the top module and every view; an ECO level starts from its grade's released layout
 GRADE = $(LEVEL:_eco1=)
 ECO_LEVEL = $(filter $(ECO_LEVELS),$(LEVEL))
+# levels built from the patched copy of the sources
+PATCHED_LEVEL = $(filter $(ECO_LEVELS),$(LEVEL))
 LEVEL_BUILD = $(CURDIR)/build/$(LEVEL)
 DESIGN_JSON = designs/$(LEVEL).json
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml

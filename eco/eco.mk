@@ -1,6 +1,3 @@
-# the sources of ECO 1: a copy of rtl, model, bench, cases and simulation views, patched by eco/*.patch in name
-# order, with the vectors written again by the patched model; the copy is made again when any input's content changes,
-# and a file whose content stays keeps its date, so that what is built from it stands
 ECO_SOURCE = build/eco1/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl model tb sim tests/cases
@@ -12,6 +9,8 @@ eco-source:
 	@mkdir -p $(dir $(ECO_SOURCE))
 	@flock $(ECO_SOURCE).lock $(MAKE) --no-print-directory eco-source-copy
 
+# made again when any input's content changes; a file whose content stays keeps its date, so that what is built
+# from it stands
 eco-source-copy:
 	@sum=$$(find $(ECO_COPIED) $(ECO_PATCHES) -type f -not -name '*.pyc' | LC_ALL=C sort | xargs cat | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(ECO_SOURCE_SUM) 2>/dev/null)" = "$$sum" ] && [ -d $(ECO_SOURCE) ]; then \

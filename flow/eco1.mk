@@ -1,9 +1,3 @@
-# ECO 1 on the grade's released layout, in steps that each save a database:
-#   eco1_0_start   the grade's 6_final database and SDC
-#   eco1_1_patch   new cones in, dead gates out, new cells placed in freed fill sites, clock leaves, scan
-#   eco1_2_route   repair on placement parasitics, incremental global and detailed routing
-#   eco1_3_route   repair on extracted parasitics, routing again
-#   6_1_fill       fill and supplies, then the stock final report and GDS
 GRADE_RESULTS = $(CURDIR)/build/$(GRADE)/flow/results/asap7/$(GRADE)/base
 ECO_BUILD = $(LEVEL_BUILD)/eco
 ECO_PATCH = $(ECO_BUILD)/patch.tcl
@@ -37,12 +31,14 @@ $(ECO_PATCH): $(FLOW_BUILD)/synth/$(LEVEL).v $(GRADE_RESULTS)/6_final.v scripts/
 	  --out $@.part --report $(ECO_BUILD)/patch.txt > $(ECO_BUILD)/patch.log 2>&1 || { tail $(ECO_BUILD)/patch.log; exit 1; }
 	mv $@.part $@
 
+# the released database and its SDC
 $(FLOW_RESULTS)/eco1_0_start.odb: $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.sdc
 	mkdir -p $(FLOW_RESULTS)
 	cp $(GRADE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/eco1_0_start.sdc
 	cp $(GRADE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
 	cp $< $@
 
+# new cones in, dead gates out, clock leaves and scan links
 $(FLOW_RESULTS)/eco1_1_patch.odb: $(FLOW_RESULTS)/eco1_0_start.odb $(ECO_PATCH) flow/eco1_patch.tcl flow/eco1_sites.tcl
 	$(call eco_step,eco1_patch,eco1_1_patch,ECO_PATCH=$(ECO_PATCH))
 
@@ -50,14 +46,17 @@ $(FLOW_RESULTS)/eco1_1_patch.odb: $(FLOW_RESULTS)/eco1_0_start.odb $(ECO_PATCH) 
 $(FLOW_RESULTS)/eco1_1_patch.spef: $(FLOW_RESULTS)/eco1_1_patch.odb scripts/spef_drop.py
 	$(PYTHON) scripts/spef_drop.py --spef $(GRADE_RESULTS)/6_final.spef --nets $(FLOW_RESULTS)/eco1_touched.txt --out $@
 
+# repair on placement parasitics, then incremental routing
 $(FLOW_RESULTS)/eco1_2_route.odb: $(FLOW_RESULTS)/eco1_1_patch.odb $(FLOW_RESULTS)/eco1_1_patch.spef flow/eco1_route.tcl \
   flow/eco1_sites.tcl $(ECO_CONSTRAINTS)
 	$(call eco_step,eco1_route,eco1_2_route,ECO_INPUT=eco1_1_patch ECO_PARASITICS=placement \
 	  ECO_START_SPEF=$(FLOW_RESULTS)/eco1_1_patch.spef)
 
+# repair on extracted parasitics, then routing again
 $(FLOW_RESULTS)/eco1_3_route.odb: $(FLOW_RESULTS)/eco1_2_route.odb flow/eco1_route.tcl flow/eco1_sites.tcl $(ECO_CONSTRAINTS)
 	$(call eco_step,eco1_route,eco1_3_route,ECO_INPUT=eco1_2_route ECO_PARASITICS=extracted)
 
+# fill and supplies, then the stock final report and GDS
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/eco1_3_route.odb flow/eco1_fill.tcl
 	$(call eco_step,eco1_fill,6_1_fill,ECO_INPUT=eco1_3_route)
 	cp $(FLOW_RESULTS)/eco1_0_start.sdc $(FLOW_RESULTS)/6_1_fill.sdc

@@ -90,7 +90,7 @@ ci-floorplan:
 
 # the project's own checks of the final layout, each with its report in build/LEVEL/checks/final
 OWN_REPORTS = $(LEVEL_BUILD)/checks/final
-OWN_CHECKS = own-clock own-floorplan own-vt own-scan own-four-state
+OWN_CHECKS = own-clock own-floorplan own-vt own-scan own-four-state $(if $(DISPLACED_RUNS),own-displaced)
 own-checks:
 	@mkdir -p $(OWN_REPORTS)
 	@passed=0; failed=0; \
@@ -176,6 +176,36 @@ bench-random-start:
 	      grep -m3 -E 'Assertion failed|%Error|^ERROR' $$log; \
 	    fi; \
 	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# runs of the released bench that the sign-off's twelve leave out at a level, on its RTL: the discards run took
+# the place of the second random seed
+DISPLACED_RUNS_crfd_eco1 = +test=random,+seed=2
+DISPLACED_RUNS_crfd16_eco1 = +test=random,+seed=2
+DISPLACED_RUNS = $(DISPLACED_RUNS_$(LEVEL))
+DISPLACED_BUILD = $(OWN_REPORTS)/displaced
+DISPLACED_TIMEOUT ?= 600
+.PHONY: own-displaced
+own-displaced: $(if $(PATCHED_LEVEL),eco-source)
+	@test -n "$(DISPLACED_RUNS)" || { echo "$(LEVEL) has no displaced runs"; exit 1; }
+	rm -rf $(DISPLACED_BUILD)
+	mkdir -p $(DISPLACED_BUILD)
+	$(subst --x-initial unique,--x-initial fast,$(RANDOM_START_VERILATE)) -Mdir $(DISPLACED_BUILD)/obj -o tb \
+	  $(RTL_FILES) sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv $(RANDOM_START_BENCH) \
+	  > $(DISPLACED_BUILD)/build.log 2>&1 || { tail -20 $(DISPLACED_BUILD)/build.log; exit 1; }
+	@passed=0; failed=0; \
+	for run in $(DISPLACED_RUNS); do \
+	  name=$$(echo $$run | tr -d + | tr , _); log=$(DISPLACED_BUILD)/$$name.log; \
+	  timeout $(DISPLACED_TIMEOUT) $(DISPLACED_BUILD)/obj/tb $$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q -E 'BENCH FAIL|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$name  $$(grep -m1 -o '^run [^,]*, seed [0-9]*' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name, exit $$status, see $$log"; \
+	    grep -m3 -E 'Assertion failed|%Error|^ERROR|BENCH FAIL' $$log; \
+	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
