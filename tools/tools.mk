@@ -29,7 +29,7 @@ synth-lanes-%:
 	grep -E '^(cells|registers|area) ' $(FLOW_BUILD)/synth_lanes_$*/synth.log
 
 # layout: the stock flow's stages, run by the layout tool
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(GRADE) \
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) LEVEL=$(GRADE) \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(shell command -v $(LAYOUT_EXE)) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
