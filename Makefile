@@ -1,20 +1,23 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# the level to build: crfd (8 lanes, release 1.0), crfd16 (16 lanes), or either grade with ECO 1 (crfd_eco1,
-# crfd16_eco1); each builds in build/LEVEL
+# the level to build: crfd (8 lanes, release 1.0), crfd16 (16 lanes), either grade with ECO 1 (crfd_eco1,
+# crfd16_eco1), or revision B of crfd16 (crfd16b, the function of crfd16_eco1 laid out anew with spare cells);
+# each builds in build/LEVEL
 GRADES = crfd crfd16
 ECO_LEVELS = $(addsuffix _eco1,$(GRADES))
-LEVELS = $(GRADES) $(ECO_LEVELS)
+REVISIONS = crfd16b
+LEVELS = $(GRADES) $(ECO_LEVELS) $(REVISIONS)
 LEVEL ?= crfd
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
 # the grade names the top module and every view; an ECO level starts from its grade's released layout
-GRADE = $(LEVEL:_eco1=)
+GRADE_crfd16b = crfd16
+GRADE = $(or $(GRADE_$(LEVEL)),$(LEVEL:_eco1=))
 ECO_LEVEL = $(filter $(ECO_LEVELS),$(LEVEL))
 # levels built from the patched copy of the sources
-PATCHED_LEVEL = $(filter $(ECO_LEVELS),$(LEVEL))
+PATCHED_LEVEL = $(filter $(ECO_LEVELS) $(REVISIONS),$(LEVEL))
 LEVEL_BUILD = $(CURDIR)/build/$(LEVEL)
 DESIGN_JSON = designs/$(LEVEL).json
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
@@ -45,7 +48,7 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 # the bench's runs as sign-off runs them, with the model's and units' own tests
-bench: $(if $(ECO_LEVEL),eco-source)
+bench: $(if $(PATCHED_LEVEL),eco-source)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)-bench
 
 test: model-test unit bench

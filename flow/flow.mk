@@ -2,6 +2,9 @@ FLOW_BUILD = $(LEVEL_BUILD)/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/$(GRADE)/$(FLOW_VARIANT)
 FLOW_THREADS = 8
+# the stock flow's settings of the level: the shared ones with the grade's, or a revision's on top of them
+FLOW_CONFIG_crfd16b = flow/crfd16b.mk
+FLOW_CONFIG = $(or $(FLOW_CONFIG_$(LEVEL)),flow/config.mk)
 
 # the platform's list, and DFFHQx4, which has no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -9,13 +12,16 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: synth place route eco gds report paths
 
 ifeq ($(ECO_LEVEL),)
-synth: $(FLOW_RESULTS)/1_synth.odb
+synth: $(if $(PATCHED_LEVEL),eco-source)
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/1_synth.odb
 
 # the stock stages follow file dates alone, so a change in the settings, hooks or flow SDC redoes the layout
 # from the floorplan
 FLOW_HOOKS = banks.tcl fastroute.tcl grid.tcl pdn.tcl pins.tcl place_padding.tcl place_repair.tcl post_cts.tcl \
   pre_cts.tcl regions.tcl scan_stitch.tcl scan_swap.tcl
-FLOW_INPUTS = flow/config.mk flow/$(LEVEL).mk $(addprefix flow/,$(FLOW_HOOKS)) constraints/crfd_flow.sdc
+FLOW_INPUTS = flow/config.mk flow/$(GRADE).mk $(addprefix flow/,$(FLOW_HOOKS)) constraints/crfd_flow.sdc \
+  $(FLOW_INPUTS_$(LEVEL))
+FLOW_INPUTS_crfd16b = flow/crfd16b.mk flow/spares.tcl flow/spares_stitch.tcl flow/spares_lock.tcl
 FLOW_INPUTS_SUM = $(FLOW_RESULTS)/flow_inputs.sha256
 .PHONY: flow-inputs
 flow-inputs:
@@ -26,7 +32,7 @@ flow-inputs:
 	  rm -f $(FLOW_RESULTS)/[2-6]_*; echo $$sum > $(FLOW_INPUTS_SUM); \
 	fi
 
-place: $(FLOW_RESULTS)/1_synth.odb flow-inputs
+place: synth flow-inputs
 	$(LAYOUT_FLOW) place
 	for stage in 2_floorplan 3_1_place_gp_skip_io 3_place; do $(call layout_def,$(FLOW_RESULTS)/$$stage); done
 
@@ -46,6 +52,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl \
 gds: eco
 	$(LAYOUT_FLOW) finish
 	$(call layout_def,$(FLOW_RESULTS)/6_final)
+	$(if $(SPARE_LEVEL),$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final_spares.csv)
 else
 include $(dir $(lastword $(MAKEFILE_LIST)))eco1.mk
 endif
@@ -64,3 +71,10 @@ paths:
 	  > $(PATHS_REPORT)_slow_clock.txt 2>&1 && sed -n '/^corner/,$$p' $(PATHS_REPORT)_slow_clock.txt;; esac
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
+
+# every spare cell of a stage with its master, group and place, such as 6_final_spares.csv beside the final layout
+SPARE_LEVEL = $(filter crfd16b,$(LEVEL))
+$(FLOW_RESULTS)/%_spares.csv: $(FLOW_RESULTS)/%.odb flow/spare_map.tcl
+	SPARE_ODB=$< SPARE_MAP=$@ $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit flow/spare_map.tcl > $@.log 2>&1 \
+	  || { tail $@.log; exit 1; }
+	tail -1 $@.log

@@ -10,7 +10,7 @@ KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
-FLOW_SETTINGS = flow/config.mk flow/$(GRADE).mk $(FLOW_HOME)/platforms/asap7/config.mk
+FLOW_SETTINGS = flow/config.mk flow/$(GRADE).mk $(FLOW_CONFIG_$(LEVEL)) $(FLOW_HOME)/platforms/asap7/config.mk
 kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(foreach vt,LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
 
@@ -67,7 +67,7 @@ CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 ifneq ($(ECO_LEVEL),)
 CI_FUNCTION_CHECKS = lock,design,bench
 endif
-ci-function: $(if $(ECO_LEVEL),eco-source)
+ci-function: $(if $(PATCHED_LEVEL),eco-source)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-function
 
 # the patch set applied to a clean copy
@@ -184,6 +184,7 @@ bench-random-start:
 # the place of the second random seed
 DISPLACED_RUNS_crfd_eco1 = +test=random,+seed=2
 DISPLACED_RUNS_crfd16_eco1 = +test=random,+seed=2
+DISPLACED_RUNS_crfd16b = +test=random,+seed=2
 DISPLACED_RUNS = $(DISPLACED_RUNS_$(LEVEL))
 DISPLACED_BUILD = $(OWN_REPORTS)/displaced
 DISPLACED_TIMEOUT ?= 600
