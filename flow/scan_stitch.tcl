@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set clock [[[$inst findITerm CLK] getNet] getName]
+  # spare flops link among themselves, because a link from a spare between two banks to the next ungated flop
+  # crosses a bank on the one layer that runs across it
+  if {[string match spare_* [$inst getName]]} { set clock spare }
   dict lappend groups [list $edge $clock] [list {*}[serpentine $x $y] $x $y $inst]
 }
 set ranked {}

@@ -163,32 +163,56 @@ proc spare_group {block prefix x y} {
   return $cells
 }
 
-# the median of the cells' centres in x and in y, which is the point with the most of them within a given
-# Manhattan distance when they spread unevenly
-proc centre_of {block pattern} {
+proc cell_centres {block pattern} {
   set dbu [$block getDbUnitsPerMicron]
-  set xs {}
-  set ys {}
+  set points {}
   foreach inst [$block getInsts] {
     if {![regexp $pattern [$inst getName]]} continue
     set box [$inst getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
-  if {![llength $xs]} { utl::error FLW 942 "no cells match $pattern" }
-  set middle [expr {[llength $xs] / 2}]
-  list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]
+  if {![llength $points]} { utl::error FLW 942 "no cells match $pattern" }
+  return $points
 }
 
-# a group inside each lane and one in the column store, at the centre of their registers
+proc within {points x y reach} {
+  lmap point $points { expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach ? $point : [continue]} }
+}
+
+# the place of a unit's cell that has the most of the unit's cells within the reach of a spare, so that a unit
+# whose cells spread unevenly gets its group in its densest part
+proc densest {points reach} {
+  set best {}
+  set best_count -1
+  foreach candidate $points {
+    set count [llength [within $points {*}$candidate $reach]]
+    if {$count > $best_count} {
+      set best_count $count
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+# a group inside each lane, and a second one where the first reaches too few of the lane's cells, because a fix
+# in a replicated unit needs a spare in every copy; one group in the column store
 set cells 0
 set placed {}
+set reach $::env(SPARE_REACH)
 for {set lane 0} {$lane < $::env(SPARE_LANES)} {incr lane} {
-  lassign [centre_of $block "^u_crfd\\.g_lane\\\\?\\\[$lane\\\\?\\\]\\."] x y
-  incr cells [spare_group $block spare_lane$lane $x $y]
-  lappend placed [list $x $y]
+  set points [cell_centres $block "^u_crfd\\.g_lane\\\\?\\\[$lane\\\\?\\\]\\."]
+  set part 0
+  while {[llength $points] && $part < 2} {
+    lassign [densest $points $reach] x y
+    set near [llength [within $points $x $y $reach]]
+    incr cells [spare_group $block spare_lane${lane}_$part $x $y]
+    lappend placed [list $x $y]
+    set points [lmap point $points { expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach ? [continue] : $point} }]
+    if {100.0 * [llength $points] / ($near + [llength $points]) <= 100 - $::env(SPARE_LANE_SHARE)} break
+    incr part
+  }
 }
-lassign [centre_of $block {^u_crfd\.u_column_store\.}] x y
+lassign [densest [cell_centres $block {^u_crfd\.u_column_store\.}] $reach] x y
 incr cells [spare_group $block spare_store $x $y]
 lappend placed [list $x $y]
 
