@@ -20,15 +20,18 @@ kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
 # steps in order, each as STEP@LEVEL or STEP alone: the first ones alone, then the lanes side by side, each with
 # its own thread count; a lane stops at its first failure, and the run fails if any step failed or was not run
 CI_FIRST = ci-eco-source
-CI_LANES = function flow
+CI_LANES = function flow revision
 CI_LANE_function = ci-function@crfd ci-function@crfd16 bench-random-start@crfd bench-random-start@crfd16 \
   ci-function@crfd_eco1 ci-function@crfd16_eco1
 CI_LANE_flow = model-test unit \
   ci-flow@crfd ci-layout-checks@crfd ci-equivalence@crfd ci-release-equivalence@crfd ci-early@crfd ci-floorplan@crfd \
   ci-flow@crfd16 ci-layout-checks@crfd16 ci-equivalence@crfd16 ci-early@crfd16 ci-floorplan@crfd16 \
   ci-eco-equivalence@crfd_eco1 ci-eco-equivalence@crfd16_eco1
-CI_THREADS_function ?= 6
-CI_THREADS_flow ?= 8
+CI_LANE_revision = ci-function@crfd16b ci-flow@crfd16b ci-layout-checks@crfd16b ci-equivalence@crfd16b \
+  ci-early@crfd16b ci-floorplan@crfd16b
+CI_THREADS_function ?= 5
+CI_THREADS_flow ?= 5
+CI_THREADS_revision ?= 5
 CI_STEPS = $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS = build/ci-logs
 ci:
@@ -84,8 +87,16 @@ ci-flow:
 ci-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-early
 
-ci-floorplan:
+# the spare map of CI's database, whose spares are FIRM, so that legalizing its DEF leaves them in place
+CI_SPARE_MAP = $(CI_BUILD)/placed/spares.csv
+$(CI_SPARE_MAP): $(CI_RESULTS)/$(CI_STAGE).odb flow/spare_map.tcl
+	SPARE_ODB=$< SPARE_MAP=$@ $(LAYOUT_EXE) -no_init -threads $(CI_THREADS) -exit flow/spare_map.tcl > $@.log 2>&1 \
+	  || { tail $@.log; exit 1; }
+	tail -1 $@.log
+
+ci-floorplan: $(if $(SPARE_LEVEL),$(CI_SPARE_MAP))
 	$(PYTHON) scripts/floorplan_check.py --def $(CI_PLACED_DEF) --utilization 45 50 --lef $(CHECK_LEFS) --config $(FLOW_SETTINGS) \
+	  $(if $(SPARE_LEVEL),--spares $(CI_SPARE_MAP)) \
 	  > $(CI_BUILD)/floorplan.txt; status=$$?; cat $(CI_BUILD)/floorplan.txt; exit $$status
 
 # the project's own checks of the final layout, each with its report in build/LEVEL/checks/final
@@ -118,14 +129,21 @@ own-clock:
 OWN_FLOORPLAN_DEF = $(if $(ECO_LEVEL),$(GRADE_RESULTS),$(FLOW_RESULTS))/2_floorplan.def
 OWN_PLACED_DEF = $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final,3_place).def
 OWN_SYNTH_NETLIST = $(if $(ECO_LEVEL),$(FLOW_BUILD)/synth/$(LEVEL).v,$(FLOW_RESULTS)/1_2_yosys.v)
-own-floorplan:
+# a level with spares checks its final layout once more with the spare items; the utilization window is a
+# target of placement, so that run shows the figure without judging it
+OWN_SPARE_MAP = $(FLOW_RESULTS)/6_final_spares.csv
+OWN_FLOORPLAN_REPORTS = $(addprefix $(OWN_REPORTS)/floorplan_,2.txt 3.txt $(if $(SPARE_LEVEL),6.txt))
+own-floorplan: $(if $(SPARE_LEVEL),$(OWN_SPARE_MAP))
 	mkdir -p $(OWN_REPORTS)
 	status=0; \
 	$(PYTHON) scripts/floorplan_check.py --floorplan --def $(OWN_FLOORPLAN_DEF) --lef $(CHECK_LEFS) \
 	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_2.txt || status=1; \
 	$(PYTHON) scripts/floorplan_check.py --def $(OWN_PLACED_DEF) --utilization 45 50 --lef $(CHECK_LEFS) \
 	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_3.txt || status=1; \
-	cat $(OWN_REPORTS)/floorplan_2.txt $(OWN_REPORTS)/floorplan_3.txt; exit $$status
+	$(if $(SPARE_LEVEL),$(PYTHON) scripts/floorplan_check.py --final --def $(FLOW_RESULTS)/6_final.def \
+	  --spares $(OWN_SPARE_MAP) --lef $(CHECK_LEFS) --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_6.txt \
+	  || status=1;) \
+	cat $(OWN_FLOORPLAN_REPORTS); exit $$status
 
 own-vt:
 	mkdir -p $(OWN_REPORTS)
@@ -210,3 +228,25 @@ own-displaced: $(if $(PATCHED_LEVEL),eco-source)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# workload power of the final layout at TT by group and by unit, with the activity of the sign-off's workload
+# run; the total is held to the sign-off's power_mw of the same layout. POWER_SIGNOFF names the sign-off folder,
+# and the record of figures stands in for its report.json where that run wrote none.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_REFERENCE ?= $(or $(wildcard $(POWER_SIGNOFF)/report.json),runs/signoff.csv)
+POWER_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+# The layout's own parasitics carry 9 % more wire capacitance than the sign-off's extraction at crfd16_eco1,
+# which raises the total by 1.1 %, so the bound leaves room for that and not for a wrong bank figure or corner.
+POWER_TOLERANCE ?= 2
+POWER_THREADS ?= 4
+POWER_REPORTS = $(LEVEL_BUILD)/checks/power
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_REPORTS)
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/power_breakdown.py --level $(LEVEL) --config $(SIGNOFF_CONFIG) \
+	  --odb $(FLOW_RESULTS)/6_final.odb --def $(FLOW_RESULTS)/6_final.def --spef $(POWER_SPEF) --lef $(CHECK_LEFS) \
+	  --liberty $(call kit_corner_libs,TT) $(KIT_LIB_DIR)/fakeram_256x128.lib --corner TT --sdc constraints/crfd_func.sdc \
+	  --activity $(POWER_ACTIVITY) --reference $(POWER_REFERENCE) --tolerance $(POWER_TOLERANCE) \
+	  --tool $(LAYOUT_EXE) --out $(POWER_REPORTS) --threads $(POWER_THREADS) > $(POWER_REPORTS)/breakdown.txt; \
+	  status=$$?; cat $(POWER_REPORTS)/breakdown.txt; exit $$status

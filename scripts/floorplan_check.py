@@ -2,14 +2,30 @@
 """Floorplan and scan targets of the block on a placed DEF and the flow's settings."""
 
 import argparse
+import csv
 import os
 import re
 import sys
 
 from lefdef import Def, ReadError, placed_rect, read_lefs, split_bus
-from netlist import ChainTracer, Netlist
+from netlist import PORT, ChainTracer, Netlist, is_inverter
 
 EDGE_TOLERANCE = 0.01
+
+# spare groups of revision B
+SPARE_MIX = (("tielo", "TIELOx1", 1), ("sdfh", "SDFHx1", 1), ("ao22", "AO22x1", 1), ("xor2", "XOR2x1", 1),
+             ("nand2", "NAND2x1", 2), ("nor2", "NOR2x1", 2), ("inv", "INVx1", 2), ("buf", "BUFx2", 1))
+SPARE_FLAVOUR = "_ASAP7_75t_L"
+SPARE_NAME = re.compile(r"^(spare_.+)_(" + "|".join(stem for stem, _, _ in SPARE_MIX) + r")_(\d+)$")
+LANE_GROUP = re.compile(r"^spare_lane(\d+)_[01]$")
+SPARE_KINDS = (("lane", LANE_GROUP), ("store", re.compile(r"^spare_store$")),
+               ("slot", re.compile(r"^spare_slot\d+_(?:\d+_[01]|centre)$")), ("grid", re.compile(r"^spare_\d+_\d+$")))
+SPARE_MAP_COLUMNS = ["instance", "master", "group", "x_um", "y_um", "orient", "status", "dont_touch"]
+DATABASE_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS",
+                    "MXR90": "FW"}
+LANE_CELL = re.compile(r"^u_crfd\.g_lane\[(\d+)\]\.")
+REACH_TILE = 10.0
+PLACE_TOLERANCE = 0.0005
 
 
 class Report:
@@ -107,6 +123,397 @@ def pin_side_in_bank(lef_macro, component, box):
     return max(sides, key=sides.get)
 
 
+# spare cells
+
+def spare_kind(group):
+    for kind, pattern in SPARE_KINDS:
+        if pattern.match(group):
+            return kind
+    return None
+
+
+def read_spare_map(path):
+    with open(path, newline="") as stream:
+        rows = list(csv.reader(stream))
+    if not rows or rows[0] != SPARE_MAP_COLUMNS:
+        raise ReadError(f"{path}: the header is not {','.join(SPARE_MAP_COLUMNS)}")
+    entries = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != len(SPARE_MAP_COLUMNS) or row[7] not in ("0", "1"):
+            raise ReadError(f"{path} line {number}: cannot read '{','.join(row)[:60]}'")
+        name, master, group, x, y, orient, status, dont_touch = row
+        if name in entries:
+            raise ReadError(f"{path} line {number}: {name} a second time")
+        try:
+            place = (float(x), float(y))
+        except ValueError:
+            raise ReadError(f"{path} line {number}: place {x}, {y} is not a number") from None
+        entries[name] = {"master": master, "group": group, "place": place,
+                         "orient": DATABASE_ORIENTS.get(orient, orient), "status": status,
+                         "dont_touch": dont_touch == "1"}
+    if not entries:
+        raise ReadError(f"{path}: no spare cells")
+    return entries
+
+
+def cell_centre(component, macro):
+    return centre(placed_rect(component.orient, macro.width, macro.height, (component.x, component.y),
+                              (0, 0, macro.width, macro.height)))
+
+
+def is_placed(component):
+    return component.status in ("PLACED", "FIXED", "COVER")
+
+
+def is_logic_cell(name, component, macro):
+    if macro is None or not macro.is_core() or macro.is_filler() or macro.is_tap():
+        return False
+    if name.startswith(("spare_", "PHY_")) or component.master.startswith(("TAPCELL", "DECAP", "FILLER")):
+        return False
+    return is_placed(component)
+
+
+def nearest_spares(cells, spares, limit):
+    """Worst distance to the nearest spare of each master, with its cell, and the cells farther than limit."""
+    tiles = {}
+    for name, (x, y) in cells.items():
+        tiles.setdefault((int(x // REACH_TILE), int(y // REACH_TILE)), []).append((name, x, y))
+    worst = {master: (0.0, None) for master in spares}
+    over = set()
+    for (column, row), members in tiles.items():
+        x0, y0 = column * REACH_TILE, row * REACH_TILE
+        x1, y1 = x0 + REACH_TILE, y0 + REACH_TILE
+        for master, points in spares.items():
+            # no cell of the tile is farther from its nearest spare than the tile's farthest corner is from the best
+            # spare, so the spares that cannot come that close to the tile are left out for its cells
+            bound = min(max(px - x0, x1 - px) + max(py - y0, y1 - py) for px, py in points)
+            near = [(px, py) for px, py in points
+                    if max(x0 - px, px - x1, 0) + max(y0 - py, py - y1, 0) <= bound]
+            top = worst[master][0]
+            for name, x, y in members:
+                distance = min(abs(x - px) + abs(y - py) for px, py in near)
+                if distance > limit:
+                    over.add(name)
+                if distance > top:
+                    top = distance
+                    worst[master] = (distance, name)
+    return worst, over
+
+
+def drivers_of(netlist, lef, net):
+    found = []
+    for instance, pin in netlist.nets.get(net, []):
+        if instance == PORT:
+            if netlist.ports.get(pin) == "INPUT":
+                found.append((instance, pin))
+            continue
+        macro = lef.macros.get(netlist.instances.get(instance))
+        if macro is not None and pin in macro.pins and macro.pins[pin].direction == "OUTPUT":
+            found.append((instance, pin))
+    return found
+
+
+def single_path(lef, master):
+    """Input and output pin of a buffer or inverter, else None."""
+    macro = lef.macros.get(master)
+    if macro is None or not master.startswith(("BUF", "HB", "INV", "CKINV")):
+        return None
+    inputs = macro.signal_pins("INPUT")
+    outputs = macro.signal_pins("OUTPUT")
+    if len(inputs) == 1 and len(outputs) == 1:
+        return inputs[0].name, outputs[0].name
+    return None
+
+
+def driven_nets(netlist, lef, pin_net, port):
+    """Nets that a port drives through buffers and inverters, each with the parities it arrives at."""
+    start = pin_net.get((PORT, port))
+    reached = {}
+    stack = [(start, 0)] if start is not None else []
+    while stack:
+        net, parity = stack.pop()
+        if parity in reached.setdefault(net, set()):
+            continue
+        reached[net].add(parity)
+        for instance, pin in netlist.nets.get(net, []):
+            if instance == PORT:
+                continue
+            master = netlist.instances.get(instance, "")
+            path = single_path(lef, master)
+            if path is None or pin != path[0]:
+                continue
+            following = pin_net.get((instance, path[1]))
+            if following is not None:
+                stack.append((following, parity ^ is_inverter(master)))
+    return reached
+
+
+def clock_source(netlist, lef, pin_net, net, port, known):
+    """None when net is driven from port through buffers and inverters alone, else why it is not."""
+    seen = []
+    while net not in known:
+        if net in seen:
+            return f"loop at {net}"
+        seen.append(net)
+        drivers = drivers_of(netlist, lef, net)
+        if len(drivers) != 1:
+            verdict = f"{net} has {len(drivers)} drivers"
+            break
+        instance, pin = drivers[0]
+        if instance == PORT:
+            verdict = None if pin == port else f"driven by port {pin}"
+            break
+        master = netlist.instances[instance]
+        path = single_path(lef, master)
+        if master.startswith("ICG"):
+            verdict = f"gated by {instance}"
+            break
+        if path is None:
+            verdict = f"driven by {instance} ({master})"
+            break
+        net = pin_net.get((instance, path[0]))
+        if net is None:
+            verdict = f"{instance} has an open input"
+            break
+    else:
+        verdict = known[net]
+    for step in seen:
+        known[step] = verdict
+    return verdict
+
+
+def shown(items, count=3):
+    items = list(items)
+    return ", ".join(items[:count]) + (", ..." if len(items) > count else "")
+
+
+def spare_groups(report, spares, lanes):
+    """Groups by name, each a table of (stem, index) to (instance, component)."""
+    wanted = {(stem, index): master + SPARE_FLAVOUR for stem, master, count in SPARE_MIX for index in range(count)}
+    print("spare mix: " + ", ".join(f"{count} {master}" for _, master, count in SPARE_MIX) + f" ({SPARE_FLAVOUR[1:]})")
+    groups = {}
+    stray = []
+    for name, component in sorted(spares.items()):
+        match = SPARE_NAME.match(name)
+        if not match or spare_kind(match.group(1)) is None:
+            stray.append(name)
+            continue
+        groups.setdefault(match.group(1), {})[(match.group(2), int(match.group(3)))] = (name, component)
+
+    kinds = {kind: [group for group in groups if spare_kind(group) == kind] for kind, _ in SPARE_KINDS}
+    numbers = {int(LANE_GROUP.match(group).group(1)) for group in kinds["lane"]}
+    problems = []
+    absent = sorted(set(range(lanes)) - numbers)
+    beyond = sorted(numbers - set(range(lanes)))
+    if absent:
+        problems.append(f"no lane {shown(map(str, absent))}")
+    if beyond:
+        problems.append(f"lane {shown(map(str, beyond))} beyond {lanes}")
+    problems += [f"no {kind} group" for kind in ("store", "slot", "grid") if not kinds[kind]]
+    report.add("spare groups (lane, store, slot, grid)",
+               f"{len(groups)}: {', '.join(str(len(kinds[kind])) for kind, _ in SPARE_KINDS)}; {len(spares)} cells"
+               + (f"; {'; '.join(problems)}" if problems else ""),
+               f"{lanes} lanes, 1 store, slot and grid groups", not problems)
+
+    mixed = [group for group, cells in sorted(groups.items())
+             if {key: component.master for key, (_, component) in cells.items()} != wanted]
+    report.add("spare group mix", f"{len(groups) - len(mixed)} of {len(groups)} groups"
+               + (f", wrong: {shown(mixed)}" if mixed else "")
+               + (f", outside a group: {shown(stray)}" if stray else ""),
+               "the mix in every group, no other spares", bool(groups) and not mixed and not stray)
+    return groups
+
+
+def spare_reach(report, design, lef, spares, limit):
+    by_master = {master + SPARE_FLAVOUR: [] for _, master, _ in SPARE_MIX}
+    for component in spares.values():
+        macro = lef.macros.get(component.master)
+        if component.master in by_master and macro is not None and is_placed(component):
+            by_master[component.master].append(cell_centre(component, macro))
+    cells = {}
+    for name, component in design.components.items():
+        macro = lef.macros.get(component.master)
+        if is_logic_cell(name, component, macro):
+            cells[name] = cell_centre(component, macro)
+    absent = [master for master, points in by_master.items() if not points]
+    if absent or not cells:
+        report.add("spare reach, worst logic cell (um)", f"no placed {shown(absent)}" if absent else "no logic cells",
+                   f"at most {limit:g} to every master", False)
+        return
+    worst, over = nearest_spares(cells, by_master, limit)
+    print("spare reach by master, worst um: " + ", ".join(f"{master.split('_')[0]} {distance:.2f}"
+                                                          for master, (distance, _) in worst.items()))
+    master, (distance, cell) = max(worst.items(), key=lambda item: item[1][0])
+    report.add("spare reach, worst logic cell (um)",
+               f"{distance:.2f} ({cell} to {master.split('_')[0]}), {len(over)} of {len(cells)} cells over {limit:g}",
+               f"at most {limit:g} to every master", not over)
+
+
+def lane_shares(report, design, lef, groups, lanes, limit, lowest_share):
+    centres = {}
+    for group, members in groups.items():
+        points = [cell_centre(component, lef.macros[component.master]) for _, component in members.values()
+                  if component.master in lef.macros]
+        if points:
+            centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    lane_cells = {}
+    for name, component in design.components.items():
+        match = LANE_CELL.match(name)
+        macro = lef.macros.get(component.master)
+        if match and macro is not None and is_placed(component):
+            lane_cells.setdefault(int(match.group(1)), []).append(cell_centre(component, macro))
+
+    shares = {}
+    for lane in range(lanes):
+        own = sorted(group for group in centres if (match := LANE_GROUP.match(group)) and int(match.group(1)) == lane)
+        label = f"spare_lane{lane}_*"
+        points = lane_cells.get(lane, [])
+        if not own or not points:
+            report.add(f"lane {lane} cells near {label} %", "no group" if points else "no lane cells",
+                       f"at least {lowest_share:g}", False)
+            shares[lane] = 0.0
+            continue
+        near = sum(1 for x, y in points
+                   if min(abs(x - centres[group][0]) + abs(y - centres[group][1]) for group in own) <= limit)
+        shares[lane] = 100 * near / len(points)
+        report.add(f"lane {lane} cells near {label} %", f"{shares[lane]:.1f} ({near} of {len(points)} within "
+                   f"{limit:g} um of {len(own)} group{'s' if len(own) > 1 else ''})", f"at least {lowest_share:g}",
+                   shares[lane] >= lowest_share)
+    if shares:
+        lowest = min(shares, key=shares.get)
+        report.add("lane cells near their own group, lowest %", f"{shares[lowest]:.1f} (lane {lowest})",
+                   f"at least {lowest_share:g}", shares[lowest] >= lowest_share)
+
+
+def spare_connections(report, lef, netlist, groups):
+    pin_net = netlist.pin_nets()
+    group_of = {name: group for group, members in groups.items() for name, _ in members.values()}
+    enable_nets = driven_nets(netlist, lef, pin_net, "scan_en")
+    known = {}
+    tie_faults, output_faults, enable_faults, clock_faults = [], [], [], []
+    outputs = flops = 0
+    for group, members in sorted(groups.items()):
+        tie = f"{group}_tie"
+        tielo = members.get(("tielo", 0), (None, None))[0]
+        if tie not in netlist.nets:
+            tie_faults.append(f"{group} has no {tie}")
+        else:
+            drivers = drivers_of(netlist, lef, tie)
+            if drivers != [(tielo, "L")]:
+                tie_faults.append(f"{tie} driven by {shown([' '.join(driver) for driver in drivers]) or 'nothing'}")
+            outside = [" ".join(member) for member in netlist.nets[tie] if group_of.get(member[0]) != group]
+            if outside:
+                tie_faults.append(f"{tie} reaches {shown(outside, 2)}")
+
+        for (stem, _), (name, component) in sorted(members.items()):
+            macro = lef.macros.get(component.master)
+            if macro is None:
+                continue
+            for pin in macro.pins.values():
+                if pin.use in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin.name))
+                if stem == "sdfh" and pin.name == "SE":
+                    flops += 1
+                    if 0 not in enable_nets.get(net, ()):
+                        enable_faults.append(f"{name} SE on {net}" + (", inverted" if net in enable_nets else ""))
+                elif stem == "sdfh" and pin.name == "CLK":
+                    verdict = "open" if net is None else clock_source(netlist, lef, pin_net, net, "clk", known)
+                    if verdict:
+                        clock_faults.append(f"{name} CLK {verdict}")
+                elif stem == "sdfh" and pin.name != "D":
+                    continue
+                elif pin.direction == "OUTPUT" and stem != "tielo":
+                    outputs += 1
+                    loads = [" ".join(member) for member in netlist.nets.get(net, []) if member != (name, pin.name)]
+                    if loads:
+                        output_faults.append(f"{name} {pin.name} drives {shown(loads, 2)}")
+                elif net != tie:
+                    tie_faults.append(f"{name} {pin.name} on {net}")
+
+    report.add("spare tie nets", f"{len(groups)} groups"
+               + (f", {len(tie_faults)} faults: {shown(tie_faults, 2)}" if tie_faults else ""),
+               "every input on its own tie, driven by its TIELO alone", bool(groups) and not tie_faults)
+    report.add("spare gate outputs open", f"{outputs - len(output_faults)} of {outputs}"
+               + (f", loaded: {shown(output_faults, 2)}" if output_faults else ""), "no load", not output_faults)
+    report.add("spare flops SE on scan_en", f"{flops - len(enable_faults)} of {flops}"
+               + (f", off: {shown(enable_faults, 2)}" if enable_faults else ""),
+               "scan_en through buffers, even inversions", flops > 0 and not enable_faults)
+    report.add("spare flop clocks ungated", f"{flops - len(clock_faults)} of {flops}"
+               + (f", off: {shown(clock_faults, 2)}" if clock_faults else ""),
+               "clk through buffers and inverters", flops > 0 and not clock_faults)
+
+
+def spare_map_items(report, path, spares, groups):
+    try:
+        entries = read_spare_map(path)
+    except (OSError, ReadError) as error:
+        report.add("spare map", f"cannot read: {error}", "every spare of the DEF", False)
+        return
+    group_of = {name: group for group, members in groups.items() for name, _ in members.values()}
+    absent = sorted(set(spares) - set(entries))
+    extra = sorted(set(entries) - set(spares))
+    differ = sorted(name for name in set(spares) & set(entries)
+                    if entries[name]["master"] != spares[name].master
+                    or (name in group_of and entries[name]["group"] != group_of[name]))
+    problems = ([f"{len(absent)} missing ({shown(absent, 2)})"] if absent else []) \
+        + ([f"{len(extra)} not in the DEF ({shown(extra, 2)})"] if extra else []) \
+        + ([f"other master or group: {shown(differ, 2)}"] if differ else [])
+    report.add("spare map", f"{len(entries)} cells" + (f"; {'; '.join(problems)}" if problems else ""),
+               "every spare of the DEF", not problems)
+
+    listed = [name for name in sorted(spares) if name in entries]
+    flops = [name for name in listed if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "sdfh"]
+    gates = [name for name in listed if name not in flops]
+    loose = [name for name in gates if not entries[name]["dont_touch"]]
+    report.add("spare gates dont_touch (map)", f"{len(gates) - len(loose)} of {len(gates)}"
+               + (f", not: {shown(loose, 2)}" if loose else "")
+               + f"; flops {sum(entries[name]['dont_touch'] for name in flops)} of {len(flops)}",
+               "every gate, flops either", bool(gates) and not loose)
+
+    statuses = {}
+    for name in listed:
+        statuses[entries[name]["status"]] = statuses.get(entries[name]["status"], 0) + 1
+    report.add("spare placement status (map)", ", ".join(f"{status} {count}" for status, count in
+                                                         sorted(statuses.items())),
+               "FIRM or LOCKED", bool(listed) and set(statuses) <= {"FIRM", "LOCKED"})
+
+    moved = []
+    for name in listed:
+        component = spares[name]
+        x, y = entries[name]["place"]
+        if not is_placed(component) or abs(component.x - x) > PLACE_TOLERANCE \
+                or abs(component.y - y) > PLACE_TOLERANCE or component.orient != entries[name]["orient"]:
+            moved.append(f"{name} at ({component.x:.3f}, {component.y:.3f}) {component.orient}, "
+                         f"map ({x:.3f}, {y:.3f}) {entries[name]['orient']}")
+    report.add("spare places, DEF to map", f"{len(listed) - len(moved)} of {len(listed)}"
+               + (f", off: {shown(moved, 1)}" if moved else ""), "same place and orientation",
+               bool(listed) and not moved)
+
+
+def spare_chain_items(report, groups, chains):
+    spare_flops = sorted(name for members in groups.values() for (stem, _), (name, _) in members.items()
+                         if stem == "sdfh")
+    if chains is None:
+        report.add("spare flops on the scan chains", "chains not traced", "all", False)
+        return
+    chain_of = {flop: chain["index"] for chain in chains for flop in chain["flops"]}
+    off = [name for name in spare_flops if name not in chain_of]
+    counts = [sum(1 for name in spare_flops if chain_of.get(name) == chain["index"]) for chain in chains]
+    report.add("spare flops on the scan chains", f"{len(spare_flops) - len(off)} of {len(spare_flops)} "
+               f"(by chain {' '.join(map(str, counts))})" + (f", off: {shown(off, 2)}" if off else ""),
+               "all", bool(spare_flops) and not off)
+
+
+def spare_items(report, design, lef, args, netlist, chains):
+    spares = {name: component for name, component in design.components.items() if name.startswith("spare_")}
+    groups = spare_groups(report, spares, args.spare_lanes)
+    spare_reach(report, design, lef, spares, args.spare_reach)
+    lane_shares(report, design, lef, groups, args.spare_lanes, args.spare_reach, args.lane_share)
+    spare_connections(report, lef, netlist, groups)
+    spare_map_items(report, args.spares, spares, groups)
+    spare_chain_items(report, groups, chains)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -126,10 +533,21 @@ def main():
     parser.add_argument("--utilization", nargs=2, type=float, default=[45.0, 47.0], metavar=("MIN", "MAX"))
     parser.add_argument("--aspect", nargs=2, type=float, default=[1.8, 2.2], metavar=("MIN", "MAX"))
     parser.add_argument("--chain-spread-pct", type=float, default=10.0)
+    parser.add_argument("--final", action="store_true",
+                        help="a final layout: the core utilization is shown but not judged")
+    parser.add_argument("--spares", metavar="MAP", help="spare map of the database (flow/spare_map.tcl), which adds "
+                        "the spare items")
+    parser.add_argument("--spare-lanes", type=int, default=16, help="lanes, each with a spare group of its own")
+    parser.add_argument("--spare-reach", type=float, default=30.0,
+                        help="Manhattan distance from a cell to a spare, centre to centre, um")
+    parser.add_argument("--lane-share", type=float, default=50.0,
+                        help="lowest share of a lane's cells near its own group, %%")
     args = parser.parse_args()
 
     if args.floorplan:
         args.chains = 0
+    if args.spares and args.chains == 0:
+        parser.error("--spares needs a placed DEF with its scan chains")
     report = Report()
     try:
         lef = read_lefs(args.lef)
@@ -176,8 +594,9 @@ def main():
         report.add("instances placed", f"{len(design.components) - unplaced} of {len(design.components)}", "all",
                    unplaced == 0)
     report.add("core utilization %", f"{utilization:.2f} (cells {cell_area:.0f}, banks {macro_area:.0f}, "
-               f"core {core_area:.0f} um2)", f"{args.utilization[0]:g} to {args.utilization[1]:g}",
-               args.utilization[0] <= utilization <= args.utilization[1])
+               f"core {core_area:.0f} um2)", "placement only" if args.final else
+               f"{args.utilization[0]:g} to {args.utilization[1]:g}",
+               None if args.final else args.utilization[0] <= utilization <= args.utilization[1])
 
     # banks
     banks = {}
@@ -374,9 +793,11 @@ def main():
                supply_layers == [args.supply_layer] and uses == {"POWER", "GROUND"})
 
     # scan chains
+    netlist = chains = None
     if args.chains > 0:
         try:
-            tracer = ChainTracer(Netlist.from_def(design), lef)
+            netlist = Netlist.from_def(design)
+            tracer = ChainTracer(netlist, lef)
             chains = [tracer.trace(index) for index in range(args.chains)]
             extra = [index for index in tracer.chain_count() if index >= args.chains]
             lengths = [len(chain["flops"]) for chain in chains]
@@ -396,8 +817,12 @@ def main():
                            f"at most {args.chain_spread_pct:g}", spread <= args.chain_spread_pct)
         except (ReadError, KeyError) as error:
             report.add("scan chains", f"cannot trace: {error}", "traced", False)
+            chains = None
     else:
         report.add("scan chains", "not stitched yet (--floorplan or --chains 0)", "", None)
+
+    if args.spares:
+        spare_items(report, design, lef, args, netlist, chains)
 
     report.show()
     print("FAIL" if report.failed else "PASS")

@@ -20,6 +20,13 @@ CELL = "BUFx24_ASAP7_75t_L"
 CELL_WIDTH = 1.620
 FLOP = "SDFHx1_ASAP7_75t_L"
 FLOP_WIDTH = 1.350
+SPARE_SLOT = 12.0
+SPARE_MIX = (("tielo", "TIELOx1", 1, 0.162, ()), ("sdfh", "SDFHx1", 1, 1.350, ("D",)),
+             ("ao22", "AO22x1", 1, 0.486, ("A1", "A2", "B1", "B2")), ("xor2", "XOR2x1", 1, 0.648, ("A", "B")),
+             ("nand2", "NAND2x1", 2, 0.324, ("A", "B")), ("nor2", "NOR2x1", 2, 0.324, ("A", "B")),
+             ("inv", "INVx1", 2, 0.162, ("A",)), ("buf", "BUFx2", 1, 0.270, ("A",)))
+SPARE_WIDTH = sum(count * width for _, _, count, width, _ in SPARE_MIX)
+LANES = 16
 
 
 def um(value):
@@ -27,7 +34,8 @@ def um(value):
 
 
 class Layout:
-    def __init__(self):
+    def __init__(self, spares=False):
+        self.spares = spares
         self.die = DIE
         rows = int((DIE[1] - 2 * MARGIN) / ROW)
         sites = int((DIE[0] - 2 * MARGIN) / SITE)
@@ -43,13 +51,20 @@ class Layout:
         self.supply_layer = "M7"
         self.chain_lengths = [CHAIN_LENGTH] * 8
         self.cell_count = 0
+        self.spare_groups = {}
+        self.spare_cells = []
+        self.spare_chain = None
+        self.extra_cells = []
+        self.map_changes = []
+        self.spare_map = True
+        self.arguments = []
         self.build()
 
     def build(self):
         top = self.core[3]
         left = self.core[0] + 8.0
         right = self.core[2] - 8.0
-        pitch = BANK[0] + CHANNEL + 2.0
+        pitch = BANK[0] + (SPARE_SLOT if self.spares else CHANNEL + 2.0)
         # even banks from the west, mirrored so that their pins face east; odd banks towards the east edge,
         # pins facing west; every bank with a channel of its own on its pin edge
         for slot, index in enumerate((0, 2, 4, 6)):
@@ -60,6 +75,25 @@ class Layout:
         for side, names in self.pin_plan().items():
             for name, position in names:
                 self.pins[name] = {"side": side, "at": position, "layer": "M4" if side in ("west", "east") else "M5"}
+        if self.spares:
+            self.plan_spares()
+
+    def plan_spares(self):
+        # lane groups at the middle of their bands of the cell area, which fills the rows from the south edge
+        band = (self.core[2] - self.core[0]) / LANES
+        for lane in range(LANES):
+            self.spare_groups[f"spare_lane{lane}_0"] = [self.core[0] + (lane + 0.5) * band, self.core[1] + 12.0]
+        self.spare_groups["spare_store"] = [self.core[0] + 0.5 * band, self.core[1] + 24.0]
+        x0, y0, x1, _ = self.bank_box(0)
+        slot = (x1 + self.bank_box(2)[0]) / 2
+        self.spare_groups["spare_slot0_2_0"] = [slot, y0 + 0.25 * BANK[1]]
+        self.spare_groups["spare_slot0_2_1"] = [slot, y0 + 0.75 * BANK[1]]
+        self.spare_groups["spare_slot6_centre"] = [self.bank_box(6)[2] + 5.0, y0 + 0.5 * BANK[1]]
+        for row, y in enumerate((6.0, 19.0)):
+            for column in range(11):
+                x = self.core[0] + 13.0 * (row % 2) + 26.0 * column + 6.0
+                if x + SPARE_WIDTH < self.core[2] - 1.0:
+                    self.spare_groups[f"spare_{row}_{column}"] = [x, self.core[1] + y]
 
     def pin_plan(self):
         width, height = self.die
@@ -98,14 +132,36 @@ class Layout:
             bx0, by0, bx1, by1 = self.bank_box(index)
             if x1 > bx0 - ROWS_HALO and x0 < bx1 + ROWS_HALO and y1 > by0 - ROWS_HALO and y0 < by1 + ROWS_HALO:
                 return True
+        for cell in self.spare_cells:
+            if x1 > cell["x"] and x0 < cell["x"] + cell["width"] and y1 > cell["y"] and y0 < cell["y"] + ROW:
+                return True
         return False
+
+    def place_spares(self):
+        # each group is one row of abutted cells on the site grid; a group that meets another moves east
+        self.spare_cells = []
+        for group, (x, y) in self.spare_groups.items():
+            row = int(round((y - self.core[1]) / ROW))
+            y = self.core[1] + row * ROW
+            x = self.core[0] + round((x - SPARE_WIDTH / 2 - self.core[0]) / SITE) * SITE
+            while any(cell["y"] == y and x < cell["x"] + cell["width"] + SITE and cell["x"] < x + SPARE_WIDTH + SITE
+                      for cell in self.spare_cells):
+                x += SITE * 10
+            for stem, master, count, width, _ in SPARE_MIX:
+                for index in range(count):
+                    self.spare_cells.append({"name": f"{group}_{stem}_{index}", "master": f"{master}_ASAP7_75t_L",
+                                             "group": group, "stem": stem, "x": x, "y": y, "width": width,
+                                             "orient": "FS" if row % 2 else "N"})
+                    x += width
 
     def place_cells(self, utilization):
         core_area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1])
         bank_area = len(self.banks) * BANK[0] * BANK[1]
         flops = sum(self.chain_lengths)
         taps = 2 * self.rows
-        target = utilization / 100 * core_area - bank_area - flops * FLOP_WIDTH * ROW - taps * 0.108 * ROW
+        self.place_spares()
+        spare_area = sum(cell["width"] for cell in self.spare_cells) * ROW
+        target = utilization / 100 * core_area - bank_area - flops * FLOP_WIDTH * ROW - taps * 0.108 * ROW - spare_area
         count = int(target / (CELL_WIDTH * ROW))
         placed = []
         # taps at both row ends, flops first, then the area cells
@@ -117,6 +173,11 @@ class Layout:
                  for bit in range(self.chain_lengths[chain])]
         queue += [(f"u_area.cell{index}", CELL, CELL_WIDTH) for index in range(count)]
         queue += [("u_chain2.buffer", "BUFx2_ASAP7_75t_L", 0.270), ("u_chain5.inverter", "INVx2_ASAP7_75t_L", 0.216)]
+        if self.spares:
+            queue += [("u_scan.buffer", "BUFx2_ASAP7_75t_L", 0.270), ("u_scan.inverter_0", "INVx2_ASAP7_75t_L", 0.216),
+                      ("u_scan.inverter_1", "INVx2_ASAP7_75t_L", 0.216), ("u_clock.buffer", "BUFx2_ASAP7_75t_L", 0.270),
+                      ("u_clock.inverter_0", "INVx2_ASAP7_75t_L", 0.216),
+                      ("u_clock.inverter_1", "INVx2_ASAP7_75t_L", 0.216), ("u_clock.gate", "ICGx1_ASAP7_75t_L", 0.972)]
         row = 0
         x = self.core[0] + 0.216
         for name, master, width in queue:
@@ -134,13 +195,25 @@ class Layout:
                 break
             placed.append((name, master, x, y))
             x += width
-        self.cells = placed
+        if self.spares:
+            # the area cells become the lanes' cells, each lane a band of the core from west to east
+            band = (self.core[2] - self.core[0]) / LANES
+            for at, (name, master, x, y) in enumerate(placed):
+                if name.startswith("u_area."):
+                    lane = min(LANES - 1, int((x - self.core[0]) / band))
+                    placed[at] = (f"u_crfd.g_lane\\[{lane}\\].{name}", master, x, y)
+        self.cells = placed + self.extra_cells
 
     def stitch(self):
         nets = {}
+        spare_flops = [cell["name"] for cell in self.spare_cells if cell["stem"] == "sdfh"]
         for chain in range(8):
             previous = ("PIN", f"scan_in[{chain}]")
             flops = [f"u_chain{chain}.bit{bit}" for bit in range(self.chain_lengths[chain])]
+            if self.spare_chain is None:
+                flops += spare_flops[chain::8]
+            elif self.spare_chain == chain:
+                flops += spare_flops
             for bit, flop in enumerate(flops):
                 net = f"scan_net_{chain}_{bit}"
                 if chain == 2 and bit == 3:
@@ -153,8 +226,42 @@ class Layout:
                     nets[net] = [previous, (flop, "SI")]
                 previous = (flop, "QN")
             nets[f"scan_out_{chain}"] = [previous, ("PIN", f"scan_out[{chain}]")]
-            nets[f"scan_en_{chain}"] = [(flop, "SE") for flop in flops]
+            if not self.spares:
+                nets[f"scan_en_{chain}"] = [(flop, "SE") for flop in flops]
         self.nets = nets
+        if self.spares:
+            self.stitch_spares()
+
+    def stitch_spares(self):
+        # scan enable and clock through a buffer and two inverters, ties within each group, outputs open
+        flops = [name for name, master, _, _ in self.cells if master == FLOP] + \
+            [cell["name"] for cell in self.spare_cells if cell["stem"] == "sdfh"]
+        for signal, pin in (("scan_en", "SE"), ("clk", "CLK")):
+            unit = "u_scan" if signal == "scan_en" else "u_clock"
+            self.nets[signal] = [("PIN", signal), (f"{unit}.buffer", "A")]
+            self.nets[f"{signal}_buffered"] = [(f"{unit}.buffer", "Y"), (f"{unit}.inverter_0", "A")]
+            self.nets[f"{signal}_inverted"] = [(f"{unit}.inverter_0", "Y"), (f"{unit}.inverter_1", "A")]
+            self.nets[f"{signal}_tree"] = [(f"{unit}.inverter_1", "Y")] + [(flop, pin) for flop in flops]
+        self.nets["clk_tree"].append(("u_clock.gate", "CLK"))
+        for cell in self.spare_cells:
+            inputs = dict((stem, pins) for stem, _, _, _, pins in SPARE_MIX)[cell["stem"]]
+            tie = self.nets.setdefault(f"{cell['group']}_tie", [])
+            if cell["stem"] == "tielo":
+                tie.insert(0, (cell["name"], "L"))
+            tie += [(cell["name"], pin) for pin in inputs]
+
+    def map_rows(self):
+        rows = [["instance", "master", "group", "x_um", "y_um", "orient", "status", "dont_touch"]]
+        for cell in sorted(self.spare_cells, key=lambda cell: cell["name"]):
+            rows.append([cell["name"], cell["master"], cell["group"], f"{cell['x']:.3f}", f"{cell['y']:.3f}",
+                         {"N": "R0", "FS": "MX"}[cell["orient"]], "LOCKED", "0" if cell["stem"] == "sdfh" else "1"])
+        for change in self.map_changes:
+            rows = change(rows)
+        return rows
+
+    def write_map(self, path):
+        with open(path, "w") as stream:
+            stream.write("".join(",".join(row) + "\n" for row in self.map_rows()))
 
     def write(self, path):
         width, height = self.die
@@ -167,6 +274,8 @@ class Layout:
         components = [(f"g_bank\\[{index}\\].u_bank.u_ram", "fakeram_256x128", *self.banks[index][:2],
                        self.banks[index][2], "FIXED") for index in sorted(self.banks)]
         components += [(name, master, x, y, "N", "PLACED") for name, master, x, y in self.cells]
+        components += [(cell["name"], cell["master"], cell["x"], cell["y"], cell["orient"], "FIXED")
+                       for cell in self.spare_cells]
         lines.append(f"COMPONENTS {len(components)} ;")
         for name, master, x, y, orient, status in components:
             lines.append(f"    - {name} {master} + {status} ( {um(x)} {um(y)} ) {orient} ;")
@@ -204,8 +313,8 @@ class Layout:
                 stream.write(f"export {name} = {value}\n")
 
 
-def good():
-    layout = Layout()
+def good(spares=False):
+    layout = Layout(spares)
     layout.place_cells(46.0)
     layout.stitch()
     return layout
@@ -254,6 +363,99 @@ def variants():
     return cases
 
 
+def spare_variants():
+    base = good(spares=True)
+    cases = {"spare_good": (base, None)}
+
+    def case(name, expected):
+        layout = copy.deepcopy(base)
+        cases[name] = (layout, expected)
+        return layout
+
+    def rebuilt(layout):
+        layout.place_cells(46.0)
+        layout.stitch()
+
+    def move(layout, instance, pin, net):
+        for members in layout.nets.values():
+            if (instance, pin) in members:
+                members.remove((instance, pin))
+        layout.nets.setdefault(net, []).append((instance, pin))
+
+    def edit_map(layout, change):
+        layout.map_changes.append(change)
+
+    # groups and mix
+    layout = case("spare_lane_renamed", "spare groups")
+    layout.spare_groups["spare_lane16_0"] = layout.spare_groups.pop("spare_lane7_0")
+    rebuilt(layout)
+    layout = case("spare_wrong_master", "spare group mix")
+    next(cell for cell in layout.spare_cells if cell["name"] == "spare_lane3_0_nand2_1")["master"] = \
+        "NAND2xp5_ASAP7_75t_L"
+    edit_map(layout, lambda rows: [row[:1] + ["NAND2xp5_ASAP7_75t_L"] + row[2:] if row[0] == "spare_lane3_0_nand2_1"
+                                   else row for row in rows])
+    layout = case("spare_stray_cell", "spare group mix")
+    stray = dict(next(cell for cell in layout.spare_cells if cell["name"] == "spare_store_inv_1"))
+    stray.update(name="spare_eco_inv_0", group="spare_eco", x=stray["x"] + 40 * SITE)
+    layout.spare_cells.append(stray)
+    layout.nets["spare_eco_tie"] = [("spare_eco_inv_0", "A")]
+
+    # reach and lanes
+    layout = case("spare_reach_far", "spare reach")
+    layout.extra_cells = [(f"u_area.far{index}", CELL, 150.0 + index * CELL_WIDTH, 120.0) for index in range(4)]
+    rebuilt(layout)
+    layout = case("spare_lane_far", "lane 5 cells")
+    layout.spare_groups["spare_lane5_0"] = [150.0, 90.0]
+    rebuilt(layout)
+
+    # ties, outputs, scan enable and clock
+    layout = case("spare_tie_crossed", "spare tie nets")
+    move(layout, "spare_lane1_0_nand2_0", "B", "spare_lane0_0_tie")
+    layout = case("spare_output_loaded", "spare gate outputs open")
+    layout.nets["spare_store_inv_1_y"] = [("spare_store_inv_1", "Y"), ("u_chain0.bit3", "D")]
+    layout = case("spare_enable_tied", "spare flops SE")
+    move(layout, "spare_lane2_0_sdfh_0", "SE", "spare_lane2_0_tie")
+    layout = case("spare_enable_inverted", "spare flops SE")
+    move(layout, "spare_lane2_0_sdfh_0", "SE", "scan_en_inverted")
+    layout = case("spare_clock_gated", "spare flop clocks")
+    move(layout, "spare_store_sdfh_0", "CLK", "clk_gated")
+    layout.nets["clk_gated"].insert(0, ("u_clock.gate", "GCLK"))
+
+    # the spare map
+    edit_map(case("spare_dont_touch", "spare gates dont_touch"),
+             lambda rows: [row[:7] + ["0"] if row[0] == "spare_lane4_0_xor2_0" else row for row in rows])
+    edit_map(case("spare_status_placed", "spare placement status"),
+             lambda rows: [row[:6] + ["PLACED"] + row[7:] if row[0] == "spare_store_buf_0" else row for row in rows])
+    edit_map(case("spare_place_moved", "spare places"),
+             lambda rows: [row[:3] + [f"{float(row[3]) + SITE:.3f}"] + row[4:] if row[0] == "spare_0_1_ao22_0" else row
+                           for row in rows])
+    case("spare_map_absent", "spare map").spare_map = False
+    edit_map(case("spare_map_extra", "spare map"),
+             lambda rows: rows + [["spare_9_9_inv_0", "INVx1_ASAP7_75t_L", "spare_9_9", "100.000", "100.000", "R0",
+                                   "LOCKED", "1"]])
+    edit_map(case("spare_map_short", "spare map"), lambda rows: [row for row in rows if row[0] != "spare_lane0_0_buf_0"])
+    edit_map(case("spare_map_bad_line", "spare map"),
+             lambda rows: [row[:5] + row[6:] if row[0] == "spare_1_2_inv_0" else row for row in rows])
+
+    # spare flops on the chains
+    layout = case("spare_flop_off_chain", "spare flops on the scan chains")
+    flop = "spare_lane6_0_sdfh_0"
+    into = next(net for net, members in layout.nets.items() if (flop, "SI") in members)
+    out = next(net for net, members in layout.nets.items() if (flop, "QN") in members)
+    layout.nets[into] = [member for member in layout.nets[into] + layout.nets.pop(out)
+                         if member not in ((flop, "SI"), (flop, "QN"))]
+    layout = case("spare_chains_unbalanced", "scan chain length spread")
+    layout.spare_chain = 0
+    layout.stitch()
+
+    # the final layout's run, which shows the utilization without judging it
+    layout = case("final_utilization", None)
+    layout.arguments = ["--final"]
+    layout.place_cells(38.0)
+    layout.stitch()
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder for the cases")
@@ -265,13 +467,23 @@ def main():
 
     cases = {"good": (good(), None)}
     cases.update(variants())
+    cases.update(spare_variants())
     failures = 0
     for name, (layout, expected) in cases.items():
         def_path = os.path.join(args.out, f"{name}.def")
         config_path = os.path.join(args.out, f"{name}.mk")
         layout.write(def_path)
         layout.write_config(config_path)
-        command = [sys.executable, args.check, "--def", def_path, "--config", config_path, "--lef", *args.lef]
+        options = list(layout.arguments)
+        if layout.spares:
+            map_path = os.path.join(args.out, f"{name}.csv")
+            if os.path.exists(map_path):
+                os.remove(map_path)
+            if layout.spare_map:
+                layout.write_map(map_path)
+            options += ["--spares", map_path]
+        command = [sys.executable, args.check, "--def", def_path, "--config", config_path, "--lef", *args.lef,
+                   *options]
         result = subprocess.run(command, capture_output=True, text=True)
         with open(os.path.join(args.out, f"{name}.log"), "w") as stream:
             stream.write(" ".join(command) + "\n" + result.stdout + result.stderr)
