@@ -202,3 +202,39 @@ E5        low       A status beat lost downstream (an instance reset alone      
                     and at ECO 1 its discard reports. "Every error is reported  lose a status beat.
                     exactly once" was already too strong at release 1.1.
 ========  ========  ==========================================================  ==========================================================  ==========================================
+
+Revision B of crfd16
+--------------------
+
+The rows below were raised against the plan of revision B, the layout of ``crfd16`` anew with spare cells, and against its insertion point in the flow. The specification describes the revision under "Revision B of crfd16".
+
+========  ========  ==========================================================  ==========================================================  ==========================================
+id        severity  failing case                                                fix                                                         covered by
+========  ========  ==========================================================  ==========================================================  ==========================================
+S1        high      Spares too weak and too far for a fix in the recurrence     x1 masters only, a group inside each lane's cells and one   the floorplan check's lane-to-own-group
+                    loop. R2 to R4 meet setup by 31 to 43 ps at SS. A 30 um     in the column store, and the specification states each      item on the placed and the final layout,
+                    tap adds about 23 ps to an INVx1 source, and an xp spare    loop stage's slack, so that a loop fix uses the stage with  and the next metal-only change, timed at
+                    driving back adds 57 to 108 ps, so a one-gate metal fix     room.                                                       SS and FF
+                    in a loop stage cannot close; the xp masters are outside
+                    the flow's usable cells.
+S2        medium    The 30 um reach cannot pass on a 30 um square grid. The     Two groups in each slot between banks, one in each slot     the floorplan check's reach item on the
+                    centre of a grid square is 30 um from its four groups       beside the central gap, and a staggered grid of about 26    placed and on the final layout
+                    before legalization, and the slots between banks (8.2 um    um elsewhere, with points that fall in a bank moved out
+                    wide, 84 um tall, every 24.9 um) leave bank register        past its nearest edge.
+                    cells 48 um or more from any group.
+S3        medium    The insertion point does not exist in the flow. The         The groups are created FIRM on free sites just before the   the scan shift simulation through every
+                    chains are stitched after the first placement, before the   stitch, so the chains take the spare flops in the equal     chain, and the floorplan check's
+                    main global placement, so spares created after it leave     cut, and they are locked after detailed placement.          spare-flop-in-chain and balance items in
+                    their flops' SI open, and spares created before it                                                                      CI
+                    without FIRM status are moved off their places.
+S4        medium    Spare capacity does not follow where changes land. ECO 1    Groups placed by unit instance (each lane, the column       the spare map and the floorplan check's
+                    needed 22 flops and 163 gates in one corner, and a          store, the bank slots) on top of the grid, and the          count and mix items
+                    one-gate fix in ``crfd_lse2`` is 64 gates over 16 lanes,    specification states the largest change that each unit's
+                    of which a grid gives about 12 groups in the lane area.     spares cover.
+S5        low       Three layouts under one name. Release 1.1, ECO 1 and        Every view of ``crfd16b`` carries its revision where the    ``make check-views-revision`` at
+                    revision B are all ``crfd16`` with one footprint and pin    format has a place for one, and a view check compares       ``crfd16b``, with one mismatched view as
+                    list, so a chip can pair revision B's abstract and          them.                                                       its bad input
+                    netlist with another's GDS, and a metal-only change for
+                    revision B can be applied to other base layers, with
+                    every view check passing.
+========  ========  ==========================================================  ==========================================================  ==========================================

@@ -1,7 +1,7 @@
 crfd interface
 ==============
 
-This is what an instance of ``crfd`` or of its 16-lane grade ``crfd16`` shows at its ports. Both grades have the same ports, formats, credit rule and reset, and differ only in how fast they take score beats and send results. Levels ``crfd_eco1`` and ``crfd16_eco1``, the two grades with ECO 1, differ from them at the ports only in bits ``[23:18]`` of each slot's status, which report the slot's discarded score beats. A testbench can be written from it and from the arithmetic in the specification (``doc/spec.rst``). Every port is synchronous to the rising edge of ``clk``. Edges are counted as E\ :sub:`k`, and cycle *k* is the time between E\ :sub:`k` and E\ :sub:`k+1`. A value "sampled at E\ :sub:`k`" is the value held during cycle *k-1*.
+This is what an instance of ``crfd`` or of its 16-lane grade ``crfd16`` shows at its ports. Both grades have the same ports, formats, credit rule and reset, and differ only in how fast they take score beats and send results. Levels ``crfd_eco1`` and ``crfd16_eco1``, the two grades with ECO 1, differ from them at the ports only in bits ``[23:18]`` of each slot's status, which report the slot's discarded score beats. Level ``crfd16b``, revision B of ``crfd16``, has the RTL of ``crfd16_eco1``, and its ports behave exactly as that level's, discard reports included. A testbench can be written from it and from the arithmetic in the specification (``doc/spec.rst``). Every port is synchronous to the rising edge of ``clk``. Edges are counted as E\ :sub:`k`, and cycle *k* is the time between E\ :sub:`k` and E\ :sub:`k+1`. A value "sampled at E\ :sub:`k`" is the value held during cycle *k-1*.
 
 Ports
 -----
@@ -143,12 +143,12 @@ bits          field           meaning
 ``[8]``       tracing         a chunk is in traceback, or waits for it
 ``[9]``       emitting        a chunk's result beats are being sent or wait to be sent
 ``[17:10]``   chunks          chunks whose traceback has ended since reset, modulo 256
-``[23:18]``   discards        at ``crfd_eco1`` and ``crfd16_eco1`` the report of the
+``[23:18]``   discards        at ``crfd_eco1``, ``crfd16_eco1`` and ``crfd16b`` the report of the
                               slot's discarded score beats (specification, "ECO 1:
                               discarded-beat count"), and zero at ``crfd`` and ``crfd16``
 ============  ==============  ===========================================================
 
-The status beat's error flags are those raised by every beat taken before the configuration beat that asked, and not reported yet. The flags are cleared as they are copied, so an error is reported at most once. A status beat that waits in the instance when it is reset, or that is in the merge buffer of an instance downstream when that instance is reset alone, is lost, and its flags with it. At ``crfd_eco1`` and ``crfd16_eco1`` the discard report follows the same rule and is lost with the beat. Phase is the slot ingress's pass, with P1 to P3 while the slot is open. Phase, tracing, emitting and chunks are sampled in the cycle the request is decoded, and are exact only while the slot's traffic is quiet. While one status beat waits to be sent, a later request is not decoded. It waits in the block's two-entry input queue, and once that queue is full ``score_tready`` stays 0 until the waiting status beat has been sent. Every request gets its own status beat, in the order asked.
+The status beat's error flags are those raised by every beat taken before the configuration beat that asked, and not reported yet. The flags are cleared as they are copied, so an error is reported at most once. A status beat that waits in the instance when it is reset, or that is in the merge buffer of an instance downstream when that instance is reset alone, is lost, and its flags with it. At ``crfd_eco1``, ``crfd16_eco1`` and ``crfd16b`` the discard report follows the same rule and is lost with the beat. Phase is the slot ingress's pass, with P1 to P3 while the slot is open. Phase, tracing, emitting and chunks are sampled in the cycle the request is decoded, and are exact only while the slot's traffic is quiet. While one status beat waits to be sent, a later request is not decoded. It waits in the block's two-entry input queue, and once that queue is full ``score_tready`` stays 0 until the waiting status beat has been sent. Every request gets its own status beat, in the order asked.
 
 Order of beats
 ~~~~~~~~~~~~~~

@@ -516,6 +516,113 @@ Verification at ECO 1
 
 The model's encoder is ``discard_report`` in ``model/crfd_model.py``, and the patched vector generator writes its table to ``discard_report.hex`` in the cases folder: 2,048 lines of two hex digits, line *c* (counted from 0) holding the report of count *c*. The file is plain ``$readmemh`` data with no title line. The testbench of the ECO levels counts each slot's discards itself, encodes its count with that table and checks bits ``[23:18]`` of each slot's status in every status beat. Its run ``discards`` takes a slot's count through every exponent to saturation. The model's tests check the boundaries of every exponent, the exact reports up to 7, the 25% bound for every count and the saturation.
 
+Revision B of crfd16
+--------------------
+
+Level ``crfd16b`` is the next base-layer revision of the 16-lane grade. It has the function of ``crfd16_eco1``, laid out anew on the die, pins, pin order, layers and supply pins of release 1.1's ``crfd16``, with spare cell groups in the floorplan so that a later small change can be made in metal alone. The 8-lane grade stays at release 1.2.
+
+Sources and views
+~~~~~~~~~~~~~~~~~
+
+``crfd16b`` is built from the patched copy that ``make eco-source`` writes (see "ECO 1: discarded-beat count"): the RTL, model, testbench and vectors of ``crfd16_eco1``, with its own design description (``designs/crfd16b.json``) and top module ``crfd16``. Its ports, throughput and status field are those of ``crfd16_eco1``. ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` stay as they are, so every level of release 1.2 rebuilds as before. The flow runs the settings and hooks of ``crfd16`` with ``flow/crfd16b.mk`` on top. The sign-off's ``[frozen]`` table holds the ports, pins, pin order and outline to the final layout of ``crfd16``, and the abstract is compared with the released one in size and pins.
+
+Every view is named ``crfd16``, as at the other levels of the grade, so three layouts share one name and one footprint. Each view of ``crfd16b`` therefore also carries its revision, and ``make check-views-revision`` compares the stamps across the level's views (see ``doc/integration.rst``).
+
+Spare groups
+~~~~~~~~~~~~
+
+A group is one fixed mix of LVT cells, enough to build any two-input function, a 2:1 multiplexer, a register with enable, a counter bit or a compare bit, and a buffer for a long new net. The flow keeps the xp masters out of the logic, and a tap of 30 um into a loop stage cannot afford their delay, so only x1 masters are used.
+
+===================  =====  =====================================================
+cell                 count  typical use
+===================  =====  =====================================================
+``TIELOx1``          1      ties every input of the group
+``SDFHx1``           1      a register; with the AO22 and an inverter, one with enable
+``AO22x1``           1      a multiplexer with one inverter, an and-or
+``XOR2x1``           1      a counter or compare bit
+``NAND2x1``          2      any two-input function with the inverters
+``NOR2x1``           2      any two-input function with the inverters
+``INVx1``            2      polarity, select inversion
+``BUFx2``            1      a long new net
+===================  =====  =====================================================
+
+The 11 cells stand in two abutted rows 2.268 um wide, the tie cell, the flop, the AO22 and the buffer in the lower row, and take 1.225 um2. Groups stand where changes land, not only on a grid:
+
+==========================  ======  =====================================================================
+place                       groups  rule
+==========================  ======  =====================================================================
+lanes                       21      one at the densest point of each lane's registers in the first
+                                    placement, the registers' place with the most of them within 30 um;
+                                    a second one at the densest point of the rest where the first reaches
+                                    fewer than 75% (lanes 6, 7, 12, 13 and 14)
+column store                1       at the densest point of its registers
+slots between banks         12      two in each of the six slots, at a quarter and three quarters of the
+                                    bank height
+slots beside the gap        2       one at mid-height in the slot at the pin edge of banks 6 and 1
+grid                        63      staggered, 13 columns of 25.89 um and 7 rows of 24.03 um fitted to the
+                                    core, every other row offset by half a column; a point in a bank or
+                                    within 4 um of one moves out past the bank's nearest edge if that is
+                                    at most 13 um away, and no point stands in a slot or within 13 um of a
+                                    group placed above
+total                       99      1,089 cells (1.07% of the cells) and 121.2 um2 (0.79% of the cell
+                                    area), run 39
+==========================  ======  =====================================================================
+
+The instances are named ``<group>_<cell>_<index>``, with the cell as ``tielo``, ``sdfh``, ``ao22``, ``xor2``, ``nand2``, ``nor2``, ``inv`` or ``buf`` and the index from 0. The groups are ``spare_lane<N>_<part>`` (part 0, and 1 for a second group), ``spare_store``, ``spare_slot<A>_<B>_<part>`` between banks *A* and *B* (part 0 the lower), ``spare_slot<N>_centre`` beside bank *N*, and ``spare_<row>_<column>`` on the grid, counted from the southwest. An ECO script finds a group by unit or by place. The flow writes the spare map, every spare with its master, group, place, orientation, status and dont_touch, beside the final layout (``6_final_spares.csv``), and it goes with the views.
+
+Insertion and ties
+~~~~~~~~~~~~~~~~~~
+
+The chains are stitched after the first placement, before the main global placement, and the groups are created just before the stitch (``flow/spares_stitch.tcl``). The first placement takes the pins, which the floorplan placed, and the main placement's options, so that the lanes stand there about where the main placement puts them. Each group is created FIRM on the free sites of two abutted rows nearest its planned place, clear of taps, banks and the chain register strips. The chains then take the spare flops in the equal cut, the tree clocks them, and the main placement goes round them. They are locked after detailed placement, and fill goes round them.
+
+Every spare input, and the flop's D, is on the group's tie net, which the group's ``TIELOx1`` drives alone, and every spare output is left open. The spare flop's SE is on ``scan_en``, its SI and QN are in a chain, and its clock pin is an ungated sink of the tree. The spare flops form a scan group of their own and are linked among themselves, because a link from a spare between two banks to the next ungated flop crosses a bank on M6, the one layer that runs over it. The spare gates, the tie cells and the tie nets are dont_touch, so repair neither sizes nor reuses them. The spare flops are not, since the tree builder stops at a dont_touch flop.
+
+Spare capacity
+~~~~~~~~~~~~~~
+
+``scripts/spare_units.py`` counts the groups by unit on the final layout of run 39. A lane, store or slot group counts for its unit, and a grid group for the unit of most of the labelled cells within 15 um of it. Each group has one flop and nine gates beside its tie cell.
+
+==============  ======  ==========================================================================
+unit            groups  largest change its spares cover
+==============  ======  ==========================================================================
+lanes           32      in every lane, one gate in each of its four ``crfd_lse2`` instances
+                        (``u_left``, ``u_right``, ``u_move``, ``u_total``: 64 gates in all) from
+                        the lane's own groups, or a register with enable in each lane
+column store    1       a register with enable, or two gates, at the store's densest point; the
+                        lanes' groups round the store add to it
+ingress         11      an 11-bit counter (11 flops, 11 XOR2, and the carry from the NAND2 and
+                        inverters), the size of one slot's discard count of ECO 1
+posterior       17      17 flops and 153 gates, such as a 17-bit register with enable
+bank registers  21      a register with enable and a 2:1 multiplexer at the pins of each bank,
+                        from the groups of its slot
+chain           12      a 12-bit register or counter
+traceback       3       a 3-bit register (one group each round the traceback, the emission unit
+                        and the sequencer)
+==============  ======  ==========================================================================
+
+Two grid groups stand where no labelled cell lies within 15 um (``spare_0_1`` and ``spare_0_11``, below the ingress band's ends).
+
+A change in the recurrence loop must fit the slack of the stage it lands in. The worst setup slack of each loop stage at SS, on the final layout of run 39 with its own extraction (``make paths STAGE=6_final PATHS_SPEF=6_final.spef``), is:
+
+=====  ================================  ===============
+stage  work                              setup slack, ps
+=====  ================================  ===============
+R1     shuffle and score add             134.2
+R1     shuffle select fan-out            67.0
+R1     score from the timestep buffers   162.4
+R2     ``L`` and ``R``                   49.5
+R3     ``M``                             38.7
+R4     ``U`` and the pointer select      57.2
+R5     offset, saturate and write back   108.4
+=====  ================================  ===============
+
+A tap of 30 um from an ``INVx1`` costs about 23 ps, so a one-gate fix in R2, R3 or R4 must use a spare within that reach of the gate that it changes, and the lane's own groups are the nearest. A fix that needs more than a stage's slack moves work into R1 or R5, which have room.
+
+Layout of revision B
+~~~~~~~~~~~~~~~~~~~~
+
+The revision is closed with the scripts of ``crfd16`` to the same limits and own targets. Three settings differ. The spare groups go in as above. The tree is built from the same buffer sizes in SLVT (``BUFx4`` to ``BUFx24``, with a ``BUFx24`` root), because the tree builder gives this placement three more levels than that of ``crfd16``, and with LVT buffers the port registers stood at 347 to 362 ps at SS. The spare flops are linked among themselves. ``runs/018-crfd16b.rst`` records the runs.
+
 Verification
 ------------
 

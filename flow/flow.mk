@@ -58,12 +58,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))eco1.mk
 endif
 
 # worst paths by unit and loop stage at SS and FF, with the clock at the registers once the tree is built:
-# make paths STAGE=4_cts [MODE=func]
+# make paths STAGE=4_cts [MODE=func] [PATHS_SPEF=6_final.spef]
 PATHS_REPORT = $(FLOW_BUILD)/reports/$(FLOW_VARIANT)_$(STAGE)_$(MODE)
 paths:
 	mkdir -p $(FLOW_BUILD)/reports
 	for corner in slow fast; do STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_SDC=$(CURDIR)/constraints/crfd_$(MODE).sdc \
-	  STAGE_CORNER=$$corner $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit flow/report_paths.tcl \
+	  STAGE_CORNER=$$corner STAGE_SPEF=$(if $(PATHS_SPEF),$(FLOW_RESULTS)/$(PATHS_SPEF)) \
+	  $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit flow/report_paths.tcl \
 	  > $(PATHS_REPORT)_$${corner}_paths.txt 2>&1 || exit 1; \
 	  sed -n '/^stage/,$$p' $(PATHS_REPORT)_$${corner}_paths.txt; done
 	case $(STAGE) in 4_*|5_*|6_*) STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_SDC=$(CURDIR)/constraints/crfd_$(MODE).sdc \

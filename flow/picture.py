@@ -2,6 +2,7 @@
 """Picture of the routed layout: standard cells by unit, the banks and the clock tree."""
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -35,8 +36,9 @@ STYLES = {
     "text": 0x000000,
     "die": 0x000000,
     "added": 0xd62728,
+    "spare group": 0xd000d0,
 }
-OUTLINES = {"bank outline", "die"}
+OUTLINES = {"bank outline", "die", "spare group"}
 WIDTHS = {"clock leaf": 0.08, "clock gated": 0.12, "clock root": 0.5}
 
 # pins that say nothing about the unit of the cell that drives them
@@ -214,6 +216,7 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--added", nargs="*", default=[],
                         help="records whose 'cells added' sections name cells to mark, such as an ECO's")
+    parser.add_argument("--spares", help="spare map whose groups to mark")
     args = parser.parse_args()
 
     try:
@@ -228,6 +231,25 @@ def main():
         return 1
     if args.clock not in design.pins:
         print(f"no port {args.clock}")
+        return 1
+
+    spares = defaultdict(list)
+    if args.spares:
+        try:
+            with open(args.spares) as stream:
+                for row in csv.DictReader(line for line in stream if not line.startswith("#")):
+                    spares[row["group"]].append(row["instance"])
+        except (OSError, KeyError, csv.Error) as error:
+            print(f"cannot read the spare map: {error}")
+            return 1
+        if not spares:
+            print(f"no spares in {args.spares}")
+            return 1
+    spare_groups = spares
+    spares = {name for names in spare_groups.values() for name in names}
+    unknown = sorted(spares - set(design.components))
+    if unknown:
+        print(f"spares not in the layout, such as {unknown[0]}")
         return 1
 
     clock_level, tree_cells = clock_tree(design, lef, args.clock)
@@ -255,7 +277,7 @@ def main():
         if macro.is_block():
             banks.append((name, box))
             continue
-        if macro.is_filler() or macro.is_tap() or not macro.is_core():
+        if macro.is_filler() or macro.is_tap() or not macro.is_core() or name in spares:
             continue
         if name in tree_cells:
             kind = "clock cells"
@@ -322,6 +344,18 @@ def main():
                                           .to_itype(layout.dbu))
         marked += 1
 
+    # spare groups, each marked 4 um wide round its cells
+    for names in spare_groups.values():
+        box = db.DBox()
+        for name in names:
+            component = design.components[name]
+            macro = lef.macros[component.master]
+            box += db.DBox(*placed_rect(component.orient, macro.width, macro.height, (component.x, component.y),
+                                        (0, 0, macro.width, macro.height)))
+        centre = box.center()
+        top.shapes(layer["spare group"]).insert(db.DBox(centre.x - 2.0, centre.y - 2.0, centre.x + 2.0,
+                                                        centre.y + 2.0).to_itype(layout.dbu))
+
     die = db.DBox(*design.die)
     top.shapes(layer["die"]).insert(die.to_itype(layout.dbu))
 
@@ -330,6 +364,8 @@ def main():
                                                         ("clock root", "clock tree")]
     if added:
         entries.append(("added", "added cells"))
+    if spare_groups:
+        entries.append(("spare group", "spare groups"))
     columns = 6
     pitch = die.width() / columns
     for index, (kind, caption) in enumerate(entries):
@@ -339,6 +375,8 @@ def main():
         top.shapes(layer[kind]).insert(swatch)
         if kind == "bank":
             top.shapes(layer["bank outline"]).insert(swatch)
+        if kind == "spare group":
+            top.shapes(layer["spare group"]).insert(swatch)
         top.shapes(layer["text"]).insert(text(layout, caption, 3.6, x + 5.5, y + 0.2))
 
     view = lay.LayoutView()
@@ -370,6 +408,8 @@ def main():
     print(f"banks: {len(banks)}")
     if added:
         print(f"added cells marked: {marked}")
+    if spare_groups:
+        print(f"spare groups marked: {len(spare_groups)} ({len(spares)} cells)")
     print(f"wrote {args.out}, {args.width} x {height} pixels")
     return 0
 

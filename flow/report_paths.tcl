@@ -1,4 +1,5 @@
-# worst paths of a saved stage by unit and loop stage; run with STAGE_ODB, STAGE_SDC and STAGE_CORNER
+# worst paths of a saved stage by unit and loop stage; run with STAGE_ODB, STAGE_SDC, STAGE_CORNER and, for
+# extracted parasitics, STAGE_SPEF
 source [file join [file dirname [info script]] kit.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(STAGE_CORNER)
@@ -20,11 +21,17 @@ if {$tree} {
   set_propagated_clock [all_clocks]
   read_sdc $::env(STAGE_SDC)
 }
-set parasitics placement
-foreach net [$block getNets] {
-  if {[llength [$net getGuides]]} { set parasitics global_routing; break }
+# an extraction where one is given, else the estimate of the stage
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+  read_spef $::env(STAGE_SPEF)
+  set parasitics extracted
+} else {
+  set parasitics placement
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]]} { set parasitics global_routing; break }
+  }
+  estimate_parasitics -$parasitics
 }
-estimate_parasitics -$parasitics
 
 set delay [expr {$corner eq "slow" ? "max" : "min"}]
 puts "stage [file tail $::env(STAGE_ODB)], [file tail $::env(STAGE_SDC)], corner $corner, clock tree $tree,\
