@@ -54,13 +54,22 @@ bench: $(if $(PATCHED_LEVEL),eco-source)
 test: model-test unit bench
 
 # every level from a clean checkout to GDS, then the sign-off command, the project's own scripts and the hand-off views
-signoff: gds
+signoff: gds $(if $(filter $(REVISIONS),$(LEVEL)),grade-layout)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory views check-lef check-models check-abutment $(if $(ECO_LEVEL),check-lef-same) \
-	  || status=1; exit $$status
+	  $(MAKE) --no-print-directory views check-lef check-models check-abutment \
+	  $(if $(filter-out $(GRADE),$(LEVEL)),check-lef-same) $(if $(VIEWS_REVISION),check-views-revision) \
+	  $(if $(JOINT_LEVELS_$(LEVEL)),check-views-joint) || status=1; \
+	  $(if $(SPARE_LEVEL),$(MAKE) --no-print-directory power-breakdown || status=1;) exit $$status
 
-# every level, then the views of both grades read together, released and with ECO 1
+# a revision's sign-off holds its outline and pins to its grade's final layout, which is built where it is
+# missing; one that stands is not remade, since another level's run may be reading it
+.PHONY: grade-layout
+grade-layout:
+	test -f build/$(GRADE)/flow/results/asap7/$(GRADE)/base/6_final.def || $(MAKE) --no-print-directory LEVEL=$(GRADE) gds
+
+# every level, then the views of both grades read together, released and with ECO 1 (revision B's own run reads
+# its views with those of crfd_eco1)
 signoff-all:
 	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff || status=1; done; \
 	  $(MAKE) --no-print-directory LEVEL=crfd check-views-joint || status=1; \
@@ -75,5 +84,6 @@ PICTURE_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
 picture:
 	mkdir -p $(dir $(PICTURE_PNG)) $(dir $(PICTURE_LOG))
 	$(PICTURE_PYTHON) flow/picture.py --def $(PICTURE_DEF) --lef $(CHECK_LEFS) --out $(PICTURE_PNG) \
+	  $(if $(SPARE_LEVEL),--spares $(PICTURE_SOURCE)/6_final_spares.csv) \
 	  > $(PICTURE_LOG) 2>&1 || { tail $(PICTURE_LOG); exit 1; }
 	cat $(PICTURE_LOG)

@@ -6,32 +6,45 @@ VIEWS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 views_libs = $(sort $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,\
   $(VIEWS_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) $(VIEWS_LIB_DIR)/fakeram_256x128.lib
 
-# every view, Liberty cell and LEF macro carries the name of its grade's top, also at an ECO level
-VIEWS = $(addprefix $(VIEWS_DIR)/$(GRADE),.gds .lef .v .spef .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
+# every view, Liberty cell and LEF macro carries the name of its grade's top, also at an ECO level, and a level
+# with spare cells hands off their map too
+VIEWS = $(addprefix $(VIEWS_DIR)/$(GRADE),.gds .lef .v .spef .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib)) \
+  $(if $(SPARE_LEVEL),$(VIEWS_DIR)/$(GRADE)_spares.csv)
 
-.PHONY: views check-models check-abutment
+# revision stamp
+# Three layouts are named crfd16, so the views of a revision name it wherever their format has a place for it.
+# A level without a revision keeps its views byte for byte.
+VIEWS_REVISION_crfd16b = B
+VIEWS_REVISION = $(VIEWS_REVISION_$(LEVEL))
+VIEWS_STAMP = $(GRADE) revision $(VIEWS_REVISION)
+VIEWS_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+VIEWS_STAMPER = $(if $(VIEWS_REVISION),scripts/views_revision.py)
+views_stamp = $(if $(VIEWS_REVISION),$(VIEWS_PYTHON) scripts/views_revision.py stamp --kind $(1) --top $(GRADE) \
+  --stamp '$(VIEWS_STAMP)' $(2) $(3)$(if $(filter mv,$(4)), && rm $(2)),$(4) $(2) $(3))
+
+.PHONY: views check-models check-abutment check-views-revision
 
 # hand-off views of the final layout
 views: $(VIEWS)
 	ls -l $(VIEWS)
 
-$(VIEWS_DIR)/$(GRADE).gds: $(VIEWS_SOURCE)/6_final.gds
+$(VIEWS_DIR)/$(GRADE).gds: $(VIEWS_SOURCE)/6_final.gds $(VIEWS_STAMPER)
 	mkdir -p $(dir $@)
-	cp $< $@
+	$(call views_stamp,gds,$<,$@,cp)
 
-$(VIEWS_DIR)/$(GRADE).v: $(VIEWS_SOURCE)/6_final.v
+$(VIEWS_DIR)/$(GRADE).v: $(VIEWS_SOURCE)/6_final.v $(VIEWS_STAMPER)
 	mkdir -p $(dir $@)
-	cp $< $@
+	$(call views_stamp,v,$<,$@,cp)
 
-$(VIEWS_DIR)/$(GRADE).spef: $(VIEWS_SOURCE)/6_final.spef
+$(VIEWS_DIR)/$(GRADE).spef: $(VIEWS_SOURCE)/6_final.spef $(VIEWS_STAMPER)
 	mkdir -p $(dir $@)
-	cp $< $@
+	$(call views_stamp,spef,$<,$@,cp)
 
 # plain SDC for the integrator, with the budgets' reference measured on the final tree at each corner
 $(VIEWS_DIR)/$(GRADE).sdc: constraints/crfd_handoff.sdc flow/views_sdc.tcl \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/arrival/$(GRADE)_$(corner).tcl)
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/arrival/$(GRADE)_$(corner).tcl) $(VIEWS_STAMPER)
 	tclsh flow/views_sdc.tcl $< $(VIEWS_SOURCE)/6_final.odb $@.part $(filter $(VIEWS_DIR)/arrival/%,$^)
-	mv $@.part $@
+	$(call views_stamp,sdc,$@.part,$@,mv)
 
 $(VIEWS_DIR)/arrival/$(GRADE)_%.tcl: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef constraints/crfd_handoff.sdc \
     flow/views_arrival.tcl
@@ -42,21 +55,32 @@ $(VIEWS_DIR)/arrival/$(GRADE)_%.tcl: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)
 	mv $@.part $@
 
 # the abstract blocks M1 to M7 whole, then each pin with its layer's spacing is cut out for access
-$(VIEWS_DIR)/$(GRADE).lef: $(VIEWS_SOURCE)/6_final.odb flow/views_abstract.tcl scripts/lef_pin_access.py
+$(VIEWS_DIR)/$(GRADE).lef: $(VIEWS_SOURCE)/6_final.odb flow/views_abstract.tcl scripts/lef_pin_access.py \
+    $(VIEWS_STAMPER)
 	mkdir -p $(dir $@)
 	$(call views_session,flow/views_abstract.tcl,VIEWS_LEF=$@.whole,$(VIEWS_DIR)/$(GRADE)_lef.log)
 	$(PYTHON) scripts/lef_pin_access.py --lef $@.whole --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef --out $@.part
-	mv $@.part $@
+	$(call views_stamp,lef,$@.part,$@,mv)
 
 # one session a corner, since with several corners loaded every model takes the slow clock-to-output
 $(VIEWS_DIR)/$(GRADE)_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef constraints/crfd_views.sdc \
-    flow/views_model.tcl
+    flow/views_model.tcl $(VIEWS_STAMPER)
 	mkdir -p $(dir $@)
 	$(call views_session,flow/views_model.tcl,VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" \
 	  VIEWS_SPEF=$(VIEWS_SOURCE)/6_final.spef VIEWS_SDC=$(CURDIR)/constraints/crfd_views.sdc VIEWS_CELL=$(GRADE) \
 	  VIEWS_LIB=$@.part,$(VIEWS_DIR)/$(GRADE)_$*.log)
 	grep -q 'cell *( *"\?$(GRADE)"\? *)' $@.part
-	mv $@.part $@
+	$(call views_stamp,lib,$@.part,$@,mv)
+
+$(VIEWS_DIR)/$(GRADE)_spares.csv: $(VIEWS_SOURCE)/6_final_spares.csv $(VIEWS_STAMPER)
+	mkdir -p $(dir $@)
+	$(call views_stamp,csv,$<,$@,cp)
+
+# the stamp of every view against the level's revision
+check-views-revision: $(VIEWS)
+	test -n "$(VIEWS_REVISION)"
+	$(VIEWS_PYTHON) scripts/views_revision.py check --stamp '$(VIEWS_STAMP)' --top $(GRADE) $(VIEWS) \
+	  > $(VIEWS_DIR)/revision.txt; status=$$?; cat $(VIEWS_DIR)/revision.txt; exit $$status
 
 # every port arc of the models against the extracted block: make check-models [MODEL_DIR=folder]
 MODEL_DIR = $(VIEWS_DIR)
@@ -112,27 +136,34 @@ check-lef: $(VIEWS_DIR)/$(GRADE).lef $(VIEWS_SOURCE)/6_final.def
 	  --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
 	  > $(VIEWS_DIR)/lef_check.txt; status=$$?; cat $(VIEWS_DIR)/lef_check.txt; exit $$status
 
-# an ECO level's abstract has the size and pins of its grade's released one
+# the abstract of an ECO level or a revision against its grade's released one, by size and pins, which leave
+# out the revision's property
+# The released abstract is made only where it is missing, because a fresh checkout dates the view scripts after
+# it and a remade reference would not be the one handed off.
 .PHONY: check-lef-same
 check-lef-same: $(VIEWS_DIR)/$(GRADE).lef
-	test -n "$(ECO_LEVEL)"
-	$(MAKE) --no-print-directory LEVEL=$(GRADE) $(CURDIR)/build/$(GRADE)/views/$(GRADE).lef
+	test "$(LEVEL)" != "$(GRADE)"
+	test -f build/$(GRADE)/views/$(GRADE).lef || $(MAKE) --no-print-directory LEVEL=$(GRADE) VIEWS_REVISION= \
+	  $(CURDIR)/build/$(GRADE)/views/$(GRADE).lef
 	$(PYTHON) scripts/lef_same.py --macro $(GRADE) --lef $< --reference build/$(GRADE)/views/$(GRADE).lef \
 	  > $(VIEWS_DIR)/lef_same.txt; status=$$?; cat $(VIEWS_DIR)/lef_same.txt; exit $$status
 
 # the views of both grades read together, in one session a corner for the models and one for the netlists;
-# at an ECO level, both grades' ECO views
-JOINT_LEVELS = $(if $(ECO_LEVEL),$(ECO_LEVELS),$(GRADES))
+# at an ECO level, both grades' ECO views, and at revision B, crfd_eco1's beside its own
+JOINT_LEVELS_crfd16b = crfd_eco1 crfd16b
+JOINT_LEVELS = $(or $(JOINT_LEVELS_$(LEVEL)),$(if $(ECO_LEVEL),$(ECO_LEVELS),$(GRADES)))
 JOINT_CORNERS = SS FF
 JOINT_DIR = $(LEVEL_BUILD)/views-joint
-joint_views = $(addprefix $(CURDIR)/build/$(1)/views/$(1:_eco1=),.lef .v .spef .sdc \
+joint_grade = $(or $(GRADE_$(1)),$(1:_eco1=))
+joint_views = $(addprefix $(CURDIR)/build/$(1)/views/$(call joint_grade,$(1)),.lef .v .spef .sdc \
   $(foreach corner,$(JOINT_CORNERS),_$(corner).lib))
 .PHONY: check-views-joint
 check-views-joint:
-	$(foreach level,$(JOINT_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) $(call joint_views,$(level)) &&) true
+	$(foreach level,$(JOINT_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) \
+	  VIEWS_REVISION=$(VIEWS_REVISION_$(level)) $(call joint_views,$(level)) &&) true
 	mkdir -p $(JOINT_DIR)
 	$(PYTHON) scripts/views_joint.py \
-	  $(foreach level,$(JOINT_LEVELS),--grade $(level:_eco1=) $(CURDIR)/build/$(level)/views) \
+	  $(foreach level,$(JOINT_LEVELS),--grade $(call joint_grade,$(level)) $(CURDIR)/build/$(level)/views) \
 	  --lef $(VIEWS_KIT_LEFS) $(foreach corner,$(JOINT_CORNERS),--corner $(corner) $(call views_libs,$(corner))) \
 	  --out $(JOINT_DIR) --threads $(VIEWS_THREADS) \
 	  > $(JOINT_DIR)/joint.txt; status=$$?; cat $(JOINT_DIR)/joint.txt; exit $$status
