@@ -45,6 +45,61 @@ SPEF, SDC, Liberty SS TT FF    ``build/crfd/views/crfd.*``                 ``bui
 
 ``make LEVEL=crfd_eco1 check-lef-same`` (and the same at ``crfd16_eco1``) compares the ECO's abstract with the release's: size, class, site and every pin's layer and shapes must be equal. The two grades' ECO views load together as the release's do (``make LEVEL=crfd_eco1 check-views-joint``). A chip must not mix one grade's release and ECO views, since they share every name. Models, SDC reference and the figures of the sections below are those of release 1.1 unless the ECO's column in ``runs/016-eco1.rst`` gives others.
 
+Revision B of crfd16
+--------------------
+
+Revision B (level ``crfd16b``) is ``crfd16`` with the function of ``crfd16_eco1``, laid out anew with spare cell groups for later metal-only changes (``doc/spec.rst``, "Revision B of crfd16"). At the ports it behaves as ``crfd16_eco1``, discard reports included. Its die, pins, pin order, layers, supply pins and port budgets are those of ``crfd16``, so it takes the place of either earlier view set of the grade in a chip floorplan, and its names are the grade's: cell, LEF macro, GDS top cell and netlist module ``crfd16``.
+
+=============================  ==========================================  ==========================================
+view                           replaced                                    release 1.3, revision B
+=============================  ==========================================  ==========================================
+``crfd16`` GDS, LEF, netlist,  ``build/crfd16/views/crfd16.*`` (1.1) or    ``make LEVEL=crfd16b views``,
+SPEF, SDC, Liberty SS TT FF    ``build/crfd16_eco1/views/crfd16.*`` (1.2)  ``build/crfd16b/views/crfd16.*``
+spare map                      none                                        ``build/crfd16b/views/crfd16_spares.csv``
+=============================  ==========================================  ==========================================
+
+Since three view sets of the grade carry one name and one footprint, each view of revision B also names its revision, ``crfd16 revision B``: the library attribute ``revision`` in each Liberty model, the macro property ``revision`` in the LEF, a property of the GDS top cell, and the first comment line of the netlist, the SPEF, the SDC and the spare map. A chip must take all of a grade's views from one revision, and a metal-only change made for revision B applies to its base layers alone. ``make LEVEL=crfd16b check-views-revision`` reads the stamp of every view, and ``check-lef-same`` compares the abstract with that of ``crfd16``. The views of ``crfd16b`` load together with those of ``crfd_eco1`` (``make LEVEL=crfd16b check-views-joint``).
+
+The GDS property is a cell property in KLayout's extension of the format, which some readers skip; the other stamps are plain text. The spare map lists every spare cell with its master, group, place and orientation, for an ECO script that reconnects spares in metal.
+
+Workload power of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload power of revision B at TT, broken down by group and by unit, comes from ``make LEVEL=crfd16b power-breakdown`` on the final layout of run 39, with its own SPEF and the activity of the sign-off's workload run of run 40 (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns at 1.0 GHz). Each bank counts its typical Liberty power and the 2.0 mW of the limits. The banks have a typical view only, so every figure here is an estimate.
+
+====================  ======  =====
+group                 mW      %
+====================  ======  =====
+clock network         9.08    12.0
+registers             22.11   29.2
+combinational logic   22.39   29.5
+banks                 21.01   27.7
+leakage               1.21    1.6
+total                 75.80   100.0
+====================  ======  =====
+
+The clock network holds the tree's buffers and clock gates with the wires that they drive, and the registers' figure includes their clock pins. The banks' figure is their Liberty power without leakage and the 16.0 mW of the eight banks, and leakage is that of every cell and bank. A cell takes the unit of its hierarchical name, and a cell without one the unit of the nearest named cells that its output reaches, as in the layout picture (``flow/picture.py``). The figures by unit include leakage. The spare gates, tied and with open outputs, fall under other, and the spare flops under the registers of the units round them.
+
+==============  =======  ======  =====
+unit            cells    mW      %
+==============  =======  ======  =====
+ingress         14,155   7.71    10.2
+lanes           32,797   15.09   19.9
+column store    3,529    1.52    2.0
+posterior       33,265   15.83   20.9
+traceback       2,891    0.31    0.4
+emission        1,090    0.39    0.5
+chain           3,067    0.96    1.3
+sequencer       1,362    0.60    0.8
+bank registers  5,828    2.08    2.7
+other           2,005    0.13    0.2
+banks           8        22.05   29.1
+clock network   1,393    9.13    12.0
+total           101,390  75.80   100.0
+==============  =======  ======  =====
+
+The total is 0.76 mW (1.0%) above the sign-off's 75.05 mW for the same layout, because the layout's own SPEF carries more wire capacitance than the sign-off's extraction, and ``make power-breakdown`` fails when the two lie more than 2% apart. The clock network takes 1.9 mW more than at ``crfd16_eco1`` (7.21 mW there by the same target), for the revision's tree of 1,326 SLVT buffers against 1,070 cells of the ECO level's LVT tree.
+
 Placement and abutment
 ----------------------
 

@@ -6,6 +6,8 @@ The block comes in two speed grades, each a level of its own with its own top mo
 
 ECO 1 adds a count of discarded score beats to each slot's status field (`doc/spec.rst`, "ECO 1: discarded-beat count"). It is a functional ECO on the released layout of each grade, at the levels `crfd_eco1` and `crfd16_eco1`: the RTL, model and bench changes are the patch set in `eco/`, applied to a copy under `build/eco1/src`, and the layout change is a script on the grade's routed database (`flow/README.rst`, "Functional ECO 1"). Each ECO level keeps its grade's module and view names, footprint and pins, and is a drop-in replacement for it (`doc/integration.rst`).
 
+Revision B of the 16-lane grade, level `crfd16b`, is the function of `crfd16_eco1` laid out anew on `crfd16`'s die and pins, with 99 spare cell groups (1,089 cells) placed in the lanes, the column store, the slots between the banks and on a grid, so that a later small change can be made in metal alone (`doc/spec.rst`, "Revision B of crfd16"). Its views keep the grade's names and carry the stamp `crfd16 revision B`, and a spare map goes with them.
+
 ![crfd layout: banks along the north edge, standard cells coloured by unit, clock tree in black](doc/crfd_layout.png)
 
 **Release 1.2** holds four levels, each signed off (`doc/release.rst`): `crfd` and `crfd16` as in release 1.1, and `crfd_eco1` and `crfd16_eco1`, the two grades with ECO 1. The release runs are runs 27 to 31, `make LEVEL=... signoff SIGNOFF_ARGS=--release` of every level from one clean clone of commit `71ab3e8` with no HOME set (`runs/017-release-1.2.rst`): every level ended **SIGNOFF PASS** under the release bars, with nothing open, and the own checks and view checks passed at every level, and `check-views-joint` passed on both grades' released views and on both grades' ECO views.
