@@ -35,24 +35,6 @@ crfd16,setup_slack_ns,0.043764
 crfd16,synth_cells,88434
 crfd16,timed_endpoints,82924
 crfd16,wire_length_um,881445
-crfd_eco1,bench_cycles,25396
-crfd_eco1,bench_cycles_per_timestep,24.801
-crfd_eco1,bench_cycles_per_timestep_beat_order,36.767
-crfd_eco1,bench_cycles_per_timestep_no_upstream,24.794
-crfd_eco1,bench_workload_from_ns,12.5
-crfd_eco1,bench_workload_to_ns,25408.5
-crfd_eco1,cell_area_um2,13692.9
-crfd_eco1,core_area_um2,51097.7
-crfd_eco1,die_area_um2,53187.8
-crfd_eco1,excepted_endpoints,0
-crfd_eco1,exceptions,2
-crfd_eco1,hold_slack_ns,0.013213
-crfd_eco1,period_ns,1
-crfd_eco1,power_mw,51.7048
-crfd_eco1,setup_slack_ns,0.063978
-crfd_eco1,synth_cells,68363
-crfd_eco1,timed_endpoints,78232
-crfd_eco1,wire_length_um,895489
 crfd16_eco1,bench_cycles,13121
 crfd16_eco1,bench_cycles_per_timestep,12.813
 crfd16_eco1,bench_cycles_per_timestep_beat_order,24.777
@@ -71,3 +53,39 @@ crfd16_eco1,setup_slack_ns,0.04083
 crfd16_eco1,synth_cells,88821
 crfd16_eco1,timed_endpoints,83012
 crfd16_eco1,wire_length_um,884512
+crfd16b,bench_cycles,13121
+crfd16b,bench_cycles_per_timestep,12.813
+crfd16b,bench_cycles_per_timestep_beat_order,24.777
+crfd16b,bench_cycles_per_timestep_no_upstream,12.808
+crfd16b,bench_workload_from_ns,12.5
+crfd16b,bench_workload_to_ns,13133.5
+crfd16b,cell_area_um2,15362.6
+crfd16b,core_area_um2,56607.4
+crfd16b,die_area_um2,58806.5
+crfd16b,excepted_endpoints,0
+crfd16b,exceptions,2
+crfd16b,hold_slack_ns,0.006159
+crfd16b,period_ns,1
+crfd16b,power_mw,75.0448
+crfd16b,setup_slack_ns,0.047589
+crfd16b,synth_cells,88821
+crfd16b,timed_endpoints,83210
+crfd16b,wire_length_um,872108
+crfd_eco1,bench_cycles,25396
+crfd_eco1,bench_cycles_per_timestep,24.801
+crfd_eco1,bench_cycles_per_timestep_beat_order,36.767
+crfd_eco1,bench_cycles_per_timestep_no_upstream,24.794
+crfd_eco1,bench_workload_from_ns,12.5
+crfd_eco1,bench_workload_to_ns,25408.5
+crfd_eco1,cell_area_um2,13692.9
+crfd_eco1,core_area_um2,51097.7
+crfd_eco1,die_area_um2,53187.8
+crfd_eco1,excepted_endpoints,0
+crfd_eco1,exceptions,2
+crfd_eco1,hold_slack_ns,0.013213
+crfd_eco1,period_ns,1
+crfd_eco1,power_mw,51.7048
+crfd_eco1,setup_slack_ns,0.063978
+crfd_eco1,synth_cells,68363
+crfd_eco1,timed_endpoints,78232
+crfd_eco1,wire_length_um,895489
