@@ -1,3 +1,61 @@
+crfd release 1.3
+================
+
+Release 1.3 holds the four levels of release 1.2, unchanged, and revision B of the 16-lane grade, laid out anew
+with spare cells for later metal-only changes (``doc/spec.rst``, "Revision B of crfd16"):
+
+===============  ===========  ===========================  ==========================  ====================================
+level            top, views   function                     layout                      RTL
+===============  ===========  ===========================  ==========================  ====================================
+``crfd``         ``crfd``     release 1.0                  release 1.0, byte for byte  commit ``6153582``
+``crfd16``       ``crfd16``   release 1.1                  release 1.1, byte for byte  the same, in ``rtl/crfd16.sv``
+``crfd_eco1``    ``crfd``     with the discard report      release 1.2, byte for byte  ``rtl/`` with ``eco/*.patch``
+``crfd16_eco1``  ``crfd16``   with the discard report      release 1.2, byte for byte  the same
+``crfd16b``      ``crfd16``   that of ``crfd16_eco1``      new, with 99 spare groups   the same
+===============  ===========  ===========================  ==========================  ====================================
+
+The views of ``crfd16b`` replace the ``crfd16`` views of release 1.1 or of ``crfd16_eco1``, with the same size,
+pins and names, and each carries the stamp ``crfd16 revision B`` (``doc/integration.rst``, "Revision B of
+crfd16"). A chip takes one grade, and all its views from one level. The 8-lane grade stays at release 1.2.
+
+What was run
+------------
+
+Runs 42 to 46 (``runs/019-release-1.3.rst``) are ``make LEVEL=... signoff SIGNOFF_ARGS=--release`` of every level
+from one clean clone of commit ``b7d0638`` with no ``HOME`` set: the build from the RTL (an ECO level after its
+grade's), the sign-off under the release bars, ``make own-checks`` and the hand-off views with their checks,
+``check-lef-same`` at the ECO levels and ``crfd16b``, and at ``crfd16b`` also ``check-views-revision``, the joint
+check with ``crfd_eco1``'s views and the power breakdown; then ``make check-views-joint`` of the released views and
+of the ECO views. ``crfd16`` (run 42) and ``crfd`` (run 45) ended SIGNOFF PASS with 29 checks, ``crfd_eco1``
+(run 43) and ``crfd16_eco1`` (run 44) with 30, lock, frozen, goals and record among them. ``crfd16b`` (run 46) ended SIGNOFF PASS with 30 checks, lock, frozen, goals and record among them, and its
+own checks, the spare items included, its view checks and the power breakdown passed. The four
+layouts of release 1.2 came out equal to it byte for byte. CI (``bash .ci/run``) passed on a clean clone of
+``93fbf08`` with no ``HOME`` set, 28 steps in three lanes in 16.6 minutes; the later commits change documents,
+records and ``runs/signoff.csv`` only.
+
+Revision B itself is recorded in ``runs/018-crfd16b.rst`` (runs 32 to 41), with the cause and fix of each layout
+run, the attempts at the overflow north of bank 6 and the figures against ``crfd16``'s release.
+
+Open items of release 1.3
+-------------------------
+
+Nothing is open for the sign-off of any level under the release bars. The items of releases 1.2 and 1.1 below
+stay open for the levels they name, and those of ``crfd16_eco1`` hold for ``crfd16b`` too, except the ECO's
+clock leaves and scan chains. Revision B adds these:
+
+- Global routing reaches detailed routing with 5 gcell edges over capacity by one track, 2 at the column
+  store's east side and 3 at bank 6's pin edge near its north end (``crfd16``: 2). Three attempts at the cause
+  (chains linked across the banks once, the banks' own M6 straps at twice the pitch, more padding round the
+  column store) left 22, 14 and 5 edges; the detailed router leaves 0 violations (``runs/018-crfd16b.rst``).
+- The tree is built from SLVT buffers, because the tree builder gives this placement three more levels than
+  ``crfd16``'s; the clock network takes 9.1 mW of the workload's 75.8 mW, 1.9 mW more than at ``crfd16_eco1``.
+- All 99 spare flops stand in chain 5, linked among themselves; the chains stay balanced (2,530 or 2,531 flops).
+- The GDS stamp is a cell property in KLayout's extension of the format, which other readers may skip.
+- The second random seed of the released bench, which the discards run displaces among the sign-off's twelve
+  runs, runs in ``make own-checks`` on the RTL only, not on the netlists.
+- Two grid groups stand where no labelled cell lies within 15 um, below the ends of the ingress band.
+
+
 crfd release 1.2
 ================
 

@@ -99,6 +99,7 @@ hold at FF, flow                     +7.1 ps                +6.3 ps
 port registers at SS                 302.1 to 328.4 ps      305.0 to 319.3 ps
 skew, all registers, SS              38.2 ps                16.8 ps
 west to east chain registers, SS     11.3 ps                7.4 ps
+chain registers, far side from edge  5.6 to 6.5 um          5.0 to 6.5 um
 clock buffers                        1,003                  1,326
 global-route overflow                2 edges                5 edges
 router violations                    0                      0

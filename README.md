@@ -10,15 +10,19 @@ Revision B of the 16-lane grade, level `crfd16b`, is the function of `crfd16_eco
 
 ![crfd layout: banks along the north edge, standard cells coloured by unit, clock tree in black](doc/crfd_layout.png)
 
-**Release 1.2** holds four levels, each signed off (`doc/release.rst`): `crfd` and `crfd16` as in release 1.1, and `crfd_eco1` and `crfd16_eco1`, the two grades with ECO 1. The release runs are runs 27 to 31, `make LEVEL=... signoff SIGNOFF_ARGS=--release` of every level from one clean clone of commit `71ab3e8` with no HOME set (`runs/017-release-1.2.rst`): every level ended **SIGNOFF PASS** under the release bars, with nothing open, and the own checks and view checks passed at every level, and `check-views-joint` passed on both grades' released views and on both grades' ECO views.
+**Release 1.3** holds the four levels of release 1.2, unchanged, and `crfd16b` (`doc/release.rst`). The release runs are runs 42 to 46, `make LEVEL=... signoff SIGNOFF_ARGS=--release` of every level from one clean clone of commit `b7d0638` with no HOME set (`runs/019-release-1.3.rst`): every level ended **SIGNOFF PASS** under the release bars, with nothing open, the own checks and view checks passed at every level, `check-views-joint` passed on both grades' released views, on both grades' ECO views and on the views of `crfd_eco1` with those of `crfd16b`, and the four levels of release 1.2 rebuilt their final DEFs byte for byte.
 
-**Status of `crfd`: release 1.2, unchanged since release 1.0, signed off.** Its final DEF is equal byte for byte to that of release 1.0, and the figures below come from runs 11 and 21, which built that one layout, and release run 29 rebuilt the same final DEF and ended **SIGNOFF PASS** with 29 checks under the release bars, its figures equal to run 21's. CI proves `crfd` equal to the RTL of release 1.0. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
+**Release 1.2** held four levels, each signed off: `crfd` and `crfd16` as in release 1.1, and `crfd_eco1` and `crfd16_eco1`, the two grades with ECO 1. Its release runs are runs 27 to 31 from one clean clone of commit `71ab3e8` (`runs/017-release-1.2.rst`).
 
-**Status of `crfd16`: release 1.2, unchanged since release 1.1, signed off.** Its RTL is the frozen RTL of `crfd` with `rtl/crfd16.sv` around it, and its outline (die 340.848 by 172.53 um) was frozen with it. The layout of run 18 (`runs/014-crfd16-closure.rst`, picture `runs/014-crfd16-layout.png`) passes every check of the sign-off and every own check of the project, with the port registers clocked at 302.1 to 328.4 ps at SS. Runs 18, 19, 20 and release run 27 built one and the same final DEF, equal byte for byte, and run 27 ended **SIGNOFF PASS** with 29 checks under the release bars, its figures equal to run 20's. One stage condition stays open: global routing reaches detailed routing with 2 gcell edges over capacity at the north end of bank 6 (see Open items).
+**Status of `crfd`: release 1.3, unchanged since release 1.0, signed off.** Its final DEF is equal byte for byte to that of release 1.0, and the figures below come from runs 11 and 21, which built that one layout, and release runs 29 and 45 rebuilt the same final DEF and ended **SIGNOFF PASS** with 29 checks under the release bars, their figures equal to run 21's. CI proves `crfd` equal to the RTL of release 1.0. One stage condition stays open: global routing reaches detailed routing with 27 gcell edges over capacity (see Open items).
 
-**Status of `crfd16_eco1` and `crfd_eco1`: release 1.2, signed off.** ECO 1 is laid out on the released routed database of each grade: 163 gates and 22 count flops go in, twelve dead gates come out, and no released cell moves or changes size (`runs/016-eco1.rst`, pictures `runs/016-crfd16-eco1.png` and `runs/016-crfd-eco1.png`). Runs 25 and 26 (`make LEVEL=... signoff SIGNOFF_ARGS=--record` from clean clones of commit `60b95a7`) ended **SIGNOFF PASS** with 28 checks each, with `[frozen]` and the ECO's own goals passing, and wrote the levels' rows of `runs/signoff.csv`; the own checks and the view checks passed there. Under the release bars, from the clone of runs 27 and 29, `crfd_eco1` (run 31) ended **SIGNOFF PASS** with 30 checks, lock, frozen, goals and record among them, and `crfd16_eco1` (run 30) with 30 checks likewise, its figures equal to run 25's.
+**Status of `crfd16`: release 1.3, unchanged since release 1.1, signed off.** Its RTL is the frozen RTL of `crfd` with `rtl/crfd16.sv` around it, and its outline (die 340.848 by 172.53 um) was frozen with it. The layout of run 18 (`runs/014-crfd16-closure.rst`, picture `runs/014-crfd16-layout.png`) passes every check of the sign-off and every own check of the project, with the port registers clocked at 302.1 to 328.4 ps at SS. Runs 18, 19, 20 and release runs 27 and 42 built one and the same final DEF, equal byte for byte, and runs 27 and 42 ended **SIGNOFF PASS** with 29 checks under the release bars, their figures equal to run 20's. One stage condition stays open: global routing reaches detailed routing with 2 gcell edges over capacity at the north end of bank 6 (see Open items).
 
-CI (`bash .ci/run`, 22 steps in two lanes) passed on a clean clone of commit `83c7d5c` with no HOME set, in 14.4 minutes with each lane on 4 threads, beside the release runs; the later commits change only documents and records.
+**Status of `crfd16_eco1` and `crfd_eco1`: release 1.3, unchanged since release 1.2, signed off.** ECO 1 is laid out on the released routed database of each grade: 163 gates and 22 count flops go in, twelve dead gates come out, and no released cell moves or changes size (`runs/016-eco1.rst`, pictures `runs/016-crfd16-eco1.png` and `runs/016-crfd-eco1.png`). Runs 25 and 26 (`make LEVEL=... signoff SIGNOFF_ARGS=--record` from clean clones of commit `60b95a7`) ended **SIGNOFF PASS** with 28 checks each, with `[frozen]` and the ECO's own goals passing, and wrote the levels' rows of `runs/signoff.csv`; the own checks and the view checks passed there. Under the release bars, `crfd_eco1` (runs 31 and 43) ended **SIGNOFF PASS** with 30 checks, lock, frozen, goals and record among them, and `crfd16_eco1` (runs 30 and 44) with 30 checks likewise, their figures equal to runs 26 and 25; the ECO layouts of release 1.3 equal release 1.2's byte for byte.
+
+**Status of `crfd16b`: release 1.3, signed off.** Release run 46 rebuilt the final DEF of run 39 byte for byte and ended **SIGNOFF PASS** with 30 checks under the release bars, lock, frozen, goals and record among them. The layout of run 39 (`runs/018-crfd16b.rst`, picture `runs/018-crfd16b.png` with the spare groups marked) passes every check of the sign-off (run 40, and run 41 with `--record`, which wrote the level's rows of `runs/signoff.csv`) and every own check of the project, the floorplan check's spare items included. It keeps `crfd16`'s die, pins and pin order (the sign-off's `[frozen]` table and `check-lef-same`). The tree is built from SLVT buffers, and one stage condition stays open: global routing reaches detailed routing with 5 gcell edges over capacity (see Open items).
+
+CI (`bash .ci/run`, 28 steps in three lanes) passed on a clean clone of commit `93fbf08` with no HOME set, in 16.6 minutes with each lane on 5 threads; the later commits change only documents, records and `runs/signoff.csv`.
 
 ## Targets and results of `crfd`
 
@@ -111,6 +115,34 @@ Each ECO level includes the locked limits of its name, which are those of its gr
 | hand-off views | drop-in: same size and pins as the release's | abstract equal in size and all 804 pins to the release's; models within 5.37 ps of the extracted block; abutted pair +576.4 ps setup (SS), +67.4 ps hold (FF); views load alone | the same check passes; models within 2.12 ps; +349.1 ps, +90.1 ps | `check-lef-same`, `check-models`, `check-abutment`, `check-views-load`, `check-views-joint` |
 | DRC, LVS | nothing beyond a stock block's | pass | pass | sign-off drc, lvs |
 
+## Targets and results of `crfd16b`
+
+The limits are those of `crfd16` (`signoff/crfd16b.limits.toml`), and the `[frozen]` table holds the ports, pins, pin order and outline to `crfd16`'s released layout. Figures from sign-off runs 40 and 41 and release run 46 (commit `b7d0638`) on the layout of run 39, with its own checks and view checks, and with `crfd16`'s release figure in parentheses where it moved.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| function | bit-exact against the patched model | 12 of 12 bench runs, with `discards` in place of `random` seed 2, which `make own-checks` runs on the RTL; coverage 98.41% of lines, 98.27% of branches; mutants 27 of 30, 20 of 20 in control | sign-off bench, coverage, mutants; `own-displaced` |
+| netlists | equal to the RTL with the spares tied | equiv, rtl and gatesim pass; CI proves the placed netlist with its 99 tied spare flops equal to the RTL, and the synthesized netlist is byte for byte `crfd16_eco1`'s, which `ci-eco-equivalence` proves | sign-off; `ci-equivalence` |
+| frozen | ports, pins, pin order and outline of `crfd16` | pass | sign-off frozen |
+| spare groups | per lane, column store, bank slots and grid, each cell within 30 um | 99 groups, 1,089 cells, 121.2 um2; worst logic cell 24.9 um from a spare of each master; each lane's registers at least 69.9% within 30 um of their own groups | `make own-checks` (floorplan), spare map |
+| setup, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +47.6 ps (+43.8) func, +9.05 ns shift | sign-off slack |
+| hold, FF | slack at least 0 | +6.2 ps (+7.1) | sign-off slack |
+| insertion delay at port registers, SS | 280 to 350 ps | 305.0 to 319.3 ps (302.1 to 328.4) | own clock report |
+| skew over all registers, spare flops included | at most 80 ps | 16.8 ps at SS (38.2) | own clock report |
+| west and east chain registers | within 70 ps | 7.4 ps at SS (11.3) | own clock report |
+| chain port registers | next to their pins | all 138 in the 4.32 um strips at their edges, the far side of each cell 5.0 to 6.5 um from its die edge (5.6 to 6.5) | final DEF, `runs/018-crfd16b.rst` |
+| throughput | at most 15 cycles a timestep | 12.81 | bench workload run |
+| global routing | no overflow before detailed routing | 5 gcell edges over by one track (2); 0 router violations | `runs/018-crfd16b.rst` |
+| static IR drop, 2.0 mW a bank | at most 2.5% per rail | 0.38% (2.63 mV) | sign-off ir (estimate: typical bank view) |
+| power, workload at TT | none | 75.0 mW (73.0); by group and unit in `doc/integration.rst` | sign-off power, `make power-breakdown` (estimates) |
+| cells | about 50,000 (estimate) | 88,821 at synthesis, 101,382 placed without fill and taps | synthesis, sign-off |
+| SLVT share | at most 25% of cells | 1.98% (1.92%), with an SLVT clock tree | `scripts/vt_mix.py` |
+| utilization | 46% at the floorplan | 46.01% at the floorplan, 46.00% placed | `scripts/floorplan_check.py` |
+| scan | full scan, eight chains | 8 chains of 2,530 or 2,531 flops, the 99 spare flops in chain 5; shift simulation passes | `scripts/scan_shift.py` |
+| reset | no control output unknown after reset | passes on the RTL, the synthesized and the final netlist | four-state simulation |
+| hand-off views | drop-in for `crfd16`, with the revision named | abstract equal in size and all 804 pins to `crfd16`'s; stamp `crfd16 revision B` read in all nine views; models within 1.72 ps; abutted pair +569.6 ps setup (SS), +71.3 ps hold (FF); loads alone and with `crfd_eco1`'s views | `check-lef-same`, `check-views-revision`, `check-models`, `check-abutment`, `check-views-load`, `check-views-joint` |
+| DRC, LVS | nothing beyond a stock block's | pass | sign-off drc, lvs |
+
 ## RTL freeze
 
 The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the netlist of `crfd` as it now stands equal to that RTL (`ci-release-equivalence`). The frozen outline is a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), which the limits now hold as a goal on the die area. A later change of the RTL needs a reason from a report, a review or a failing test, and must leave `crfd` equal to release 1.0; if `crfd`'s netlist or layout moves all the same, `crfd` is signed off again before the next release. The RTL of `crfd16` is frozen as the same RTL with `rtl/crfd16.sv` around it, which sets `LANES` to 16, and its outline with it: a die of 340.848 by 172.53 um (58,807 um2), which the limits hold as a goal. Since then the assertions of the RTL wait for the first reset (`reset_seen`, outside synthesis); both synthesized netlists stayed equal byte for byte.
@@ -130,6 +162,11 @@ The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the
 - **ECO 1 table file.** `discard_report.hex`, written by the patched model into the copy's cases folder, is plain `$readmemh` data and names no generator.
 - **ECO 1 clock leaves.** Three count flops on the leaf of `u_posterior.node[1920]` cost `crfd16_eco1` 3.0 ps of setup on its worst path (+40.8 ps against +43.8); the port registers moved by 0.2 ps at most.
 - **ECO 1 scan chains.** The count flops went into the chain of their nearest chain flop, so one chain of `crfd_eco1` holds all 22 (2,385 flops against 2,363) and the shift takes 22 cycles more.
+- **`crfd16b` global-route overflow.** 5 gcell edges stay over capacity by one track, 2 at the column store's east side and 3 at bank 6's pin edge near its north end, where the west banks' address nets, scan links of their write data registers and the wrapper multiplexers' select nets cross bank 6 on M6, the only horizontal layer over it. Linking the spare flops among themselves took the first layout from 28 edges to 2; three attempts at the rest (each clock group's chain linked across a bank once, the banks' own M6 straps at twice the pitch, a fifth site of padding round the column store) left 22, 14 and 5 edges and moved the placement, so the layout of run 35 was kept. The detailed router and the ECO stage leave 0 violations (`runs/018-crfd16b.rst`).
+- **`crfd16b` clock tree.** The tree builder gives this placement three more levels than `crfd16`'s, and with LVT buffers the port registers stood at 347 to 362 ps at SS, so the tree is built from the same sizes in SLVT; the clock network then takes 9.1 mW of the workload's 75.8 mW, 1.9 mW more than at `crfd16_eco1` (`make power-breakdown`).
+- **`crfd16b` spares.** The spares have not yet carried a change: what each unit's spares cover, and the loop stages' slack that a change can use, are stated in the specification from the spare map and the final layout's paths, not tried. All 99 spare flops stand in chain 5, linked among themselves. Two grid groups stand where no labelled cell lies within 15 um, below the ends of the ingress band.
+- **`crfd16b` GDS stamp.** The revision is a property of the GDS top cell in KLayout's extension of the format, which other readers may skip; the other views carry it as text.
+- **Displaced bench run.** At the ECO levels and `crfd16b` the second random seed of the released bench, which the discards run displaces among the sign-off's twelve runs, runs in `make own-checks` on the RTL alone, not on the netlists.
 - **Port budgets of reset and scan.** The 300 ps budgets, drivers and loads of `rst_n` and the scan ports are the specification's own choice; the requirements give none.
 
 ## Layout of the repository
@@ -141,7 +178,7 @@ The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the
 | `model/` | Python reference model, its tests and the vector generator |
 | `tb/`, `tests/` | top-level testbench; `tests/cases/` vectors, bad inputs for the own checks and RTL faults for the white-box bench; `tests/unit/` unit benches and the white-box bench |
 | `constraints/` | SDC by mode: `crfd_func.sdc`, `crfd_shift.sdc`, the flow's `crfd_flow.sdc`, and those of the views |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, repair and ECO hooks, settings by stage and by level (`crfd.mk`, `crfd16.mk`), the path report, the views and the picture (`flow/README.rst`) |
+| `flow/` | floorplan, pins, power grid, scan, spare cells, clock tree, repair and ECO hooks, settings by stage and by level (`crfd.mk`, `crfd16.mk`, `crfd16b.mk`), the path report, the views and the picture (`flow/README.rst`) |
 | `scripts/` | the project's own checks (clock, floorplan, Vt mix, scan shift, models, abstract, views) and the congestion map |
 | `designs/` | the design description of each level: top, files, bench runs and defines |
 | `eco/` | ECO 1: the patch set of the RTL, the model and the bench, and the make include that applies it to `build/eco1/src` |
@@ -153,26 +190,29 @@ The RTL of `crfd` is frozen at commit `6153582`, with 8 lanes, and CI proves the
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and its `sta`, KLayout's Python module (`$PYTHON_EXE`) for the pictures, Verilator, Python 3 with pytest, and the team's synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. `build/` may be a link to a cache folder.
 
-Every target takes `LEVEL=crfd` (the default), `crfd16`, `crfd_eco1` or `crfd16_eco1` and builds under `build/LEVEL/`; the sign-off command writes under `build/signoff/LEVEL`. The hand-off views of a level carry its grade's name (`crfd16.lef`, `crfd16_SS.lib` with cell `crfd16`, also at `crfd16_eco1`).
+Every target takes `LEVEL=crfd` (the default), `crfd16`, `crfd_eco1`, `crfd16_eco1` or `crfd16b` and builds under `build/LEVEL/`; the sign-off command writes under `build/signoff/LEVEL`. The hand-off views of a level carry its grade's name (`crfd16.lef`, `crfd16_SS.lib` with cell `crfd16`, also at `crfd16_eco1` and `crfd16b`), and those of `crfd16b` also its revision.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | CI: installs pytest, then `make ci` |
-| `make ci` | in two lanes side by side: for both grades, bench, coverage and mutants through sign-off, the bench from a random start state, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off and the floorplan check; model and unit tests with the traceback bench and its coverage, the white-box bench and its faults; `crfd`'s netlist proved equal to the RTL of release 1.0; and for both ECO levels the patch applied to a clean copy, lock, design and bench through sign-off, and the synthesized netlist proved equal to the patched RTL |
+| `make ci` | in three lanes side by side: for both grades, bench, coverage and mutants through sign-off, the bench from a random start state, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off and the floorplan check; model and unit tests with the traceback bench and its coverage, the white-box bench and its faults; `crfd`'s netlist proved equal to the RTL of release 1.0; for both ECO levels the patch applied to a clean copy, lock, design and bench through sign-off, and the synthesized netlist proved equal to the patched RTL; and for `crfd16b` bench, coverage and mutants through sign-off, the flow through global placement with the spares, its layout checks, the placed netlist with the tied spares proved equal to the RTL, the early sign-off and the floorplan check with the spare items |
 | `make test` | model tests, unit benches and the bench through sign-off |
 | `make gds` | synthesis, the flow, the ECO stage and the GDS under `build/LEVEL/flow/`; at an ECO level, the grade's `make gds`, then the synthesis of the patched RTL and the ECO's steps on the grade's routed database |
 | `make eco-source` | the patched copy of the sources in `build/eco1/src`, with its vectors written by the patched model |
 | `make LEVEL=crfd16_eco1 eco1-paths` | the worst paths through the ECO's added cells at SS and FF |
 | `make LEVEL=crfd16_eco1 ci-eco-equivalence` | the ECO level's synthesized netlist proved equal to the patched RTL |
-| `make signoff` | `make gds`, then the full sign-off (`SIGNOFF_ARGS=--record` or `--release`), `make own-checks`, and the hand-off views with `check-views-load`, `check-lef`, `check-models` and `check-abutment`, and at an ECO level `check-lef-same` against the grade's abstract |
+| `make signoff` | `make gds`, then the full sign-off (`SIGNOFF_ARGS=--record` or `--release`), `make own-checks`, and the hand-off views with `check-views-load`, `check-lef`, `check-models` and `check-abutment`, at an ECO level and `crfd16b` `check-lef-same` against the grade's abstract, and at `crfd16b` `check-views-revision`, `check-views-joint` with `crfd_eco1`'s views and `power-breakdown` |
+| `make LEVEL=crfd16b check-views-revision` | the revision stamp of every view of `crfd16b` |
+| `make LEVEL=crfd16b power-breakdown` | the sign-off's workload power at TT by group and by unit, held to its total |
+| `make own-displaced` | the bench runs that a level's twelve leave out, on its RTL (at the ECO levels and `crfd16b`) |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS of the level in `build/LEVEL/views/` |
 | `make check-views-joint` | both grades' views read together in one timing session a corner, at SS and FF; with `LEVEL=crfd_eco1`, both grades' ECO views |
 | `make signoff-all` | `make signoff` of every level, then `check-views-joint` of the released and of the ECO views |
 | `make bench-random-start` | every bench run from random start states (`+verilator+rand+reset+2`), with the grade's seeds (2 and 5 at `crfd`, 1 and 3 at `crfd16`), each of which fails on the RTL before the assertions waited for reset (commit `eb5b737`) |
-| `make picture` | the layout picture above, from the final layout |
+| `make picture` | the layout picture above, from the final layout; at `crfd16b` with the spare groups marked |
 | `make paths STAGE=4_cts` | the worst paths of a stage by unit and loop stage, and where the lanes sit |
 | `make vectors` | rewrites `tests/cases/` from the model |
 
-CI runs at both ECO levels the sign-off's lock, design and bench on the patched copy, applies the patch set to a clean copy and proves each ECO level's synthesized netlist equal to the patched RTL. Coverage and mutants of the ECO levels, the layout ECO, the full sign-off, the own checks and the views run only in `make signoff`.
+CI runs at both ECO levels the sign-off's lock, design and bench on the patched copy, applies the patch set to a clean copy and proves each ECO level's synthesized netlist equal to the patched RTL. Coverage and mutants of the ECO levels, the layout ECO, the full sign-off of every level, the own checks on the final layouts (the spare items of `crfd16b` on its final layout among them), the displaced bench runs, the views and their checks, and the power breakdown run only in `make signoff`.
 
 The test command is `bash .ci/run`.
