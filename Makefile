@@ -2,22 +2,29 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 # the level to build: crfd (8 lanes, release 1.0), crfd16 (16 lanes), either grade with ECO 1 (crfd_eco1,
-# crfd16_eco1), or revision B of crfd16 (crfd16b, the function of crfd16_eco1 laid out anew with spare cells);
-# each builds in build/LEVEL
+# crfd16_eco1), revision B of crfd16 (crfd16b, the function of crfd16_eco1 laid out anew with spare cells), or
+# ECO 2 on revision B in metal alone (crfd16b_eco2); each builds in build/LEVEL
 GRADES = crfd crfd16
 ECO_LEVELS = $(addsuffix _eco1,$(GRADES))
 REVISIONS = crfd16b
-LEVELS = $(GRADES) $(ECO_LEVELS) $(REVISIONS)
+METAL_ECO_LEVELS = crfd16b_eco2
+LEVELS = $(GRADES) $(ECO_LEVELS) $(REVISIONS) $(METAL_ECO_LEVELS)
 LEVEL ?= crfd
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
 # the grade names the top module and every view; an ECO level starts from its grade's released layout
 GRADE_crfd16b = crfd16
+GRADE_crfd16b_eco2 = crfd16
 GRADE = $(or $(GRADE_$(LEVEL)),$(LEVEL:_eco1=))
-ECO_LEVEL = $(filter $(ECO_LEVELS),$(LEVEL))
-# levels built from the patched copy of the sources
-PATCHED_LEVEL = $(filter $(ECO_LEVELS) $(REVISIONS),$(LEVEL))
+ECO_LEVEL = $(filter $(ECO_LEVELS) $(METAL_ECO_LEVELS),$(LEVEL))
+METAL_ECO_LEVEL = $(filter $(METAL_ECO_LEVELS),$(LEVEL))
+# the released layout that an ECO starts from
+BASE_crfd16b_eco2 = crfd16b
+BASE_LEVEL = $(or $(BASE_$(LEVEL)),$(GRADE))
+BASE_RESULTS = $(CURDIR)/build/$(BASE_LEVEL)/flow/results/asap7/$(GRADE)/base
+# levels built from a patched copy of the sources
+PATCHED_LEVEL = $(filter $(ECO_LEVELS) $(REVISIONS) $(METAL_ECO_LEVELS),$(LEVEL))
 LEVEL_BUILD = $(CURDIR)/build/$(LEVEL)
 DESIGN_JSON = designs/$(LEVEL).json
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
@@ -27,6 +34,8 @@ PARAMETERS_crfd = LANES=8
 PARAMETERS_crfd16 =
 LEVEL_PARAMETERS = $(PARAMETERS_$(GRADE))
 RTL_FILES := $(sort $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+# the design description's defines, as NAME=VALUE
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))')
 SIGNOFF_JOBS ?= 6
 # such as --record, or --release
 SIGNOFF_ARGS ?=
@@ -39,6 +48,14 @@ include tools/checks.mk
 include scripts/checks.mk
 
 .PHONY: vectors model-test test bench ci signoff signoff-all own-checks
+
+# Make runs every recipe line that names $(MAKE) even in a dry run, and these recipes start flows and sign-off
+# runs, so in a dry run their shell is echo: each such line, and those of the targets they depend on, is printed
+# and not run.
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+signoff signoff-all gds: SHELL = /bin/echo
+signoff signoff-all gds: .SHELLFLAGS = dry run:
+endif
 
 # model and its vectors
 vectors:
@@ -60,7 +77,8 @@ signoff: gds $(if $(filter $(REVISIONS),$(LEVEL)),grade-layout)
 	  $(MAKE) --no-print-directory views check-lef check-models check-abutment \
 	  $(if $(filter-out $(GRADE),$(LEVEL)),check-lef-same) $(if $(VIEWS_REVISION),check-views-revision) \
 	  $(if $(JOINT_LEVELS_$(LEVEL)),check-views-joint) || status=1; \
-	  $(if $(SPARE_LEVEL),$(MAKE) --no-print-directory power-breakdown || status=1;) exit $$status
+	  $(if $(SPARE_LEVEL),$(MAKE) --no-print-directory power-breakdown || status=1;) \
+	  $(if $(METAL_ECO_LEVEL),$(MAKE) --no-print-directory masks eco2-paths || status=1;) exit $$status
 
 # a revision's sign-off holds its outline and pins to its grade's final layout, which is built where it is
 # missing; one that stands is not remade, since another level's run may be reading it
@@ -68,8 +86,8 @@ signoff: gds $(if $(filter $(REVISIONS),$(LEVEL)),grade-layout)
 grade-layout:
 	test -f build/$(GRADE)/flow/results/asap7/$(GRADE)/base/6_final.def || $(MAKE) --no-print-directory LEVEL=$(GRADE) gds
 
-# every level, then the views of both grades read together, released and with ECO 1 (revision B's own run reads
-# its views with those of crfd_eco1)
+# every level, then the views of both grades read together, released and with ECO 1 (revision B's and ECO 2's own
+# runs read their views with those of crfd_eco1)
 signoff-all:
 	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff || status=1; done; \
 	  $(MAKE) --no-print-directory LEVEL=crfd check-views-joint || status=1; \

@@ -3,11 +3,13 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl model tb sim tests/cases
 ECO_SOURCE_SUM = $(ECO_SOURCE).sha256
 
-.PHONY: eco-source eco-source-copy
-# the ECO levels of one checkout share the copy, so two that start together take turns
+.PHONY: eco-source eco-source-copy eco2-source-copy
+# the ECO levels of one checkout share the copy, so two that start together take turns; ECO 2's copy is made
+# from ECO 1's
 eco-source:
 	@mkdir -p $(dir $(ECO_SOURCE))
 	@flock $(ECO_SOURCE).lock $(MAKE) --no-print-directory eco-source-copy
+	$(if $(METAL_ECO_LEVEL),@mkdir -p $(dir $(ECO2_SOURCE)) && flock $(ECO2_SOURCE).lock $(MAKE) --no-print-directory eco2-source-copy)
 
 # made again when any input's content changes; a file whose content stays keeps its date, so that what is built
 # from it stands
@@ -25,3 +27,23 @@ eco-source-copy:
 	find $(ECO_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +; \
 	mkdir -p $(ECO_SOURCE) && rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/ && rm -rf $(ECO_SOURCE).new || exit 1; \
 	echo $$sum > $(ECO_SOURCE_SUM)
+
+# ECO 2's patch set, in a folder of its own so that the levels built from ECO 1's copy stay as released
+ECO2_SOURCE = build/eco2/src
+ECO2_PATCHES = $(sort $(wildcard eco/eco2/*.patch))
+ECO2_SOURCE_SUM = $(ECO2_SOURCE).sha256
+eco2-source-copy:
+	@sum=$$(find $(ECO_SOURCE) $(ECO2_PATCHES) -type f -not -name '*.pyc' | LC_ALL=C sort | xargs cat | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(ECO2_SOURCE_SUM) 2>/dev/null)" = "$$sum" ] && [ -d $(ECO2_SOURCE) ]; then \
+	  echo "$(ECO2_SOURCE) is up to date"; exit 0; fi; \
+	test -n "$(ECO2_PATCHES)" || { echo "no patch in eco/eco2"; exit 1; }; \
+	rm -rf $(ECO2_SOURCE).new $(ECO2_SOURCE_SUM); mkdir -p $(ECO2_SOURCE).new; \
+	cp -r $(ECO_SOURCE)/. $(ECO2_SOURCE).new/ || exit 1; \
+	find $(ECO2_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +; \
+	for patch in $(ECO2_PATCHES); do \
+	  echo "applying $$patch"; patch -p1 --forward --no-backup-if-mismatch -d $(ECO2_SOURCE).new < $$patch || exit 1; \
+	done; \
+	$(PYTHON) $(ECO2_SOURCE).new/model/gen_vectors.py $(ECO2_SOURCE).new/tests/cases || exit 1; \
+	find $(ECO2_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +; \
+	mkdir -p $(ECO2_SOURCE) && rsync -rc --delete $(ECO2_SOURCE).new/ $(ECO2_SOURCE)/ && rm -rf $(ECO2_SOURCE).new || exit 1; \
+	echo $$sum > $(ECO2_SOURCE_SUM)

@@ -4,6 +4,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/$(GRADE)/$(FLOW_VARIANT)
 FLOW_THREADS = 8
 # the stock flow's settings of the level: the shared ones with the grade's, or a revision's on top of them
 FLOW_CONFIG_crfd16b = flow/crfd16b.mk
+FLOW_CONFIG_crfd16b_eco2 = flow/crfd16b.mk
 FLOW_CONFIG = $(or $(FLOW_CONFIG_$(LEVEL)),flow/config.mk)
 
 # the platform's list, and DFFHQx4, which has no scan twin
@@ -53,6 +54,8 @@ gds: eco
 	$(LAYOUT_FLOW) finish
 	$(call layout_def,$(FLOW_RESULTS)/6_final)
 	$(if $(SPARE_LEVEL),$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final_spares.csv)
+else ifneq ($(METAL_ECO_LEVEL),)
+include $(dir $(lastword $(MAKEFILE_LIST)))eco2.mk
 else
 include $(dir $(lastword $(MAKEFILE_LIST)))eco1.mk
 endif
@@ -73,9 +76,13 @@ paths:
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
-# every spare cell of a stage with its master, group and place, such as 6_final_spares.csv beside the final layout
-SPARE_LEVEL = $(filter crfd16b,$(LEVEL))
-$(FLOW_RESULTS)/%_spares.csv: $(FLOW_RESULTS)/%.odb flow/spare_map.tcl
-	SPARE_ODB=$< SPARE_MAP=$@ $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit flow/spare_map.tcl > $@.log 2>&1 \
+# every spare cell of a stage with its master, group and place, such as 6_final_spares.csv beside the final layout;
+# at an ECO on the spares, each spare that its gate list takes is marked with the ECO
+SPARE_LEVEL = $(filter crfd16b crfd16b_eco2,$(LEVEL))
+SPARE_USED_crfd16b_eco2 = eco2 $(CURDIR)/eco/eco2/spares.txt
+SPARE_USED = $(SPARE_USED_$(LEVEL))
+$(FLOW_RESULTS)/%_spares.csv: $(FLOW_RESULTS)/%.odb flow/spare_map.tcl $(lastword $(SPARE_USED))
+	SPARE_ODB=$< SPARE_MAP=$@ SPARE_USED="$(SPARE_USED)" \
+	  $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit flow/spare_map.tcl > $@.log 2>&1 \
 	  || { tail $@.log; exit 1; }
 	tail -1 $@.log

@@ -15,6 +15,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(GRADE),.gds .lef .v .spef .sdc $(foreach corn
 # Three layouts are named crfd16, so the views of a revision name it wherever their format has a place for it.
 # A level without a revision keeps its views byte for byte.
 VIEWS_REVISION_crfd16b = B
+VIEWS_REVISION_crfd16b_eco2 = B1
 VIEWS_REVISION = $(VIEWS_REVISION_$(LEVEL))
 VIEWS_STAMP = $(GRADE) revision $(VIEWS_REVISION)
 VIEWS_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
@@ -136,21 +137,22 @@ check-lef: $(VIEWS_DIR)/$(GRADE).lef $(VIEWS_SOURCE)/6_final.def
 	  --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
 	  > $(VIEWS_DIR)/lef_check.txt; status=$$?; cat $(VIEWS_DIR)/lef_check.txt; exit $$status
 
-# the abstract of an ECO level or a revision against its grade's released one, by size and pins, which leave
-# out the revision's property
+# the abstract of an ECO level or a revision against the released one of the layout it starts from (its grade's,
+# or revision B's at ECO 2), by size and pins, which leave out the revision's property
 # The released abstract is made only where it is missing, because a fresh checkout dates the view scripts after
 # it and a remade reference would not be the one handed off.
 .PHONY: check-lef-same
 check-lef-same: $(VIEWS_DIR)/$(GRADE).lef
 	test "$(LEVEL)" != "$(GRADE)"
-	test -f build/$(GRADE)/views/$(GRADE).lef || $(MAKE) --no-print-directory LEVEL=$(GRADE) VIEWS_REVISION= \
-	  $(CURDIR)/build/$(GRADE)/views/$(GRADE).lef
-	$(PYTHON) scripts/lef_same.py --macro $(GRADE) --lef $< --reference build/$(GRADE)/views/$(GRADE).lef \
+	test -f build/$(BASE_LEVEL)/views/$(GRADE).lef || $(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) \
+	  VIEWS_REVISION=$(VIEWS_REVISION_$(BASE_LEVEL)) $(CURDIR)/build/$(BASE_LEVEL)/views/$(GRADE).lef
+	$(PYTHON) scripts/lef_same.py --macro $(GRADE) --lef $< --reference build/$(BASE_LEVEL)/views/$(GRADE).lef \
 	  > $(VIEWS_DIR)/lef_same.txt; status=$$?; cat $(VIEWS_DIR)/lef_same.txt; exit $$status
 
 # the views of both grades read together, in one session a corner for the models and one for the netlists;
 # at an ECO level, both grades' ECO views, and at revision B, crfd_eco1's beside its own
 JOINT_LEVELS_crfd16b = crfd_eco1 crfd16b
+JOINT_LEVELS_crfd16b_eco2 = crfd_eco1 crfd16b_eco2
 JOINT_LEVELS = $(or $(JOINT_LEVELS_$(LEVEL)),$(if $(ECO_LEVEL),$(ECO_LEVELS),$(GRADES)))
 JOINT_CORNERS = SS FF
 JOINT_DIR = $(LEVEL_BUILD)/views-joint
