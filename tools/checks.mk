@@ -24,7 +24,7 @@ ci-layout-checks:
 define equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	$(SYNTH_EXE) ref --top $(3) $(addprefix --lib ,$(CHECK_LIBS)) $(addprefix --remove-port ,$(6)) \
+	$(SYNTH_EXE) ref --top $(3) $(addprefix --lib ,$(CHECK_LIBS)) $(addprefix --remove-port ,$(6)) $(addprefix -D ,$(RTL_DEFINES)) \
 	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2)
 	cp $(4) $(1)/in/net.v
 	cp -r $(5) $(1)/in/stages

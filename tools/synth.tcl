@@ -10,6 +10,9 @@ set parameters {}
 foreach setting $::env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $setting
 }
+foreach setting $::env(SYNTH_DEFINES) {
+  lappend parameters -define $setting
+}
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 set_reset_inputs rst_n
 

@@ -12,7 +12,7 @@ SYNTH_EFFORT ?= medium
 # arguments: top, its parameters, output folder, hints folder, and the netlist's name if not the top's
 synth_env = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
   SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(CURDIR)/constraints/crfd_flow.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
-  SYNTH_TOP=$(1) SYNTH_PARAMETERS="$(2)" SYNTH_OUT=$(3)/$(or $(5),$(1)).v SYNTH_REPORT=$(3)/cells.rpt SYNTH_STAGES=$(4)
+  SYNTH_TOP=$(1) SYNTH_PARAMETERS="$(2)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_OUT=$(3)/$(or $(5),$(1)).v SYNTH_REPORT=$(3)/cells.rpt SYNTH_STAGES=$(4)
 
 # an ECO level's netlist has its grade's top under the level's name
 $(FLOW_BUILD)/synth/$(LEVEL).v: $(RTL_FILES) tools/synth.tcl constraints/crfd_flow.sdc
