@@ -14,7 +14,7 @@ FLOW_SETTINGS = flow/config.mk flow/$(GRADE).mk $(FLOW_CONFIG_$(LEVEL)) $(FLOW_H
 kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(foreach vt,LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
 
-.PHONY: ci ci-function ci-eco-source ci-flow ci-early ci-floorplan \
+.PHONY: ci ci-function ci-eco-source ci-flow ci-early ci-early-synth ci-floorplan \
   own-clock own-floorplan own-vt own-scan
 
 # steps in order, each as STEP@LEVEL or STEP alone: the first ones alone, then the lanes side by side, each with
@@ -22,11 +22,11 @@ kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
 CI_FIRST = ci-eco-source
 CI_LANES = function flow revision
 CI_LANE_function = ci-function@crfd ci-function@crfd16 bench-random-start@crfd bench-random-start@crfd16 \
-  ci-function@crfd_eco1 ci-function@crfd16_eco1
+  ci-function@crfd_eco1 ci-function@crfd16_eco1 ci-function@crfd16b_eco2
 CI_LANE_flow = model-test unit \
   ci-flow@crfd ci-layout-checks@crfd ci-equivalence@crfd ci-release-equivalence@crfd ci-early@crfd ci-floorplan@crfd \
   ci-flow@crfd16 ci-layout-checks@crfd16 ci-equivalence@crfd16 ci-early@crfd16 ci-floorplan@crfd16 \
-  ci-eco-equivalence@crfd_eco1 ci-eco-equivalence@crfd16_eco1
+  ci-eco-equivalence@crfd_eco1 ci-eco-equivalence@crfd16_eco1 ci-eco-equivalence@crfd16b_eco2 ci-early-synth@crfd16b_eco2
 CI_LANE_revision = ci-function@crfd16b ci-flow@crfd16b ci-layout-checks@crfd16b ci-equivalence@crfd16b \
   ci-early@crfd16b ci-floorplan@crfd16b
 CI_THREADS_function ?= 5
@@ -73,11 +73,13 @@ endif
 ci-function: $(if $(PATCHED_LEVEL),eco-source)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-function
 
-# the patch set applied to a clean copy
+# both patch sets applied to clean copies, ECO 2's on ECO 1's
 ci-eco-source:
-	rm -rf $(ECO_SOURCE) $(ECO_SOURCE_SUM)
-	$(MAKE) --no-print-directory eco-source
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE_SUM) $(ECO2_SOURCE) $(ECO2_SOURCE_SUM)
+	$(MAKE) --no-print-directory LEVEL=crfd16b_eco2 eco-source
 	test "$$(wc -l < $(ECO_SOURCE)/tests/cases/discard_report.hex)" -eq 2048
+	grep -q reset_flag $(ECO2_SOURCE)/rtl/crfd_ingress.sv
+	! grep -q reset_flag $(ECO_SOURCE)/rtl/crfd_ingress.sv
 
 # synthesis to global placement with the stitched chains, in a folder of its own
 ci-flow:
@@ -86,6 +88,10 @@ ci-flow:
 
 ci-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-early
+
+# a level that CI does not lay out, on its synthesized netlist
+ci-early-synth: synth
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/synth/$(LEVEL).v -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-early
 
 # the spare map of CI's database, whose spares are FIRM, so that legalizing its DEF leaves them in place
 CI_SPARE_MAP = $(CI_BUILD)/placed/spares.csv
@@ -101,7 +107,8 @@ ci-floorplan: $(if $(SPARE_LEVEL),$(CI_SPARE_MAP))
 
 # the project's own checks of the final layout, each with its report in build/LEVEL/checks/final
 OWN_REPORTS = $(LEVEL_BUILD)/checks/final
-OWN_CHECKS = own-clock own-floorplan own-vt own-scan own-four-state $(if $(DISPLACED_RUNS),own-displaced)
+OWN_CHECKS = own-clock own-floorplan own-vt own-scan own-four-state $(if $(DISPLACED_RUNS),own-displaced) \
+  $(if $(DEFAULT_REVISION_RUN),own-default-revision)
 own-checks:
 	@mkdir -p $(OWN_REPORTS)
 	@passed=0; failed=0; \
@@ -125,13 +132,15 @@ own-clock:
 	  --out $(OWN_REPORTS)/clock --threads $(CI_THREADS) > $(OWN_REPORTS)/clock.txt; \
 	  status=$$?; cat $(OWN_REPORTS)/clock.txt; exit $$status
 
-# an ECO level keeps its grade's floorplan, and its placed design is the ECO's final layout
-OWN_FLOORPLAN_DEF = $(if $(ECO_LEVEL),$(GRADE_RESULTS),$(FLOW_RESULTS))/2_floorplan.def
+# an ECO level keeps the floorplan of the layout it starts from, and its placed design is the ECO's final layout
+OWN_FLOORPLAN_DEF = $(if $(ECO_LEVEL),$(BASE_RESULTS),$(FLOW_RESULTS))/2_floorplan.def
 OWN_PLACED_DEF = $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final,3_place).def
 OWN_SYNTH_NETLIST = $(if $(ECO_LEVEL),$(FLOW_BUILD)/synth/$(LEVEL).v,$(FLOW_RESULTS)/1_2_yosys.v)
 # a level with spares checks its final layout once more with the spare items; the utilization window is a
 # target of placement, so that run shows the figure without judging it
 OWN_SPARE_MAP = $(FLOW_RESULTS)/6_final_spares.csv
+# the gate list of an ECO on the spares, which gives the used spares of the map
+SPARE_GATES_crfd16b_eco2 = eco/eco2/spares.txt
 OWN_FLOORPLAN_REPORTS = $(addprefix $(OWN_REPORTS)/floorplan_,2.txt 3.txt $(if $(SPARE_LEVEL),6.txt))
 own-floorplan: $(if $(SPARE_LEVEL),$(OWN_SPARE_MAP))
 	mkdir -p $(OWN_REPORTS)
@@ -141,9 +150,20 @@ own-floorplan: $(if $(SPARE_LEVEL),$(OWN_SPARE_MAP))
 	$(PYTHON) scripts/floorplan_check.py --def $(OWN_PLACED_DEF) --utilization 45 50 --lef $(CHECK_LEFS) \
 	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_3.txt || status=1; \
 	$(if $(SPARE_LEVEL),$(PYTHON) scripts/floorplan_check.py --final --def $(FLOW_RESULTS)/6_final.def \
-	  --spares $(OWN_SPARE_MAP) --lef $(CHECK_LEFS) --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_6.txt \
+	  --spares $(OWN_SPARE_MAP) $(if $(SPARE_GATES_$(LEVEL)),--gates $(SPARE_GATES_$(LEVEL))) --lef $(CHECK_LEFS) \
+	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_6.txt \
 	  || status=1;) \
 	cat $(OWN_FLOORPLAN_REPORTS); exit $$status
+
+# the layers of a metal ECO's GDS that differ from the layout it starts from
+MASKS_REPORTS = $(LEVEL_BUILD)/checks/masks
+.PHONY: masks
+masks:
+	test "$(BASE_LEVEL)" != "$(GRADE)"
+	mkdir -p $(MASKS_REPORTS)
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/mask_compare.py --base $(BASE_RESULTS)/6_final.gds \
+	  --gds $(FLOW_RESULTS)/6_final.gds > $(MASKS_REPORTS)/masks.txt; status=$$?; cat $(MASKS_REPORTS)/masks.txt; \
+	  exit $$status
 
 own-vt:
 	mkdir -p $(OWN_REPORTS)
@@ -203,6 +223,7 @@ bench-random-start:
 DISPLACED_RUNS_crfd_eco1 = +test=random,+seed=2
 DISPLACED_RUNS_crfd16_eco1 = +test=random,+seed=2
 DISPLACED_RUNS_crfd16b = +test=random,+seed=2
+DISPLACED_RUNS_crfd16b_eco2 = +test=random,+seed=2
 DISPLACED_RUNS = $(DISPLACED_RUNS_$(LEVEL))
 DISPLACED_BUILD = $(OWN_REPORTS)/displaced
 DISPLACED_TIMEOUT ?= 600
@@ -228,6 +249,30 @@ own-displaced: $(if $(PATCHED_LEVEL),eco-source)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# a run of the patched RTL and bench with the revision at its default, without the level's CRFD_REVISION: every
+# status beat must report revision 0, as a later base revision built from this RTL does until it sets its own
+DEFAULT_REVISION_RUN_crfd16b_eco2 = +test=status
+DEFAULT_REVISION_RUN = $(DEFAULT_REVISION_RUN_$(LEVEL))
+DEFAULT_REVISION_BUILD = $(OWN_REPORTS)/default_revision
+.PHONY: own-default-revision
+own-default-revision: $(if $(PATCHED_LEVEL),eco-source)
+	@test -n "$(DEFAULT_REVISION_RUN)" || { echo "$(LEVEL) has no revision parameter"; exit 1; }
+	rm -rf $(DEFAULT_REVISION_BUILD)
+	mkdir -p $(DEFAULT_REVISION_BUILD)
+	$(filter-out -DCRFD_REVISION=%,$(subst --x-initial unique,--x-initial fast,$(RANDOM_START_VERILATE))) \
+	  -Mdir $(DEFAULT_REVISION_BUILD)/obj -o tb \
+	  $(RTL_FILES) sim/ICGx2_ASAP7_75t_L.sv sim/fakeram_256x128.sv $(RANDOM_START_BENCH) \
+	  > $(DEFAULT_REVISION_BUILD)/build.log 2>&1 || { tail -20 $(DEFAULT_REVISION_BUILD)/build.log; exit 1; }
+	@log=$(DEFAULT_REVISION_BUILD)/run.log; \
+	timeout $(DISPLACED_TIMEOUT) $(DEFAULT_REVISION_BUILD)/obj/tb $(DEFAULT_REVISION_RUN) \
+	  +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q -E 'BENCH FAIL|Assertion failed' $$log; then \
+	  echo "pass  $(DEFAULT_REVISION_RUN) at the default revision  $$(grep -m1 -o '^run [^,]*: [0-9]* cycles' $$log)"; \
+	else \
+	  echo "FAIL  $(DEFAULT_REVISION_RUN) at the default revision, exit $$status, see $$log"; \
+	  grep -m3 -E 'Assertion failed|%Error|^ERROR|BENCH FAIL' $$log; exit 1; \
+	fi
 
 # workload power of the final layout at TT by group and by unit, with the activity of the sign-off's workload
 # run; the total is held to the sign-off's power_mw of the same layout. POWER_SIGNOFF names the sign-off folder,

@@ -21,6 +21,7 @@ LANE_GROUP = re.compile(r"^spare_lane(\d+)_[01]$")
 SPARE_KINDS = (("lane", LANE_GROUP), ("store", re.compile(r"^spare_store$")),
                ("slot", re.compile(r"^spare_slot\d+_(?:\d+_[01]|centre)$")), ("grid", re.compile(r"^spare_\d+_\d+$")))
 SPARE_MAP_COLUMNS = ["instance", "master", "group", "x_um", "y_um", "orient", "status", "dont_touch"]
+SPARE_MAP_ECO = "eco"
 DATABASE_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS",
                     "MXR90": "FW"}
 LANE_CELL = re.compile(r"^u_crfd\.g_lane\[(\d+)\]\.")
@@ -135,13 +136,16 @@ def spare_kind(group):
 def read_spare_map(path):
     with open(path, newline="") as stream:
         rows = list(csv.reader(stream))
-    if not rows or rows[0] != SPARE_MAP_COLUMNS:
-        raise ReadError(f"{path}: the header is not {','.join(SPARE_MAP_COLUMNS)}")
+    if not rows or rows[0] not in (SPARE_MAP_COLUMNS, SPARE_MAP_COLUMNS + [SPARE_MAP_ECO]):
+        raise ReadError(f"{path}: the header is not {','.join(SPARE_MAP_COLUMNS)}, with or without "
+                        f",{SPARE_MAP_ECO}")
+    width = len(rows[0])
     entries = {}
     for number, row in enumerate(rows[1:], start=2):
-        if len(row) != len(SPARE_MAP_COLUMNS) or row[7] not in ("0", "1"):
+        if len(row) != width or row[7] not in ("0", "1"):
             raise ReadError(f"{path} line {number}: cannot read '{','.join(row)[:60]}'")
-        name, master, group, x, y, orient, status, dont_touch = row
+        name, master, group, x, y, orient, status, dont_touch = row[:8]
+        eco = row[8] if width > 8 else ""
         if name in entries:
             raise ReadError(f"{path} line {number}: {name} a second time")
         try:
@@ -150,10 +154,36 @@ def read_spare_map(path):
             raise ReadError(f"{path} line {number}: place {x}, {y} is not a number") from None
         entries[name] = {"master": master, "group": group, "place": place,
                          "orient": DATABASE_ORIENTS.get(orient, orient), "status": status,
-                         "dont_touch": dont_touch == "1"}
+                         "dont_touch": dont_touch == "1", "eco": eco}
     if not entries:
         raise ReadError(f"{path}: no spare cells")
     return entries
+
+
+def read_gate_list(path):
+    """Spare and cut lines of an ECO's gate list, each as {instance: {pin: net}}."""
+    lines = {"spare": {}, "cut": {}}
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            kind, assignments = words[0], words[2:]
+            pins = dict(assignment.split("=", 1) for assignment in assignments if "=" in assignment)
+            if kind not in lines or len(words) < 3 or len(pins) != len(assignments) \
+                    or not all(pin and net for pin, net in pins.items()):
+                raise ReadError(f"{path} line {number}: cannot read '{line.strip()[:60]}'")
+            instance = words[1]
+            if kind == "spare" and instance in lines["spare"]:
+                raise ReadError(f"{path} line {number}: spare {instance} a second time")
+            taken = lines[kind].setdefault(instance, {})
+            if set(taken) & set(pins):
+                raise ReadError(f"{path} line {number}: {instance} {shown(sorted(set(taken) & set(pins)))} "
+                                "a second time")
+            taken.update(pins)
+    if not lines["spare"]:
+        raise ReadError(f"{path}: no spare line")
+    return lines
 
 
 def cell_centre(component, macro):
@@ -385,8 +415,7 @@ def lane_shares(report, design, lef, groups, lanes, limit, lowest_share):
                    f"at least {lowest_share:g}", shares[lowest] >= lowest_share)
 
 
-def spare_connections(report, lef, netlist, groups):
-    pin_net = netlist.pin_nets()
+def spare_connections(report, lef, netlist, pin_net, groups, used):
     group_of = {name: group for group, members in groups.items() for name, _ in members.values()}
     enable_nets = driven_nets(netlist, lef, pin_net, "scan_en")
     known = {}
@@ -413,6 +442,8 @@ def spare_connections(report, lef, netlist, groups):
                 if pin.use in ("POWER", "GROUND"):
                     continue
                 net = pin_net.get((name, pin.name))
+                if pin.name in used.get(name, {}) and pin.name not in ("SE", "CLK"):
+                    continue
                 if stem == "sdfh" and pin.name == "SE":
                     flops += 1
                     if 0 not in enable_nets.get(net, ()):
@@ -444,12 +475,7 @@ def spare_connections(report, lef, netlist, groups):
                "clk through buffers and inverters", flops > 0 and not clock_faults)
 
 
-def spare_map_items(report, path, spares, groups):
-    try:
-        entries = read_spare_map(path)
-    except (OSError, ReadError) as error:
-        report.add("spare map", f"cannot read: {error}", "every spare of the DEF", False)
-        return
+def spare_map_items(report, entries, spares, groups, used):
     group_of = {name: group for group, members in groups.items() for name, _ in members.values()}
     absent = sorted(set(spares) - set(entries))
     extra = sorted(set(entries) - set(spares))
@@ -464,12 +490,16 @@ def spare_map_items(report, path, spares, groups):
 
     listed = [name for name in sorted(spares) if name in entries]
     flops = [name for name in listed if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "sdfh"]
-    gates = [name for name in listed if name not in flops]
+    gates = [name for name in listed if name not in flops and name not in used]
+    taken = [name for name in listed if name not in flops and name in used]
     loose = [name for name in gates if not entries[name]["dont_touch"]]
     report.add("spare gates dont_touch (map)", f"{len(gates) - len(loose)} of {len(gates)}"
                + (f", not: {shown(loose, 2)}" if loose else "")
-               + f"; flops {sum(entries[name]['dont_touch'] for name in flops)} of {len(flops)}",
-               "every gate, flops either", bool(gates) and not loose)
+               + f"; flops {sum(entries[name]['dont_touch'] for name in flops)} of {len(flops)}"
+               + (f"; used gates {sum(entries[name]['dont_touch'] for name in taken)} of {len(taken)}"
+                  if taken else ""),
+               "every unused gate, flops and used gates either" if taken else "every gate, flops either",
+               bool(gates) and not loose)
 
     statuses = {}
     for name in listed:
@@ -505,13 +535,79 @@ def spare_chain_items(report, groups, chains):
                "all", bool(spare_flops) and not off)
 
 
+def used_spare_items(report, lef, design, pin_net, entries, spares, gates):
+    """The used spares of the map against the gate list, and the list's pins on their nets."""
+    marked = {name: entry["eco"] for name, entry in (entries or {}).items() if entry["eco"]}
+    ecos = " ".join(sorted(set(marked.values())))
+    if gates is None:
+        if marked:
+            report.add("used spares, map to gate list", f"{len(marked)} marked ({ecos}), no gate list (--gates)",
+                       "a gate list for every marked spare", False)
+        return
+    if entries is None:
+        report.add("used spares, map to gate list", "no spare map", "marked spares on the list's spare lines", False)
+    else:
+        listed = set(gates["spare"])
+        problems = [f"{text}: {shown(sorted(names), 2)}" for text, names in (
+            ("not a spare of the DEF", listed - set(spares)),
+            ("not marked", (listed & set(spares)) - set(marked)),
+            ("on no spare line", set(marked) - listed)) if names]
+        report.add("used spares, map to gate list", f"{len(marked)} marked ({ecos or 'none'}), "
+                   f"{len(listed)} spare lines" + (f"; {'; '.join(problems)}" if problems else ""),
+                   "marked spares on the list's spare lines", not problems)
+
+    for kind, item in (("spare", "used spare pins on the listed nets"), ("cut", "cut pins on the listed nets")):
+        faults = []
+        count = 0
+        for instance, pins in sorted(gates[kind].items()):
+            component = design.components.get(instance)
+            if component is None or (kind == "spare" and instance not in spares):
+                faults.append(f"{instance} is no {'spare' if kind == 'spare' else 'cell'} of the DEF")
+                continue
+            macro = lef.macros.get(component.master)
+            for pin, net in sorted(pins.items()):
+                count += 1
+                found = pin_net.get((instance, pin))
+                if macro is not None and pin not in macro.pins:
+                    faults.append(f"{instance} has no pin {pin}")
+                elif found != net:
+                    faults.append(f"{instance} {pin} on {found or 'no net'}, list {net}")
+        report.add(item, f"{count - len(faults)} of {count} pins of {len(gates[kind])} cells"
+                   + (f", off: {shown(faults, 2)}" if faults else ""), "the list's net on every pin",
+                   (count > 0 and not faults) if kind == "spare" else not faults)
+
+
 def spare_items(report, design, lef, args, netlist, chains):
     spares = {name: component for name, component in design.components.items() if name.startswith("spare_")}
     groups = spare_groups(report, spares, args.spare_lanes)
     spare_reach(report, design, lef, spares, args.spare_reach)
+    gates = None
+    if args.gates:
+        try:
+            gates = read_gate_list(args.gates)
+        except (OSError, ReadError) as error:
+            report.add("gate list", f"cannot read: {error}", "spare and cut lines", False)
+            gates = {"spare": {}, "cut": {}}
+    used = {name: pins for name, pins in (gates or {}).get("spare", {}).items() if name in spares}
+    if gates is not None:
+        masters = {}
+        for name in used:
+            master = spares[name].master.removesuffix(SPARE_FLAVOUR)
+            masters[master] = masters.get(master, 0) + 1
+        report.add("spares taken by the gate list", f"{len(used)} of {len(spares)}"
+                   + (": " + ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
+                      if masters else ""), "", None)
     lane_shares(report, design, lef, groups, args.spare_lanes, args.spare_reach, args.lane_share)
-    spare_connections(report, lef, netlist, groups)
-    spare_map_items(report, args.spares, spares, groups)
+    pin_net = netlist.pin_nets()
+    spare_connections(report, lef, netlist, pin_net, groups, used)
+    try:
+        entries = read_spare_map(args.spares)
+    except (OSError, ReadError) as error:
+        report.add("spare map", f"cannot read: {error}", "every spare of the DEF", False)
+        entries = None
+    if entries is not None:
+        spare_map_items(report, entries, spares, groups, used)
+    used_spare_items(report, lef, design, pin_net, entries, spares, gates)
     spare_chain_items(report, groups, chains)
 
 
@@ -537,6 +633,8 @@ def main():
                         help="a final layout: the core utilization is shown but not judged")
     parser.add_argument("--spares", metavar="MAP", help="spare map of the database (flow/spare_map.tcl), which adds "
                         "the spare items")
+    parser.add_argument("--gates", metavar="LIST", help="gate list of an ECO on the spares, whose spare lines "
+                        "give the used spares of the map and the nets of their pins")
     parser.add_argument("--spare-lanes", type=int, default=16, help="lanes, each with a spare group of its own")
     parser.add_argument("--spare-reach", type=float, default=30.0,
                         help="Manhattan distance from a cell to a spare, centre to centre, um")
@@ -548,6 +646,8 @@ def main():
         args.chains = 0
     if args.spares and args.chains == 0:
         parser.error("--spares needs a placed DEF with its scan chains")
+    if args.gates and not args.spares:
+        parser.error("--gates needs --spares")
     report = Report()
     try:
         lef = read_lefs(args.lef)

@@ -40,7 +40,9 @@ def main():
         if row["instance"] not in design.components:
             print(f"{row['instance']} of the map is not in the DEF")
             return 1
-        groups[row["group"]].append((row["master"].split("_")[0], float(row["x_um"]), float(row["y_um"])))
+        # a spare that an ECO has taken is no longer free
+        taken = bool(row.get("eco"))
+        groups[row["group"]].append((row["master"].split("_")[0], float(row["x_um"]), float(row["y_um"]), taken))
 
     clock_nets, _ = clock_tree(design, lef, args.clock)
     label = label_cells(design, lef, clock_nets)
@@ -52,7 +54,7 @@ def main():
             continue
         places.append((component.x, component.y, names[unit]))
 
-    table = defaultdict(lambda: [0, 0, 0])
+    table = defaultdict(lambda: [0, 0, 0, 0])
     print(f"{'group':24} {'x':>7} {'y':>7}  unit (a grid group: of the cells within {args.radius:g} um)")
     for group, cells in sorted(groups.items()):
         x = sum(cell[1] for cell in cells) / len(cells)
@@ -66,16 +68,17 @@ def main():
         print(f"{group:24} {x:7.1f} {y:7.1f}  {unit}")
         entry = table[unit]
         entry[0] += 1
-        entry[1] += sum(1 for cell in cells if cell[0] == "SDFHx1")
-        entry[2] += sum(1 for cell in cells if cell[0] in GATES)
+        entry[1] += sum(1 for cell in cells if cell[0] == "SDFHx1" and not cell[3])
+        entry[2] += sum(1 for cell in cells if cell[0] in GATES and not cell[3])
+        entry[3] += sum(1 for cell in cells if cell[3])
 
     print()
-    print(f"{'unit':16} {'groups':>6} {'flops':>6} {'gates':>6}")
+    print(f"{'unit':16} {'groups':>6} {'flops':>6} {'gates':>6} {'taken':>6}  (flops and gates free)")
     for unit in names + ["none"]:
         if unit in table:
-            print(f"{unit:16} {table[unit][0]:6d} {table[unit][1]:6d} {table[unit][2]:6d}")
+            print(f"{unit:16} {table[unit][0]:6d} {table[unit][1]:6d} {table[unit][2]:6d} {table[unit][3]:6d}")
     print(f"{'total':16} {len(groups):6d} {sum(entry[1] for entry in table.values()):6d} "
-          f"{sum(entry[2] for entry in table.values()):6d}")
+          f"{sum(entry[2] for entry in table.values()):6d} {sum(entry[3] for entry in table.values()):6d}")
     return 0
 
 

@@ -27,6 +27,11 @@ SPARE_MIX = (("tielo", "TIELOx1", 1, 0.162, ()), ("sdfh", "SDFHx1", 1, 1.350, ("
              ("inv", "INVx1", 2, 0.162, ("A",)), ("buf", "BUFx2", 1, 0.270, ("A",)))
 SPARE_WIDTH = sum(count * width for _, _, count, width, _ in SPARE_MIX)
 LANES = 16
+# an ECO on the spare group of the column store, as a gate list in the form of eco/eco2/spares.txt
+ECO_GATES = (("spare", "spare_store_nand2_1", (("A", "scan_net_3_2"), ("B", "scan_net_3_2"), ("Y", "eco_request_n"))),
+             ("spare", "spare_store_inv_0", (("A", "eco_request_n"), ("Y", "eco_flag"))),
+             ("spare", "spare_store_sdfh_0", (("D", "eco_flag"),)),
+             ("cut", "u_chain4.bit2", (("D", "eco_flag"),)))
 
 
 def um(value):
@@ -57,6 +62,8 @@ class Layout:
         self.extra_cells = []
         self.map_changes = []
         self.spare_map = True
+        self.map_eco = None
+        self.gates = None
         self.arguments = []
         self.build()
 
@@ -252,9 +259,16 @@ class Layout:
 
     def map_rows(self):
         rows = [["instance", "master", "group", "x_um", "y_um", "orient", "status", "dont_touch"]]
+        # the ECO lifts dont_touch from the gates that it takes
+        used = {instance for kind, instance, _ in ECO_GATES if kind == "spare" and self.map_eco is not None}
         for cell in sorted(self.spare_cells, key=lambda cell: cell["name"]):
             rows.append([cell["name"], cell["master"], cell["group"], f"{cell['x']:.3f}", f"{cell['y']:.3f}",
-                         {"N": "R0", "FS": "MX"}[cell["orient"]], "LOCKED", "0" if cell["stem"] == "sdfh" else "1"])
+                         {"N": "R0", "FS": "MX"}[cell["orient"]], "LOCKED",
+                         "0" if cell["stem"] == "sdfh" or cell["name"] in used else "1"])
+        if self.map_eco is not None:
+            rows[0].append("eco")
+            for row in rows[1:]:
+                row.append(self.map_eco.get(row[0], ""))
         for change in self.map_changes:
             rows = change(rows)
         return rows
@@ -306,6 +320,11 @@ class Layout:
         lines.append("END DESIGN")
         with open(path, "w") as stream:
             stream.write("\n".join(lines) + "\n")
+
+    def write_gates(self, path):
+        with open(path, "w") as stream:
+            for kind, instance, pins in self.gates:
+                stream.write(f"{kind} {instance} " + " ".join(f"{pin}={net}" for pin, net in pins) + "\n")
 
     def write_config(self, path):
         with open(path, "w") as stream:
@@ -448,6 +467,28 @@ def spare_variants():
     layout.spare_chain = 0
     layout.stitch()
 
+    # an ECO on the spares, with its gate list and the used spares marked in the map
+    def used_spares(name, expected, gates=ECO_GATES, applied=ECO_GATES):
+        layout = case(name, expected)
+        move(layout, "u_chain4.bit2", "D", "scan_net_4_2")
+        for _, instance, pins in applied:
+            for pin, net in pins:
+                move(layout, instance, pin, net)
+        layout.gates = gates
+        layout.map_eco = {instance: "eco2" for kind, instance, _ in ECO_GATES if kind == "spare"}
+        return layout
+
+    used_spares("spare_used_good", None)
+    layout = used_spares("spare_used_wrong_net", "used spare pins on the listed nets")
+    move(layout, "spare_store_nand2_1", "B", "scan_net_3_3")
+    del used_spares("spare_used_unmarked", "used spares, map to gate list").map_eco["spare_store_inv_0"]
+    used_spares("spare_used_unnamed", "used spares, map to gate list").map_eco["spare_store_xor2_0"] = "eco2"
+    used_spares("spare_cut_old_net", "cut pins on the listed nets", applied=ECO_GATES[:3])
+    edit_map(used_spares("spare_map_eco_header", "spare map"), lambda rows: [rows[0][:8] + ["eco_name"]] + rows[1:])
+    used_spares("spare_used_no_gates", "used spares, map to gate list").gates = None
+    used_spares("spare_gates_bad_line", "gate list",
+                gates=ECO_GATES + (("spare", "spare_store_buf_0", (("A", ""),)),))
+
     # the final layout's run, which shows the utilization without judging it
     layout = case("final_utilization", None)
     layout.arguments = ["--final"]
@@ -482,6 +523,10 @@ def main():
             if layout.spare_map:
                 layout.write_map(map_path)
             options += ["--spares", map_path]
+        if layout.gates is not None:
+            gates_path = os.path.join(args.out, f"{name}_gates.txt")
+            layout.write_gates(gates_path)
+            options += ["--gates", gates_path]
         command = [sys.executable, args.check, "--def", def_path, "--config", config_path, "--lef", *args.lef,
                    *options]
         result = subprocess.run(command, capture_output=True, text=True)
