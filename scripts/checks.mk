@@ -267,8 +267,9 @@ own-default-revision: $(if $(PATCHED_LEVEL),eco-source)
 	@log=$(DEFAULT_REVISION_BUILD)/run.log; \
 	timeout $(DISPLACED_TIMEOUT) $(DEFAULT_REVISION_BUILD)/obj/tb $(DEFAULT_REVISION_RUN) \
 	  +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q -E 'BENCH FAIL|Assertion failed' $$log; then \
-	  echo "pass  $(DEFAULT_REVISION_RUN) at the default revision  $$(grep -m1 -o '^run [^,]*: [0-9]* cycles' $$log)"; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q -E 'BENCH FAIL|Assertion failed' $$log \
+	    && grep -q 'status beats with \[53:48\] checked at revision 0' $$log; then \
+	  echo "pass  $(DEFAULT_REVISION_RUN) at the default revision  $$(grep -m1 -o '^status fields: [0-9]* status beats[^,]*' $$log)"; \
 	else \
 	  echo "FAIL  $(DEFAULT_REVISION_RUN) at the default revision, exit $$status, see $$log"; \
 	  grep -m3 -E 'Assertion failed|%Error|^ERROR|BENCH FAIL' $$log; exit 1; \
