@@ -238,3 +238,37 @@ S5        low       Three layouts under one name. Release 1.1, ECO 1 and        
                     revision B can be applied to other base layers, with
                     every view check passing.
 ========  ========  ==========================================================  ==========================================================  ==========================================
+
+ECO 2 on revision B
+-------------------
+
+The rows below were raised against the plan of ECO 2, the reset flag and metal revision in the status beat, made in metal alone on the layout of ``crfd16b``. The specification describes it under "ECO 2 on revision B: reset flag and metal revision".
+
+========  ========  ==========================================================  ==========================================================  ==========================================
+id        severity  failing case                                                fix                                                         covered by
+========  ========  ==========================================================  ==========================================================  ==========================================
+M1        high      The gate list changes the wrong registers. Synthesis keeps  The change lands at the D pins of ``status_beat[48]`` and   the sign-off's equivalence at
+                    every register, so ``crfd16b`` holds                        ``[50]``, with a spare flop as the flag, from the group     ``crfd16b_eco2``, and the patched
+                    ``u_ingress.status_beat[53:48]``, each cleared by a NOR     nearest those registers. The east port registers are left   testbench's check of bit 48 after every
+                    gate. A list that rewires the east port registers fails     alone.                                                      reset
+                    equivalence on four registers, and the flag, cleared when
+                    the request is decoded, reads 0 by the time the chain
+                    takes the beat.
+M2        high      A patch in ``eco/`` also changes the base. ECO 1's step     ECO 2's patches stand in ``eco/eco2/``, applied to a        the release run, in which every level of
+                    applies every ``eco/*.patch`` to the copy from which        second copy made from ECO 1's.                              release 1.3 rebuilds its final DEF byte
+                    ``crfd_eco1``, ``crfd16_eco1`` and ``crfd16b`` are built,                                                               for byte
+                    so a fourth patch there rebuilds ``crfd16b`` with the new
+                    fields and the metal ECO is compared with a layout that is
+                    not the released base.
+M3        medium    The spare checks fail once a spare is used. The floorplan   The map marks each used spare with its ECO, and the check   the floorplan check at ``crfd16b_eco2``,
+                    check requires every spare input and flop D on its tie net  holds used spares to the gate list's connections and the    with a used spare on a wrong net as its
+                    and every output open, and the map reader takes exactly     rest to the tie items.                                      bad input
+                    eight columns.
+M4        low       The bound on rerouted nets has no room for the router. At   The bound is the list's nets, tie and cut nets included,    the sign-off goal on ``nets_rerouted``
+                    ``crfd16_eco1`` the patch and repair changed at most 261    plus 29 for the router's rip-up, measured at ECO 1.
+                    nets, and the sign-off counted 290.
+M5        low       A revision fixed in the RTL. A later base revision built    The revision is a parameter of the top, 0 by default and 1  the patched testbench's check of bits
+                    from the patched RTL would report metal revision 1, as the  in ``crfd16b_eco2``'s design description.                   ``[53:50]`` at ``crfd16b_eco2``, and
+                    layout of ECO 2 does.                                                                                                   ``make own-default-revision``, which must
+                                                                                                                                            report 0
+========  ========  ==========================================================  ==========================================================  ==========================================

@@ -100,6 +100,35 @@ total           101,390  75.80   100.0
 
 The total is 0.76 mW (1.0%) above the sign-off's 75.05 mW for the same layout, because the layout's own SPEF carries more wire capacitance than the sign-off's extraction, and ``make power-breakdown`` fails when the two lie more than 2% apart. The clock network takes 1.9 mW more than at ``crfd16_eco1`` (7.21 mW there by the same target), for the revision's tree of 1,326 SLVT buffers against 1,070 cells of the ECO level's LVT tree.
 
+ECO 2 on revision B
+-------------------
+
+ECO 2 (level ``crfd16b_eco2``) is revision B with a reset flag and the metal revision in the status beat, made in metal alone on revision B's base layers (``doc/spec.rst``, "ECO 2 on revision B: reset flag and metal revision"). Firmware reads bits ``[53:48]`` of each status beat as follows.
+
+================  ===============  ========  ========================================================
+level             ``[53:50]``      ``[49]``  ``[48]``
+================  ===============  ========  ========================================================
+``crfd``          0                0         0
+``crfd16``        0                0         0
+``crfd_eco1``     0                0         0
+``crfd16_eco1``   0                0         0
+``crfd16b``       0                0         0
+``crfd16b_eco2``  1 (revision B1)  0         1 in the first status beat after a reset of the instance
+================  ===============  ========  ========================================================
+
+A status beat with bit 48 set tells the firmware that the instance was reset since its previous status beat, so that chunks in flight and a status beat waiting in the instance were lost. The first status beat after the chip's own reset reports 1 as well. Revision 0 does not tell the five earlier levels apart. Their discard reports (``[23:18]`` and ``[47:42]``, zero at ``crfd`` and ``crfd16``) and the chip's own records do.
+
+================================  ==========================================  ==============================================
+view                              replaced                                    release 1.4, ECO 2
+================================  ==========================================  ==============================================
+``crfd16`` GDS, LEF, netlist,     ``build/crfd16b/views/crfd16.*``            ``make LEVEL=crfd16b_eco2 views``,
+SPEF, SDC, Liberty SS TT FF       (revision B, release 1.3)                   ``build/crfd16b_eco2/views/crfd16.*``
+spare map                         ``build/crfd16b/views/crfd16_spares.csv``   ``build/crfd16b_eco2/views/crfd16_spares.csv``,
+                                                                              with the used spares marked in column ``eco``
+================================  ==========================================  ==============================================
+
+Every view of ECO 2 carries the stamp ``crfd16 revision B1`` in the places that revision B's views carry theirs, and ``make LEVEL=crfd16b_eco2 check-views-revision`` reads them. Its abstract is equal in size and all pins to revision B's (``check-lef-same``), and its views load alone and with those of ``crfd_eco1`` (``check-views-joint``). The base layers are revision B's: ``make LEVEL=crfd16b_eco2 masks`` compares the two GDS files layer by layer and finds every cell, fill included, in its place and the masks M2 to M7 and V1 to V6 changed, all within the box from (276.5, 40.2) to (332.6, 66.8) um. M1 keeps its shapes, because the new vias between M1 and M2 land on the cells' own M1 pins. A chip that carries revision B's base layers takes ECO 2 as a new set of these twelve masks.
+
 Placement and abutment
 ----------------------
 

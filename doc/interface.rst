@@ -1,7 +1,7 @@
 crfd interface
 ==============
 
-This is what an instance of ``crfd`` or of its 16-lane grade ``crfd16`` shows at its ports. Both grades have the same ports, formats, credit rule and reset, and differ only in how fast they take score beats and send results. Levels ``crfd_eco1`` and ``crfd16_eco1``, the two grades with ECO 1, differ from them at the ports only in bits ``[23:18]`` of each slot's status, which report the slot's discarded score beats. Level ``crfd16b``, revision B of ``crfd16``, has the RTL of ``crfd16_eco1``, and its ports behave exactly as that level's, discard reports included. A testbench can be written from it and from the arithmetic in the specification (``doc/spec.rst``). Every port is synchronous to the rising edge of ``clk``. Edges are counted as E\ :sub:`k`, and cycle *k* is the time between E\ :sub:`k` and E\ :sub:`k+1`. A value "sampled at E\ :sub:`k`" is the value held during cycle *k-1*.
+This is what an instance of ``crfd`` or of its 16-lane grade ``crfd16`` shows at its ports. Both grades have the same ports, formats, credit rule and reset, and differ only in how fast they take score beats and send results. Levels ``crfd_eco1`` and ``crfd16_eco1``, the two grades with ECO 1, differ from them at the ports only in bits ``[23:18]`` of each slot's status, which report the slot's discarded score beats. Level ``crfd16b``, revision B of ``crfd16``, has the RTL of ``crfd16_eco1``, and its ports behave exactly as that level's, discard reports included. Level ``crfd16b_eco2``, ECO 2 on revision B, behaves as ``crfd16b`` but for bits ``[53:48]`` of the status beat, which report its metal revision and a reset flag. A testbench can be written from it and from the arithmetic in the specification (``doc/spec.rst``). Every port is synchronous to the rising edge of ``clk``. Edges are counted as E\ :sub:`k`, and cycle *k* is the time between E\ :sub:`k` and E\ :sub:`k+1`. A value "sampled at E\ :sub:`k`" is the value held during cycle *k-1*.
 
 Ports
 -----
@@ -128,7 +128,9 @@ bits          field       meaning
 ``[63:62]``   kind        ``10``
 ``[61:55]``   stream      stream field of the configuration beat that asked
 ``[54]``      slot        ``score_tid`` of that beat
-``[53:48]``   zero
+``[53:50]``   revision    metal revision of the layout, see below
+``[49]``      zero
+``[48]``      reset       a reset took effect since the previous status beat was built, see below
 ``[47:24]``   slot 1      slot 1 status, laid out as slot 0
 ``[23:0]``    slot 0      see below
 ============  ==========  ==========================================================
@@ -149,6 +151,21 @@ bits          field           meaning
 ============  ==============  ===========================================================
 
 The status beat's error flags are those raised by every beat taken before the configuration beat that asked, and not reported yet. The flags are cleared as they are copied, so an error is reported at most once. A status beat that waits in the instance when it is reset, or that is in the merge buffer of an instance downstream when that instance is reset alone, is lost, and its flags with it. At ``crfd_eco1``, ``crfd16_eco1`` and ``crfd16b`` the discard report follows the same rule and is lost with the beat. Phase is the slot ingress's pass, with P1 to P3 while the slot is open. Phase, tracing, emitting and chunks are sampled in the cycle the request is decoded, and are exact only while the slot's traffic is quiet. While one status beat waits to be sent, a later request is not decoded. It waits in the block's two-entry input queue, and once that queue is full ``score_tready`` stays 0 until the waiting status beat has been sent. Every request gets its own status beat, in the order asked.
+
+Bits ``[53:48]`` hold at every level:
+
+================  ==============  ===============  ================================================
+level             ``[53:50]``     ``[49]``         ``[48]``
+================  ==============  ===============  ================================================
+``crfd``          0               0                0
+``crfd16``        0               0                0
+``crfd_eco1``     0               0                0
+``crfd16_eco1``   0               0                0
+``crfd16b``       0               0                0
+``crfd16b_eco2``  1               0                the reset flag
+================  ==============  ===============  ================================================
+
+At ``crfd16b_eco2`` the reset flag is set in every cycle of the internal reset (cycles *a* to *b-1*, see "Reset") and cleared under the rule of the error flags: the status beat of the first request decoded after the reset reports 1 and clears the flag, and the next status beat reports 0 unless another reset came between. This holds also for a request taken at E\ :sub:`b+2`, the first edge at which the block takes a beat again. A status beat that waits in the instance when it is reset is lost, and the next status beat reports 1, which tells the sink of the loss. A status beat lost in the merge buffer of a downstream instance that is reset alone is not reported by this instance, and the downstream instance's own next status beat reports its reset. The flag is unknown until the first reset. Result beats are the same at every level.
 
 Order of beats
 ~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ crfd specification
 
 crfd decodes a 64-state CRF over read chunks of up to 128 timesteps, for a nanopore basecaller. It takes transition scores from a neural-network score engine over a 640-bit AXI4-Stream link, runs the forward, backward and Viterbi recursions, and sends a move, a base and an 8-bit quality for every timestep on a 64-bit result chain. It is hardened as one ASAP7 macro at 1.0 GHz with eight ``fakeram_256x128`` banks, and the chip places eight instances of one grade side by side, each behind its own score engine and joined to its neighbours by the chain.
 
-The block comes in two speed grades, which differ in the number of lanes and in the outline. Level ``crfd`` (8 lanes) is release 1.0, and level ``crfd16`` (16 lanes) is described under "Speed grade crfd16". Both grades give the same result bits for each chunk. Levels ``crfd_eco1`` and ``crfd16_eco1`` are the two grades with a count of discarded score beats in the status beat (see "ECO 1: discarded-beat count").
+The block comes in two speed grades, which differ in the number of lanes and in the outline. Level ``crfd`` (8 lanes) is release 1.0, and level ``crfd16`` (16 lanes) is described under "Speed grade crfd16". Both grades give the same result bits for each chunk. Levels ``crfd_eco1`` and ``crfd16_eco1`` are the two grades with a count of discarded score beats in the status beat (see "ECO 1: discarded-beat count"). Level ``crfd16b`` is the 16-lane grade laid out anew with spare cells (see "Revision B of crfd16"), and level ``crfd16b_eco2`` adds a reset flag and the metal revision to its status beat in metal alone (see "ECO 2 on revision B: reset flag and metal revision").
 
 The ports, beat formats, errors and reset are given in ``doc/interface.rst``. The Python model in ``model/`` is the reference for every bit of the chain output and follows this document.
 
@@ -568,6 +568,8 @@ total                       99      1,089 cells (1.07% of the cells) and 121.2 u
                                     area), run 39
 ==========================  ======  =====================================================================
 
+The project's floorplan check holds the placed and the final layout to this plan: the group count and mix, every logic cell within 30 um (Manhattan) of a spare of each master, and in each lane at least 50% of the lane's registers within 30 um of one of the lane's own groups. The flow aims higher, with a second group wherever the first reaches fewer than 75% in the first placement, but the main placement and repair then spread a lane's registers round groups that stay where they were made. The final layout of run 39 reaches 69.9% in its lowest lane (lane 14). The bar of 50% holds the lane groups to their purpose, a fix in a lane's adders with a spare of that lane for most of its registers, and leaves room for that spread. A register outside its lane's reach still has the grid's spares within 30 um.
+
 The instances are named ``<group>_<cell>_<index>``, with the cell as ``tielo``, ``sdfh``, ``ao22``, ``xor2``, ``nand2``, ``nor2``, ``inv`` or ``buf`` and the index from 0. The groups are ``spare_lane<N>_<part>`` (part 0, and 1 for a second group), ``spare_store``, ``spare_slot<A>_<B>_<part>`` between banks *A* and *B* (part 0 the lower), ``spare_slot<N>_centre`` beside bank *N*, and ``spare_<row>_<column>`` on the grid, counted from the southwest. An ECO script finds a group by unit or by place. The flow writes the spare map, every spare with its master, group, place, orientation, status and dont_touch, beside the final layout (``6_final_spares.csv``), and it goes with the views.
 
 Insertion and ties
@@ -595,12 +597,13 @@ ingress         11      an 11-bit counter (11 flops, 11 XOR2, and the carry from
 posterior       17      17 flops and 153 gates, such as a 17-bit register with enable
 bank registers  21      a register with enable and a 2:1 multiplexer at the pins of each bank,
                         from the groups of its slot
-chain           12      a 12-bit register or counter
+chain           12      an 11-bit register or counter since ECO 2, which took eight cells of
+                        ``spare_2_11`` (12 bits at ``crfd16b``)
 traceback       3       a 3-bit register (one group each round the traceback, the emission unit
                         and the sequencer)
 ==============  ======  ==========================================================================
 
-Two grid groups stand where no labelled cell lies within 15 um (``spare_0_1`` and ``spare_0_11``, below the ingress band's ends).
+After ECO 2 the spare map of ``crfd16b_eco2`` marks the eight cells that it took, and ``scripts/spare_units.py`` counts only the free cells of each unit: 98 flops and 884 gates in all, the chain's groups with 11 flops and 101 gates. Two grid groups stand where no labelled cell lies within 15 um (``spare_0_1`` and ``spare_0_11``, below the ingress band's ends).
 
 A change in the recurrence loop must fit the slack of the stage it lands in. The worst setup slack of each loop stage at SS, on the final layout of run 39 with its own extraction (``make paths STAGE=6_final PATHS_SPEF=6_final.spef``), is:
 
@@ -622,6 +625,71 @@ Layout of revision B
 ~~~~~~~~~~~~~~~~~~~~
 
 The revision is closed with the scripts of ``crfd16`` to the same limits and own targets. Three settings differ. The spare groups go in as above. The tree is built from the same buffer sizes in SLVT (``BUFx4`` to ``BUFx24``, with a ``BUFx24`` root), because the tree builder gives this placement three more levels than that of ``crfd16``, and with LVT buffers the port registers stood at 347 to 362 ps at SS. The spare flops are linked among themselves. ``runs/018-crfd16b.rst`` records the runs.
+
+ECO 2 on revision B: reset flag and metal revision
+--------------------------------------------------
+
+ECO 2 reports in every status beat whether the instance was reset since the previous status beat, and which metal revision of the layout it is. The chip's firmware needs both: a reset of one instance alone loses its chunks in flight and a waiting status beat without a trace, and three layouts named ``crfd16`` share one footprint. Level ``crfd16b_eco2`` is ECO 2 on the released layout of ``crfd16b``, made in metal alone with the layout's spare cells. Its top module and view names are ``crfd16``, and its pins, port budgets, result beats, credits, throughput and discard reports are those of ``crfd16b``. Every earlier level holds bits ``[53:48]`` of the status beat at 0 and stays as released.
+
+Status fields
+~~~~~~~~~~~~~
+
+===========  ========  =========================================================================
+bits         field     meaning
+===========  ========  =========================================================================
+``[53:50]``  revision  the metal revision of the layout: 1 at ``crfd16b_eco2``, 0 at every
+                       earlier level
+``[49]``     zero      0
+``[48]``     reset     a reset of the instance took effect after the previous status beat was
+                       built
+===========  ========  =========================================================================
+
+The reset flag is a register of the ingress, set in every cycle of the internal reset and cleared under the rule of the error flags: the cycle in which a status request is decoded copies the flag into bit 48 of the status beat and clears it, and a reset in the same cycle wins. The first status beat whose request is taken after a reset therefore reports 1, also for a request taken in the first cycle in which the block takes beats again, and the next one reports 0 unless another reset came between. The flag powers up unknown, and the reset that the chip applies at power-up sets it. A status beat that waits in the instance when it is reset is lost as before, and the flag of the next status beat tells the sink that a reset came. A status beat lost in the merge buffer of a downstream instance that is reset alone is reported by that instance's own next status beat, as a reset of that instance. Result beats do not change.
+
+The revision is the parameter ``REVISION`` of the top module, 0 by default. ``designs/crfd16b_eco2.json`` sets it to 1 through the define ``CRFD_REVISION``, which synthesis, the testbench and the sign-off read from the design description, so that a later base revision built from this RTL reports its own metal revision and not this layout's.
+
+Sources
+~~~~~~~
+
+The ECO's patch set is ``eco/eco2/*.patch`` (RTL, model and testbench), in a folder of its own. ``make eco-source`` at ``crfd16b_eco2`` copies ECO 1's patched copy ``build/eco1/src`` to ``build/eco2/src``, applies the set in name order and writes the copy's vectors again. ECO 1's patch set, its copy and the levels built from it (``crfd_eco1``, ``crfd16_eco1``, ``crfd16b``) do not change, so the ECO starts from, and is compared with, the released base layers.
+
+The RTL patch is written as the change that the next base revision would carry. Synthesis keeps every register of the RTL, so ``crfd16b`` already holds the status beat's constant bits as registers, ``u_ingress.status_beat[53:48]``, each held at 0 by a NOR gate that clears it when ``status_request`` loads the beat. The patched RTL changes the next state of ``status_beat[48]`` (the flag, at a request) and ``status_beat[50]`` (1, at a request) and adds one register, ``reset_flag``. Every other register keeps its next state, and ``chain_out_data`` copies the status beat as before. The patched RTL's synthesis has 88,831 cells and 20,145 registers, two cells and one register more than that of ``crfd16b``.
+
+Gate list
+~~~~~~~~~
+
+The layout change is ``eco/eco2/spares.txt``: each spare that the ECO takes, by name, with the new net of each of its pins, and each existing pin that it moves to another net. It uses eight of the eleven cells of group ``spare_2_11``, the group nearest the two registers (about 9 um from ``status_beat[48]``), and the group's flop as the flag register.
+
+======================  =====================================================  ==========================
+cell                    function                                               output net
+======================  =====================================================  ==========================
+``spare_2_11_nand2_1``  ``status_request`` inverted, both inputs on it         ``eco2_request_n``
+``spare_2_11_nor2_0``   flag held: not ``status_request`` and the flag         ``eco2_flag_hold``
+``spare_2_11_nor2_1``   not (reset or flag held)                               ``eco2_flag_next_n``
+``spare_2_11_inv_0``    next state of the flag                                 ``eco2_flag_next``
+``spare_2_11_sdfh_0``   the flag register, its D cut over from the tie net     ``scan_chain_5_1388`` (QN)
+``spare_2_11_ao22_0``   at a request the flag's QN, else bit 48's own QN       ``eco2_beat48_n``
+``spare_2_11_inv_1``    next state of ``status_beat[48]``                      ``eco2_beat48``
+``spare_2_11_nand2_0``  next state of ``status_beat[50]``: a request, or held  ``eco2_beat50``
+======================  =====================================================  ==========================
+
+The D pins of ``status_beat[48]`` and ``status_beat[50]`` are cut over to ``eco2_beat48`` and ``eco2_beat50``. The two NOR gates that held them at 0 stay in place with their outputs open. The list reads ``status_request`` from the net that drives the six NOR gates (``net3085``) and the internal reset from a buffer of the reset tree that stands 24 um from the group (``net17382``). The flag flop keeps its place in chain 5, its scan enable and its ungated clock pin, so the chains, the clock tree and the scan shift simulation do not change.
+
+Metal-only layout
+~~~~~~~~~~~~~~~~~
+
+``flow/eco2_spares.tcl`` applies the list to the routed and filled database of ``crfd16b``. It takes each used spare's inputs off the group's tie net, connects its pins, cuts the listed pins over, and lifts dont_touch from the cells that it uses; the tie net keeps the group's unused inputs and its dont_touch. It refuses a list whose spare input is not on its tie net, whose spare output drives a net already, or whose spare gate leaves a pin out. It then routes the changed nets alone, globally and in detail, on the filled database. No step inserts, sizes or moves a cell, and no repair runs. A hold or setup fix would take spare buffers or inverter pairs of nearby groups through the same list. The stock finish stage then writes the final report, netlist, parasitics and GDS.
+
+The sign-off's ``[frozen]`` table holds the final layout to that of ``crfd16b``: ports, pins, pin order, outline, placement, clock tree and base layers (every cell, fill included, in its place). The ECO's goals are 0 cells added, removed, resized and moved, and at most 44 nets rerouted: the 15 nets of the list (seven new, five that gain pins, the two cut nets and the group's tie net) and 29 for neighbours that the router rips up, the most that the sign-off counted beyond the patch's own nets at ECO 1. ``make masks`` compares the level's GDS with that of ``crfd16b`` layer by layer and lists the masks that changed, for the hand-off notes.
+
+The spare map of the level marks each used spare with the ECO that took it, in a ninth column ``eco``. The floorplan check holds each used spare to the connections of the gate list and every other spare to its tie items (``--gates``).
+
+Verification at ECO 2
+~~~~~~~~~~~~~~~~~~~~~
+
+The model's ``revision_field`` gives bits ``[53:48]`` from the revision and the flag, and ``reset_flag_next`` the flag's rule. The patched testbench keeps the flag itself, sets it at every reset of the block and clears it when it builds a request's expected beat, and checks bits ``[53:48]`` of every status beat of every run against the level's revision (``CRFD_REVISION``, or 0 without it), bit 49 at 0 and bit 48 against its flag. Its reset runs check the flag on the next status beat after every reset, with a request taken in the first cycle after a reset ends, a status beat lost at reset followed by one that reports the reset, and a second beat after a reset that reports 0. ``make own-default-revision`` runs the patched RTL and testbench without ``CRFD_REVISION`` (run ``+test=status``), in which every status beat must report revision 0.
+
+Equivalence compares the final netlist with the patched RTL's synthesis, which judges the hand-written list; it pairs the flag flop with ``reset_flag``. CI applies both patch sets to clean copies, runs lock, design and bench at ``crfd16b_eco2``, proves its synthesized netlist equal to the patched RTL and runs the early sign-off on it.
 
 Verification
 ------------
