@@ -61,8 +61,10 @@ endif
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
-model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+# the model's tests, at a patched level those of the patched model
+MODEL_FILE := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["model"])')
+model-test: $(if $(PATCHED_LEVEL),eco-source)
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(dir $(MODEL_FILE))test_model.py
 
 # the bench's runs as sign-off runs them, with the model's and units' own tests
 bench: $(if $(PATCHED_LEVEL),eco-source)

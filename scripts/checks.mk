@@ -23,7 +23,7 @@ CI_FIRST = ci-eco-source
 CI_LANES = function flow revision
 CI_LANE_function = ci-function@crfd ci-function@crfd16 bench-random-start@crfd bench-random-start@crfd16 \
   ci-function@crfd_eco1 ci-function@crfd16_eco1 ci-function@crfd16b_eco2
-CI_LANE_flow = model-test unit \
+CI_LANE_flow = model-test model-test@crfd16_eco1 model-test@crfd16b_eco2 unit \
   ci-flow@crfd ci-layout-checks@crfd ci-equivalence@crfd ci-release-equivalence@crfd ci-early@crfd ci-floorplan@crfd \
   ci-flow@crfd16 ci-layout-checks@crfd16 ci-equivalence@crfd16 ci-early@crfd16 ci-floorplan@crfd16 \
   ci-eco-equivalence@crfd_eco1 ci-eco-equivalence@crfd16_eco1 ci-eco-equivalence@crfd16b_eco2 ci-early-synth@crfd16b_eco2
