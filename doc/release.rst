@@ -1,3 +1,55 @@
+crfd release 1.4
+================
+
+Release 1.4 holds the five levels of release 1.3, unchanged, and ECO 2 on revision B, a reset flag and the
+metal revision in the status beat made in metal alone with revision B's spare cells (``doc/spec.rst``, "ECO 2 on
+revision B: reset flag and metal revision"):
+
+================  ===========  ===========================  =============================  ====================================
+level             top, views   function                     layout                         RTL
+================  ===========  ===========================  =============================  ====================================
+``crfd``          ``crfd``     release 1.0                  release 1.0, byte for byte     commit ``6153582``
+``crfd16``        ``crfd16``   release 1.1                  release 1.1, byte for byte     the same, in ``rtl/crfd16.sv``
+``crfd_eco1``     ``crfd``     with the discard report      release 1.2, byte for byte     ``rtl/`` with ``eco/*.patch``
+``crfd16_eco1``   ``crfd16``   with the discard report      release 1.2, byte for byte     the same
+``crfd16b``       ``crfd16``   that of ``crfd16_eco1``      release 1.3, byte for byte     the same
+``crfd16b_eco2``  ``crfd16``   with reset flag, revision 1  base layers of ``crfd16b``,    the same with ``eco/eco2/*.patch``
+                                                            new M2 to M7 and V1 to V6
+================  ===========  ===========================  =============================  ====================================
+
+The views of ``crfd16b_eco2`` replace those of ``crfd16b`` with the same size, pins and names, and carry the stamp
+``crfd16 revision B1`` (``doc/integration.rst``, "ECO 2 on revision B"). A chip that holds revision B's base
+layers takes ECO 2 as a new set of the twelve masks M2 to M7 and V1 to V6. Firmware reads bits ``[53:48]`` of the
+status beat as that section gives for each level.
+
+What was run
+------------
+
+Release 1.4 is made by ``make LEVEL=... signoff SIGNOFF_ARGS=--release`` of every level from one clean clone
+with no ``HOME`` set, then ``make check-views-joint`` of the released and of the ECO 1 views (runs 49 to 54,
+``runs/021-release-1.4.rst``).
+
+ECO 2 itself is recorded in ``runs/020-crfd16b-eco2.rst`` (runs 47 and 48), with the gate list's cause and
+fix, the paths through every used spare at SS and FF and the figures against ``crfd16b``'s release.
+
+Open items of release 1.4
+-------------------------
+
+Nothing is open for the sign-off of any level under the release bars. The items of releases 1.3, 1.2 and 1.1
+below stay open for the levels they name, and those of ``crfd16b`` hold for ``crfd16b_eco2`` too. ECO 2 adds
+these:
+
+- No mutant of the sign-off's draw falls in the flag's logic. Hand-broken copies of the flag (never cleared,
+  never set, set at the first reset only, cleared by any configuration beat, set three cycles late, the revision
+  tied, the flag in bit 49) each fail at least one named run of the patched bench instead.
+- A flag set up to two cycles late, and a request that wins over a reset in the same cycle, look the same at the
+  ports with a reset of legal length. Equivalence with the patched RTL's synthesis covers them.
+- A status beat lost in the merge buffer of a downstream instance is not exercised: the bench has one instance.
+- Revision 0 does not tell the five earlier levels apart in the status beat.
+- The list takes ``status_request`` from an INVx3 that drives 22 loads, 37 um from the group, and adds four.
+  The worst setup path through the used spares has +345.5 ps at SS.
+
+
 crfd release 1.3
 ================
 
@@ -188,7 +240,7 @@ Open items
 ----------
 
 Nothing is open for the sign-off of either grade: the release runs apply the release bars with no pending
-list. These items of the project stay open, as the README lists them:
+list. These items of the project stay open:
 
 - Global routing reaches detailed routing with gcell edges over capacity by one track: 27 in ``crfd``
   (``runs/006-global-routing.rst``, ``runs/009-placement-routability.rst``) and 2 in ``crfd16``, at the north
@@ -201,6 +253,11 @@ list. These items of the project stay open, as the README lists them:
 - A sender that alternates slots beat by beat gets 36.8 cycles a timestep at ``crfd`` and 24.8 at ``crfd16``,
   above each grade's limit for the specified order.
 - The recursions' saturation points are reached by the unit benches only.
+- The Liberty models' clock-to-output arcs carry no derate, so the chip applies its own 5% to them
+  (``doc/integration.rst``).
+- The hand-off SDC covers mode ``func`` only. Shift timing reaches the chip through the models' scan arcs.
+- The 300 ps budgets, drivers and loads of ``rst_n`` and the scan ports are the specification's own choice,
+  since the requirements give none.
 
 Release 1.0
 -----------

@@ -71,6 +71,24 @@ crfd16b,setup_slack_ns,0.047589
 crfd16b,synth_cells,88821
 crfd16b,timed_endpoints,83210
 crfd16b,wire_length_um,872108
+crfd16b_eco2,bench_cycles,13121
+crfd16b_eco2,bench_cycles_per_timestep,12.813
+crfd16b_eco2,bench_cycles_per_timestep_beat_order,24.777
+crfd16b_eco2,bench_cycles_per_timestep_no_upstream,12.808
+crfd16b_eco2,bench_workload_from_ns,12.5
+crfd16b_eco2,bench_workload_to_ns,13133.5
+crfd16b_eco2,cell_area_um2,15362.6
+crfd16b_eco2,core_area_um2,56607.4
+crfd16b_eco2,die_area_um2,58806.5
+crfd16b_eco2,excepted_endpoints,0
+crfd16b_eco2,exceptions,2
+crfd16b_eco2,hold_slack_ns,0.006159
+crfd16b_eco2,period_ns,1
+crfd16b_eco2,power_mw,75.0447
+crfd16b_eco2,setup_slack_ns,0.047589
+crfd16b_eco2,synth_cells,88823
+crfd16b_eco2,timed_endpoints,83212
+crfd16b_eco2,wire_length_um,872153
 crfd_eco1,bench_cycles,25396
 crfd_eco1,bench_cycles_per_timestep,24.801
 crfd_eco1,bench_cycles_per_timestep_beat_order,36.767
