@@ -653,7 +653,7 @@ Sources
 
 The ECO's patch set is ``eco/eco2/*.patch`` (RTL, model and testbench), in a folder of its own. ``make eco-source`` at ``crfd16b_eco2`` copies ECO 1's patched copy ``build/eco1/src`` to ``build/eco2/src``, applies the set in name order and writes the copy's vectors again. ECO 1's patch set, its copy and the levels built from it (``crfd_eco1``, ``crfd16_eco1``, ``crfd16b``) do not change, so the ECO starts from, and is compared with, the released base layers.
 
-The RTL patch is written as the change that the next base revision would carry. Synthesis keeps every register of the RTL, so ``crfd16b`` already holds the status beat's constant bits as registers, ``u_ingress.status_beat[53:48]``, each held at 0 by a NOR gate that clears it when ``status_request`` loads the beat. The patched RTL changes the next state of ``status_beat[48]`` (the flag, at a request) and ``status_beat[50]`` (1, at a request) and adds one register, ``reset_flag``. Every other register keeps its next state, and ``chain_out_data`` copies the status beat as before. The patched RTL's synthesis has 88,831 cells and 20,145 registers, two cells and one register more than that of ``crfd16b``.
+The RTL patch is written as the change that the next base revision would carry. Synthesis keeps every register of the RTL, so ``crfd16b`` already holds the status beat's constant bits as registers, ``u_ingress.status_beat[53:48]``, each held at 0 by a NOR gate that clears it when ``status_request`` loads the beat. The patched RTL changes the next state of ``status_beat[48]`` (the flag, at a request) and ``status_beat[50]`` (1, at a request) and adds one register, ``reset_flag``. Every other register keeps its next state, and ``chain_out_data`` copies the status beat as before. The patched RTL's synthesis has 88,823 cells and 20,145 registers by the sign-off's count, two cells and one register more than that of ``crfd16b``.
 
 Gate list
 ~~~~~~~~~
