@@ -22,7 +22,8 @@ kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
 CI_FIRST = ci-eco-source
 CI_LANES = function flow revision
 CI_LANE_function = ci-function@crfd ci-function@crfd16 bench-random-start@crfd bench-random-start@crfd16 \
-  ci-function@crfd_eco1 ci-function@crfd16_eco1 ci-function@crfd16b_eco2
+  ci-function@crfd_eco1 ci-function@crfd16_eco1 ci-function@crfd16b_eco2 ci-early-synth@crfd_eco1 \
+  ci-early-synth@crfd16_eco1
 CI_LANE_flow = model-test model-test@crfd16_eco1 model-test@crfd16b_eco2 unit \
   ci-flow@crfd ci-layout-checks@crfd ci-equivalence@crfd ci-release-equivalence@crfd ci-early@crfd ci-floorplan@crfd \
   ci-flow@crfd16 ci-layout-checks@crfd16 ci-equivalence@crfd16 ci-early@crfd16 ci-floorplan@crfd16 \
