@@ -678,7 +678,7 @@ The D pins of ``status_beat[48]`` and ``status_beat[50]`` are cut over to ``eco2
 Metal-only layout
 ~~~~~~~~~~~~~~~~~
 
-``flow/eco2_spares.tcl`` applies the list to the routed and filled database of ``crfd16b``. It takes each used spare's inputs off the group's tie net, connects its pins, cuts the listed pins over, and lifts dont_touch from the cells that it uses; the tie net keeps the group's unused inputs and its dont_touch. It refuses a list whose spare input is not on its tie net, whose spare output drives a net already, or whose spare gate leaves a pin out. It then routes the changed nets alone, globally and in detail, on the filled database. No step inserts, sizes or moves a cell, and no repair runs. A hold or setup fix would take spare buffers or inverter pairs of nearby groups through the same list. The stock finish stage then writes the final report, netlist, parasitics and GDS.
+``flow/eco2_spares.tcl`` applies the list to the routed and filled database of ``crfd16b``. It takes each used spare's inputs off the group's tie net, connects its pins, cuts the listed pins over, and lifts dont_touch from the cells that it uses. The tie net keeps the group's unused inputs and its dont_touch. It refuses a list whose spare input is not on its tie net, whose spare output drives a net already, or whose spare gate leaves a pin out. It then routes the changed nets alone, globally and in detail, on the filled database. No step inserts, sizes or moves a cell, and no repair runs. A hold or setup fix would take spare buffers or inverter pairs of nearby groups through the same list. The stock finish stage then writes the final report, netlist, parasitics and GDS.
 
 The sign-off's ``[frozen]`` table holds the final layout to that of ``crfd16b``: ports, pins, pin order, outline, placement, clock tree and base layers (every cell, fill included, in its place). The ECO's goals are 0 cells added, removed, resized and moved, and at most 44 nets rerouted: the 15 nets of the list (seven new, five that gain pins, the two cut nets and the group's tie net) and 29 for neighbours that the router rips up, the most that the sign-off counted beyond the patch's own nets at ECO 1. ``make masks`` compares the level's GDS with that of ``crfd16b`` layer by layer and lists the masks that changed, for the hand-off notes.
 
@@ -689,7 +689,7 @@ Verification at ECO 2
 
 The model's ``revision_field`` gives bits ``[53:48]`` from the revision and the flag, and ``reset_flag_next`` the flag's rule. The patched testbench keeps the flag itself, sets it at every reset of the block and clears it when it builds a request's expected beat, and checks bits ``[53:48]`` of every status beat of every run against the level's revision (``CRFD_REVISION``, or 0 without it), bit 49 at 0 and bit 48 against its flag. Its reset runs check the flag on the next status beat after every reset, with a request taken in the first cycle after a reset ends, a status beat lost at reset followed by one that reports the reset, and a second beat after a reset that reports 0. ``make own-default-revision`` runs the patched RTL and testbench without ``CRFD_REVISION`` (run ``+test=status``), in which every status beat must report revision 0.
 
-Equivalence compares the final netlist with the patched RTL's synthesis, which judges the hand-written list; it pairs the flag flop with ``reset_flag``. CI applies both patch sets to clean copies, runs lock, design and bench at ``crfd16b_eco2``, proves its synthesized netlist equal to the patched RTL and runs the early sign-off on it.
+Equivalence compares the final netlist with the patched RTL's synthesis, which judges the hand-written list, and it pairs the flag flop with ``reset_flag``. CI applies both patch sets to clean copies, runs the patched model's tests and lock, design and bench at ``crfd16b_eco2``, proves its synthesized netlist equal to the patched RTL and runs the early sign-off on it.
 
 Verification
 ------------
