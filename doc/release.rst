@@ -25,9 +25,18 @@ status beat as that section gives for each level.
 What was run
 ------------
 
-Release 1.4 is made by ``make LEVEL=... signoff SIGNOFF_ARGS=--release`` of every level from one clean clone
-with no ``HOME`` set, then ``make check-views-joint`` of the released and of the ECO 1 views (runs 49 to 54,
-``runs/021-release-1.4.rst``).
+Runs 49 to 54 (``runs/021-release-1.4.rst``) are ``make LEVEL=... signoff SIGNOFF_ARGS=--release`` of every
+level from one clean clone of commit ``36ece31`` with no ``HOME`` set: the build from the RTL (an ECO level after
+the layout it starts from), the sign-off under the release bars, ``make own-checks`` and the hand-off views with
+their checks, ``check-lef-same`` at the ECO and revision levels, at ``crfd16b`` and ``crfd16b_eco2`` also
+``check-views-revision``, the joint check with ``crfd_eco1``'s views and the power breakdown, and at
+``crfd16b_eco2`` the mask comparison and the paths through the used spares; then ``make check-views-joint`` of
+the released views and of the ECO 1 views. ``crfd16`` (run 49) and ``crfd`` (run 54) ended SIGNOFF PASS with 29
+checks, and ``crfd_eco1`` (run 50), ``crfd16_eco1`` (run 51), ``crfd16b`` (run 52) and ``crfd16b_eco2`` (run 53)
+with 30, lock, frozen, goals and record among them. The five layouts of release 1.3 came out equal to it byte for
+byte, and ``crfd16b_eco2``'s equal to run 48's. CI (``bash .ci/run``) passed on a clean clone of ``412b7c5`` with no
+``HOME`` set, 35 steps in three lanes in 17.7 minutes. The commits after ``36ece31`` change documents, CI's own
+steps (the early sign-off at the ECO 1 levels) and records only.
 
 ECO 2 itself is recorded in ``runs/020-crfd16b-eco2.rst`` (runs 47 and 48), with the gate list's cause and
 fix, the paths through every used spare at SS and FF and the figures against ``crfd16b``'s release.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis. Runs 18 to 20 are one layout of crfd16, and runs 20 and 21 the release runs of release 1.1; from run 17 on the cells and the cell area are the sign-off's figures. Runs 22 to 26 are ECO 1 on the released layouts: their cells are those of the patched RTL's synthesis, the ECO routes incrementally and runs no global routing of the whole layout, so overflow does not apply, and runs 22 and 23 were stopped before their report was written, with slack passing. Runs 27 to 31 are the release runs of release 1.2; run 28 was stopped by the machine's memory. Runs 32 to 39 lay out revision B (``crfd16b``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, and their cells and area those of the sign-off where one ran. Run 40 is the sign-off of run 39's layout, and run 41 the same with ``--record``. Runs 42 to 46 are the release runs of release 1.3; runs 43 and 44 are the ECO levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 47 and 48 are ECO 2 on the layout of ``crfd16b`` in metal alone (``crfd16b_eco2``): no global routing of the whole layout runs, so overflow does not apply, and the cells are those of the patched RTL's synthesis.
+One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis. Runs 18 to 20 are one layout of crfd16, and runs 20 and 21 the release runs of release 1.1; from run 17 on the cells and the cell area are the sign-off's figures. Runs 22 to 26 are ECO 1 on the released layouts: their cells are those of the patched RTL's synthesis, the ECO routes incrementally and runs no global routing of the whole layout, so overflow does not apply, and runs 22 and 23 were stopped before their report was written, with slack passing. Runs 27 to 31 are the release runs of release 1.2; run 28 was stopped by the machine's memory. Runs 32 to 39 lay out revision B (``crfd16b``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, and their cells and area those of the sign-off where one ran. Run 40 is the sign-off of run 39's layout, and run 41 the same with ``--record``. Runs 42 to 46 are the release runs of release 1.3; runs 43 and 44 are the ECO levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 47 and 48 are ECO 2 on the layout of ``crfd16b`` in metal alone (``crfd16b_eco2``): no global routing of the whole layout runs, so overflow does not apply, and the cells are those of the patched RTL's synthesis. Runs 49 to 54 are the release runs of release 1.4.
 
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
 run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  overflow  DRC  cell area (um2)  cells   record
@@ -55,4 +55,10 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 46   b7d0638, crfd16b    release    +47.6               0    +6.2           5         0    15,363           88,821  ``019-release-1.3.rst``
 47   bfb64da, ECO 2      ECO        \-                  \-   \-             \-        0    \-               \-      ``020-crfd16b-eco2.rst``
 48   18a8990, ECO 2      sign-off   +47.6               0    +6.2           \-        0    15,363           88,823  ``020-crfd16b-eco2.rst``
+49   36ece31, crfd16     release    +43.8               0    +7.1           2         0    15,203           88,434  ``021-release-1.4.rst``
+50   36ece31, crfd       ECO        +64                 0    +13.2          \-        0    13,693           68,363  ``021-release-1.4.rst``
+51   36ece31, crfd16     ECO        +40.8               0    +7.1           \-        0    15,226           88,821  ``021-release-1.4.rst``
+52   36ece31, crfd16b    release    +47.6               0    +6.2           5         0    15,363           88,821  ``021-release-1.4.rst``
+53   36ece31, ECO 2      release    +47.6               0    +6.2           \-        0    15,363           88,823  ``021-release-1.4.rst``
+54   36ece31, crfd       release    +64                 0    +13.2          27        0    13,670           68,354  ``021-release-1.4.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

@@ -8,12 +8,12 @@ The block is built at six levels, each with its own design description (`designs
 
 ## Targets and results
 
-Each column holds the figures of the level's sign-off run. The five released levels were signed off by release runs 42 to 46 from commit `b7d0638` (`runs/019-release-1.3.rst`), and each of them rebuilt the final DEF of the earlier runs of its level byte for byte. Where the release run's record does not print a figure, the figure is taken from an earlier run on the same RTL and, for layout figures, the same final DEF, and that run is named in parentheses in the cell. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
+Each column holds the figures of the level's sign-off run. All six levels were signed off by release runs 49 to 54 from commit `36ece31` (`runs/021-release-1.4.rst`), and each of the five levels of release 1.3 rebuilt the final DEF of the earlier runs of its level byte for byte, as `crfd16b_eco2` rebuilt that of run 48. Where the release run's record does not print a figure, the figure is taken from an earlier run on the same RTL and, for layout figures, the same final DEF, and that run is named in parentheses in the cell. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
 
 | target | limit | `crfd` | `crfd16` | `crfd_eco1` | `crfd16_eco1` | `crfd16b` | `crfd16b_eco2` |
 |---|---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | 45 | 42 | 43 | 44 | 46 | 48 |
-| commit | | `b7d0638` | `b7d0638` | `b7d0638` | `b7d0638` | `b7d0638` | `18a8990` |
+| sign-off run | SIGNOFF PASS | 54 | 49 | 50 | 51 | 52 | 53 |
+| commit | | `36ece31` | `36ece31` | `36ece31` | `36ece31` | `36ece31` | `36ece31` |
 | bench runs | every run bit-exact against the model | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | coverage, lines and branches | the sign-off's bar | 97.6%, 97.2% (`--only coverage` on `b7d5982`) | 98.4%, 98.2% (`--only coverage` on `b7d5982`) | 97.62%, 97.19% (run 26) | 98.41%, 98.27% (run 25) | 98.41%, 98.27% (runs 40, 41) | 98.42%, 98.28% |
 | mutants caught, all and control | the sign-off's bar | 27 of 30, 20 of 20 (run 12) | 27 of 30, 20 of 20 (run 20) | 27 of 30, 20 of 20 (run 26) | 27 of 30, 20 of 20 (run 25) | 27 of 30, 20 of 20 (runs 40, 41) | 27 of 30, 20 of 20 |
@@ -36,25 +36,25 @@ Each column holds the figures of the level's sign-off run. The five released lev
 
 ## Status
 
-**`crfd`** is signed off and is in release 1.3 unchanged since release 1.0. Its RTL is frozen at commit `6153582` (`doc/spec.rst`, "RTL freeze"), and release run 45 ended SIGNOFF PASS with 29 checks under the release bars.
+**`crfd`** is signed off and is in release 1.4 unchanged since release 1.0. Its RTL is frozen at commit `6153582` (`doc/spec.rst`, "RTL freeze"), and release run 54 ended SIGNOFF PASS with 29 checks under the release bars.
 - Global routing reaches detailed routing with 27 gcell edges over capacity by one track, and the detailed router leaves 0 violations (`runs/006-global-routing.rst`, `runs/009-placement-routability.rst`).
 - Mutants 10, 17 and 27 survive the sign-off's benches. Mutant 10 is caught by `make unit-gates`, and 17 and 27 are equivalent (`runs/007-closure.rst`).
 
-**`crfd16`** is signed off and is in release 1.3 unchanged since release 1.1. Runs 18 to 20 and release run 42 built one final DEF, and run 42 ended SIGNOFF PASS with 29 checks.
+**`crfd16`** is signed off and is in release 1.4 unchanged since release 1.1. Runs 18 to 20 and release runs 42 and 49 built one final DEF, and run 49 ended SIGNOFF PASS with 29 checks.
 - 2 gcell edges stay over capacity by one track at the north end of bank 6 (`runs/014-crfd16-closure.rst`, class c).
 - Mutants 6, 22 and 25 survive at saturation points. 6 and 22 change no output, and 25 is reached only by the posterior's unit bench (`runs/010-crfd16-bench.rst`).
 
-**`crfd_eco1` and `crfd16_eco1`** are signed off and are in release 1.3 unchanged since release 1.2. ECO 1 is laid out on the released routed database of each grade, and no released cell moves or changes size (`runs/016-eco1.rst`). Release runs 43 and 44 ended SIGNOFF PASS with 30 checks, the ECO's frozen table and goals among them.
+**`crfd_eco1` and `crfd16_eco1`** are signed off and are in release 1.4 unchanged since release 1.2. ECO 1 is laid out on the released routed database of each grade, and no released cell moves or changes size (`runs/016-eco1.rst`). Release runs 50 and 51 ended SIGNOFF PASS with 30 checks, the ECO's frozen table and goals among them.
 - `+test=discards` takes the place of `+test=random +seed=2` among the twelve bench runs, and `make own-checks` runs the displaced seed on the RTL alone.
 - Three count flops on one clock leaf cost `crfd16_eco1` 3.0 ps of setup, and one scan chain of `crfd_eco1` is 22 flops longer than the others.
 
-**`crfd16b`** is signed off in release 1.3. Release run 46 rebuilt the final DEF of run 39 byte for byte and ended SIGNOFF PASS with 30 checks, and the layout keeps the die, pins and pin order of `crfd16` (`runs/018-crfd16b.rst`).
+**`crfd16b`** is signed off and is in release 1.4 unchanged since release 1.3. Release runs 46 and 52 rebuilt the final DEF of run 39 byte for byte, and run 52 ended SIGNOFF PASS with 30 checks, and the layout keeps the die, pins and pin order of `crfd16` (`runs/018-crfd16b.rst`).
 - 5 gcell edges stay over capacity by one track, 2 at the column store's east side and 3 at the pin edge of bank 6.
 - The clock tree is built from SLVT buffers because this placement gets a deeper tree, and the clock network takes 9.1 mW of the workload's 75.8 mW.
-- The spare capacity by unit and the loop stages' slack in the specification come from the spare map and the final layout's paths, and no change had tried them at release 1.3.
+- The spare capacity by unit and the loop stages' slack in the specification come from the spare map and the final layout's paths, and ECO 2 used eight of them.
 - The revision stamp of the GDS is a cell property in KLayout's extension of the format, which other readers may skip.
 
-**`crfd16b_eco2`** is signed off in the working build and is new in release 1.4. Run 48 (`make LEVEL=crfd16b_eco2 signoff SIGNOFF_ARGS=--record`) ended SIGNOFF PASS with 29 checks, the frozen table with base layers and clock tree and the four cell goals at 0 among them, and the own checks and view checks passed (`runs/020-crfd16b-eco2.rst`). ECO 2 takes eight spare cells of one group and changes the masks M2 to M7 and V1 to V6 alone.
+**`crfd16b_eco2`** is signed off and is new in release 1.4. Run 48 (`make LEVEL=crfd16b_eco2 signoff SIGNOFF_ARGS=--record`) and release run 53 ended SIGNOFF PASS, run 53 with 30 checks under the release bars, the frozen table with base layers and clock tree and the four cell goals at 0 among them, and the own checks and view checks passed (`runs/020-crfd16b-eco2.rst`). ECO 2 takes eight spare cells of one group and changes the masks M2 to M7 and V1 to V6 alone.
 - No mutant of the sign-off's draw falls in the new logic, and hand-broken copies of the flag stand in for them.
 - A status beat lost in a downstream instance's merge buffer is not exercised by the bench.
 
@@ -96,4 +96,4 @@ The test command is `bash .ci/run`.
 | `runs/` | the table of runs, `signoff.csv` and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
 
-The figures of this README come from commit `b7d0638` and release runs 42 to 46 for the five released levels, or from the earlier runs that their cells name, and from run 48 on commit `18a8990` for `crfd16b_eco2`.
+The figures of this README come from commit `36ece31` and release runs 49 to 54, or from the earlier runs that their cells name.
