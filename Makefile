@@ -3,10 +3,11 @@ SIGNOFF ?= signoff
 
 # the level to build: crfd (8 lanes, release 1.0), crfd16 (16 lanes), either grade with ECO 1 (crfd_eco1,
 # crfd16_eco1), revision B of crfd16 (crfd16b, the function of crfd16_eco1 laid out anew with spare cells), or
-# ECO 2 on revision B in metal alone (crfd16b_eco2); each builds in build/LEVEL
+# ECO 2 on revision B in metal alone (crfd16b_eco2), and revision C (crfd16c, the function of crfd16b_eco2 laid
+# out anew with its posterior gated); each builds in build/LEVEL
 GRADES = crfd crfd16
 ECO_LEVELS = $(addsuffix _eco1,$(GRADES))
-REVISIONS = crfd16b
+REVISIONS = crfd16b crfd16c
 METAL_ECO_LEVELS = crfd16b_eco2
 LEVELS = $(GRADES) $(ECO_LEVELS) $(REVISIONS) $(METAL_ECO_LEVELS)
 LEVEL ?= crfd
@@ -16,11 +17,15 @@ endif
 # the grade names the top module and every view; an ECO level starts from its grade's released layout
 GRADE_crfd16b = crfd16
 GRADE_crfd16b_eco2 = crfd16
+GRADE_crfd16c = crfd16
 GRADE = $(or $(GRADE_$(LEVEL)),$(LEVEL:_eco1=))
 ECO_LEVEL = $(filter $(ECO_LEVELS) $(METAL_ECO_LEVELS),$(LEVEL))
 METAL_ECO_LEVEL = $(filter $(METAL_ECO_LEVELS),$(LEVEL))
-# the released layout that an ECO starts from
+# a level built from revision C's copy of the sources
+REVC_LEVEL = $(filter crfd16c,$(LEVEL))
+# the released layout that an ECO starts from, or whose abstract a revision keeps
 BASE_crfd16b_eco2 = crfd16b
+BASE_crfd16c = crfd16b
 BASE_LEVEL = $(or $(BASE_$(LEVEL)),$(GRADE))
 BASE_RESULTS = $(CURDIR)/build/$(BASE_LEVEL)/flow/results/asap7/$(GRADE)/base
 # levels built from a patched copy of the sources

@@ -3,13 +3,14 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl model tb sim tests/cases
 ECO_SOURCE_SUM = $(ECO_SOURCE).sha256
 
-.PHONY: eco-source eco-source-copy eco2-source-copy
+.PHONY: eco-source eco-source-copy eco2-source-copy revc-source-copy
 # the ECO levels of one checkout share the copy, so two that start together take turns; ECO 2's copy is made
-# from ECO 1's
+# from ECO 1's, and revision C's from ECO 2's
 eco-source:
 	@mkdir -p $(dir $(ECO_SOURCE))
 	@flock $(ECO_SOURCE).lock $(MAKE) --no-print-directory eco-source-copy
-	$(if $(METAL_ECO_LEVEL),@mkdir -p $(dir $(ECO2_SOURCE)) && flock $(ECO2_SOURCE).lock $(MAKE) --no-print-directory eco2-source-copy)
+	$(if $(METAL_ECO_LEVEL)$(REVC_LEVEL),@mkdir -p $(dir $(ECO2_SOURCE)) && flock $(ECO2_SOURCE).lock $(MAKE) --no-print-directory eco2-source-copy)
+	$(if $(REVC_LEVEL),@mkdir -p $(dir $(REVC_SOURCE)) && flock $(REVC_SOURCE).lock $(MAKE) --no-print-directory revc-source-copy)
 
 # made again when any input's content changes; a file whose content stays keeps its date, so that what is built
 # from it stands
@@ -47,3 +48,23 @@ eco2-source-copy:
 	find $(ECO2_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +; \
 	mkdir -p $(ECO2_SOURCE) && rsync -rc --delete $(ECO2_SOURCE).new/ $(ECO2_SOURCE)/ && rm -rf $(ECO2_SOURCE).new || exit 1; \
 	echo $$sum > $(ECO2_SOURCE_SUM)
+
+# revision C's patch set, applied to a copy of ECO 2's, so that both ECO copies stay as released
+REVC_SOURCE = build/revc/src
+REVC_PATCHES = $(sort $(wildcard eco/revc/*.patch))
+REVC_SOURCE_SUM = $(REVC_SOURCE).sha256
+revc-source-copy:
+	@sum=$$(find $(ECO2_SOURCE) $(REVC_PATCHES) -type f -not -name '*.pyc' | LC_ALL=C sort | xargs cat | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(REVC_SOURCE_SUM) 2>/dev/null)" = "$$sum" ] && [ -d $(REVC_SOURCE) ]; then \
+	  echo "$(REVC_SOURCE) is up to date"; exit 0; fi; \
+	test -n "$(REVC_PATCHES)" || { echo "no patch in eco/revc"; exit 1; }; \
+	rm -rf $(REVC_SOURCE).new $(REVC_SOURCE_SUM); mkdir -p $(REVC_SOURCE).new; \
+	cp -r $(ECO2_SOURCE)/. $(REVC_SOURCE).new/ || exit 1; \
+	find $(REVC_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +; \
+	for patch in $(REVC_PATCHES); do \
+	  echo "applying $$patch"; patch -p1 --forward --no-backup-if-mismatch -d $(REVC_SOURCE).new < $$patch || exit 1; \
+	done; \
+	$(PYTHON) $(REVC_SOURCE).new/model/gen_vectors.py $(REVC_SOURCE).new/tests/cases || exit 1; \
+	find $(REVC_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +; \
+	mkdir -p $(REVC_SOURCE) && rsync -rc --delete $(REVC_SOURCE).new/ $(REVC_SOURCE)/ && rm -rf $(REVC_SOURCE).new || exit 1; \
+	echo $$sum > $(REVC_SOURCE_SUM)

@@ -1,0 +1,69 @@
+include = "signoff/crfd16c.limits.toml"
+design = "designs/crfd16c.json"
+
+[vars]
+synth = "build/crfd16c/flow/synth"
+layout = "build/crfd16c/flow/results/asap7/crfd16/base"
+
+[files]
+synth = "$synth/crfd16c.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crfd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crfd_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by placement after global placement"
+
+# ports that the locked limits leave open, with the budgets of the specification's clocking table
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "score_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "chain_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# revision C is laid out anew, on the die, pins and pin order of the released crfd16, so that it drops in for
+# any earlier view of the grade
+[frozen]
+start = "build/crfd16/flow/results/asap7/crfd16/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision C keeps crfd16's outline and pins; its cells, placement and clock tree are new"
