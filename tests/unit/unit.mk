@@ -17,7 +17,7 @@ TRACEBACK_RTL := rtl/crfd_traceback.sv rtl/crfd_emission.sv
 VERILATE := $(VERILATOR) --binary --timing --assert -j $(UNIT_JOBS) $(UNIT_LINT)
 
 .PHONY: unit unit-vectors unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-traceback \
-  unit-traceback-coverage unit-gates unit-gates-16 unit-faults
+  unit-traceback-coverage unit-gates unit-gates-16 unit-faults unit-gates-16c unit-faults-16c
 
 unit: unit-lint unit-lse2 unit-lane unit-posterior unit-posterior-8 unit-traceback-coverage unit-gates unit-gates-16 unit-faults
 
@@ -211,3 +211,108 @@ unit-fault-%:
 	else \
 	  echo "FAIL  $*: run $(FAULT_RUN_$*) failed without the line '$(FAULT_LINE_$*)', see $$log"; tail -5 $$log; exit 1; \
 	fi
+
+# revision C's posterior gates against the valid bits of the data that they take, and the merge buffer's gates
+# against the chain's write place, on revision C's copy of the sources, made up to date by the first recipe line
+# Every one of these runs has upstream beats on the west port, so each merge buffer entry must take one.
+GATES16C_RUNS := test=workload,upstream_frame=60 test=reset_transfer test=chain_reset test=random
+GATES16C_BENCH := tests/unit/tb_crfd_gates.sv tests/unit/tb_crfd_posterior_gates.sv tests/unit/tb_crfd_chain_gates.sv
+GATES16C_DEFINES := -DCRFD_TOP=crfd16 -DCRFD_REVISION=2
+REVC_UNIT_SOURCE := build/revc/src
+
+copy_sources = $(sort $(wildcard $(1)/rtl/*.sv)) $(sort $(wildcard $(1)/sim/*.sv)) $(1)/tb/crfd_tb.sv
+
+$(UNIT_BUILD)/gates16c/obj/tb: $(call copy_sources,$(REVC_UNIT_SOURCE)) $(GATES16C_BENCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(GATES_VERILATE) $(GATES16C_DEFINES) -Mdir $(@D) -o tb $^ > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+
+# The testbench reads its cases from CASE_FOLDER relative to the working folder, and revision C's copy still names
+# ECO 2's folder there. A run therefore starts in a folder of its own in which that path leads to the cases of
+# the copy under test.
+# arguments: source copy, run folder
+define case_folder
+	@folder=$$(sed -n 's/^ *localparam string CASE_FOLDER = "\([^"/][^"]*\)";$$/\1/p' $(1)/tb/crfd_tb.sv); \
+	folder=$${folder%/}; \
+	if [ -z "$$folder" ] || [ ! -d $(1)/tests/cases ]; then \
+	  echo "FAIL  no relative CASE_FOLDER in $(1)/tb/crfd_tb.sv, or no $(1)/tests/cases"; exit 1; fi; \
+	rm -rf $(2) && mkdir -p $(2)/$$(dirname $$folder) && ln -s $(abspath $(1)/tests/cases) $(2)/$$folder
+endef
+
+# a run passes with the testbench's pass line and all three count lines at no failures
+gates16c_passed = { grep -q '^BENCH PASS$$' $(1) && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(1) \
+  && grep -Eq '^[1-9][0-9]* posterior gate checks passed, 0 failed$$' $(1) \
+  && grep -Eq '^[1-9][0-9]* merge buffer gate checks passed, 0 failed$$' $(1); }
+
+# arguments: testbench, log folder, runs, run folder
+define gates16c_runs
+	@passed=0; failed=0; \
+	for run in $(3); do \
+	  log=$(abspath $(2))/$$run.log; \
+	  arguments="+verilator+seed+$(UNIT_SEED) $$(echo +$$run | sed 's/,/ +/g')"; \
+	  if (cd $(4) && exec $(abspath $(1)) $$arguments) > $$log 2>&1 && $(call gates16c_passed,$$log); then \
+	    passed=$$((passed + 1)); \
+	    echo "pass  $$run  $$(grep -E '^[0-9]+ (passed|clock gates|posterior gate checks|merge buffer gate checks|of the)' $$log | tr '\n' ' ')"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$run, see $$log"; grep -E '^ERROR' $$log | head -5; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+unit-gates-16c:
+	$(MAKE) --no-print-directory LEVEL=crfd16c eco-source
+	$(MAKE) --no-print-directory $(UNIT_BUILD)/gates16c/obj/tb
+	$(call case_folder,$(REVC_UNIT_SOURCE),$(UNIT_BUILD)/gates16c/run)
+	$(call gates16c_runs,$(UNIT_BUILD)/gates16c/obj/tb,$(UNIT_BUILD)/gates16c,$(GATES16C_RUNS),$(UNIT_BUILD)/gates16c/run)
+
+# faults on a patched copy of revision C's sources, each caught by a run with the line given, while the same run
+# passes on the copy as it stands
+FAULTS16C := posterior_gate_own_valid posterior_gate_reset_register chain_merge_gate_write_place
+FAULT_RUN_posterior_gate_own_valid := test=workload,upstream_frame=60
+FAULT_LINE_posterior_gate_own_valid := u_posterior\.u_normalizer_register\.g_gate\[[01]\]: 0 gated edges, expected 1 \(rest_valid 1, scan_en 0\)
+FAULT_RUN_posterior_gate_reset_register := test=workload,upstream_frame=60
+FAULT_LINE_posterior_gate_reset_register := crfd_posterior\.sv:[0-9]+: Assertion failed in tb_crfd_gates\.bench\.dut\.u_crfd\.u_posterior:
+FAULT_RUN_chain_merge_gate_write_place := test=workload,upstream_frame=60
+FAULT_LINE_chain_merge_gate_write_place := u_chain\.g_merge\[[0-7]\]\.u_entry\.g_gate\[0\]: 1 gated edges, expected 0 \(west_valid 1, merge_write [0-7], scan_en 0\)
+
+$(UNIT_BUILD)/faults16c/%/obj/tb: tests/cases/faults/%.patch $(call copy_sources,$(REVC_UNIT_SOURCE)) $(GATES16C_BENCH)
+	rm -rf $(UNIT_BUILD)/faults16c/$*
+	mkdir -p $(UNIT_BUILD)/faults16c/$*/source $(@D)
+	cp -r $(REVC_UNIT_SOURCE)/. $(UNIT_BUILD)/faults16c/$*/source/
+	patch -s -p1 -d $(UNIT_BUILD)/faults16c/$*/source < $<
+	$(GATES_VERILATE) $(GATES16C_DEFINES) -Mdir $(@D) -o tb \
+	  $(patsubst $(REVC_UNIT_SOURCE)/%,$(UNIT_BUILD)/faults16c/$*/source/%,$(call copy_sources,$(REVC_UNIT_SOURCE))) \
+	  $(GATES16C_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+$(foreach fault,$(FAULTS16C),$(eval unit-fault16c-$(fault): $(UNIT_BUILD)/faults16c/$(fault)/obj/tb))
+
+# a fault passes when its run fails with the line given, and the same run passes on the unpatched copy without it
+unit-fault16c-%: $(UNIT_BUILD)/gates16c/obj/tb
+	$(call case_folder,$(UNIT_BUILD)/faults16c/$*/source,$(UNIT_BUILD)/faults16c/$*/run)
+	$(call case_folder,$(REVC_UNIT_SOURCE),$(UNIT_BUILD)/faults16c/$*/unpatched_run)
+	@if [ -z '$(FAULT_RUN_$*)' ] || [ -z '$(FAULT_LINE_$*)' ]; then echo "FAIL  $*: no run or line given"; exit 1; fi; \
+	arguments="+verilator+seed+$(UNIT_SEED) $$(echo +$(FAULT_RUN_$*) | sed 's/,/ +/g')"; \
+	log=$(abspath $(UNIT_BUILD)/faults16c/$*.log); unpatched_log=$(abspath $(UNIT_BUILD)/faults16c/$*.unpatched.log); \
+	(cd $(UNIT_BUILD)/faults16c/$*/run && exec $(abspath $(UNIT_BUILD)/faults16c/$*/obj/tb) $$arguments) > $$log 2>&1; \
+	(cd $(UNIT_BUILD)/faults16c/$*/unpatched_run && exec $(abspath $(UNIT_BUILD)/gates16c/obj/tb) $$arguments) \
+	  > $$unpatched_log 2>&1; \
+	unpatched_status=$$?; \
+	if $(call gates16c_passed,$$log); then \
+	  echo "FAIL  $*: run $(FAULT_RUN_$*) passed"; exit 1; \
+	elif ! grep -Eq '$(FAULT_LINE_$*)' $$log; then \
+	  echo "FAIL  $*: run $(FAULT_RUN_$*) failed without the line '$(FAULT_LINE_$*)', see $$log"; tail -5 $$log; exit 1; \
+	elif [ $$unpatched_status -ne 0 ] || ! $(call gates16c_passed,$$unpatched_log); then \
+	  echo "FAIL  $*: run $(FAULT_RUN_$*) fails on the unpatched copy too, see $$unpatched_log"; exit 1; \
+	elif grep -Eq '$(FAULT_LINE_$*)' $$unpatched_log; then \
+	  echo "FAIL  $*: the unpatched copy prints the line too, see $$unpatched_log"; exit 1; \
+	else \
+	  echo "pass  $*: run $(FAULT_RUN_$*) caught it and passes on the unpatched copy"; \
+	  grep -E '$(FAULT_LINE_$*)' $$log | head -3; \
+	fi
+
+unit-faults-16c:
+	$(MAKE) --no-print-directory LEVEL=crfd16c eco-source
+	$(MAKE) --no-print-directory $(addprefix unit-fault16c-,$(FAULTS16C))
