@@ -16,6 +16,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(GRADE),.gds .lef .v .spef .sdc $(foreach corn
 # A level without a revision keeps its views byte for byte.
 VIEWS_REVISION_crfd16b = B
 VIEWS_REVISION_crfd16b_eco2 = B1
+VIEWS_REVISION_crfd16c = C0
 VIEWS_REVISION = $(VIEWS_REVISION_$(LEVEL))
 VIEWS_STAMP = $(GRADE) revision $(VIEWS_REVISION)
 VIEWS_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
@@ -153,6 +154,7 @@ check-lef-same: $(VIEWS_DIR)/$(GRADE).lef
 # at an ECO level, both grades' ECO views, and at revision B, crfd_eco1's beside its own
 JOINT_LEVELS_crfd16b = crfd_eco1 crfd16b
 JOINT_LEVELS_crfd16b_eco2 = crfd_eco1 crfd16b_eco2
+JOINT_LEVELS_crfd16c = crfd_eco1 crfd16c
 JOINT_LEVELS = $(or $(JOINT_LEVELS_$(LEVEL)),$(if $(ECO_LEVEL),$(ECO_LEVELS),$(GRADES)))
 JOINT_CORNERS = SS FF
 JOINT_DIR = $(LEVEL_BUILD)/views-joint
