@@ -10,7 +10,10 @@ KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
-FLOW_SETTINGS = flow/config.mk flow/$(GRADE).mk $(FLOW_CONFIG_$(LEVEL)) $(FLOW_HOME)/platforms/asap7/config.mk
+FLOW_SETTINGS = flow/config.mk flow/$(GRADE).mk $(or $(FLOW_SETTINGS_$(LEVEL)),$(FLOW_CONFIG_$(LEVEL))) \
+  $(FLOW_HOME)/platforms/asap7/config.mk
+# revision C's settings are revision B's with its own on top
+FLOW_SETTINGS_crfd16c = flow/crfd16b.mk flow/crfd16c.mk
 kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(foreach vt,LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
 
@@ -20,7 +23,7 @@ kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
 # steps in order, each as STEP@LEVEL or STEP alone: the first ones alone, then the lanes side by side, each with
 # its own thread count; a lane stops at its first failure, and the run fails if any step failed or was not run
 CI_FIRST = ci-eco-source
-CI_LANES = function flow revision
+CI_LANES = function flow revision revision_c
 CI_LANE_function = ci-function@crfd ci-function@crfd16 bench-random-start@crfd bench-random-start@crfd16 \
   ci-function@crfd_eco1 ci-function@crfd16_eco1 ci-function@crfd16b_eco2 ci-early-synth@crfd_eco1 \
   ci-early-synth@crfd16_eco1
@@ -30,9 +33,12 @@ CI_LANE_flow = model-test model-test@crfd16_eco1 model-test@crfd16b_eco2 unit \
   ci-eco-equivalence@crfd_eco1 ci-eco-equivalence@crfd16_eco1 ci-eco-equivalence@crfd16b_eco2 ci-early-synth@crfd16b_eco2
 CI_LANE_revision = ci-function@crfd16b ci-flow@crfd16b ci-layout-checks@crfd16b ci-equivalence@crfd16b \
   ci-early@crfd16b ci-floorplan@crfd16b
-CI_THREADS_function ?= 5
-CI_THREADS_flow ?= 5
-CI_THREADS_revision ?= 5
+CI_LANE_revision_c = ci-function@crfd16c ci-flow@crfd16c ci-layout-checks@crfd16c ci-equivalence@crfd16c \
+  ci-early@crfd16c ci-floorplan@crfd16c unit-gates-16c unit-faults-16c
+CI_THREADS_function ?= 4
+CI_THREADS_flow ?= 4
+CI_THREADS_revision ?= 4
+CI_THREADS_revision_c ?= 3
 CI_STEPS = $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS = build/ci-logs
 ci:
@@ -65,22 +71,25 @@ ci:
 	echo "$$passed passed, $$failed failed, $$(($(words $(CI_STEPS)) - passed - failed)) skipped"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
-# function: the bench, its coverage and mutants, as the sign-off judges them; at an ECO level the bench alone,
-# on the patched copy, because coverage and mutants of the ECO levels run in make signoff
+# function: the bench, its coverage and mutants, as the sign-off judges them; at an ECO level and at revision C
+# the bench alone, on the patched copy, because their coverage and mutants run in make signoff
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-ifneq ($(ECO_LEVEL),)
+ifneq ($(ECO_LEVEL)$(REVC_LEVEL),)
 CI_FUNCTION_CHECKS = lock,design,bench
 endif
 ci-function: $(if $(PATCHED_LEVEL),eco-source)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-function
 
-# both patch sets applied to clean copies, ECO 2's on ECO 1's
+# the three patch sets applied to clean copies, ECO 2's on ECO 1's and revision C's on ECO 2's
 ci-eco-source:
-	rm -rf $(ECO_SOURCE) $(ECO_SOURCE_SUM) $(ECO2_SOURCE) $(ECO2_SOURCE_SUM)
-	$(MAKE) --no-print-directory LEVEL=crfd16b_eco2 eco-source
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE_SUM) $(ECO2_SOURCE) $(ECO2_SOURCE_SUM) $(REVC_SOURCE) $(REVC_SOURCE_SUM)
+	$(MAKE) --no-print-directory LEVEL=crfd16c eco-source
 	test "$$(wc -l < $(ECO_SOURCE)/tests/cases/discard_report.hex)" -eq 2048
 	grep -q reset_flag $(ECO2_SOURCE)/rtl/crfd_ingress.sv
 	! grep -q reset_flag $(ECO_SOURCE)/rtl/crfd_ingress.sv
+	grep -q u_term_delay $(REVC_SOURCE)/rtl/crfd_posterior.sv
+	! grep -q u_term_delay $(ECO2_SOURCE)/rtl/crfd_posterior.sv
+	test -f $(REVC_SOURCE)/rtl/crfd_gated_register.sv && ! test -f $(ECO2_SOURCE)/rtl/crfd_gated_register.sv
 
 # synthesis to global placement with the stitched chains, in a folder of its own
 ci-flow:
@@ -225,6 +234,7 @@ DISPLACED_RUNS_crfd_eco1 = +test=random,+seed=2
 DISPLACED_RUNS_crfd16_eco1 = +test=random,+seed=2
 DISPLACED_RUNS_crfd16b = +test=random,+seed=2
 DISPLACED_RUNS_crfd16b_eco2 = +test=random,+seed=2
+DISPLACED_RUNS_crfd16c = +test=random,+seed=2
 DISPLACED_RUNS = $(DISPLACED_RUNS_$(LEVEL))
 DISPLACED_BUILD = $(OWN_REPORTS)/displaced
 DISPLACED_TIMEOUT ?= 600
@@ -254,6 +264,7 @@ own-displaced: $(if $(PATCHED_LEVEL),eco-source)
 # a run of the patched RTL and bench with the revision at its default, without the level's CRFD_REVISION: every
 # status beat must report revision 0, as a later base revision built from this RTL does until it sets its own
 DEFAULT_REVISION_RUN_crfd16b_eco2 = +test=status
+DEFAULT_REVISION_RUN_crfd16c = +test=status
 DEFAULT_REVISION_RUN = $(DEFAULT_REVISION_RUN_$(LEVEL))
 DEFAULT_REVISION_BUILD = $(OWN_REPORTS)/default_revision
 .PHONY: own-default-revision
@@ -297,3 +308,13 @@ power-breakdown:
 	  --activity $(POWER_ACTIVITY) --reference $(POWER_REFERENCE) --tolerance $(POWER_TOLERANCE) \
 	  --tool $(LAYOUT_EXE) --out $(POWER_REPORTS) --threads $(POWER_THREADS) > $(POWER_REPORTS)/breakdown.txt; \
 	  status=$$?; cat $(POWER_REPORTS)/breakdown.txt; exit $$status
+
+# power by unit and by register group from the files that power-breakdown leaves, with the clock network split
+# over the units and the register groups that a clock gate could save power on; the layout tool is not run
+POWER_ENABLES ?= scripts/power_enables.toml
+.PHONY: power-units
+power-units:
+	mkdir -p $(POWER_REPORTS)
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/power_units.py --level $(LEVEL) --config $(SIGNOFF_CONFIG) \
+	  --def $(FLOW_RESULTS)/6_final.def --lef $(CHECK_LEFS) --power $(POWER_REPORTS) --enables $(POWER_ENABLES) \
+	  > $(POWER_REPORTS)/units.txt; status=$$?; cat $(POWER_REPORTS)/units.txt; exit $$status
