@@ -100,15 +100,22 @@ signoff-all:
 	  $(MAKE) --no-print-directory LEVEL=crfd check-views-joint || status=1; \
 	  $(MAKE) --no-print-directory LEVEL=crfd_eco1 check-views-joint || status=1; exit $$status
 
-# the layout picture of the README, from the final layout: make picture [PICTURE_SOURCE=folder] [PICTURE_PNG=file]
+# a picture of the level's final layout in its build folder: make picture [PICTURE_SOURCE=folder] [PICTURE_PNG=file]
 PICTURE_SOURCE = $(FLOW_RESULTS)
 PICTURE_DEF = $(PICTURE_SOURCE)/6_final.def
-PICTURE_PNG = $(CURDIR)/doc/$(LEVEL)_layout.png
+PICTURE_PNG = $(LEVEL_BUILD)/picture/$(LEVEL)_layout.png
+PICTURE_WIDTH = 1500
 PICTURE_LOG = $(LEVEL_BUILD)/picture.log
 PICTURE_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+.PHONY: picture readme-picture
 picture:
 	mkdir -p $(dir $(PICTURE_PNG)) $(dir $(PICTURE_LOG))
-	$(PICTURE_PYTHON) flow/picture.py --def $(PICTURE_DEF) --lef $(CHECK_LEFS) --out $(PICTURE_PNG) \
+	$(PICTURE_PYTHON) flow/picture.py --def $(PICTURE_DEF) --lef $(CHECK_LEFS) --out $(PICTURE_PNG) --width $(PICTURE_WIDTH) \
 	  $(if $(SPARE_LEVEL),--spares $(PICTURE_SOURCE)/6_final_spares.csv) \
 	  > $(PICTURE_LOG) 2>&1 || { tail $(PICTURE_LOG); exit 1; }
 	cat $(PICTURE_LOG)
+
+# the README's picture, the final layout of the newest base revision at 800 pixels
+README_LEVEL = crfd16c
+readme-picture:
+	$(MAKE) --no-print-directory LEVEL=$(README_LEVEL) picture PICTURE_PNG=$(CURDIR)/doc/$(README_LEVEL)_layout.png PICTURE_WIDTH=800
