@@ -10,6 +10,7 @@ proc fail {message} {
 array set option {
   -def "" -odb "" -lef {} -lib {} -sdc "" -spef "" -rcx "" -mode "" -corner "" -clock clk
   -latency {} -skew 80 -chain_spread 70 -table "" -write_spef "" -flop_test_enable 0
+  -apart_gates {*u_posterior.*}
 }
 if {![info exists ::env(CLOCK_REPORT_ARGS)]} { fail "CLOCK_REPORT_ARGS is not set" }
 foreach {name value} $::env(CLOCK_REPORT_ARGS) {
@@ -97,6 +98,7 @@ foreach edge {rise fall} {
   foreach pin [all_registers -edge_triggered -${edge}_clock $clocks -clock_pins] {
     set instance [get_cells -of_objects $pin]
     if {[is_block $instance]} continue
+    dict set clock_pin [get_full_name $instance] $pin
     set value [latency $pin $edge]
     if {$value eq ""} {
       lappend unclocked [get_full_name $pin]
@@ -193,6 +195,26 @@ set chain [lsort -unique [concat $west $east]]
 lassign [stats $chain] count low high mean
 row "west and east chain" $chain "spread <= $option(-chain_spread)" \
   [expr {$count > 0 && $high - $low <= $option(-chain_spread) ? "ok" : "FAIL"}]
+
+# a port register's leaf net carries no clock gate of the named units, whose subtrees would set its latency
+set shared {}
+foreach name $port_registers {
+  set clock_net [get_nets -quiet -of_objects [dict get $clock_pin $name]]
+  if {[llength $clock_net] == 0} { fail "$name has no clock net" }
+  foreach pin [get_pins -of_objects $clock_net] {
+    set gate [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $gate ref_name]]} continue
+    foreach pattern $option(-apart_gates) {
+      if {[string match $pattern [get_full_name $gate]]} { dict set shared [get_full_name $gate] [get_full_name $clock_net] }
+    }
+  }
+}
+lappend rows [format "%-26s %7d %8s %8s %8s %8s  %-22s %s" "gates on port leaves" [dict size $shared] "" "" "" "" \
+  "none of [join $option(-apart_gates)]" [expr {[dict size $shared] ? "FAIL" : "ok"}]]
+if {[dict size $shared]} {
+  set failed 1
+  dict for {gate net} $shared { lappend rows "  $gate on $net" }
+}
 
 # banks, for information
 set bank_rows {}

@@ -16,6 +16,8 @@ CASES = {
                     "expected": ["all registers", "west and east chain"]},
     "inner_skewed": {"trunk": 12, "east_extra": 0, "inner_extra": 6, "expected": ["all registers"]},
     "short_trunk": {"trunk": 4, "east_extra": 0, "inner_extra": 0, "expected": ["port registers"]},
+    "posterior_gate": {"trunk": 12, "east_extra": 0, "inner_extra": 0, "gate": "\\u_crfd.u_posterior.u_gate ",
+                       "expected": ["gates on port leaves"]},
 }
 
 SDC = """create_clock -name clk -period {period} [get_ports clk]
@@ -30,7 +32,7 @@ set_output_delay -clock clk 100 [get_ports {{score_tready chain_in_credit[0] cha
 """
 
 
-def netlist(trunk, east_extra, inner_extra):
+def netlist(trunk, east_extra, inner_extra, gate="u_gate"):
     lines = ["module crfd (clk, scan_en, score_tvalid, score_tready, chain_in_valid, chain_in_credit, chain_out_valid,",
              "  chain_out_credit);",
              "  input clk, scan_en, score_tvalid, chain_in_valid;",
@@ -71,7 +73,7 @@ def netlist(trunk, east_extra, inner_extra):
     lines += ["  INVx2_ASAP7_75t_L o_score (.A(q_score_out), .Y(score_tready));",
               "  INVx2_ASAP7_75t_L o_west (.A(q_west_out), .Y(chain_in_credit[0]));",
               "  INVx2_ASAP7_75t_L o_east (.A(q_east_out), .Y(chain_out_valid));",
-              f"  ICGx2_ASAP7_75t_L u_gate (.CLK({root}), .ENA(q_inner0), .SE(scan_en), .GCLK(bank_clock));",
+              f"  ICGx2_ASAP7_75t_L {gate} (.CLK({root}), .ENA(q_inner0), .SE(scan_en), .GCLK(bank_clock));",
               "  fakeram_256x128 u_ram (.clk(bank_clock), .ce_in(q_ce), .we_in(q_read), .rd_out(rd));",
               "endmodule"]
     return "\n".join(lines) + "\n"
@@ -121,7 +123,7 @@ def main():
         case_dir = os.path.abspath(os.path.join(args.out, name))
         os.makedirs(case_dir, exist_ok=True)
         with open(os.path.join(case_dir, "crfd.v"), "w") as stream:
-            stream.write(netlist(case["trunk"], case["east_extra"], case["inner_extra"]))
+            stream.write(netlist(case["trunk"], case["east_extra"], case["inner_extra"], case.get("gate", "u_gate")))
         with open(os.path.join(case_dir, "build.tcl"), "w") as stream:
             stream.write(build_script(args.platform, case_dir))
         for mode, period, scan in (("func", 1000, 0), ("shift", 10000, 1)):
