@@ -89,6 +89,25 @@ crfd16b_eco2,setup_slack_ns,0.047589
 crfd16b_eco2,synth_cells,88823
 crfd16b_eco2,timed_endpoints,83212
 crfd16b_eco2,wire_length_um,872153
+crfd16c,bench_cycles,13121
+crfd16c,bench_cycles_per_timestep,12.813
+crfd16c,bench_cycles_per_timestep_beat_order,24.777
+crfd16c,bench_cycles_per_timestep_no_upstream,12.808
+crfd16c,bench_workload_from_ns,12.5
+crfd16c,bench_workload_to_ns,13133.5
+crfd16c,cell_area_um2,15376.5
+crfd16c,core_area_um2,56607.4
+crfd16c,die_area_um2,58806.5
+crfd16c,energy_per_timestep_pj,808.408
+crfd16c,excepted_endpoints,0
+crfd16c,exceptions,2
+crfd16c,hold_slack_ns,0.008167
+crfd16c,period_ns,1
+crfd16c,power_mw,63.0928
+crfd16c,setup_slack_ns,0.033366
+crfd16c,synth_cells,87289
+crfd16c,timed_endpoints,83374
+crfd16c,wire_length_um,937544
 crfd_eco1,bench_cycles,25396
 crfd_eco1,bench_cycles_per_timestep,24.801
 crfd_eco1,bench_cycles_per_timestep_beat_order,36.767
