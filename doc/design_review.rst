@@ -272,3 +272,40 @@ M5        low       A revision fixed in the RTL. A later base revision built    
                     layout of ECO 2 does.                                                                                                   ``make own-default-revision``, which must
                                                                                                                                             report 0
 ========  ========  ==========================================================  ==========================================================  ==========================================
+
+The rows below were raised against the plan of revision C, the 16-lane grade laid out anew with clock gates on the posterior's data registers. The specification describes it under "Revision C of crfd16: power recovery".
+
+========  ========  ==========================================================  ==========================================================  ==========================================
+id        severity  failing case                                                fix                                                         covered by
+========  ========  ==========================================================  ==========================================================  ==========================================
+P1        high      A stage gated by its own valid bit takes stale data. With   Each group's gate is enabled by the valid bit of the data   the testbench's twelve runs bit-exact
+                    the normalizer and its delayed rest sums enabled by         that it takes, the stage before it (``term_valid``, the     against the model at ``crfd16c``, both
+                    ``normalizer_valid``, they load at the edge at which the    tree levels' incoming valid bits, ``class_valid``,          slots in P2 in the workload, the gate
+                    qualities read them, so every quality of a window is        ``pair_valid``, ``rest_valid``), and a register that        bench's rule for every new gate
+                    built from the previous window's normalizer; with both      already has an enable keeps it as its gate's enable.        (``make unit-gates-16c``) and the fault
+                    slots in P2, pair registers gated by ``pair_valid`` take                                                                ``posterior_gate_own_valid``
+                    the other slot's partial sum.
+P2        medium    An LVT tree was seen to miss the window on this placement.  The tree builder builds from LVT buffers. The spare flops,  the own clock report (window, skew,
+                    Revision B's record puts the port registers at 347 to 362   revision B's cause, were tried off the builder; no own      west-east spread) and the sign-off's
+                    ps at SS with LVT buffers, an own trunk once left gated     trunk was designed, so only the root and trunk (the         power goal
+                    branches 84 ps apart, and revision C adds about 66 gates.   builder's top tree) take SLVT, and the goal's derivation
+                                                                                counts 1 mW, not 1.9 mW, from the tree.
+P3        medium    The gate rule and the enables disagree in a reset cycle.    Each gate follows its incoming valid bit alone, in reset    the gate bench on the reset and
+                    In the first cycle of internal reset during P2 the valid    too, as the bank request gate does, and the gate bench      chain-reset runs
+                    bits are still 1, so the gates pass an edge whose data is   expects an edge exactly when that bit is 1, and every
+                    never used, and adding the block-wide reset to about 66     edge with ``scan_en`` at 1.
+                    enables breaks the rule that an enable comes from a
+                    register near its gates.
+P4        medium    A reset register behind a gate misses its reset. The reset  Every valid bit, every tag that feeds a valid or a select,  the four-state reset simulation on the
+                    is synchronous, so a gated ``normalizer_valid`` loads 1     and every register with a reset stays on the ungated        RTL and both netlists, the reset runs of
+                    with a window and gets no edge until the next one: the      clock.                                                      the testbench, and the fault
+                    qualities are written again and the quality count                                                                       ``posterior_gate_reset_register``
+                    underflows, and a reset held while the gate is off never
+                    reaches it.
+P5        low       The power arithmetic counts switching that the gates leave  ``forward_used`` is zero unless ``term_tag.valid``, and     the per-unit power breakdown of B1 and C0
+                    running. Outside P2 ``forward_value`` still changes every   the goal's derivation takes the leakage out (about 0.4 mW)  side by side, from the same script and
+                    cycle, since its bank select follows the free-running       before the two thirds.                                      workload (``doc/integration.rst``)
+                    window grid, so the 80 saturating adders in front of the
+                    tree keep switching; the unit's figure also holds its
+                    leakage.
+========  ========  ==========================================================  ==========================================================  ==========================================

@@ -129,6 +129,53 @@ spare map                         ``build/crfd16b/views/crfd16_spares.csv``   ``
 
 Every view of ECO 2 carries the stamp ``crfd16 revision B1`` in the places that revision B's views carry theirs, and ``make LEVEL=crfd16b_eco2 check-views-revision`` reads them. Its abstract is equal in size and all pins to revision B's (``check-lef-same``), and its views load alone and with those of ``crfd_eco1`` (``check-views-joint``). The base layers are revision B's: ``make LEVEL=crfd16b_eco2 masks`` compares the two GDS files layer by layer and finds every cell, fill included, in its place and the masks M2 to M7 and V1 to V6 changed, all within the box from (276.5, 40.2) to (332.6, 66.8) um. M1 keeps its shapes, because the new vias between M1 and M2 land on the cells' own M1 pins. A chip that carries revision B's base layers takes ECO 2 as a new set of these twelve masks.
 
+Revision C
+----------
+
+Revision C (level ``crfd16c``) is the function of ECO 2 laid out anew on the die, pins, pin order, layers and supply pins of ``crfd16``, with the posterior's data registers and the chain's merge buffer behind clock gates (``doc/spec.rst``, "Revision C of crfd16: power recovery"). Its ports behave as those of ``crfd16b_eco2``, and bits ``[53:50]`` of each status beat read 2. Every view carries the stamp ``crfd16 revision C0``, which ``make LEVEL=crfd16c check-views-revision`` reads, its abstract is equal in size and all 804 pins to revision B's (``check-lef-same``), and its views load alone and with those of ``crfd_eco1`` (``check-views-joint``). Its base layers are new, so a chip takes all of its masks.
+
+================================  ==========================================  ==============================================
+view                              replaced                                    revision C
+================================  ==========================================  ==============================================
+``crfd16`` GDS, LEF, netlist,     ``build/crfd16b_eco2/views/crfd16.*``       ``make LEVEL=crfd16c views``,
+SPEF, SDC, Liberty SS TT FF       (revision B1), or any earlier ``crfd16``    ``build/crfd16c/views/crfd16.*``
+spare map                         B1's ``crfd16_spares.csv``, in the same     ``build/crfd16c/views/crfd16_spares.csv``, every
+                                  folder                                      spare free
+================================  ==========================================  ==============================================
+
+The workload power of B1 and C0 at TT below comes from one script and one workload: ``make power-breakdown`` on each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), B1 on the layout of run 48, which release run 53 rebuilt byte for byte, and C0 on that of run 65. Each total lies 1.0% above its sign-off's figure (75.05 and 63.09 mW), for the reason given under "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
+
+====================  =======  =======
+group, mW             B1       C0
+====================  =======  =======
+clock network         9.08     7.25
+registers             22.11    16.00
+combinational logic   22.39    18.28
+banks                 21.01    21.02
+leakage               1.21     1.17
+total                 75.80    63.73
+====================  =======  =======
+
+==============  ========  ======  ========  ======
+unit            B1 cells  B1 mW   C0 cells  C0 mW
+==============  ========  ======  ========  ======
+ingress         14,163    7.71    13,343    7.77
+lanes           32,797    15.09   32,642    15.37
+column store    3,529     1.52    3,668     1.61
+posterior       33,265    15.83   32,651    5.72
+traceback       2,891     0.31    3,050     0.31
+emission        1,090     0.39    1,084     0.39
+chain           3,067     0.96    1,935     0.39
+sequencer       1,362     0.60    1,417     0.59
+bank registers  5,828     2.08    6,640     2.14
+other           1,997     0.13    2,222     0.13
+banks           8         22.05   8         22.05
+clock network   1,393     9.13    1,601     7.26
+total           101,390   75.80   100,261   63.73
+==============  ========  ======  ========  ======
+
+With the clock network shared out over the units by the clock pins below each tree cell (``make power-units``, same inputs), the posterior takes 19.10 mW at B1 (8.30 in registers, 3.26 of the clock, 7.50 combinational, 0.04 leakage) and 7.33 mW at C0 (2.81, 1.61, 2.87 and 0.04).
+
 Placement and abutment
 ----------------------
 

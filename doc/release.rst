@@ -1,3 +1,50 @@
+crfd release 1.5
+================
+
+Release 1.5 is to hold the six levels of release 1.4, unchanged, and revision C of the 16-lane grade, laid out anew
+with its posterior's data registers and its merge buffer behind clock gates (``doc/spec.rst``, "Revision C of
+crfd16: power recovery"). It is not made yet: its release runs are under way, and this section says what has
+been run.
+
+================  ===========  ===========================  =============================  ====================================
+level             top, views   function                     layout                         RTL
+================  ===========  ===========================  =============================  ====================================
+``crfd``          ``crfd``     release 1.0                  release 1.0, byte for byte     commit ``6153582``
+``crfd16``        ``crfd16``   release 1.1                  release 1.1, byte for byte     the same, in ``rtl/crfd16.sv``
+``crfd_eco1``     ``crfd``     with the discard report      release 1.2, byte for byte     ``rtl/`` with ``eco/*.patch``
+``crfd16_eco1``   ``crfd16``   with the discard report      release 1.2, byte for byte     the same
+``crfd16b``       ``crfd16``   that of ``crfd16_eco1``      release 1.3, byte for byte     the same
+``crfd16b_eco2``  ``crfd16``   with reset flag, revision 1  release 1.4, byte for byte     the same with ``eco/eco2/*.patch``
+``crfd16c``       ``crfd16``   that of ``crfd16b_eco2``,    new, on the die and pins of    the same with ``eco/revc/*.patch``
+                               revision 2                   ``crfd16``
+================  ===========  ===========================  =============================  ====================================
+
+The views of ``crfd16c`` replace those of any earlier ``crfd16`` view set with the same size, pins and names,
+and carry the stamp ``crfd16 revision C0`` (``doc/integration.rst``, "Revision C"). Their base layers are new.
+
+What was run
+------------
+
+The release runs are ``make LEVEL=... signoff SIGNOFF_ARGS=--release`` of every level from one clean clone of
+commit ``4f4cf3f`` with no ``HOME`` set, in two streams, followed by the joint view checks; they are numbered from
+run 66 in ``runs/runs.rst`` as they end. The commits after ``4f4cf3f`` change documents and records only.
+
+Open items of release 1.5
+-------------------------
+
+The items of the earlier releases below stay open for the levels they name. Revision C adds these:
+
+- Revision C's testbench reads its vectors from ECO 2's copy of the cases, the folder that the locked bench
+  patch of ECO 2 names; the two copies are equal, since revision C changes neither the model nor the vectors.
+- The four-state reset simulation does not catch a reset register behind a gate (fault
+  ``posterior_gate_reset_register``); the RTL's latency assertion in the workload run does.
+- The tree's port registers stand 6.0 ps inside the bound of 350 ps at SS, with the root and trunk in SLVT.
+- Two register groups, the emission's output beats (0.14 mW) and the ingress's status beat (0.07 mW), and the
+  spare flops' clock (0.30 mW) stay ungated: the first has no registered enable, the second lies under the bar
+  of 0.1 mW, and the third needs a layout without clocked spares.
+- Mutant 6 survives, as at the other 16-lane levels.
+
+
 crfd release 1.4
 ================
 

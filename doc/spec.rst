@@ -3,7 +3,7 @@ crfd specification
 
 crfd decodes a 64-state CRF over read chunks of up to 128 timesteps, for a nanopore basecaller. It takes transition scores from a neural-network score engine over a 640-bit AXI4-Stream link, runs the forward, backward and Viterbi recursions, and sends a move, a base and an 8-bit quality for every timestep on a 64-bit result chain. It is hardened as one ASAP7 macro at 1.0 GHz with eight ``fakeram_256x128`` banks, and the chip places eight instances of one grade side by side, each behind its own score engine and joined to its neighbours by the chain.
 
-The block comes in two speed grades, which differ in the number of lanes and in the outline. Level ``crfd`` (8 lanes) is release 1.0, and level ``crfd16`` (16 lanes) is described under "Speed grade crfd16". Both grades give the same result bits for each chunk. Levels ``crfd_eco1`` and ``crfd16_eco1`` are the two grades with a count of discarded score beats in the status beat (see "ECO 1: discarded-beat count"). Level ``crfd16b`` is the 16-lane grade laid out anew with spare cells (see "Revision B of crfd16"), and level ``crfd16b_eco2`` adds a reset flag and the metal revision to its status beat in metal alone (see "ECO 2 on revision B: reset flag and metal revision").
+The block comes in two speed grades, which differ in the number of lanes and in the outline. Level ``crfd`` (8 lanes) is release 1.0, and level ``crfd16`` (16 lanes) is described under "Speed grade crfd16". Both grades give the same result bits for each chunk. Levels ``crfd_eco1`` and ``crfd16_eco1`` are the two grades with a count of discarded score beats in the status beat (see "ECO 1: discarded-beat count"). Level ``crfd16b`` is the 16-lane grade laid out anew with spare cells (see "Revision B of crfd16"), level ``crfd16b_eco2`` adds a reset flag and the metal revision to its status beat in metal alone (see "ECO 2 on revision B: reset flag and metal revision"), and level ``crfd16c`` is that function laid out anew with its posterior gated (see "Revision C of crfd16: power recovery").
 
 The ports, beat formats, errors and reset are given in ``doc/interface.rst``. The Python model in ``model/`` is the reference for every bit of the chain output and follows this document.
 
@@ -637,8 +637,8 @@ Status fields
 ===========  ========  =========================================================================
 bits         field     meaning
 ===========  ========  =========================================================================
-``[53:50]``  revision  the metal revision of the layout: 1 at ``crfd16b_eco2``, 0 at every
-                       earlier level
+``[53:50]``  revision  the revision of the layout: 2 at ``crfd16c``, 1 at ``crfd16b_eco2``, 0
+                       at every earlier level
 ``[49]``     zero      0
 ``[48]``     reset     a reset of the instance took effect after the previous status beat was
                        built
@@ -691,6 +691,136 @@ The model's ``revision_field`` gives bits ``[53:48]`` from the revision and the 
 
 Equivalence compares the final netlist with the patched RTL's synthesis, which judges the hand-written list, and it pairs the flag flop with ``reset_flag``. CI applies both patch sets to clean copies, runs the patched model's tests and lock, design and bench at ``crfd16b_eco2``, proves its synthesized netlist equal to the patched RTL and runs the early sign-off on it.
 
+Revision C of crfd16: power recovery
+------------------------------------
+
+Level ``crfd16c`` is the next base-layer revision of the 16-lane grade. It has the function of ``crfd16b_eco2`` at every port, discard reports and reset flag included, laid out anew on the die, pins, pin order, layers and supply pins of release 1.1's ``crfd16``, with clock gates on the posterior's data registers and on the result chain's merge buffer. The status beat's revision field reads 2 (layout C0). Its top module and view names are ``crfd16``, every view carries the stamp ``crfd16 revision C0``, and the throughput stays 12.81 cycles a timestep: the gates add no cycle to the recurrence loop or to the pass schedule.
+
+Causes
+~~~~~~
+
+Revision B1 draws 75.04 mW at TT on the sign-off's workload (release run 53). ``make power-units`` splits the per-instance power of that run's layout by unit, with the clock network shared out over the units by the register and bank clock pins below each tree cell (figures in mW, leakage apart):
+
+==============  ======  =========  =====  =============  =======  ======
+unit            flops   registers  clock  combinational  leakage  total
+==============  ======  =========  =====  =============  =======  ======
+ingress         6,777   4.13       1.26   3.56           0.05     8.99
+lanes           3,088   5.97       2.19   9.09           0.03     17.28
+posterior       4,295   8.30       3.26   7.50           0.04     19.10
+chain           662     0.79       0.52   0.17           0.01     1.48
+other units     5,323   2.93       1.75   2.07           0.05     6.80
+banks           0       0.00       0.11   21.01          1.03     22.15
+total           20,243  22.11      9.08   43.41          1.21     75.80
+==============  ======  =========  =====  =============  =======  ======
+
+The posterior takes as much as the sixteen lanes, although its results are used only in the backward pass P2, which holds 31% of the workload's lane cycles. Its input registers (``term_delay``, 1,280 flops) and the registers of its group tree (``node``, 2,480 flops) were on the ungated clock and took the lanes' edge terms and the tree's sums in every cycle, so the tree's 75 ``lse2`` units switched in P1 and P3 for nothing. Those two groups alone drew 7.6 mW in their registers. The clock network drew 1.9 mW more than that of ``crfd16_eco1``, because revision B's tree was built from SLVT buffers to make up for three more levels. Leakage is 1.2 mW, so a Vt swap gains little.
+
+Posterior gates
+~~~~~~~~~~~~~~~
+
+Each data register group of the posterior is clocked only in a cycle in which it takes data that will be used. Its gate is therefore enabled by the valid bit of the data that it takes, which is the valid bit of the stage before it, and a group whose register already had an enable keeps it as its gate's enable. Each group is a ``crfd_gated_register``, which splits its flops into equal slices of at most 64, each behind a ``crfd_clock_gate`` with ``scan_en`` as test enable, so that each gate and its subtree stay inside the cells that they clock.
+
+=========================  =====  =====  ==================================  ==========================
+group                      flops  gates  takes                               enable
+=========================  =====  =====  ==================================  ==========================
+``u_term_delay``           1,280  20     the lanes' edge terms               ``term_valid``, as
+                                                                             ``term_enable``
+``g_level[0].u_node``      1,280  20     the tree's leaves                   ``term_tag.valid``
+``g_level[1].u_node``      640    10     sums of the leaves                  ``tree_tag[0].valid``
+``g_level[2].u_node``      320    5      sums of level 1                     ``tree_tag[1].valid``
+``g_level[3].u_node``      160    3      sums of level 2                     ``tree_tag[2].valid``
+``g_level[4].u_node``      80     2      the block sum                       ``tree_tag[3].valid``
+``u_accumulated``          80     2      the class values                    ``block_last.valid``
+``u_pairs``                112    2      the six pairs and the stay class    ``class_valid``
+``u_rests``                96     2      the rest sums and the stay pair     ``pair_valid``
+``u_normalizer_register``  96     2      the normalizer and the rest sums    ``rest_valid``
+``u_quality``              40     1      the qualities                       ``normalizer_valid``
+=========================  =====  =====  ==================================  ==========================
+
+Every valid bit, every tag that feeds a valid or a select (``slot``, ``group``, ``timestep``) and every register with a reset stays on the ungated clock, as do ``quality_slot`` and ``quality_timestep``, which address bank 1. The reset is synchronous, so a gated register would see it only at an edge that its gate passes, and a gated register holds its power-up value until its first enable. Each gate follows its valid bit alone, in reset too, as the bank request gate does: in the first cycle of an internal reset during P2 the valid bits are still 1, the gates pass the edge, and the data taken is never used. The forward values are held at zero outside a valid term (``forward_used`` is 0 unless ``term_tag.valid``), so that the 80 saturating adders in front of the tree stop switching too.
+
+A gate's clock arrives a subtree earlier than its flops', so its enable has less than a cycle, and every enable comes from a register of the posterior. ``term_valid`` is made in the sequencer, which stands far from the posterior, from ``stage_valid[2]`` and ``stage_pass[2]``. The posterior therefore keeps its own copy, ``term_enable``, a register with reset that takes ``r1_valid`` and ``r1_pass == P2`` (``term_valid_next``) one cycle ahead. It equals ``term_valid`` in every cycle after the first reset, which an assertion of the RTL checks in every bench run.
+
+Other units
+~~~~~~~~~~~
+
+``make power-units`` also lists every register group of at least 16 flops whose clock edges outnumber the cycles in which it takes used data, with the duty of the signal that qualifies that data and the saving of a gate: the clock-pin power of its flops times the share of edges that the gate removes, less 5 uW a gate of 64 flops. A group is gated where the saving is at least 0.1 mW. The lanes, the ingress timestep buffers, the column store and the bank read registers already have gates that follow their data.
+
+==================================  =====  ==================================  =====  ======  =================================
+group                               flops  qualifying signal                   duty   saving  decision
+==================================  =====  ==================================  =====  ======  =================================
+``u_chain.merge``                   512    ``west_valid`` at write place *e*   0.015  0.54    gated, one gate an entry
+``u_emission.output_beat``          128    a result beat taken or assembled    0.020  0.14    left: its enable is the chain's
+                                                                                              ``result_taken``, made in the
+                                                                                              credit logic, not a register
+``u_ingress.status_beat``           64     ``status_request``                  0.000  0.07    left, under 0.1 mW
+``u_emission.arrival``              69     the read grant and stage valids     0.078  0.07    left, under 0.1 mW
+``u_bank[*].write_data_in``         1,024  a write request                     0.112  0.06    left, under 0.1 mW
+``u_chain.west_data``               64     ``chain_in_valid``                  0.117  0.06    left: a port register
+``u_chain.chain_out_data``          64     a beat sent                         0.136  0.06    left: a port register
+==================================  =====  ==================================  =====  ======  =================================
+
+Fifteen more groups of 16 to 40 flops would each save 0.01 to 0.04 mW. The 98 spare flops are on the ungated clock and draw 0.30 mW with their share of the tree, which only a layout without clocked spares would save. The merge buffer's entry *e* takes a beat when ``west_valid`` is 1 and the write place ``merge_write`` is *e*, both registers of the chain, so its gate (``u_chain.g_merge[e].u_entry``) is enabled by exactly that.
+
+Clock gates at revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  ==================================================
+unit                   gates  enabled by
+=====================  =====  ==================================================
+banks                  24     each bank's request, macro and read rule
+column store           8      a write of its slot, set and group
+ingress                10     a transfer into its input queue entry, and a
+                              score beat written to its timestep buffer place
+lanes                  16     ``lane_enable``, a window in stages R1 to R4
+sequencer              9      a P3 window's pointers, held and earlier
+posterior              69     the table above
+chain                  8      a beat written to the merge buffer entry
+total                  144
+=====================  =====  ==================================================
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder roots the tree at the clock pin at the southwest corner and balances every sink to the latest, so the latency of the whole tree is set by its deepest branch. Built from LVT buffers on revision C's placement, with the settings of ``crfd16``, it put the port registers at 366 to 380 ps at SS at the tree step and at 343.6 to 369.9 ps on the final layout (runs 55 and 57), past the bound of 350 ps. Revision B's record names the spare flops as the cause: they stand where the function has no registers, each a sink of its own. Held off the builder, they took the tree's latency at the tree step from 373 to 353 ps, but joined to the nearest ungated leaf after the build they hung on wires of up to 95 um, since most registers are gated, and global routing left 38 gcell edges over capacity (run 56). Held off without the slot spares alone, the latency rose to 378 ps instead: the builder's depth moves from one set of sinks to the next, and no single group of sinks sets it.
+
+The builder's own tree therefore stands, with the spare flops among its sinks, and its root and trunk take SLVT: the buffers from the clock pin down to the leaves of its first build (``clkbuf_leaf_*``), 54 of the tree's 1,457 buffers (``flow/clock_trunk.tcl``). Every register's clock passes through the trunk, so the whole tree comes earlier. The port registers stand at 317.7 to 344.0 ps at SS inside a window of 26.3 ps, skew over all registers is 33.5 ps, and the west and east chain registers are 7.7 ps apart (run 64). The clock network draws 7.25 mW at TT, against 9.08 mW at B1 (``make power-breakdown``, each on its own layout's SPEF and the sign-off's workload activity), with 1,403 LVT and 54 SLVT buffers against 1,326 SLVT buffers. No port register shares a leaf with a posterior gate: the posterior's gates are sinks of the tree like every other gate, and its flops hang on the gates' own subtrees.
+
+Spares
+~~~~~~
+
+Revision C keeps revision B's spare plan: groups, mix, reach, lanes and bank slots, spare map and floorplan check. The groups are placed from revision C's own first placement, so their number follows its lanes' shares: 100 groups of 11 cells on the final layout of run 64: 24 in the lanes (eight lanes with a second group), 1 in the column store, 14 in the bank slots and 61 on the grid. The groups are placed, and the chains stitched, after the main placement: the first placement, from which revision B placed them, put lanes 2, 3 and 4 elsewhere than the main one did, and lane 3 kept 2.6% of its cells within reach of its group (run 61). From the main placement every lane reaches at least 80.1% (lane 14). ``scripts/spare_units.py`` counts them by unit on the final layout:
+
+==============  ======  ==========================================================================
+unit            groups  largest change its spares cover
+==============  ======  ==========================================================================
+lanes           33      in every lane, one gate in each of its four ``crfd_lse2`` instances from
+                        the lane's own groups, or a register with enable in each lane
+column store    1       a register with enable, or two gates, at the store's densest point; the
+                        lanes' groups round the store add to it
+ingress         12      a 12-bit counter or register
+posterior       20      20 flops and 180 gates, such as a 20-bit register with enable
+bank registers  20      a register with enable and a 2:1 multiplexer at the pins of each bank,
+                        from the groups of its slot
+chain           12      a 12-bit register or counter
+emission and    2       a 2-bit register (one group each round the emission unit and the
+sequencer               sequencer)
+==============  ======  ==========================================================================
+
+Every group of revision C is free: 100 flops and 900 gates.
+
+Targets
+~~~~~~~
+
+Revision C's limits are those of ``crfd16b_eco2`` with the power settings locked (workload ``test=workload,upstream_frame=60`` between ``workload_from_ns`` and ``workload_to_ns``, mode ``func``, 2.0 mW a bank), and two goals. Power is at most 66.0 mW at TT: the posterior's 15.8 mW (its cells alone, as ``make power-breakdown`` counts a unit) hold about 0.4 mW of leakage, and its switching outside P2 is at least two thirds of the rest, about 10 mW. At least 8 mW of that is recovered after the gates' own power, and at least 1 mW comes from the tree's buffers, so 75.04 - 8 - 1 = 66.0 mW. Energy a timestep, power times cycles a timestep (pJ at 1.0 GHz), is at most 846 pJ, 66.0 mW at 12.813 cycles, so that power is not bought with throughput. Every other target is B1's.
+
+Verification at revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench at ``crfd16c`` is the released testbench with the patches of both ECOs, unchanged, and reads the revision from ``CRFD_REVISION`` (2 in ``designs/crfd16c.json``). Revision C changes neither the model nor the vectors, so the testbench reads ECO 2's copy of the cases, the folder that its patch names. ``make own-default-revision`` requires revision 0 without the define.
+
+The white-box gate bench of revision C (``make unit-gates-16c``) binds a checker into the posterior and one into the chain. In every cycle from the first reset on, reset included, each new gate must pass an edge exactly when its incoming valid bit (the table's, and for the merge buffer ``west_valid`` at the entry's write place) was 1 at the rising edge, and every edge while ``scan_en`` is 1. It runs the workload, reset, chain-reset and random runs, and fails when a gate is never enabled in a run, or when the gates found differ from the tables. ``make unit-faults-16c`` requires three faults to fail a named run: a normalizer gate enabled by its own stage's valid bit (fault P1 of the design review), ``normalizer_valid`` clocked behind the normalizer's gate (P4), which the RTL's latency assertion catches, and merge buffer gates enabled by ``west_valid`` alone. The four-state reset simulation finds no control output unknown after reset on the RTL and both netlists.
+
 Verification
 ------------
 
@@ -698,7 +828,7 @@ The Python model is the reference and defines every bit of the chain output from
 
 Every instance but the first runs behind upstream traffic, and the workload run (``+test=workload``) sends the workload case twice, with that traffic and without it. In the first pass the west port carries the beats of seven upstream instances of the same grade at its throughput limit. An instance at the limit of *L* cycles a timestep sends one result beat every ``4*L`` cycles, so the testbench places seven beats in every frame of ``4*L`` cycles, at random cycles of the frame, as the credit rule allows. The frame is the run setting ``+upstream_frame=N``, which each level's design description gives: 108 cycles for ``crfd`` and 60 for ``crfd16``. It must lie between 48 and 256 cycles, and the workload run fails without it. Every upstream beat must leave the east port unchanged and in the order placed, the instance's own beats must follow the merge rule and still match the model's vectors in order per slot, no beat may be lost or repeated, and the upstream source must never wait for credit. This pass gives the figure ``cycles_per_timestep`` and its window, ``workload_from_ns`` to ``workload_to_ns``, from the first beat taken on the score link to the last result beat. In the second pass the west port stays idle, and the figure is ``cycles_per_timestep_no_upstream``.
 
-The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. The bench is built on each level's top (``make unit-gates`` for ``crfd``, ``make unit-gates-16`` for ``crfd16``, with the upstream frame of each). A second checker is bound into every clock gate of the block (91 gates in ``crfd``, 67 in ``crfd16``). The bench holds ``scan_en`` at 1 for three rising edges of the first reset, when every gate's own enable is 0, and each gate must pass each of those edges. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.
+The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. The bench is built on each level's top (``make unit-gates`` for ``crfd``, ``make unit-gates-16`` for ``crfd16``, with the upstream frame of each). A second checker is bound into every clock gate of the block (91 gates in ``crfd``, 67 in ``crfd16``, 144 in ``crfd16c``). The bench holds ``scan_en`` at 1 for three rising edges of the first reset, when every gate's own enable is 0, and each gate must pass each of those edges. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.
 
 The traceback's chunk queue is checked at the window timing of 16 lanes by a unit testbench (``tests/unit/tb_crfd_traceback.sv``, run by ``make unit-traceback``), which stands in for the sequencer, the banks and the chain, and compares every result beat with the beats that this specification gives. ``make unit-traceback-coverage`` requires both orders of the queue's pop branch to be taken: a push in the cycle of a pop, which the block's own arbitration reaches, and a traceback end in the cycle of a pop, which needs the class write and the emission read of bank 3 in one cycle. The sequencer never grants those two together, so the bench reaches the second order only by granting both.
 
