@@ -713,7 +713,7 @@ banks           0       0.00       0.11   21.01          1.03     22.15
 total           20,243  22.11      9.08   43.41          1.21     75.80
 ==============  ======  =========  =====  =============  =======  ======
 
-The posterior takes as much as the sixteen lanes, although its results are used only in the backward pass P2, which holds 31% of the workload's lane cycles. Its input registers (``term_delay``, 1,280 flops) and the registers of its group tree (``node``, 2,480 flops) were on the ungated clock and took the lanes' edge terms and the tree's sums in every cycle, so the tree's 75 ``lse2`` units switched in P1 and P3 for nothing. Those two groups alone drew 7.6 mW in their registers. The clock network drew 1.9 mW more than that of ``crfd16_eco1``, because revision B's tree was built from SLVT buffers to make up for three more levels. Leakage is 1.2 mW, so a Vt swap gains little.
+The posterior takes as much as the sixteen lanes, although its results are used only in the backward pass P2, in which the posterior takes terms in 31% of the workload's cycles. Its input registers (``term_delay``, 1,280 flops) and the registers of its group tree (``node``, 2,480 flops) were on the ungated clock and took the lanes' edge terms and the tree's sums in every cycle, so the tree's 75 ``lse2`` units switched in P1 and P3 for nothing. Those two groups alone drew 7.6 mW in their registers. The clock network drew 1.9 mW more than that of ``crfd16_eco1``, because revision B's tree was built from SLVT buffers to make up for three more levels. Leakage is 1.2 mW, so a Vt swap gains little.
 
 Posterior gates
 ~~~~~~~~~~~~~~~
@@ -760,7 +760,7 @@ group                               flops  qualifying signal                   d
 ``u_chain.chain_out_data``          64     a beat sent                         0.136  0.06    left: a port register
 ==================================  =====  ==================================  =====  ======  =================================
 
-Fifteen more groups of 16 to 40 flops would each save 0.01 to 0.04 mW. The 98 spare flops are on the ungated clock and draw 0.30 mW with their share of the tree, which only a layout without clocked spares would save. The merge buffer's entry *e* takes a beat when ``west_valid`` is 1 and the write place ``merge_write`` is *e*, both registers of the chain, so its gate (``u_chain.g_merge[e].u_entry``) is enabled by exactly that.
+Every other group listed would save 0.04 mW or less. The spare flops are on the ungated clock and drew 0.30 mW at B1 with their share of the tree, which only a layout without clocked spares would save. The merge buffer's entry *e* takes a beat when ``west_valid`` is 1 and the write place ``merge_write`` is *e*, both registers of the chain, so its gate (``u_chain.g_merge[e].u_entry``) is enabled by exactly that.
 
 Clock gates at revision C
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -784,12 +784,12 @@ Clock tree
 
 The tree builder roots the tree at the clock pin at the southwest corner and balances every sink to the latest, so the latency of the whole tree is set by its deepest branch. Built from LVT buffers on revision C's placement, with the settings of ``crfd16``, it put the port registers at 366 to 380 ps at SS at the tree step and at 343.6 to 369.9 ps on the final layout (runs 55 and 57), past the bound of 350 ps. Revision B's record names the spare flops as the cause: they stand where the function has no registers, each a sink of its own. Held off the builder, they took the tree's latency at the tree step from 373 to 353 ps, but joined to the nearest ungated leaf after the build they hung on wires of up to 95 um, since most registers are gated, and global routing left 38 gcell edges over capacity (run 56). Held off without the slot spares alone, the latency rose to 378 ps instead: the builder's depth moves from one set of sinks to the next, and no single group of sinks sets it.
 
-The builder's own tree therefore stands, with the spare flops among its sinks, and its root and trunk take SLVT: the buffers from the clock pin down to the leaves of its first build (``clkbuf_leaf_*``), 54 of the tree's 1,457 buffers (``flow/clock_trunk.tcl``). Every register's clock passes through the trunk, so the whole tree comes earlier. The port registers stand at 317.7 to 344.0 ps at SS inside a window of 26.3 ps, skew over all registers is 33.5 ps, and the west and east chain registers are 7.7 ps apart (run 64). The clock network draws 7.25 mW at TT, against 9.08 mW at B1 (``make power-breakdown``, each on its own layout's SPEF and the sign-off's workload activity), with 1,403 LVT and 54 SLVT buffers against 1,326 SLVT buffers. No port register shares a leaf with a posterior gate: the posterior's gates are sinks of the tree like every other gate, and its flops hang on the gates' own subtrees.
+The builder's own tree therefore stands, with the spare flops among its sinks, and its root and trunk take SLVT: the buffers from the clock pin down to the leaves of its first build (``clkbuf_leaf_*``), 54 of the tree's 1,457 buffers (``flow/clock_trunk.tcl``). Every register's clock passes through the trunk, so the whole tree comes earlier. The port registers stand at 317.7 to 344.0 ps at SS inside a window of 26.3 ps, skew over all registers is 33.5 ps, and the west and east chain registers are 7.7 ps apart (run 64). The clock network draws 7.25 mW at TT, against 9.08 mW at B1 (``make power-breakdown``, each on its own layout's SPEF and the sign-off's workload activity), with 1,403 LVT and 54 SLVT buffers against 1,326 SLVT buffers. No port register shares a leaf with a posterior gate: the posterior's gates are sinks of the tree like every other gate, its flops hang on the gates' own subtrees, and ``make own-clock`` fails where a port register's leaf net carries one.
 
 Spares
 ~~~~~~
 
-Revision C keeps revision B's spare plan: groups, mix, reach, lanes and bank slots, spare map and floorplan check. The groups are placed from revision C's own first placement, so their number follows its lanes' shares: 100 groups of 11 cells on the final layout of run 64: 24 in the lanes (eight lanes with a second group), 1 in the column store, 14 in the bank slots and 61 on the grid. The groups are placed, and the chains stitched, after the main placement: the first placement, from which revision B placed them, put lanes 2, 3 and 4 elsewhere than the main one did, and lane 3 kept 2.6% of its cells within reach of its group (run 61). From the main placement every lane reaches at least 80.1% (lane 14). ``scripts/spare_units.py`` counts them by unit on the final layout:
+Revision C keeps revision B's spare plan: groups, mix, reach, lanes and bank slots, spare map and floorplan check. The groups are placed from revision C's own placement, so their number follows its lanes' shares: 100 groups of 11 cells on the final layout of run 64: 24 in the lanes (eight lanes with a second group), 1 in the column store, 14 in the bank slots and 61 on the grid. The groups are placed, and the chains stitched, after the main placement: the first placement, from which revision B placed them, put lanes 2, 3 and 4 elsewhere than the main one did, and lane 3 kept 2.6% of its cells within reach of its group (run 61). From the main placement every lane reaches at least 80.1% (lane 14). ``scripts/spare_units.py`` counts them by unit on the final layout:
 
 ==============  ======  ==========================================================================
 unit            groups  largest change its spares cover

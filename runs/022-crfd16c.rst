@@ -32,9 +32,9 @@ Posterior gates
 ---------------
 
 The patch ``eco/revc/01-posterior-gates.patch`` gates 4,184 of the posterior's 4,295 registers behind 69 gates
-and holds the forward values at zero outside a valid term. Synthesis gives 88,523 cells and 20,146 registers,
-300 cells fewer than ``crfd16b_eco2`` (the enable multiplexers of ``accumulated`` and the qualities became gates)
-and one register more (``term_enable``). The sign-off's power on run 58's layout (``signoff run --only power``)
+and holds the forward values at zero outside a valid term. Synthesis gives 88,523 cells and 20,146 registers by
+its own count, one register more than ``crfd16b_eco2`` (``term_enable``); the enable multiplexers of
+``accumulated`` and the qualities became gates. The sign-off's power on run 58's layout (``signoff run --only power``)
 was 62.628 mW at TT, against 75.045 mW for B1. ``eco/revc/02-chain-merge-gates.patch`` then gave the merge
 buffer's eight entries gates of their own (87,297 cells).
 
