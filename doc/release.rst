@@ -1,10 +1,9 @@
 crfd release 1.5
 ================
 
-Release 1.5 is to hold the six levels of release 1.4, unchanged, and revision C of the 16-lane grade, laid out anew
+Release 1.5 holds the six levels of release 1.4, unchanged, and revision C of the 16-lane grade, laid out anew
 with its posterior's data registers and its merge buffer behind clock gates (``doc/spec.rst``, "Revision C of
-crfd16: power recovery"). It is not made yet: its release runs are under way, and this section says what has
-been run.
+crfd16: power recovery"):
 
 ================  ===========  ===========================  =============================  ====================================
 level             top, views   function                     layout                         RTL
@@ -25,9 +24,20 @@ and carry the stamp ``crfd16 revision C0`` (``doc/integration.rst``, "Revision C
 What was run
 ------------
 
-The release runs are ``make LEVEL=... signoff SIGNOFF_ARGS=--release`` of every level from one clean clone of
-commit ``4f4cf3f`` with no ``HOME`` set, in two streams, followed by the joint view checks; they are numbered from
-run 66 in ``runs/runs.rst`` as they end. The commits after ``4f4cf3f`` change documents and records only.
+Runs 66 to 72 (``runs/023-release-1.5.rst``) are ``make LEVEL=... signoff SIGNOFF_ARGS=--release`` of every
+level from one clean clone of commit ``1ebd48e`` with no ``HOME`` set: the build from the RTL (an ECO level after
+the layout it starts from), the sign-off under the release bars, ``make own-checks`` and the hand-off views with
+their checks, with ``check-lef-same``, ``check-views-revision``, the joint check with ``crfd_eco1``'s views and
+the power breakdown where the level has them, and at ``crfd16b_eco2`` the mask comparison and the paths through
+the used spares; then ``make check-views-joint`` of the released views and of the ECO 1 views. ``crfd16`` (run
+66) and ``crfd`` (run 72) ended SIGNOFF PASS with 29 checks, and ``crfd_eco1``, ``crfd16_eco1``, ``crfd16b``,
+``crfd16c`` and ``crfd16b_eco2`` (runs 67 to 71) with 30, lock, frozen, goals and record among them. The six
+layouts of release 1.4 came out equal to it byte for byte, and ``crfd16c``'s equal to run 64's. CI
+(``bash .ci/run``) passed on a clean clone of ``f06e628`` with no ``HOME`` set, 43 steps in four lanes in 20.1
+minutes beside a sign-off run. The commits after ``1ebd48e`` change documents and records only.
+
+Revision C itself is recorded in ``runs/022-crfd16c.rst`` (runs 55 to 65), with the causes of the LVT tree's
+latency and of the overflow, the attempts at each, and the figures against ``crfd16b_eco2``.
 
 Open items of release 1.5
 -------------------------
@@ -43,6 +53,9 @@ The items of the earlier releases below stay open for the levels they name. Revi
   spare flops' clock (0.30 mW) stay ungated: the first has no registered enable, the second lies under the bar
   of 0.1 mW, and the third needs a layout without clocked spares.
 - Mutant 6 survives, as at the other 16-lane levels.
+- ``make LEVEL=crfd16c check-lef-same`` reads ``crfd16b``'s abstract, and in a clean checkout it builds that
+  abstract only once ``crfd16b``'s layout stands. ``make signoff-all`` signs off ``crfd16b`` first; the release
+  runs were ordered so.
 
 
 crfd release 1.4

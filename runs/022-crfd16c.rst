@@ -180,5 +180,5 @@ revision), and so did the views: the abstract equal in size and all 804 pins to 
 5.30 ps of the extracted block, the abutted pair at +595.8 ps setup at SS and +61.3 ps hold at FF, the stamp
 ``crfd16 revision C0`` in every view, and the joint load with ``crfd_eco1``'s views.
 
-Run 65 ran before the record rows existed, so its ``record`` check wrote them and compared nothing. The run from
-a clean checkout is part of release 1.5 (``doc/release.rst``).
+Run 65 ran before the record rows existed, so its ``record`` check wrote them and compared nothing. Release run 70, from
+a clean clone of ``1ebd48e``, ended SIGNOFF PASS with 30 checks, record included (``runs/023-release-1.5.rst``).

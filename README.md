@@ -8,12 +8,12 @@ The block is built at seven levels, each with its own design description (`desig
 
 ## Targets and results
 
-Each column holds the figures of the level's sign-off run. The six levels of release 1.4 were signed off by release runs 49 to 54 from commit `36ece31` (`runs/021-release-1.4.rst`), and each of the five levels of release 1.3 rebuilt the final DEF of the earlier runs of its level byte for byte, as `crfd16b_eco2` rebuilt that of run 48. `crfd16c` was signed off by run 65 in the working build at commit `f06e628` (`runs/022-crfd16c.rst`). Where the release run's record does not print a figure, the figure is taken from an earlier run on the same RTL and, for layout figures, the same final DEF, and that run is named in parentheses in the cell. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
+Each column holds the figures of the level's sign-off run. All seven levels were signed off by release runs 66 to 72 from commit `1ebd48e` (`runs/023-release-1.5.rst`). Each of the six levels of release 1.4 rebuilt the final DEF of its earlier runs byte for byte, and `crfd16c` that of run 64. Where the release run's record does not print a figure, the figure is taken from an earlier run on the same RTL and, for layout figures, the same final DEF, and that run is named in parentheses in the cell. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
 
 | target | limit | `crfd` | `crfd16` | `crfd_eco1` | `crfd16_eco1` | `crfd16b` | `crfd16b_eco2` | `crfd16c` |
 |---|---|---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | 54 | 49 | 50 | 51 | 52 | 53 | 65 |
-| commit | | `36ece31` | `36ece31` | `36ece31` | `36ece31` | `36ece31` | `36ece31` | `f06e628` |
+| sign-off run | SIGNOFF PASS | 72 | 66 | 67 | 68 | 69 | 71 | 70 |
+| commit | | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` |
 | bench runs | every run bit-exact against the model | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | coverage, lines and branches | the sign-off's bar | 97.6%, 97.2% (`--only coverage` on `b7d5982`) | 98.4%, 98.2% (`--only coverage` on `b7d5982`) | 97.62%, 97.19% (run 26) | 98.41%, 98.27% (run 25) | 98.41%, 98.27% (runs 40, 41) | 98.42%, 98.28% | 98.19%, 97.98% |
 | mutants caught, all and control | the sign-off's bar | 27 of 30, 20 of 20 (run 12) | 27 of 30, 20 of 20 (run 20) | 27 of 30, 20 of 20 (run 26) | 27 of 30, 20 of 20 (run 25) | 27 of 30, 20 of 20 (runs 40, 41) | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 |
@@ -37,30 +37,29 @@ Each column holds the figures of the level's sign-off run. The six levels of rel
 
 ## Status
 
-**`crfd`** is signed off and is in release 1.4 unchanged since release 1.0. Its RTL is frozen at commit `6153582` (`doc/spec.rst`, "RTL freeze"), and release run 54 ended SIGNOFF PASS with 29 checks under the release bars.
+**`crfd`** is signed off and is in release 1.5 unchanged since release 1.0. Its RTL is frozen at commit `6153582` (`doc/spec.rst`, "RTL freeze"), and release run 72 ended SIGNOFF PASS with 29 checks under the release bars.
 - Global routing reaches detailed routing with 27 gcell edges over capacity by one track, and the detailed router leaves 0 violations (`runs/006-global-routing.rst`, `runs/009-placement-routability.rst`).
 - Mutants 10, 17 and 27 survive the sign-off's benches. Mutant 10 is caught by `make unit-gates`, and 17 and 27 are equivalent (`runs/007-closure.rst`).
 
-**`crfd16`** is signed off and is in release 1.4 unchanged since release 1.1. Runs 18 to 20 and release runs 42 and 49 built one final DEF, and run 49 ended SIGNOFF PASS with 29 checks.
+**`crfd16`** is signed off and is in release 1.5 unchanged since release 1.1. Runs 18 to 20 and release runs 42, 49 and 66 built one final DEF, and run 66 ended SIGNOFF PASS with 29 checks.
 - 2 gcell edges stay over capacity by one track at the north end of bank 6 (`runs/014-crfd16-closure.rst`, class c).
 - Mutants 6, 22 and 25 survive at saturation points. 6 and 22 change no output, and 25 is reached only by the posterior's unit bench (`runs/010-crfd16-bench.rst`).
 
-**`crfd_eco1` and `crfd16_eco1`** are signed off and are in release 1.4 unchanged since release 1.2. ECO 1 is laid out on the released routed database of each grade, and no released cell moves or changes size (`runs/016-eco1.rst`). Release runs 50 and 51 ended SIGNOFF PASS with 30 checks, the ECO's frozen table and goals among them.
+**`crfd_eco1` and `crfd16_eco1`** are signed off and are in release 1.5 unchanged since release 1.2. ECO 1 is laid out on the released routed database of each grade, and no released cell moves or changes size (`runs/016-eco1.rst`). Release runs 67 and 68 ended SIGNOFF PASS with 30 checks, the ECO's frozen table and goals among them.
 - `+test=discards` takes the place of `+test=random +seed=2` among the twelve bench runs, and `make own-checks` runs the displaced seed on the RTL alone.
 - Three count flops on one clock leaf cost `crfd16_eco1` 3.0 ps of setup, and one scan chain of `crfd_eco1` is 22 flops longer than the others.
 
-**`crfd16b`** is signed off and is in release 1.4 unchanged since release 1.3. Release runs 46 and 52 rebuilt the final DEF of run 39 byte for byte, and run 52 ended SIGNOFF PASS with 30 checks, and the layout keeps the die, pins and pin order of `crfd16` (`runs/018-crfd16b.rst`).
+**`crfd16b`** is signed off and is in release 1.5 unchanged since release 1.3. Release runs 46, 52 and 69 rebuilt the final DEF of run 39 byte for byte, and run 69 ended SIGNOFF PASS with 30 checks, and the layout keeps the die, pins and pin order of `crfd16` (`runs/018-crfd16b.rst`).
 - 5 gcell edges stay over capacity by one track, 2 at the column store's east side and 3 at the pin edge of bank 6.
 - The clock tree is built from SLVT buffers because this placement gets a deeper tree. `make power-breakdown` puts the clock network at 9.1 mW of 75.8 mW on the layout's own SPEF, where the sign-off's power check reads 75.0 mW in all.
 - The spare capacity by unit and the loop stages' slack in the specification come from the spare map and the final layout's paths, and ECO 2 used eight of them.
 - The revision stamp of the GDS is a cell property in KLayout's extension of the format, which other readers may skip.
 
-**`crfd16b_eco2`** is signed off and is new in release 1.4. Run 48 (`make LEVEL=crfd16b_eco2 signoff SIGNOFF_ARGS=--record`) and release run 53 ended SIGNOFF PASS, run 53 with 30 checks under the release bars, the frozen table with base layers and clock tree and the four cell goals at 0 among them, and the own checks and view checks passed (`runs/020-crfd16b-eco2.rst`). ECO 2 takes eight spare cells of one group and changes the masks M2 to M7 and V1 to V6 alone.
+**`crfd16b_eco2`** is signed off and is in release 1.5 unchanged since release 1.4. Run 48 (`make LEVEL=crfd16b_eco2 signoff SIGNOFF_ARGS=--record`) and release runs 53 and 71 ended SIGNOFF PASS, run 71 with 30 checks under the release bars, the frozen table with base layers and clock tree and the four cell goals at 0 among them, and the own checks and view checks passed (`runs/020-crfd16b-eco2.rst`). ECO 2 takes eight spare cells of one group and changes the masks M2 to M7 and V1 to V6 alone.
 - No mutant of the sign-off's draw falls in the new logic, and hand-broken copies of the flag stand in for them.
 - A status beat lost in a downstream instance's merge buffer is not exercised by the bench.
 
-**`crfd16c`** is signed off in the working build and is to be the new level of release 1.5, which has not been made yet. Run 65 (`make LEVEL=crfd16c signoff SIGNOFF_ARGS=--record`) ended SIGNOFF PASS with 29 checks, both power goals among them (63.1 mW against at most 66.0, 808 pJ a timestep against at most 846), and the own checks and view checks passed (`runs/022-crfd16c.rst`). Its ports behave as those of `crfd16b_eco2`, with revision 2 in the status beat, and its views carry the stamp `crfd16 revision C0`.
-- The release runs of release 1.5, from one clean checkout at every level, are open; `doc/release.rst` says what they are to hold.
+**`crfd16c`** is signed off and is new in release 1.5. Run 65 (`make LEVEL=crfd16c signoff SIGNOFF_ARGS=--record`) in the working build and release run 70 from the clean clone ended SIGNOFF PASS, run 70 with 30 checks under the release bars, lock, frozen, record and both power goals among them (63.1 mW against at most 66.0, 808 pJ a timestep against at most 846), and the own checks and view checks passed (`runs/022-crfd16c.rst`). Its ports behave as those of `crfd16b_eco2`, with revision 2 in the status beat, and its views carry the stamp `crfd16 revision C0`.
 - The tree's root and trunk (54 of its 1,457 buffers) are SLVT, since the LVT tree put the port registers at up to 369.9 ps at SS; the spare flops, revision B's cause, were tried off the tree builder and cost 38 overflowing edges.
 - Global routing leaves 1 gcell edge over capacity, once the spares and chains are placed after the main placement; three earlier attempts at its causes are in the record.
 - Mutant 6 survives, as at the other 16-lane levels.
@@ -105,4 +104,4 @@ The test command is `bash .ci/run`.
 | `runs/` | the table of runs, `signoff.csv` and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
 
-The figures of this README come from commit `36ece31` and release runs 49 to 54, or from the earlier runs that their cells name, and those of `crfd16c` from run 65 at commit `f06e628`.
+The figures of this README come from commit `1ebd48e` and release runs 66 to 72, or from the earlier runs that their cells name.
