@@ -6,7 +6,8 @@ CHECK_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.l
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(SYNTH_LIB_DIR)/asap7sc7p5t_$(group))) \
   $(SYNTH_LIB_DIR)/fakeram_256x128.lib
 
-.PHONY: ci-layout-checks ci-equivalence ci-release-equivalence ci-eco-equivalence bench-poppy own-four-state
+.PHONY: ci-layout-checks ci-equivalence ci-release-equivalence ci-eco-equivalence ci-rtl-equivalence bench-poppy \
+  own-four-state
 
 # constraints, banks and supplies of the placed database, then its legalized DEF and its netlist
 ci-layout-checks:
@@ -18,8 +19,6 @@ ci-layout-checks:
 	test -s $(CI_PLACED_DEF) && test -s $(CI_PLACED_NETLIST)
 
 # a netlist against an RTL, with scan held off
-# eqcheck refuses symbolic links and inputs in its working folder, so it runs in the real folder with them one below
-# the reference holds x where the RTL leaves a value open (see its findings), and golden_x dont_care lets it take any value
 # arguments: folder, RTL files, top, netlist, hints folder of its synthesis, outputs that the netlist lacks
 define equivalence
 	rm -rf $(1)
@@ -28,22 +27,30 @@ define equivalence
 	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2)
 	cp $(4) $(1)/in/net.v
 	cp -r $(5) $(1)/in/stages
+	$(call equivalence_job,$(1),$(3),$(3),{scan_en: 0},900)
+endef
+
+# the job of the netlist in/net.v against the reference in/ref.v, both one folder below the run
+# eqcheck refuses symbolic links and inputs in its working folder, so it runs in the real folder with them one below
+# the reference holds x where the RTL leaves a value open (see its findings), and golden_x dont_care lets it take any value
+# arguments: folder, reference top, netlist top, inputs held (none, or such as {scan_en: 0}), wall budget in s
+define equivalence_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(3)'"; \
+	  echo "verilog_design1_top: '$(2)'"; \
 	  echo "verilog_design2_top: '$(3)'"; \
 	  echo "liberty_files: [$$(printf "'%s', " $(CHECK_LIBS) | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
-	  echo "constants: {scan_en: 0}"; \
+	  $(if $(4),echo "constants: $(4)";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
 	  echo "threads: $(CI_THREADS)"; \
-	  echo "budget_wall_s: 900"; } > $(1)/job.yaml
+	  echo "budget_wall_s: $(5)"; } > $(1)/job.yaml
 	cd $$(readlink -f $(1)) && $(EQUIVALENCE_EXE) --config job.yaml
 endef
 
@@ -73,6 +80,42 @@ ci-eco-equivalence:
 	@test -n "$(ECO_LEVEL)" || { echo "$(LEVEL) is no ECO level"; exit 1; }
 	$(MAKE) --no-print-directory synth
 	$(call equivalence,$(ECO_EQUIVALENCE_DIR),$(ECO_EQUIVALENCE_RTL),$(GRADE),$(ECO_NETLIST),$(dir $(ECO_NETLIST))stages,)
+
+# the derivative's RTL against revision C's at one revision setting
+# eqcheck compares a netlist with an RTL and not two RTLs, so the derivative's RTL is synthesized once and that
+# netlist is proved against both RTLs, which then have one implementation in common. The netlist has no scan
+# chains, and every port is compared with none held.
+RTL_EQUIVALENCE_REFERENCE_crfd16d = crfd16c
+RTL_EQUIVALENCE_REFERENCE = $(RTL_EQUIVALENCE_REFERENCE_$(LEVEL))
+RTL_EQUIVALENCE_JSON = designs/$(RTL_EQUIVALENCE_REFERENCE).json
+RTL_EQUIVALENCE_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(RTL_EQUIVALENCE_JSON)"))["top"])')
+RTL_EQUIVALENCE_FILES = $(sort $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RTL_EQUIVALENCE_JSON)"))["files"]))'))
+RTL_EQUIVALENCE_REVISION_REFERENCE = $(patsubst CRFD_REVISION=%,%,$(filter CRFD_REVISION=%,$(RTL_DEFINES)))
+RTL_EQUIVALENCE_DIR = $(CI_BUILD)/rtl_equivalence
+RTL_EQUIVALENCE_SYNTH = $(RTL_EQUIVALENCE_DIR)/synth
+
+# arguments: folder, RTL files, top, defines
+define rtl_equivalence
+	mkdir -p $(1)/in
+	$(SYNTH_EXE) ref --top $(3) $(addprefix --lib ,$(CHECK_LIBS)) $(addprefix -D ,$(4)) \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2)
+	cp $(RTL_EQUIVALENCE_SYNTH)/$(LEVEL).v $(1)/in/net.v
+	cp -r $(RTL_EQUIVALENCE_SYNTH)/stages $(1)/in/stages
+	$(call equivalence_job,$(1),$(3),$(GRADE),,300)
+endef
+
+# synthesis at CI's thread count
+ci-rtl-equivalence: FLOW_THREADS = $(CI_THREADS)
+ci-rtl-equivalence:
+	$(if $(RTL_EQUIVALENCE_REFERENCE),,$(error $(LEVEL) has no reference RTL))
+	$(MAKE) --no-print-directory eco-source
+	rm -rf $(RTL_EQUIVALENCE_DIR)
+	mkdir -p $(RTL_EQUIVALENCE_SYNTH)
+	$(call synth_env,$(GRADE),$(LEVEL_PARAMETERS),$(RTL_EQUIVALENCE_SYNTH),$(RTL_EQUIVALENCE_SYNTH)/stages,$(LEVEL)) \
+	  $(SYNTH_EXE) tools/synth.tcl > $(RTL_EQUIVALENCE_SYNTH)/synth.log 2>&1 || { tail -20 $(RTL_EQUIVALENCE_SYNTH)/synth.log; exit 1; }
+	$(call rtl_equivalence,$(RTL_EQUIVALENCE_DIR)/$(LEVEL),$(RTL_FILES),$(GRADE),$(RTL_DEFINES))
+	$(call rtl_equivalence,$(RTL_EQUIVALENCE_DIR)/$(RTL_EQUIVALENCE_REFERENCE),$(RTL_EQUIVALENCE_FILES),$(RTL_EQUIVALENCE_TOP),\
+	  CRFD_REVISION=$(RTL_EQUIVALENCE_REVISION_REFERENCE))
 
 # every run of the bench in four states, as the sign-off runs name them
 BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')

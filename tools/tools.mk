@@ -29,7 +29,7 @@ synth-lanes-%:
 	grep -E '^(cells|registers|area) ' $(FLOW_BUILD)/synth_lanes_$*/synth.log
 
 # layout: the stock flow's stages, run by the layout tool
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) LEVEL=$(GRADE) \
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) LEVEL=$(or $(FLOW_LEVEL),$(GRADE)) \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(shell command -v $(LAYOUT_EXE)) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -45,9 +45,11 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: constraints/crfd_flow.sdc
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth
 
-# a DEF beside a stage's database, for the open tools and sign-off
-layout_def = ODB_FILE=$(1).odb DEF_FILE=$(1).def $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit \
-  $(FLOW_HOME)/scripts/write_def.tcl > $(1).def.log 2>&1 || { tail $(1).def.log; exit 1; }
+# a DEF beside a stage's database, for the open tools and sign-off; it replaces the old one in one step, and only
+# where it differs, so that a run reading it meanwhile never sees a part of it
+layout_def = ODB_FILE=$(1).odb DEF_FILE=$(1).def.part $(LAYOUT_EXE) -no_init -threads $(FLOW_THREADS) -exit \
+  $(FLOW_HOME)/scripts/write_def.tcl > $(1).def.log 2>&1 || { tail $(1).def.log; exit 1; }; \
+  if cmp -s $(1).def.part $(1).def; then rm $(1).def.part; else mv $(1).def.part $(1).def; fi
 
 flow-%:
 	$(LAYOUT_FLOW) $*
