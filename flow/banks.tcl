@@ -1,6 +1,9 @@
 # banks along the north edge, each with its pin edge towards the central gap and a pin channel of its own
+# neighbouring banks stand a channel and a back gap apart; the back gap is a setting of the level, 2.16 um unless
+# it sets another
 set channel 6.048
 set back_gap 2.160
+if {[info exists ::env(BANK_BACK_GAP)] && $::env(BANK_BACK_GAP) ne ""} { set back_gap $::env(BANK_BACK_GAP) }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -6,7 +6,11 @@ FLOW_THREADS = 8
 FLOW_CONFIG_crfd16b = flow/crfd16b.mk
 FLOW_CONFIG_crfd16b_eco2 = flow/crfd16b.mk
 FLOW_CONFIG_crfd16c = flow/crfd16c.mk
+FLOW_CONFIG_crfd16d = flow/crfd16d.mk
 FLOW_CONFIG = $(or $(FLOW_CONFIG_$(LEVEL)),flow/config.mk)
+# the grade whose settings the shared ones include; the derivative takes crfd16's and names its design itself
+FLOW_LEVEL_crfd16d = crfd16
+FLOW_LEVEL = $(or $(FLOW_LEVEL_$(LEVEL)),$(GRADE))
 
 # the platform's list, and DFFHQx4, which has no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -25,6 +29,7 @@ FLOW_INPUTS = flow/config.mk flow/$(GRADE).mk $(addprefix flow/,$(FLOW_HOOKS)) c
   $(FLOW_INPUTS_$(LEVEL))
 FLOW_INPUTS_crfd16b = flow/crfd16b.mk flow/spares.tcl flow/spares_stitch.tcl flow/spares_lock.tcl
 FLOW_INPUTS_crfd16c = $(FLOW_INPUTS_crfd16b) flow/crfd16c.mk flow/clock_trunk.tcl
+FLOW_INPUTS_crfd16d = flow/crfd16.mk $(FLOW_INPUTS_crfd16c)
 FLOW_INPUTS_SUM = $(FLOW_RESULTS)/flow_inputs.sha256
 .PHONY: flow-inputs
 flow-inputs:
@@ -80,7 +85,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 # every spare cell of a stage with its master, group and place, such as 6_final_spares.csv beside the final layout;
 # at an ECO on the spares, each spare that its gate list takes is marked with the ECO
-SPARE_LEVEL = $(filter crfd16b crfd16b_eco2 crfd16c,$(LEVEL))
+SPARE_LEVEL = $(filter crfd16b crfd16b_eco2 crfd16c crfd16d,$(LEVEL))
 SPARE_USED_crfd16b_eco2 = eco2 $(CURDIR)/eco/eco2/spares.txt
 SPARE_USED = $(SPARE_USED_$(LEVEL))
 $(FLOW_RESULTS)/%_spares.csv: $(FLOW_RESULTS)/%.odb flow/spare_map.tcl $(lastword $(SPARE_USED))

@@ -12,11 +12,13 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(GRADE),.gds .lef .v .spef .sdc $(foreach corn
   $(if $(SPARE_LEVEL),$(VIEWS_DIR)/$(GRADE)_spares.csv)
 
 # revision stamp
-# Three layouts are named crfd16, so the views of a revision name it wherever their format has a place for it.
-# A level without a revision keeps its views byte for byte.
+# Four layouts are named crfd16, so the views of a revision name it wherever their format has a place for it, and
+# the derivative's views carry its own name with the stamp. A level without a revision keeps its views byte for
+# byte.
 VIEWS_REVISION_crfd16b = B
 VIEWS_REVISION_crfd16b_eco2 = B1
 VIEWS_REVISION_crfd16c = C0
+VIEWS_REVISION_crfd16d = D0
 VIEWS_REVISION = $(VIEWS_REVISION_$(LEVEL))
 VIEWS_STAMP = $(GRADE) revision $(VIEWS_REVISION)
 VIEWS_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
@@ -139,22 +141,27 @@ check-lef: $(VIEWS_DIR)/$(GRADE).lef $(VIEWS_SOURCE)/6_final.def
 	  > $(VIEWS_DIR)/lef_check.txt; status=$$?; cat $(VIEWS_DIR)/lef_check.txt; exit $$status
 
 # the abstract of an ECO level or a revision against the released one of the layout it starts from (its grade's,
-# or revision B's at ECO 2), by size and pins, which leave out the revision's property
-# The released abstract is made only where it is missing, because a fresh checkout dates the view scripts after
-# it and a remade reference would not be the one handed off.
+# or revision B's at ECO 2 and revision C), by size and pins, which leave out the revision's property
+# The released abstract, and the final layout that it is made from, are made only where they are missing, because
+# a fresh checkout dates the view scripts after them and a remade reference would not be the one handed off.
+BASE_FINAL = build/$(BASE_LEVEL)/flow/results/asap7/$(GRADE)/base/6_final.odb
 .PHONY: check-lef-same
 check-lef-same: $(VIEWS_DIR)/$(GRADE).lef
 	test "$(LEVEL)" != "$(GRADE)"
+	test -f build/$(BASE_LEVEL)/views/$(GRADE).lef || test -f $(BASE_FINAL) || \
+	  $(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) gds
 	test -f build/$(BASE_LEVEL)/views/$(GRADE).lef || $(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) \
 	  VIEWS_REVISION=$(VIEWS_REVISION_$(BASE_LEVEL)) $(CURDIR)/build/$(BASE_LEVEL)/views/$(GRADE).lef
 	$(PYTHON) scripts/lef_same.py --macro $(GRADE) --lef $< --reference build/$(BASE_LEVEL)/views/$(GRADE).lef \
 	  > $(VIEWS_DIR)/lef_same.txt; status=$$?; cat $(VIEWS_DIR)/lef_same.txt; exit $$status
 
 # the views of both grades read together, in one session a corner for the models and one for the netlists;
-# at an ECO level, both grades' ECO views, and at revision B, crfd_eco1's beside its own
+# at an ECO level, both grades' ECO views, at revision B, crfd_eco1's beside its own, and at the derivative, revision
+# C's beside its own
 JOINT_LEVELS_crfd16b = crfd_eco1 crfd16b
 JOINT_LEVELS_crfd16b_eco2 = crfd_eco1 crfd16b_eco2
 JOINT_LEVELS_crfd16c = crfd_eco1 crfd16c
+JOINT_LEVELS_crfd16d = crfd16c crfd16d
 JOINT_LEVELS = $(or $(JOINT_LEVELS_$(LEVEL)),$(if $(ECO_LEVEL),$(ECO_LEVELS),$(GRADES)))
 JOINT_CORNERS = SS FF
 JOINT_DIR = $(LEVEL_BUILD)/views-joint

@@ -10,10 +10,11 @@ KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
-FLOW_SETTINGS = flow/config.mk flow/$(GRADE).mk $(or $(FLOW_SETTINGS_$(LEVEL)),$(FLOW_CONFIG_$(LEVEL))) \
+FLOW_SETTINGS = flow/config.mk flow/$(FLOW_LEVEL).mk $(or $(FLOW_SETTINGS_$(LEVEL)),$(FLOW_CONFIG_$(LEVEL))) \
   $(FLOW_HOME)/platforms/asap7/config.mk
-# revision C's settings are revision B's with its own on top
+# revision C's settings are revision B's with its own on top, and the derivative's are revision C's with its own
 FLOW_SETTINGS_crfd16c = flow/crfd16b.mk flow/crfd16c.mk
+FLOW_SETTINGS_crfd16d = $(FLOW_SETTINGS_crfd16c) flow/crfd16d.mk
 kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(foreach vt,LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
 
@@ -23,7 +24,7 @@ kit_corner_libs = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
 # steps in order, each as STEP@LEVEL or STEP alone: the first ones alone, then the lanes side by side, each with
 # its own thread count; a lane stops at its first failure, and the run fails if any step failed or was not run
 CI_FIRST = ci-eco-source
-CI_LANES = function flow revision revision_c
+CI_LANES = function flow revision revision_c derivative
 CI_LANE_function = ci-function@crfd ci-function@crfd16 bench-random-start@crfd bench-random-start@crfd16 \
   ci-function@crfd_eco1 ci-function@crfd16_eco1 ci-function@crfd16b_eco2 ci-early-synth@crfd_eco1 \
   ci-early-synth@crfd16_eco1
@@ -35,10 +36,13 @@ CI_LANE_revision = ci-function@crfd16b ci-flow@crfd16b ci-layout-checks@crfd16b 
   ci-early@crfd16b ci-floorplan@crfd16b
 CI_LANE_revision_c = ci-function@crfd16c ci-flow@crfd16c ci-layout-checks@crfd16c ci-equivalence@crfd16c \
   ci-early@crfd16c ci-floorplan@crfd16c unit-gates-16c unit-faults-16c
-CI_THREADS_function ?= 4
-CI_THREADS_flow ?= 4
-CI_THREADS_revision ?= 4
+CI_LANE_derivative = ci-function@crfd16d ci-rtl-equivalence@crfd16d ci-flow@crfd16d ci-layout-checks@crfd16d \
+  ci-equivalence@crfd16d ci-early@crfd16d ci-floorplan@crfd16d
+CI_THREADS_function ?= 3
+CI_THREADS_flow ?= 3
+CI_THREADS_revision ?= 3
 CI_THREADS_revision_c ?= 3
+CI_THREADS_derivative ?= 3
 CI_STEPS = $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS = build/ci-logs
 ci:
@@ -71,25 +75,28 @@ ci:
 	echo "$$passed passed, $$failed failed, $$(($(words $(CI_STEPS)) - passed - failed)) skipped"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
-# function: the bench, its coverage and mutants, as the sign-off judges them; at an ECO level and at revision C
-# the bench alone, on the patched copy, because their coverage and mutants run in make signoff
+# function: the bench, its coverage and mutants, as the sign-off judges them; at an ECO level, at revision C and
+# at the derivative the bench alone, on the patched copy, because their coverage and mutants run in make signoff
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-ifneq ($(ECO_LEVEL)$(REVC_LEVEL),)
+ifneq ($(ECO_LEVEL)$(REVC_LEVEL)$(REVD_LEVEL),)
 CI_FUNCTION_CHECKS = lock,design,bench
 endif
 ci-function: $(if $(PATCHED_LEVEL),eco-source)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(SIGNOFF_OUT)-ci-function
 
-# the three patch sets applied to clean copies, ECO 2's on ECO 1's and revision C's on ECO 2's
+# the four patch sets applied to clean copies, ECO 2's on ECO 1's, revision C's on ECO 2's and the derivative's on
+# revision C's
 ci-eco-source:
-	rm -rf $(ECO_SOURCE) $(ECO_SOURCE_SUM) $(ECO2_SOURCE) $(ECO2_SOURCE_SUM) $(REVC_SOURCE) $(REVC_SOURCE_SUM)
-	$(MAKE) --no-print-directory LEVEL=crfd16c eco-source
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE_SUM) $(ECO2_SOURCE) $(ECO2_SOURCE_SUM) $(REVC_SOURCE) $(REVC_SOURCE_SUM) \
+	  $(REVD_SOURCE) $(REVD_SOURCE_SUM)
+	$(MAKE) --no-print-directory LEVEL=crfd16d eco-source
 	test "$$(wc -l < $(ECO_SOURCE)/tests/cases/discard_report.hex)" -eq 2048
 	grep -q reset_flag $(ECO2_SOURCE)/rtl/crfd_ingress.sv
 	! grep -q reset_flag $(ECO_SOURCE)/rtl/crfd_ingress.sv
 	grep -q u_term_delay $(REVC_SOURCE)/rtl/crfd_posterior.sv
 	! grep -q u_term_delay $(ECO2_SOURCE)/rtl/crfd_posterior.sv
 	test -f $(REVC_SOURCE)/rtl/crfd_gated_register.sv && ! test -f $(ECO2_SOURCE)/rtl/crfd_gated_register.sv
+	grep -q '^module crfd16d' $(REVD_SOURCE)/rtl/crfd16d.sv && ! test -f $(REVC_SOURCE)/rtl/crfd16d.sv
 
 # synthesis to global placement with the stitched chains, in a folder of its own
 ci-flow:
@@ -110,9 +117,16 @@ $(CI_SPARE_MAP): $(CI_RESULTS)/$(CI_STAGE).odb flow/spare_map.tcl
 	  || { tail $@.log; exit 1; }
 	tail -1 $@.log
 
+# utilization windows, floorplan and placed
+FLOORPLAN_UTILIZATION = $(or $(FLOORPLAN_UTILIZATION_$(LEVEL)),45 47)
+PLACED_UTILIZATION = $(or $(PLACED_UTILIZATION_$(LEVEL)),45 50)
+# the derivative's smaller outline puts it near 56% at the floorplan (55.9% planned, 55.4% in its first build),
+# and placement adds under a point
+FLOORPLAN_UTILIZATION_crfd16d = 55 57
+PLACED_UTILIZATION_crfd16d = 55 60
 ci-floorplan: $(if $(SPARE_LEVEL),$(CI_SPARE_MAP))
-	$(PYTHON) scripts/floorplan_check.py --def $(CI_PLACED_DEF) --utilization 45 50 --lef $(CHECK_LEFS) --config $(FLOW_SETTINGS) \
-	  $(if $(SPARE_LEVEL),--spares $(CI_SPARE_MAP)) \
+	$(PYTHON) scripts/floorplan_check.py --def $(CI_PLACED_DEF) --utilization $(PLACED_UTILIZATION) --lef $(CHECK_LEFS) \
+	  --config $(FLOW_SETTINGS) $(if $(SPARE_LEVEL),--spares $(CI_SPARE_MAP)) \
 	  > $(CI_BUILD)/floorplan.txt; status=$$?; cat $(CI_BUILD)/floorplan.txt; exit $$status
 
 # the project's own checks of the final layout, each with its report in build/LEVEL/checks/final
@@ -155,9 +169,9 @@ OWN_FLOORPLAN_REPORTS = $(addprefix $(OWN_REPORTS)/floorplan_,2.txt 3.txt $(if $
 own-floorplan: $(if $(SPARE_LEVEL),$(OWN_SPARE_MAP))
 	mkdir -p $(OWN_REPORTS)
 	status=0; \
-	$(PYTHON) scripts/floorplan_check.py --floorplan --def $(OWN_FLOORPLAN_DEF) --lef $(CHECK_LEFS) \
-	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_2.txt || status=1; \
-	$(PYTHON) scripts/floorplan_check.py --def $(OWN_PLACED_DEF) --utilization 45 50 --lef $(CHECK_LEFS) \
+	$(PYTHON) scripts/floorplan_check.py --floorplan --def $(OWN_FLOORPLAN_DEF) --utilization $(FLOORPLAN_UTILIZATION) \
+	  --lef $(CHECK_LEFS) --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_2.txt || status=1; \
+	$(PYTHON) scripts/floorplan_check.py --def $(OWN_PLACED_DEF) --utilization $(PLACED_UTILIZATION) --lef $(CHECK_LEFS) \
 	  --config $(FLOW_SETTINGS) > $(OWN_REPORTS)/floorplan_3.txt || status=1; \
 	$(if $(SPARE_LEVEL),$(PYTHON) scripts/floorplan_check.py --final --def $(FLOW_RESULTS)/6_final.def \
 	  --spares $(OWN_SPARE_MAP) $(if $(SPARE_GATES_$(LEVEL)),--gates $(SPARE_GATES_$(LEVEL))) --lef $(CHECK_LEFS) \
@@ -235,6 +249,7 @@ DISPLACED_RUNS_crfd16_eco1 = +test=random,+seed=2
 DISPLACED_RUNS_crfd16b = +test=random,+seed=2
 DISPLACED_RUNS_crfd16b_eco2 = +test=random,+seed=2
 DISPLACED_RUNS_crfd16c = +test=random,+seed=2
+DISPLACED_RUNS_crfd16d = +test=random,+seed=2
 DISPLACED_RUNS = $(DISPLACED_RUNS_$(LEVEL))
 DISPLACED_BUILD = $(OWN_REPORTS)/displaced
 DISPLACED_TIMEOUT ?= 600
@@ -265,6 +280,7 @@ own-displaced: $(if $(PATCHED_LEVEL),eco-source)
 # status beat must report revision 0, as a later base revision built from this RTL does until it sets its own
 DEFAULT_REVISION_RUN_crfd16b_eco2 = +test=status
 DEFAULT_REVISION_RUN_crfd16c = +test=status
+DEFAULT_REVISION_RUN_crfd16d = +test=status
 DEFAULT_REVISION_RUN = $(DEFAULT_REVISION_RUN_$(LEVEL))
 DEFAULT_REVISION_BUILD = $(OWN_REPORTS)/default_revision
 .PHONY: own-default-revision

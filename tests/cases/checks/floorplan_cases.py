@@ -370,6 +370,11 @@ def variants():
     layout.die = (290.0, 290.0)
     layout = case("utilization_low", "core utilization")
     layout.place_cells(38.0)
+    derivative_window = ["--utilization", "55", "57"]
+    case("derivative_window", "core utilization").arguments = derivative_window
+    layout = case("derivative_good", None)
+    layout.arguments = derivative_window
+    layout.place_cells(56.0)
     layout = case("cell_in_halo", "bank 5 nearest cell")
     x, y, _ = base.banks[5]
     layout.cells.append(("u_area.intruder", CELL, x - 1.0, y + 10 * ROW))
