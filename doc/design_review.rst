@@ -309,3 +309,39 @@ P5        low       The power arithmetic counts switching that the gates leave  
                     tree keep switching; the unit's figure also holds its
                     leakage.
 ========  ========  ==========================================================  ==========================================================  ==========================================
+
+The rows below were raised against the plan of the derivative ``crfd16d``, revision C's function in a smaller outline under a macro name of its own. The specification describes it under "Derivative crfd16d: area recovery".
+
+========  ========  ==========================================================  ==========================================================  ==========================================
+id        severity  failing case                                                fix                                                         covered by
+========  ========  ==========================================================  ==========================================================  ==========================================
+D1        high      The outline departs from the specification's 46%. The       The derivative's outline requirement is its own (a die of   the floorplan check at ``crfd16d`` in CI
+                    plan's core holds revision C's cells and banks at 55.9% at  at most 48,500 um2 at about 56% at the floorplan), the      and in ``make own-floorplan``; the check
+                    the floorplan, against the specification's 46% starting     base grade and its revisions keep 46%, and the floorplan    at ``crfd16c`` with the derivative's
+                    utilization and the floorplan check's bounds of 45 to 47%   check takes its bounds by level: 55 to 57% at the           bounds fails (case ``derivative_window``)
+                    at the floorplan and at most 50% placed, so the level       floorplan and 55 to 60% placed at ``crfd16d``.
+                    fails its first CI run.
+D2        high      The rule that picks the outline may pick none. No 16-lane   A trial is accepted at no more overflow than revision C (1  the outline trials in
+                    layout had reached global routing without overflow on the   gcell edge), 0 violations after detailed routing and setup  ``runs/024-crfd16d.rst``, and the
+                    larger die, tracks shrink with the area while wire shrinks  at SS after the tree at least 0 in the flow's figure; the   floorplan check's aspect item
+                    with the side, "timing nearly met" had no number, and a     outlines are tried in a fixed order (48,373 um2, then
+                    220 by 220 um die meets an area goal alone.                 about 2% larger each) after three recorded attempts at the
+                                                                                causes; a missed area goal stands pending with its best
+                                                                                figure; the floorplan check holds about 2:1 with the long
+                                                                                side east-west.
+D3        medium    No source defines module ``crfd16d``. Revision C's copy     A patch set of its own (``eco/revd``) adds the top          ``ci-rtl-equivalence`` in CI (one netlist
+                    has the top ``crfd16``, so naming the level's top           ``crfd16d``, the wrapper of ``crfd`` at 16 lanes under its  proved equal to the RTL of ``crfd16d`` and
+                    ``crfd16d`` fails to elaborate, keeping ``crfd16`` puts     own name, to a copy made from revision C's; the             to that of ``crfd16c`` at revision 3), and
+                    one module name on two footprints, and renaming the         testbench's top define names it.                            the joint view check of ``crfd16d`` beside
+                    netlist after synthesis leaves the testbench and                                                                        ``crfd16c``
+                    equivalence on another top.
+D4        medium    Floorplan edits in shared scripts lay out every released    The derivative's changes are settings that the scripts      the release run, in which every level of
+                    level again. The bank spacing, the strap pitches and the    read, with today's values as defaults, set only in          release 1.5 rebuilds its final DEF byte
+                    pin slots sit in scripts that every level's flow reads, so  ``flow/crfd16d.mk`` (``BANK_BACK_GAP``); the power grid     for byte
+                    editing them for the derivative lays out all seven          keeps its pitches.
+                    released levels again, and a new strap pitch moves every
+                    level's score pins.
+D5        low       The example die exceeded the goal. 311 by 156 um is 48,516  Core 306.72 by 151.20 um (560 rows), die 311.04 by 155.52   the sign-off's goal on ``die_area_um2``
+                    um2, and the nearest die on the placement grid of that      um, 48,373 um2 at 2.00:1, and the 56% derived from that
+                    shape is 48,541 um2.                                        core.
+========  ========  ==========================================================  ==========================================================  ==========================================

@@ -176,6 +176,35 @@ total           101,390   75.80   100,261   63.73
 
 With the clock network shared out over the units by the clock pins below each tree cell (``make power-units``, same inputs), the posterior takes 19.10 mW at B1 (8.30 in registers, 3.26 of the clock, 7.50 combinational, 0.04 leakage) and 7.33 mW at C0 (2.81, 1.61, 2.87 and 0.04).
 
+Derivative crfd16d
+------------------
+
+The derivative (level ``crfd16d``) is the function of revision C in a smaller outline, a macro of its own name for
+chips that want the area back (``doc/spec.rst``, "Derivative crfd16d: area recovery"). Its ports behave as those
+of ``crfd16c``, and bits ``[53:50]`` of each status beat read 3. Every view is named ``crfd16d`` (cell, LEF macro,
+GDS top cell, netlist module) and carries the stamp ``crfd16d revision D0``, which ``make LEVEL=crfd16d
+check-views-revision`` reads, and its views load alone and beside those of ``crfd16c`` in one timing session a
+corner (``make LEVEL=crfd16d check-views-joint``), so one chip library can hold both footprints.
+
+================================  ==========================================  ==========================================
+figure                            ``crfd16`` and its revisions                ``crfd16d``
+================================  ==========================================  ==========================================
+die                               340.848 by 172.530 um, 58,807 um2           311.040 by 155.520 um, 48,373 um2
+core                              2.16 um inside the die on every side        the same
+a row of eight instances          2,726.784 by 172.530 um                     2,488.320 by 155.520 um, 238.464 um
+                                                                              shorter
+``clk``                           M5, x = 2.172 um on the south edge          the same
+score field *l*                   the *l*-th sixteenth of the south edge      the same, 19.17 um a lane
+``rst_n`` and scan                M5, in the middle of the north edge         x = 147.852 to 163.212 um
+chain pins                        M4, y = 12.636 to 75.900 um                 M4, y = 12.540 to 59.004 um
+supply pins                       M7 straps at 10.8 um                        the same
+================================  ==========================================  ==========================================
+
+Every view differs from those of ``crfd16c``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and spare
+map are new, with the derivative's name, footprint and pin offsets. The chain pins stand at other heights than
+those of ``crfd16``, so a ``crfd16d`` abuts only another ``crfd16d``, and a chip uses one footprint for all eight
+instances. Port budgets, clocking, modes and supply are those of ``crfd16c``.
+
 Placement and abutment
 ----------------------
 

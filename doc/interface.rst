@@ -1,7 +1,7 @@
 crfd interface
 ==============
 
-This is what an instance of ``crfd`` or of its 16-lane grade ``crfd16`` shows at its ports. Both grades have the same ports, formats, credit rule and reset, and differ only in how fast they take score beats and send results. Levels ``crfd_eco1`` and ``crfd16_eco1``, the two grades with ECO 1, differ from them at the ports only in bits ``[23:18]`` of each slot's status, which report the slot's discarded score beats. Level ``crfd16b``, revision B of ``crfd16``, has the RTL of ``crfd16_eco1``, and its ports behave exactly as that level's, discard reports included. Level ``crfd16b_eco2``, ECO 2 on revision B, behaves as ``crfd16b`` but for bits ``[53:48]`` of the status beat, which report the layout's revision and a reset flag. Level ``crfd16c``, revision C of ``crfd16``, behaves exactly as ``crfd16b_eco2`` at every port but for the revision that it reports. A testbench can be written from it and from the arithmetic in the specification (``doc/spec.rst``). Every port is synchronous to the rising edge of ``clk``. Edges are counted as E\ :sub:`k`, and cycle *k* is the time between E\ :sub:`k` and E\ :sub:`k+1`. A value "sampled at E\ :sub:`k`" is the value held during cycle *k-1*.
+This is what an instance of ``crfd`` or of its 16-lane grade ``crfd16`` shows at its ports. Both grades have the same ports, formats, credit rule and reset, and differ only in how fast they take score beats and send results. Levels ``crfd_eco1`` and ``crfd16_eco1``, the two grades with ECO 1, differ from them at the ports only in bits ``[23:18]`` of each slot's status, which report the slot's discarded score beats. Level ``crfd16b``, revision B of ``crfd16``, has the RTL of ``crfd16_eco1``, and its ports behave exactly as that level's, discard reports included. Level ``crfd16b_eco2``, ECO 2 on revision B, behaves as ``crfd16b`` but for bits ``[53:48]`` of the status beat, which report the layout's revision and a reset flag. Level ``crfd16c``, revision C of ``crfd16``, behaves exactly as ``crfd16b_eco2`` at every port but for the revision that it reports. The derivative ``crfd16d`` is a macro of its own name in a smaller outline, and behaves exactly as ``crfd16c`` at every port but for the revision that it reports. A testbench can be written from it and from the arithmetic in the specification (``doc/spec.rst``). Every port is synchronous to the rising edge of ``clk``. Edges are counted as E\ :sub:`k`, and cycle *k* is the time between E\ :sub:`k` and E\ :sub:`k+1`. A value "sampled at E\ :sub:`k`" is the value held during cycle *k-1*.
 
 Ports
 -----
@@ -164,11 +164,12 @@ level             ``[53:50]``     ``[49]``         ``[48]``
 ``crfd16b``       0               0                0
 ``crfd16b_eco2``  1               0                the reset flag
 ``crfd16c``       2               0                the reset flag
+``crfd16d``       3               0                the reset flag
 ================  ==============  ===============  ================================================
 
-The revision field names the layout: 2 at ``crfd16c`` (revision C0), 1 at ``crfd16b_eco2`` (revision B1) and 0 at every earlier level, which the field does not tell apart.
+The revision field names the layout: 3 at ``crfd16d`` (derivative D0), 2 at ``crfd16c`` (revision C0), 1 at ``crfd16b_eco2`` (revision B1) and 0 at every earlier level, which the field does not tell apart.
 
-At ``crfd16b_eco2`` and ``crfd16c`` the reset flag is set in every cycle of the internal reset (cycles *a* to *b-1*, see "Reset") and cleared under the rule of the error flags: the status beat of the first request decoded after the reset reports 1 and clears the flag, and the next status beat reports 0 unless another reset came between. This holds also for a request taken at E\ :sub:`b+2`, the first edge at which the block takes a beat again. A status beat that waits in the instance when it is reset is lost, and the next status beat reports 1, which tells the sink of the loss. A status beat lost in the merge buffer of a downstream instance that is reset alone is not reported by this instance, and the downstream instance's own next status beat reports its reset. The flag is unknown until the first reset. Result beats are the same at every level.
+At ``crfd16b_eco2``, ``crfd16c`` and ``crfd16d`` the reset flag is set in every cycle of the internal reset (cycles *a* to *b-1*, see "Reset") and cleared under the rule of the error flags: the status beat of the first request decoded after the reset reports 1 and clears the flag, and the next status beat reports 0 unless another reset came between. This holds also for a request taken at E\ :sub:`b+2`, the first edge at which the block takes a beat again. A status beat that waits in the instance when it is reset is lost, and the next status beat reports 1, which tells the sink of the loss. A status beat lost in the merge buffer of a downstream instance that is reset alone is not reported by this instance, and the downstream instance's own next status beat reports its reset. The flag is unknown until the first reset. Result beats are the same at every level.
 
 Order of beats
 ~~~~~~~~~~~~~~

@@ -637,8 +637,8 @@ Status fields
 ===========  ========  =========================================================================
 bits         field     meaning
 ===========  ========  =========================================================================
-``[53:50]``  revision  the revision of the layout: 2 at ``crfd16c``, 1 at ``crfd16b_eco2``, 0
-                       at every earlier level
+``[53:50]``  revision  the revision of the layout: 3 at ``crfd16d``, 2 at ``crfd16c``, 1 at
+                       ``crfd16b_eco2``, 0 at every earlier level
 ``[49]``     zero      0
 ``[48]``     reset     a reset of the instance took effect after the previous status beat was
                        built
@@ -820,6 +820,97 @@ Verification at revision C
 The testbench at ``crfd16c`` is the released testbench with the patches of both ECOs, unchanged, and reads the revision from ``CRFD_REVISION`` (2 in ``designs/crfd16c.json``). Revision C changes neither the model nor the vectors, so the testbench reads ECO 2's copy of the cases, the folder that its patch names. ``make own-default-revision`` requires revision 0 without the define.
 
 The white-box gate bench of revision C (``make unit-gates-16c``) binds a checker into the posterior and one into the chain. In every cycle from the first reset on, reset included, each new gate must pass an edge exactly when its incoming valid bit (the table's, and for the merge buffer ``west_valid`` at the entry's write place) was 1 at the rising edge, and every edge while ``scan_en`` is 1. It runs the workload, reset, chain-reset and random runs, and fails when a gate is never enabled in a run, or when the gates found differ from the tables. ``make unit-faults-16c`` requires three faults to fail a named run: a normalizer gate enabled by its own stage's valid bit (fault P1 of the design review), ``normalizer_valid`` clocked behind the normalizer's gate (P4), which the RTL's latency assertion catches, and merge buffer gates enabled by ``west_valid`` alone. The four-state reset simulation finds no control output unknown after reset on the RTL and both netlists.
+
+Derivative crfd16d: area recovery
+---------------------------------
+
+Level ``crfd16d`` is the function of ``crfd16c`` in a smaller outline, for chips that want the area back: the chip places eight instances in a row, so each um2 of the block counts eight times. It is a macro of its own. Every view (module, LEF macro, Liberty cell, GDS top cell, netlist) is named ``crfd16d`` and carries the stamp ``crfd16d revision D0``, and its netlist defines no module that the netlist of ``crfd16c`` defines, so that one chip library can hold both footprints. Its ports behave exactly as those of ``crfd16c``, but for the status beat's revision field, which reads 3 (layout D0). Ports, pin edges and pin order, layers, clock, modes, port budgets and throughput (12.81 cycles a timestep) are those of ``crfd16c``.
+
+Sources
+~~~~~~~
+
+The patch set ``eco/revd/01-top-crfd16d.patch`` adds ``rtl/crfd16d.sv``, the top module ``crfd16d``: the same wrapper as ``crfd16`` round ``crfd`` at 16 lanes, under its own name. ``make eco-source`` at ``crfd16d`` applies it to ``build/revd/src``, a copy of revision C's copy, so that ``rtl/``, ``model/``, ``tb/``, the three earlier patch sets and their copies stay as they are. ``designs/crfd16d.json`` names ``crfd16d`` as top and as the testbench's ``CRFD_TOP``, and sets ``CRFD_REVISION`` to 3. Synthesis is flat, so the netlist holds the one module ``crfd16d``.
+
+Outline
+~~~~~~~
+
+The derivative's outline requirement is its own: a die of at most 48,500 um2, 17.5% below the 58,807 um2 of ``crfd16`` and its revisions, about 2:1 with the long side east-west, at about 56% of the core at the floorplan. The base grade and its revisions keep the specification's 46%. The floorplan check takes its bounds by level: 55 to 57% at the floorplan and 55 to 60% placed at ``crfd16d``, 45 to 47% and 45 to 50% elsewhere.
+
+The outline follows from revision C's areas. Its cells and banks take 25,926 um2 at the floorplan (45.80% of 56,607 um2) and its final standard cells, tree, hold buffers and spare groups included, 15,607 um2, which need about 28,400 um2 at the placer's 55%. The banks (16.72 by 84 um) with their pin channels take a strip of about 92 um at each end of the core. A core of 306.72 by 151.20 um (560 rows) in a die of 311.04 by 155.52 um (48,373 um2, 2.00:1) holds them at 55.9% at the floorplan, with a gap of about 123 by 151 um between the bank groups and two bands of about 92 by 67 um below them. The next outlines, about 2% larger each, were to be tried in turn if three recorded attempts at the causes could not bring this one to no more overflow at global routing than revision C (1 gcell edge), no violation after detailed routing and setup at SS of at least 0 after the tree. The first outline met that bar in run 95, the third cause worked on, and is fixed for the level (``runs/024-crfd16d.rst``).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is that of revision C, designed again where the shorter core changed the data flow:
+
+- The banks keep their groups, order and orientation: banks 0, 2, 4 and 6 from the west edge of the core, mirrored so that their pins face east, and banks 1, 3, 5 and 7 up to its east edge, with their top edges on the core's. They take 56% of the core's height, against 50% in ``crfd16``, so the bands below them lose 17 um and the gap between the groups about 30 um.
+- Neighbouring banks stand 6.48 um apart, a pin channel of 6.048 um and a back gap of 0.432 um, against 8.208 um at every earlier level (``BANK_BACK_GAP`` in ``flow/crfd16d.mk``). With 8.2 um the placement could not keep the west group's write registers, their select and the posterior in the shorter gap: they spilled into the west pin channels, each outer bank's write register stood at the gap, and its own 128 wires crossed the nearer banks. 468 nets crossed the upper half of bank 6, where the write data, address and control pins are, against 474 tracks of M6, the one horizontal layer over a bank (6 tracks a gcell), and 349 in ``crfd16c``. The narrower spacing widens the gap by 10 um.
+- The rows of each pin channel stand 1.9 um clear of both banks, not 2 um, so that a spare group (2.27 um in each of its two rows) fits between the taps of a channel row (2.43 um against 2.21 um).
+- The bank registers, the posterior, the traceback and the lanes stand where placement puts them, at a density of 0.50: the posterior in the gap and in the bands below both groups, the column store above the lanes in the middle of the gap, the lanes round it and above the ingress, and the ingress in a band along the south edge under its score pins. Regions for the banks' registers were tried and left out: a region is a fence that keeps every other cell outside it, so the pin channels or bank columns that held them lost the rest of their room (runs 78 to 81).
+- The column store's registers keep revision C's padding of 6 sites, and the chain port registers their strips of 4.32 um along the west and east edges at their pins.
+
+Pins
+~~~~
+
+The pins keep their edges, order and layers, on the scripts of every earlier level, which place them by the core's size:
+
+==================================  =====  ============================================================
+pins                                layer  place
+==================================  =====  ============================================================
+``clk``                             M5     x = 2.172 um on the south edge
+``score_tdata`` field *l*           M5     the *l*-th sixteenth of the core on the south edge, 19.17 um
+                                           a lane (lane 0 from x = 3.084 to 20.988 um)
+``score_tvalid`` to ``score_tid``   M5     x = 155.292 to 155.676 um on the south edge
+``rst_n``, ``scan_en``, scan        M5     x = 147.852 to 163.212 um on the north edge
+``chain_in_*``, ``chain_out_*``     M4     y = 12.540 to 59.004 um on the west and east edges, each
+                                           pair at one height, in the band from 10 um above the core's
+                                           bottom to 10 um below the banks
+==================================  =====  ============================================================
+
+The chain pins therefore stand at other heights than those of ``crfd16`` (12.636 to 75.900 um), so a ``crfd16d`` abuts only another ``crfd16d``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from LVT buffers with revision C's settings. The trunk from the southwest corner to the core's centre is about 23 um shorter than in ``crfd16``, and the port registers stand at 307.6 to 317.1 ps at SS on the final layout, inside a window of 9.5 ps, with skew over all registers of 20.4 ps and the west and east chain registers 5.9 ps apart (``make own-clock``). They meet 350 ps with LVT buffers, so the root and trunk stay LVT: revision C's SLVT trunk (``flow/clock_trunk.tcl``) is not used. On the first outline with banks 8.2 um apart the LVT tree left the port registers at 340.3 to 357.5 ps (run 73).
+
+Spares
+~~~~~~
+
+Revision C's spare plan holds: groups by lane, one in the column store, two in each slot between banks and one beside the central gap, a staggered grid, x1 masters, 30 um reach, placed with the chains stitched after the main placement. The smaller core takes 78 groups of 11 cells on the final layout of run 95: 23 in the lanes (seven lanes with a second group), 1 in the column store, 14 in the bank slots and 40 on the grid, against 100 in revision C. Every logic cell has a spare of every master within 27.49 um, and every lane keeps at least 74.0% of its cells near its own group (lane 7). ``scripts/spare_units.py`` counts them by unit on the final layout:
+
+==============  ======  ==========================================================================
+unit            groups  largest change its spares cover
+==============  ======  ==========================================================================
+lanes           34      in every lane, one gate in each of its four ``crfd_lse2`` instances from
+                        the lane's own groups, or a register with enable in each lane
+column store    2       a register with enable, or two gates, at the store's densest point, with
+                        the lanes' groups round the store
+ingress         8       an 8-bit counter or register
+posterior       16      16 flops and 144 gates, such as a 16-bit register with enable
+bank registers  14      a register with enable and a 2:1 multiplexer at the pins of each bank,
+                        from the groups of its slot
+chain           2       a 2-bit register
+traceback and   1 each  a 1-bit register or a few gates in each
+emission
+==============  ======  ==========================================================================
+
+Every group of the derivative is free: 78 flops and 702 gates. The chain's corner holds fewer groups than in revision C (12), because the east band below the banks is shorter.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its structure and pitches (M5 straps at 2.7 um, M6 at 5.4 um, M7 at 10.8 um, the supply pins on M7), so the strap pattern starts at the core's corner as before. The static drop is XIR% per rail at 2.0 mW a bank, against 0.31% in ``crfd16c``, for about a fifth more power per um2.
+
+Targets
+~~~~~~~
+
+The limits of ``crfd16d`` are those of ``crfd16c``, its power workload and both power goals included (at most 66.0 mW at TT and 846 pJ a timestep), with the die area at most 48,500 um2 in place of ``crfd16``'s outline, so that area is not bought with power. The sign-off's ``[frozen]`` table holds the ports and the pin order on each edge to those of ``crfd16``.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench at ``crfd16d`` is the released testbench with the patches of both ECOs, unchanged, with ``CRFD_TOP`` set to ``crfd16d`` and ``CRFD_REVISION`` to 3; like revision C's it reads ECO 2's copy of the cases. ``make own-default-revision`` requires revision 0 without the define. CI proves the RTL of ``crfd16d`` equal to that of ``crfd16c`` at one revision setting, port for port (``ci-rtl-equivalence``): one netlist, synthesized from the derivative's RTL at revision 3, is proved equal to that RTL and to revision C's RTL at revision 3, so the two RTLs have one implementation in common. The same check with revision C's RTL at its own revision 2 finds bit 50 of the status beat different.
 
 Verification
 ------------

@@ -2,7 +2,7 @@
 
 crfd is the CRF decoder of a nanopore basecaller ASIC. It takes transition scores for a 64-state (3-mer) CRF from a neural-network score engine over a 640-bit AXI4-Stream link, runs the forward, backward and Viterbi recursions over chunks of up to 128 timesteps in two interleaved slots, and sends a move, a base and an 8-bit quality for every timestep on a 64-bit result chain. It is hardened as one ASAP7 macro at 1.0 GHz with eight `fakeram_256x128` banks, and the chip places eight instances in a row, abutted through the chain.
 
-The block is built at seven levels, each with its own design description (`designs/`), sign-off configuration (`signoff/`) and section of `doc/spec.rst`: `crfd` with 8 lanes (the main sections), `crfd16` with 16 lanes ("Speed grade crfd16"), `crfd_eco1` and `crfd16_eco1`, the two grades with a count of discarded score beats ("ECO 1: discarded-beat count"), `crfd16b`, the function of `crfd16_eco1` laid out anew with spare cells ("Revision B of crfd16"), `crfd16b_eco2`, a change in metal alone on that layout ("ECO 2 on revision B: reset flag and metal revision"), and `crfd16c`, the function of `crfd16b_eco2` laid out anew with its posterior and merge buffer behind clock gates ("Revision C of crfd16: power recovery").
+The block is built at eight levels, each with its own design description (`designs/`), sign-off configuration (`signoff/`) and section of `doc/spec.rst`: `crfd` with 8 lanes (the main sections), `crfd16` with 16 lanes ("Speed grade crfd16"), `crfd_eco1` and `crfd16_eco1`, the two grades with a count of discarded score beats ("ECO 1: discarded-beat count"), `crfd16b`, the function of `crfd16_eco1` laid out anew with spare cells ("Revision B of crfd16"), `crfd16b_eco2`, a change in metal alone on that layout ("ECO 2 on revision B: reset flag and metal revision"), `crfd16c`, the function of `crfd16b_eco2` laid out anew with its posterior and merge buffer behind clock gates ("Revision C of crfd16: power recovery"), and `crfd16d`, the function of `crfd16c` as a macro of its own in a die 17.7% smaller ("Derivative crfd16d: area recovery").
 
 ![Final layout of crfd16c in run 64: the eight banks along the north edge, the standard cells coloured by unit, the clock tree in black and the 100 spare cell groups marked as magenta squares](doc/crfd16c_layout.png)
 
@@ -64,22 +64,26 @@ Each column holds the figures of the level's sign-off run. All seven levels were
 - Global routing leaves 1 gcell edge over capacity, once the spares and chains are placed after the main placement; three earlier attempts at its causes are in the record.
 - Mutant 6 survives, as at the other 16-lane levels.
 
+**`crfd16d`** is laid out and not yet signed off: its sign-off is a run of release 1.6. Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. Run 95 (`runs/024-crfd16d.rst`) put it on the first outline tried, 311.04 by 155.52 um (48,373 um2): 55.90% at the floorplan, 1 gcell edge over capacity at the end of global routing (9 in its first pass), 0 router violations, the flow's setup +33.1 ps at SS and hold +6.5 ps at FF, and the port registers at 307.6 to 317.1 ps at SS with an LVT tree.
+- The overflow changed by up to 14 edges between settings a few hundredths of a um apart, and the record's trials rest on one run each.
+- The chain's corner holds 2 spare groups, against 12 in revision C.
+
 Every level holds its throughput for the sender order of the interface. A sender that alternates the slots beat by beat gets 36.8 cycles a timestep at 8 lanes and 24.8 at 16 lanes. `doc/release.rst` lists the open items of each release with their causes, and the records in `runs/` give the analysis behind them.
 
 ## Running
 
-The project needs the installed `signoff` command, which is the sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD's `sta`, KLayout's Python module (`$PYTHON_EXE`), Verilator, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with the steps they run. `build/` may be a link to a cache folder. The targets take `LEVEL=` with one of the seven levels (`crfd` by default) and build under `build/LEVEL/`. `make ci` and `make signoff-all` run every level themselves. The hand-off views of every level carry its grade's name (`crfd` or `crfd16`).
+The project needs the installed `signoff` command, which is the sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD's `sta`, KLayout's Python module (`$PYTHON_EXE`), Verilator, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with the steps they run. `build/` may be a link to a cache folder. The targets take `LEVEL=` with one of the eight levels (`crfd` by default) and build under `build/LEVEL/`. `make ci` and `make signoff-all` run every level themselves. The hand-off views of every level carry its grade's name (`crfd` or `crfd16`), and those of the derivative its own (`crfd16d`).
 
 | command | result |
-|---|---|---|
+|---|---|
 | `make test` | model tests, unit benches and the bench as the sign-off runs it |
-| `make ci` | the CI steps in four lanes, from the benches, coverage and mutants to the flow through global placement, equivalence with the RTL and the early sign-off; the flow runs at `crfd`, `crfd16`, `crfd16b` and `crfd16c`, and the ECO levels get the early sign-off on their synthesized netlists |
+| `make ci` | the CI steps in five lanes, from the benches, coverage and mutants to the flow through global placement, equivalence with the RTL and the early sign-off; the flow runs at `crfd`, `crfd16`, `crfd16b`, `crfd16c` and `crfd16d`, and the ECO levels get the early sign-off on their synthesized netlists |
 | `make gds` | synthesis, the flow with its ECO stage and the GDS in `build/LEVEL/flow/`, and at an ECO level the base level's layout followed by the ECO's steps on it |
 | `make signoff SIGNOFF_ARGS=--release` | `make gds`, the full sign-off (`--record` writes `runs/signoff.csv`), `make own-checks`, and the hand-off views with their checks |
 | `make own-checks` | the project's checks of the final layout (clock report, floorplan, Vt mix, scan shift, four-state reset) |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in `build/LEVEL/views/` |
 | `make check-views-joint` | the views of two levels read together in one timing session a corner (both grades, both ECO 1 levels, or this level with `crfd_eco1`) |
-| `make signoff-all` | `make signoff` of every level, then the joint view checks |
+| `make signoff-all` | `make signoff` of every level in two streams, each level after those whose layout or views it reads, then the joint view checks; each exit status in `build/signoff-all/` |
 | `make LEVEL=crfd16_eco1 eco1-paths` | the worst paths through the cells that ECO 1 added, at SS and FF |
 | `make LEVEL=crfd16b_eco2 eco2-paths` | the worst path through each spare and cut pin that ECO 2 uses, at SS and FF |
 | `make LEVEL=crfd16b_eco2 masks` | the layers of ECO 2's GDS that differ from those of `crfd16b` |
@@ -92,7 +96,7 @@ The test command is `bash .ci/run`.
 ## Layout of the repository
 
 | folder | contents |
-|---|---|---|
+|---|---|
 | `doc/` | specification, port-level interface, review table, integration notes and release notes |
 | `rtl/`, `sim/`, `model/` | SystemVerilog RTL, one module per file, the simulation views of the bank and the clock gate, and the Python reference model with its tests and vector generator |
 | `tb/`, `tests/` | top-level testbench, vectors, unit benches, RTL faults and the bad inputs of the project's checks |
@@ -100,7 +104,7 @@ The test command is `bash .ci/run`.
 | `flow/` | layout scripts and settings by stage and by level (`flow/README.rst`) |
 | `scripts/` | the project's own checks, the congestion map and the mask comparison |
 | `designs/`, `signoff/` | design description, sign-off configuration and locked limits of each level |
-| `eco/` | the patch sets of ECO 1, ECO 2 (with its gate list on the spares) and revision C |
+| `eco/` | the patch sets of ECO 1, ECO 2 (with its gate list on the spares), revision C and the derivative |
 | `runs/` | the table of runs, `signoff.csv` and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
 
