@@ -900,12 +900,12 @@ Every group of the derivative is free: 78 flops and 702 gates. The chain's corne
 Power grid
 ~~~~~~~~~~
 
-The grid keeps its structure and pitches (M5 straps at 2.7 um, M6 at 5.4 um, M7 at 10.8 um, the supply pins on M7), so the strap pattern starts at the core's corner as before. The static drop is XIR% per rail at 2.0 mW a bank, against 0.31% in ``crfd16c``, for about a fifth more power per um2.
+The grid keeps its structure and pitches (M5 straps at 2.7 um, M6 at 5.4 um, M7 at 10.8 um, the supply pins on M7), so the strap pattern starts at the core's corner as before. The static drop is 0.23% on VDD and 0.25% on VSS at 2.0 mW a bank (the sign-off on run 95's layout), against 0.31% in ``crfd16c``.
 
 Targets
 ~~~~~~~
 
-The limits of ``crfd16d`` are those of ``crfd16c``, its power workload and both power goals included (at most 66.0 mW at TT and 846 pJ a timestep), with the die area at most 48,500 um2 in place of ``crfd16``'s outline, so that area is not bought with power. The sign-off's ``[frozen]`` table holds the ports and the pin order on each edge to those of ``crfd16``.
+The limits of ``crfd16d`` are those of ``crfd16c``, its power workload and both power goals included (at most 66.0 mW at TT and 846 pJ a timestep), with the die area at most 48,500 um2 in place of ``crfd16``'s outline, so that area is not bought with power. The derivative has no ``[frozen]`` table: the frozen check reads its start layout under the derivative's top name, which ``crfd16``'s layout does not have, so the pins' edges, the lanes' order and the chain pairs are held by the floorplan check.
 
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

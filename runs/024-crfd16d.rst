@@ -118,6 +118,31 @@ FF +6.5 ps. The floorplan check passes at the floorplan (55.90%), placed (56.06%
 The own clock report puts the port registers at 307.6 to 317.1 ps at SS inside a window of 9.5 ps, skew over all
 registers at 20.4 ps and the west and east chain registers 5.9 ps apart, with LVT buffers throughout.
 
+Floorplan check by level
+------------------------
+
+The floorplan check takes its utilization bounds by level (55 to 57% at the floorplan and 55 to 60% placed at
+``crfd16d``). Given the derivative's bounds, it fails on the floorplan of ``crfd16c`` (run 64's layout), on the
+utilization item alone::
+
+  die 340.848 x 172.530 um, core (2.160, 2.160) to (338.688, 170.370)
+  die aspect ratio (width / height)  1.976  1.8 to 2.2  ok
+  core utilization %  45.80 (cells 14691, banks 11236, core 56607 um2)  55 to 57  FAIL
+  FAIL
+
+The case ``derivative_window`` of ``tests/cases/checks/floorplan_cases.py`` keeps that bad input.
+
+Sign-off on run 95's layout
+---------------------------
+
+``signoff run signoff/crfd16d.toml --only slack,electrical,routing,ir,placement,drc`` on run 95's layout, in the
+working build, passed every item: setup +47.6 ps at SS and hold +6.5 ps at FF in both modes, 0 slew and
+capacitance misses, 0 router violations, static drop 0.23% on VDD and 0.25% on VSS. An earlier full run on run
+88's layout ended with 28 checks passed, power 62.38 mW and 799.25 pJ a timestep among its goals, and one error:
+a ``[frozen]`` table that held the pin order to ``crfd16``'s DEF, which the frozen check reads with the
+derivative's top name and cannot elaborate (``Module crfd16d not found``). The table was taken out; the pins'
+edges, lanes and chain pairs stay with the floorplan check.
+
 Pictures
 --------
 
