@@ -108,6 +108,25 @@ crfd16c,setup_slack_ns,0.033366
 crfd16c,synth_cells,87289
 crfd16c,timed_endpoints,83374
 crfd16c,wire_length_um,937544
+crfd16d,bench_cycles,13121
+crfd16d,bench_cycles_per_timestep,12.813
+crfd16d,bench_cycles_per_timestep_beat_order,24.777
+crfd16d,bench_cycles_per_timestep_no_upstream,12.808
+crfd16d,bench_workload_from_ns,12.5
+crfd16d,bench_workload_to_ns,13133.5
+crfd16d,cell_area_um2,15373.1
+crfd16d,core_area_um2,46376.1
+crfd16d,die_area_um2,48372.9
+crfd16d,energy_per_timestep_pj,807.374
+crfd16d,excepted_endpoints,0
+crfd16d,exceptions,2
+crfd16d,hold_slack_ns,0.006512
+crfd16d,period_ns,1
+crfd16d,power_mw,63.0121
+crfd16d,setup_slack_ns,0.047571
+crfd16d,synth_cells,87322
+crfd16d,timed_endpoints,83330
+crfd16d,wire_length_um,972545
 crfd_eco1,bench_cycles,25396
 crfd_eco1,bench_cycles_per_timestep,24.801
 crfd_eco1,bench_cycles_per_timestep_beat_order,36.767
