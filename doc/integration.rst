@@ -205,6 +205,44 @@ map are new, with the derivative's name, footprint and pin offsets. The chain pi
 those of ``crfd16``, so a ``crfd16d`` abuts only another ``crfd16d``, and a chip uses one footprint for all eight
 instances. Port budgets, clocking, modes and supply are those of ``crfd16c``.
 
+The workload power of C0 and D0 at TT below comes from one script and one workload: ``make power-breakdown`` on
+each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload
++upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), C0 on the layout of run 65 and D0 on
+that of run 96. Each total lies 1.0% above its sign-off's figure (63.09 and 63.01 mW), for the reason given under
+"Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
+
+====================  =======  =======
+group, mW             C0       D0
+====================  =======  =======
+clock network         7.25     6.61
+registers             16.00    16.04
+combinational logic   18.28    18.81
+banks                 21.02    21.02
+leakage               1.17     1.18
+total                 63.73    63.66
+====================  =======  =======
+
+==============  ========  ======  ========  ======
+unit            C0 cells  C0 mW   D0 cells  D0 mW
+==============  ========  ======  ========  ======
+ingress         13,343    7.77    13,520    7.90
+lanes           32,642    15.37   32,667    15.60
+column store    3,668     1.61    3,528     1.58
+posterior       32,651    5.72    33,006    6.05
+traceback       3,050     0.31    3,128     0.31
+emission        1,084     0.39    1,105     0.40
+chain           1,935     0.39    1,922     0.39
+sequencer       1,417     0.59    1,479     0.59
+bank registers  6,640     2.14    6,622     2.08
+other           2,222     0.13    2,024     0.10
+banks           8         22.05   8         22.05
+clock network   1,601     7.26    1,489     6.62
+total           100,261   63.73   100,498   63.66
+==============  ========  ======  ========  ======
+
+The derivative's clock network, an LVT tree of 1,345 buffers with the same gates, draws 0.64 mW less than revision
+C's with its SLVT trunk, and its posterior and lanes draw 0.33 and 0.23 mW more.
+
 Placement and abutment
 ----------------------
 

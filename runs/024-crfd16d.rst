@@ -118,6 +118,48 @@ FF +6.5 ps. The floorplan check passes at the floorplan (55.90%), placed (56.06%
 The own clock report puts the port registers at 307.6 to 317.1 ps at SS inside a window of 9.5 ps, skew over all
 registers at 20.4 ps and the west and east chain registers 5.9 ps apart, with LVT buffers throughout.
 
+Sign-off and against revision C
+-------------------------------
+
+Run 96 is ``signoff run signoff/crfd16d.toml --record`` on run 95's layout in the working build, which wrote the
+level's rows of ``runs/signoff.csv``::
+
+  SIGNOFF PASS crfd16d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.047571 hold_slack_ns=0.006512 power_mw=63.0121 energy_per_timestep_pj=807.374
+    die_area_um2=48372.9 bench_cycles_per_timestep=12.813
+    mutants 29 of 30 caught (survivor 6, as at the other 16-lane levels), control 20 of 20
+    coverage: lines 98.188%, branches 97.983%
+
+The view checks on that layout passed in the working build: every view stamped ``crfd16d revision D0``, the
+models within 5.22 ps of the extracted block, the abutted pair at +620.0 ps of setup at SS and +64.5 ps of hold
+at FF, and the views loaded alone and beside those of ``crfd16c``.
+
+==================================  ==================================  ==================================
+figure                              crfd16c (runs 64, 65)               crfd16d (runs 95, 96)
+==================================  ==================================  ==================================
+die                                 340.848 by 172.530 um, 58,807 um2   311.040 by 155.520 um, 48,373 um2
+core                                336.528 by 168.210 um, 56,607 um2   306.720 by 151.200 um, 46,376 um2
+utilization: floorplan, placed,     45.80%, 46.07%, 47.42%              55.90%, 56.06%, 57.83%
+final
+global-route overflow               1 edge                              1 edge at the end of the stage, 9
+                                                                        in its first pass
+setup at SS, hold at FF             +33.4 ps, +8.2 ps                   +47.6 ps, +6.5 ps
+port registers at SS                317.7 to 344.0 ps, window 26.3 ps   307.6 to 317.1 ps, window 9.5 ps
+skew over all registers, chain      33.5 ps, 7.7 ps                     20.4 ps, 5.9 ps
+spread
+clock buffers                       1,403 LVT and 54 SLVT               1,345 LVT
+power and energy (sign-off)         63.09 mW, 808.41 pJ                 63.01 mW, 807.37 pJ
+power by group (breakdown)          clock 7.25, registers 16.00, logic  clock 6.61, registers 16.04, logic
+                                    18.28, banks 21.02, leakage 1.17    18.81, banks 21.02, leakage 1.18
+                                    mW                                  mW
+power by unit                       ``doc/integration.rst``             ``doc/integration.rst``
+static drop, worst rail             0.31%                               0.25% (VSS)
+cells: synthesis, placed; cell      87,289, 100,253; 15,377 um2         87,322, 100,490; 15,373 um2
+area
+SLVT share of the cells             2.40%                               3.25%
+spare groups, lowest lane share     100, 80.1% (lane 14)                78, 74.0% (lane 7)
+==================================  ==================================  ==================================
+
 Floorplan check by level
 ------------------------
 

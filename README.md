@@ -8,32 +8,33 @@ The block is built at eight levels, each with its own design description (`desig
 
 ## Targets and results
 
-Each column holds the figures of the level's sign-off run. All seven levels were signed off by release runs 66 to 72 from commit `1ebd48e` (`runs/023-release-1.5.rst`). Each of the six levels of release 1.4 rebuilt the final DEF of its earlier runs byte for byte, and `crfd16c` that of run 64. Where the release run's record does not print a figure, the figure is taken from an earlier run on the same RTL and, for layout figures, the same final DEF, and that run is named in parentheses in the cell. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
+Each column holds the figures of the level's sign-off run. The seven levels of release 1.5 were signed off by release runs 66 to 72 from commit `1ebd48e` (`runs/023-release-1.5.rst`), and `crfd16d` by run 96 in the working build from commit `629faa6` (`runs/024-crfd16d.rst`). Each of the six levels of release 1.4 rebuilt the final DEF of its earlier runs byte for byte, and `crfd16c` that of run 64. Where the release run's record does not print a figure, the figure is taken from an earlier run on the same RTL and, for layout figures, the same final DEF, and that run is named in parentheses in the cell. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
 
-| target | limit | `crfd` | `crfd16` | `crfd_eco1` | `crfd16_eco1` | `crfd16b` | `crfd16b_eco2` | `crfd16c` |
-|---|---|---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | 72 | 66 | 67 | 68 | 69 | 71 | 70 |
-| commit | | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` |
-| bench runs | every run bit-exact against the model | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
-| coverage, lines and branches | the sign-off's bar | 97.6%, 97.2% (`--only coverage` on `b7d5982`) | 98.4%, 98.2% (`--only coverage` on `b7d5982`) | 97.62%, 97.19% (run 26) | 98.41%, 98.27% (run 25) | 98.41%, 98.27% (runs 40, 41) | 98.42%, 98.28% | 98.19%, 97.98% |
-| mutants caught, all and control | the sign-off's bar | 27 of 30, 20 of 20 (run 12) | 27 of 30, 20 of 20 (run 20) | 27 of 30, 20 of 20 (run 26) | 27 of 30, 20 of 20 (run 25) | 27 of 30, 20 of 20 (runs 40, 41) | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| throughput, cycles a timestep | at most 27 at 8 lanes, 15 at 16 lanes | 24.80 (run 12) | 12.81 (run 19) | 24.80 (run 26) | 12.81 (run 25) | 12.81 (run 41) | 12.81 | 12.81 |
-| setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +64.0 ps | +43.8 ps | +64.0 ps | +40.8 ps | +47.6 ps | +47.6 ps | +33.4 ps |
-| hold slack, FF | at least 0 | +13.2 ps | +7.1 ps | +13.2 ps | +7.1 ps | +6.2 ps | +6.2 ps | +8.2 ps |
-| insertion delay at port registers, SS | 280 to 350 ps | 295.4 to 313.2 ps (run 21) | 302.1 to 328.4 ps (run 20) | 295.6 to 313.3 ps (run 26) | 302.3 to 328.4 ps (run 25) | 305.0 to 319.3 ps (run 39) | 305.0 to 319.3 ps | 317.7 to 344.0 ps |
-| skew over all registers, SS | at most 80 ps | 25.5 ps (run 21) | 38.2 ps (run 20) | 25.4 ps (run 26) | 38.1 ps (run 25) | 16.8 ps (run 39) | 16.8 ps | 33.5 ps |
-| west and east chain registers, SS | within 70 ps | 17.9 ps (run 21) | 11.3 ps (run 20) | 17.8 ps (run 26) | 11.2 ps (run 25) | 7.4 ps (run 39) | 7.4 ps | 7.7 ps |
-| SLVT share of the cells | at most 25% | 0.88% (run 11) | 1.92% (run 20) | 0.88% (run 26) | 1.92% (run 25) | 1.98% (run 39) | 1.98% | 2.40% |
-| static IR drop, 2.0 mW a bank (estimate) | at most 2.5% per rail | 0.28% (run 12) | 0.25% (run 18) | 0.28% (run 26) | 0.25% (run 25) | 0.38% (runs 40, 41) | 0.38% | 0.31% |
-| power, workload at TT, the sign-off's (estimate) | at most 66.0 mW at `crfd16c`, none elsewhere | 51.7 mW | 73.0 mW | 51.7 mW | 73.1 mW | 75.0 mW | 75.0 mW | 63.1 mW |
-| energy a timestep, power times cycles (estimate) | at most 846 pJ at `crfd16c` | \- | \- | \- | \- | \- | 961 pJ | 808 pJ |
-| cells at synthesis | about 50,000 (estimate) | 68,354 (placed 87,168, run 11) | 88,434 (placed 100,275, run 18) | 68,363 (placed 87,351, run 26) | 88,821 (placed 100,442, run 25) | 88,821 (placed 101,382, runs 40, 41) | 88,823 (placed 101,382) | 87,289 (placed 100,253) |
-| utilization | 46% at the floorplan | 46.5% at the floorplan, 46.7% placed (runs 11, 21) | 45.97% at the floorplan, 45.89% placed (run 20) | 49.21% in the final layout (run 26) | 47.16% in the final layout (run 25) | 46.01% at the floorplan, 46.00% placed (run 39) | 46.01% at the floorplan (that of `crfd16b`), 47.39% in the final layout | 45.80% at the floorplan, 46.07% placed |
-| global-route overflow | no overflow before detailed routing | 27 edges | 2 edges | does not apply, routed incrementally | does not apply, routed incrementally | 5 edges | does not apply, 15 nets routed alone | 1 edge |
-| timing models against the extracted block | within 10 ps at SS, TT and FF | 2.11 ps (run 12) | 5.36 ps (run 20) | 2.12 ps (run 26) | 5.37 ps (run 25) | 1.72 ps | 1.72 ps | 5.30 ps |
-| abutted pair, setup at SS and hold at FF | at least 0 | +349.1 ps, +90.1 ps (run 12) | +576.4 ps, +67.4 ps (run 18) | +349.1 ps, +90.1 ps (run 26) | +576.4 ps, +67.4 ps (run 25) | +569.6 ps, +71.3 ps | +569.6 ps, +71.3 ps | +595.8 ps, +61.3 ps |
-| DRC, LVS | nothing beyond a stock block's | pass | pass | pass | pass | pass | pass | pass |
-| ECO size, cells added, removed, resized and moved, nets rerouted | ECO 1 at most 253, exactly 12, 0, 0 and at most 447 (445 at `crfd_eco1`), ECO 2 at most 0, 0, 0, 0 and 44 | does not apply | does not apply | 195, 12, 0, 0, 305 (run 26) | 187, 12, 0, 0, 290 (run 25) | does not apply | 0, 0, 0, 0, 15 | does not apply |
+| target | limit | `crfd` | `crfd16` | `crfd_eco1` | `crfd16_eco1` | `crfd16b` | `crfd16b_eco2` | `crfd16c` | `crfd16d` |
+|---|---|---|---|---|---|---|---|---|---|
+| sign-off run | SIGNOFF PASS | 72 | 66 | 67 | 68 | 69 | 71 | 70 | 96 (release: RREL) |
+| commit | | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `156ea92` |
+| bench runs | every run bit-exact against the model | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
+| coverage, lines and branches | the sign-off's bar | 97.6%, 97.2% (`--only coverage` on `b7d5982`) | 98.4%, 98.2% (`--only coverage` on `b7d5982`) | 97.62%, 97.19% (run 26) | 98.41%, 98.27% (run 25) | 98.41%, 98.27% (runs 40, 41) | 98.42%, 98.28% | 98.19%, 97.98% | 98.19%, 97.98% |
+| mutants caught, all and control | the sign-off's bar | 27 of 30, 20 of 20 (run 12) | 27 of 30, 20 of 20 (run 20) | 27 of 30, 20 of 20 (run 26) | 27 of 30, 20 of 20 (run 25) | 27 of 30, 20 of 20 (runs 40, 41) | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| throughput, cycles a timestep | at most 27 at 8 lanes, 15 at 16 lanes | 24.80 (run 12) | 12.81 (run 19) | 24.80 (run 26) | 12.81 (run 25) | 12.81 (run 41) | 12.81 | 12.81 | 12.81 |
+| setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +64.0 ps | +43.8 ps | +64.0 ps | +40.8 ps | +47.6 ps | +47.6 ps | +33.4 ps | +47.6 ps |
+| hold slack, FF | at least 0 | +13.2 ps | +7.1 ps | +13.2 ps | +7.1 ps | +6.2 ps | +6.2 ps | +8.2 ps | +6.5 ps |
+| insertion delay at port registers, SS | 280 to 350 ps | 295.4 to 313.2 ps (run 21) | 302.1 to 328.4 ps (run 20) | 295.6 to 313.3 ps (run 26) | 302.3 to 328.4 ps (run 25) | 305.0 to 319.3 ps (run 39) | 305.0 to 319.3 ps | 317.7 to 344.0 ps | 307.6 to 317.1 ps (run 95) |
+| skew over all registers, SS | at most 80 ps | 25.5 ps (run 21) | 38.2 ps (run 20) | 25.4 ps (run 26) | 38.1 ps (run 25) | 16.8 ps (run 39) | 16.8 ps | 33.5 ps | 20.4 ps (run 95) |
+| west and east chain registers, SS | within 70 ps | 17.9 ps (run 21) | 11.3 ps (run 20) | 17.8 ps (run 26) | 11.2 ps (run 25) | 7.4 ps (run 39) | 7.4 ps | 7.7 ps | 5.9 ps (run 95) |
+| SLVT share of the cells | at most 25% | 0.88% (run 11) | 1.92% (run 20) | 0.88% (run 26) | 1.92% (run 25) | 1.98% (run 39) | 1.98% | 2.40% | 3.25% |
+| static IR drop, 2.0 mW a bank (estimate) | at most 2.5% per rail | 0.28% (run 12) | 0.25% (run 18) | 0.28% (run 26) | 0.25% (run 25) | 0.38% (runs 40, 41) | 0.38% | 0.31% | 0.25% |
+| power, workload at TT, the sign-off's (estimate) | at most 66.0 mW at `crfd16c` and `crfd16d`, none elsewhere | 51.7 mW | 73.0 mW | 51.7 mW | 73.1 mW | 75.0 mW | 75.0 mW | 63.1 mW | 63.0 mW |
+| energy a timestep, power times cycles (estimate) | at most 846 pJ at `crfd16c` and `crfd16d` | \- | \- | \- | \- | \- | 961 pJ | 808 pJ | 807 pJ |
+| cells at synthesis | about 50,000 (estimate) | 68,354 (placed 87,168, run 11) | 88,434 (placed 100,275, run 18) | 68,363 (placed 87,351, run 26) | 88,821 (placed 100,442, run 25) | 88,821 (placed 101,382, runs 40, 41) | 88,823 (placed 101,382) | 87,289 (placed 100,253) | 87,322 (placed 100,490) |
+| die area | the outline of the grade (`crfd16d`: at most 48,500 um2) | 53,188 um2 | 58,807 um2 | 53,188 um2 | 58,807 um2 | 58,807 um2 | 58,807 um2 | 58,807 um2 | 48,373 um2 |
+| utilization | 46% at the floorplan (`crfd16d`: about 56%, its own outline requirement) | 46.5% at the floorplan, 46.7% placed (runs 11, 21) | 45.97% at the floorplan, 45.89% placed (run 20) | 49.21% in the final layout (run 26) | 47.16% in the final layout (run 25) | 46.01% at the floorplan, 46.00% placed (run 39) | 46.01% at the floorplan (that of `crfd16b`), 47.39% in the final layout | 45.80% at the floorplan, 46.07% placed | 55.90% at the floorplan, 56.06% placed (run 95), by the derivative's own bound of about 56% |
+| global-route overflow | no overflow before detailed routing | 27 edges | 2 edges | does not apply, routed incrementally | does not apply, routed incrementally | 5 edges | does not apply, 15 nets routed alone | 1 edge | 1 edge at the end of the stage (9 in its first pass, run 95) |
+| timing models against the extracted block | within 10 ps at SS, TT and FF | 2.11 ps (run 12) | 5.36 ps (run 20) | 2.12 ps (run 26) | 5.37 ps (run 25) | 1.72 ps | 1.72 ps | 5.30 ps | 5.22 ps |
+| abutted pair, setup at SS and hold at FF | at least 0 | +349.1 ps, +90.1 ps (run 12) | +576.4 ps, +67.4 ps (run 18) | +349.1 ps, +90.1 ps (run 26) | +576.4 ps, +67.4 ps (run 25) | +569.6 ps, +71.3 ps | +569.6 ps, +71.3 ps | +595.8 ps, +61.3 ps | +620.0 ps, +64.5 ps |
+| DRC, LVS | nothing beyond a stock block's | pass | pass | pass | pass | pass | pass | pass | pass |
+| ECO size, cells added, removed, resized and moved, nets rerouted | ECO 1 at most 253, exactly 12, 0, 0 and at most 447 (445 at `crfd_eco1`), ECO 2 at most 0, 0, 0, 0 and 44 | does not apply | does not apply | 195, 12, 0, 0, 305 (run 26) | 187, 12, 0, 0, 290 (run 25) | does not apply | 0, 0, 0, 0, 15 | does not apply | does not apply |
 
 ## Status
 
@@ -64,9 +65,10 @@ Each column holds the figures of the level's sign-off run. All seven levels were
 - Global routing leaves 1 gcell edge over capacity, once the spares and chains are placed after the main placement; three earlier attempts at its causes are in the record.
 - Mutant 6 survives, as at the other 16-lane levels.
 
-**`crfd16d`** is laid out and not yet signed off: its sign-off is a run of release 1.6. Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. Run 95 (`runs/024-crfd16d.rst`) put it on the first outline tried, 311.04 by 155.52 um (48,373 um2): 55.90% at the floorplan, 1 gcell edge over capacity at the end of global routing (9 in its first pass), 0 router violations, the flow's setup +33.1 ps at SS and hold +6.5 ps at FF, and the port registers at 307.6 to 317.1 ps at SS with an LVT tree.
-- The overflow changed by up to 14 edges between settings a few hundredths of a um apart, and the record's trials rest on one run each.
-- The chain's corner holds 2 spare groups, against 12 in revision C.
+**`crfd16d`** is new. Run 96 (`signoff run signoff/crfd16d.toml --record`) on the layout of run 95 in the working build ended SIGNOFF PASS with 28 checks, the die area (48,373 um2 against at most 48,500) and both power goals (63.0 mW against at most 66.0, 807 pJ a timestep against at most 846) among its goals, and its view checks passed there (`runs/024-crfd16d.rst`); its sign-off from a clean checkout is a run of release 1.6. Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. It stands on the first outline tried, 311.04 by 155.52 um, at 55.90% at the floorplan. Its ports behave as those of `crfd16c`, with revision 3 in the status beat, and its views are named `crfd16d` and carry the stamp `crfd16d revision D0`.
+- Global routing leaves 1 gcell edge over capacity at the end of its stage, 9 in its first pass, and the overflow changed by up to 14 edges between settings a few hundredths of a um apart, so the record's trials rest on one run each.
+- The chain's corner holds 2 spare groups, against 12 in revision C, and 78 groups in all against 100.
+- Mutant 6 survives, as at the other 16-lane levels.
 
 Every level holds its throughput for the sender order of the interface. A sender that alternates the slots beat by beat gets 36.8 cycles a timestep at 8 lanes and 24.8 at 16 lanes. `doc/release.rst` lists the open items of each release with their causes, and the records in `runs/` give the analysis behind them.
 
