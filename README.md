@@ -12,8 +12,8 @@ Each column holds the figures of the level's sign-off run. The seven levels of r
 
 | target | limit | `crfd` | `crfd16` | `crfd_eco1` | `crfd16_eco1` | `crfd16b` | `crfd16b_eco2` | `crfd16c` | `crfd16d` |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | 72 | 66 | 67 | 68 | 69 | 71 | 70 | 96 (release: RREL) |
-| commit | | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `156ea92` |
+| sign-off run | SIGNOFF PASS | 72 | 66 | 67 | 68 | 69 | 71 | 70 | 96 |
+| commit | | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `629faa6` |
 | bench runs | every run bit-exact against the model | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | coverage, lines and branches | the sign-off's bar | 97.6%, 97.2% (`--only coverage` on `b7d5982`) | 98.4%, 98.2% (`--only coverage` on `b7d5982`) | 97.62%, 97.19% (run 26) | 98.41%, 98.27% (run 25) | 98.41%, 98.27% (runs 40, 41) | 98.42%, 98.28% | 98.19%, 97.98% | 98.19%, 97.98% |
 | mutants caught, all and control | the sign-off's bar | 27 of 30, 20 of 20 (run 12) | 27 of 30, 20 of 20 (run 20) | 27 of 30, 20 of 20 (run 26) | 27 of 30, 20 of 20 (run 25) | 27 of 30, 20 of 20 (runs 40, 41) | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
