@@ -116,7 +116,9 @@ final DEF. Detailed routing left 0 violations, the flow's setup at SS after its 
 FF +6.5 ps. The floorplan check passes at the floorplan (55.90%), placed (56.06%) and on the final layout (57.83%,
 78 spare groups, every logic cell within 27.49 um of a spare of each master, lowest lane share 74.0% in lane 7).
 The own clock report puts the port registers at 307.6 to 317.1 ps at SS inside a window of 9.5 ps, skew over all
-registers at 20.4 ps and the west and east chain registers 5.9 ps apart, with LVT buffers throughout.
+registers at 20.4 ps and the west and east chain registers 5.9 ps apart, with LVT buffers throughout: 27.6 ps
+above the bound of 280 ps, 32.9 ps inside 350 ps, 60.5 ps inside the 70 ps window and 59.6 ps inside the 80 ps of
+skew.
 
 Sign-off and against revision C
 -------------------------------
