@@ -1,3 +1,67 @@
+crfd release 1.6
+================
+
+Release 1.6 holds the seven levels of release 1.5, unchanged, and the derivative ``crfd16d``, revision C's function
+as a macro of its own in a die of 311.04 by 155.52 um (``doc/spec.rst``, "Derivative crfd16d: area recovery"):
+
+================  ===========  ===========================  =============================  ====================================
+level             top, views   function                     layout                         RTL
+================  ===========  ===========================  =============================  ====================================
+``crfd``          ``crfd``     release 1.0                  release 1.0, byte for byte     commit ``6153582``
+``crfd16``        ``crfd16``   release 1.1                  release 1.1, byte for byte     the same, in ``rtl/crfd16.sv``
+``crfd_eco1``     ``crfd``     with the discard report      release 1.2, byte for byte     ``rtl/`` with ``eco/*.patch``
+``crfd16_eco1``   ``crfd16``   with the discard report      release 1.2, byte for byte     the same
+``crfd16b``       ``crfd16``   that of ``crfd16_eco1``      release 1.3, byte for byte     the same
+``crfd16b_eco2``  ``crfd16``   with reset flag, revision 1  release 1.4, byte for byte     the same with ``eco/eco2/*.patch``
+``crfd16c``       ``crfd16``   that of ``crfd16b_eco2``,    release 1.5, byte for byte     the same with ``eco/revc/*.patch``
+                               revision 2
+``crfd16d``       ``crfd16d``  that of ``crfd16c``,         new, 311.04 by 155.52 um       the same with ``eco/revd/*.patch``
+                               revision 3
+================  ===========  ===========================  =============================  ====================================
+
+The views of ``crfd16d`` are a footprint of their own, with the name ``crfd16d`` and the stamp ``crfd16d revision
+D0``, and load beside those of ``crfd16c`` (``doc/integration.rst``, "Derivative crfd16d").
+
+What was run
+------------
+
+Runs 97 to 104 (``runs/025-release-1.6.rst``) are one command, ``make signoff-all SIGNOFF_ARGS=--release``, from
+one clean clone of commit ``156ea92`` with no ``HOME`` set. It runs ``make LEVEL=... signoff`` of every level in
+two streams, each level after those whose layout or views it reads (the build from the RTL, the sign-off under the
+release bars, ``make own-checks``, the hand-off views with their checks and, where the level has them, the power
+breakdown, the mask comparison and the paths through the used spares), then the joint view checks of both grades,
+released and with ECO 1, and prints every exit status. All eight levels ended SIGNOFF PASS with exit 0, ``crfd16``,
+``crfd`` and ``crfd16d`` with 29 checks and the other five with 30, both joint checks passed, and the command
+ended with exit 0 after 3 hours 14 minutes. The seven layouts of release 1.5 came out equal to it byte for byte,
+and ``crfd16d``'s equal to run 95's. At ``crfd16d`` the die area (48,373 um2 against at most 48,500) and both power
+goals (63.012 mW against at most 66.0, 807.37 pJ a timestep against at most 846) passed. A first start from
+``6bc39f7`` was stopped when a third sign-off beside it, run 96, took the memory that ``crfd_eco1``'s needed; its
+record says so. CI (``bash .ci/run``) passed on a clean clone of ``292f5d3`` with no ``HOME`` set, 50 steps in five
+lanes in 18.1 minutes. The commits after ``292f5d3`` change documents, records and ``runs/signoff.csv`` only.
+
+The derivative itself is recorded in ``runs/024-crfd16d.rst`` (runs 73 to 96), with the outline's trials, the causes
+of the overflow and the attempts at each, and the figures against ``crfd16c``.
+
+Open items of release 1.6
+-------------------------
+
+The items of the earlier releases below stay open for the levels they name. The derivative adds these:
+
+- Global routing leaves 1 gcell edge over capacity at the end of its stage and 9 in its first pass, and the count
+  moved by up to 14 edges between settings a few hundredths of a um apart; each trial rests on one run.
+- The plan allows three recorded attempts at the causes before the next outline. They were made one cause at a
+  time (placement density, the bank registers' places, the bank groups' geometry), each over several runs, and
+  the third met the bar; the next outline was not laid out.
+- The derivative has no ``[frozen]`` table: the frozen check elaborates its start layout under the derivative's top
+  name, which ``crfd16``'s does not have. The pin edges, the lanes' order and the chain pairs rest on the floorplan
+  check.
+- 78 spare groups stand in the smaller core, against 100 in revision C, and 2 in the chain's corner, against 12.
+- The channel rows stand 1.9 um clear of the banks, against 2 um at every other level, so that a spare group fits
+  between a channel row's taps.
+- As at revision C, the testbench reads ECO 2's copy of the cases, the four-state reset simulation does not catch a
+  reset register behind a gate (the RTL's assertion does), and mutant 6 survives.
+
+
 crfd release 1.5
 ================
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis. Runs 18 to 20 are one layout of crfd16, and runs 20 and 21 the release runs of release 1.1; from run 17 on the cells and the cell area are the sign-off's figures. Runs 22 to 26 are ECO 1 on the released layouts: their cells are those of the patched RTL's synthesis, the ECO routes incrementally and runs no global routing of the whole layout, so overflow does not apply, and runs 22 and 23 were stopped before their report was written, with slack passing. Runs 27 to 31 are the release runs of release 1.2; run 28 was stopped by the machine's memory. Runs 32 to 39 lay out revision B (``crfd16b``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, and their cells and area those of the sign-off where one ran. Run 40 is the sign-off of run 39's layout, and run 41 the same with ``--record``. Runs 42 to 46 are the release runs of release 1.3; runs 43 and 44 are the ECO levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 47 and 48 are ECO 2 on the layout of ``crfd16b`` in metal alone (``crfd16b_eco2``): no global routing of the whole layout runs, so overflow does not apply, and the cells are those of the patched RTL's synthesis. Runs 49 to 54 are the release runs of release 1.4. Runs 55 to 64 lay out revision C (``crfd16c``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, run 55 was judged at the tree step, and their cells are those of synthesis. Run 65 is the sign-off of run 64's layout with ``--record``. Runs 66 to 72 are the release runs of release 1.5; runs 67 and 68 are the ECO 1 levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 73 to 95 lay out the derivative ``crfd16d`` in the working build; their overflow is the global router's count at the end of its stage, their slack the flow's own figure after its ECO stage where they were routed, stage ``glob. rt.`` marks a run judged at global routing, and run 95 is the layout of ``flow/crfd16d.mk``. Run 96 is the sign-off of run 95's layout with ``--record``.
+One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis. Runs 18 to 20 are one layout of crfd16, and runs 20 and 21 the release runs of release 1.1; from run 17 on the cells and the cell area are the sign-off's figures. Runs 22 to 26 are ECO 1 on the released layouts: their cells are those of the patched RTL's synthesis, the ECO routes incrementally and runs no global routing of the whole layout, so overflow does not apply, and runs 22 and 23 were stopped before their report was written, with slack passing. Runs 27 to 31 are the release runs of release 1.2; run 28 was stopped by the machine's memory. Runs 32 to 39 lay out revision B (``crfd16b``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, and their cells and area those of the sign-off where one ran. Run 40 is the sign-off of run 39's layout, and run 41 the same with ``--record``. Runs 42 to 46 are the release runs of release 1.3; runs 43 and 44 are the ECO levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 47 and 48 are ECO 2 on the layout of ``crfd16b`` in metal alone (``crfd16b_eco2``): no global routing of the whole layout runs, so overflow does not apply, and the cells are those of the patched RTL's synthesis. Runs 49 to 54 are the release runs of release 1.4. Runs 55 to 64 lay out revision C (``crfd16c``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, run 55 was judged at the tree step, and their cells are those of synthesis. Run 65 is the sign-off of run 64's layout with ``--record``. Runs 66 to 72 are the release runs of release 1.5; runs 67 and 68 are the ECO 1 levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 73 to 95 lay out the derivative ``crfd16d`` in the working build; their overflow is the global router's count at the end of its stage, their slack the flow's own figure after its ECO stage where they were routed, stage ``glob. rt.`` marks a run judged at global routing, and run 95 is the layout of ``flow/crfd16d.mk``. Run 96 is the sign-off of run 95's layout with ``--record``. Runs 97 to 104 are the release runs of release 1.6, one command for all eight levels; runs 98 and 101 are the ECO 1 levels.
 
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
 run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  overflow  DRC  cell area (um2)  cells   record
@@ -103,4 +103,12 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 94   93, density 0.53    glob. rt.  \-                  \-   \-             8         \-   \-               87,330  ``024-crfd16d.rst``
 95   93, density 0.50    final      +33.1               0    +6.5           1         0    \-               87,330  ``024-crfd16d.rst``
 96   629faa6, crfd16d    sign-off   +47.6               0    +6.5           1         0    15,373           87,322  ``024-crfd16d.rst``
+97   156ea92, crfd16     release    +43.8               0    +7.1           2         0    15,203           88,434  ``025-release-1.6.rst``
+98   156ea92, crfd       ECO        +64                 0    +13.2          \-        0    13,693           68,363  ``025-release-1.6.rst``
+99   156ea92, crfd       release    +64                 0    +13.2          27        0    13,670           68,354  ``025-release-1.6.rst``
+100  156ea92, crfd16b    release    +47.6               0    +6.2           5         0    15,363           88,821  ``025-release-1.6.rst``
+101  156ea92, crfd16     ECO        +40.8               0    +7.1           \-        0    15,226           88,821  ``025-release-1.6.rst``
+102  156ea92, crfd16c    release    +33.4               0    +8.2           1         0    15,377           87,289  ``025-release-1.6.rst``
+103  156ea92, ECO 2      release    +47.6               0    +6.2           \-        0    15,363           88,823  ``025-release-1.6.rst``
+104  156ea92, crfd16d    release    +47.6               0    +6.5           1         0    15,373           87,322  ``025-release-1.6.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

@@ -8,12 +8,12 @@ The block is built at eight levels, each with its own design description (`desig
 
 ## Targets and results
 
-Each column holds the figures of the level's sign-off run. The seven levels of release 1.5 were signed off by release runs 66 to 72 from commit `1ebd48e` (`runs/023-release-1.5.rst`), and `crfd16d` by run 96 in the working build from commit `629faa6` (`runs/024-crfd16d.rst`). Each of the six levels of release 1.4 rebuilt the final DEF of its earlier runs byte for byte, and `crfd16c` that of run 64. Where the release run's record does not print a figure, the figure is taken from an earlier run on the same RTL and, for layout figures, the same final DEF, and that run is named in parentheses in the cell. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
+Each column holds the figures of the level's sign-off run. All eight levels were signed off by release runs 97 to 104, one command (`make signoff-all SIGNOFF_ARGS=--release`) from one clean clone of commit `156ea92` (`runs/025-release-1.6.rst`). Each of the seven levels of release 1.5 rebuilt the final DEF of its earlier runs byte for byte, and `crfd16d` that of run 95. Where the release run's record does not print a figure, the figure is taken from an earlier run on the same RTL and, for layout figures, the same final DEF, and that run is named in parentheses in the cell. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
 
 | target | limit | `crfd` | `crfd16` | `crfd_eco1` | `crfd16_eco1` | `crfd16b` | `crfd16b_eco2` | `crfd16c` | `crfd16d` |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | 72 | 66 | 67 | 68 | 69 | 71 | 70 | 96 |
-| commit | | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `1ebd48e` | `629faa6` |
+| sign-off run | SIGNOFF PASS | 99 | 97 | 98 | 101 | 100 | 103 | 102 | 104 (and 96) |
+| commit | | `156ea92` | `156ea92` | `156ea92` | `156ea92` | `156ea92` | `156ea92` | `156ea92` | `156ea92` |
 | bench runs | every run bit-exact against the model | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | coverage, lines and branches | the sign-off's bar | 97.6%, 97.2% (`--only coverage` on `b7d5982`) | 98.4%, 98.2% (`--only coverage` on `b7d5982`) | 97.62%, 97.19% (run 26) | 98.41%, 98.27% (run 25) | 98.41%, 98.27% (runs 40, 41) | 98.42%, 98.28% | 98.19%, 97.98% | 98.19%, 97.98% |
 | mutants caught, all and control | the sign-off's bar | 27 of 30, 20 of 20 (run 12) | 27 of 30, 20 of 20 (run 20) | 27 of 30, 20 of 20 (run 26) | 27 of 30, 20 of 20 (run 25) | 27 of 30, 20 of 20 (runs 40, 41) | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
@@ -38,34 +38,34 @@ Each column holds the figures of the level's sign-off run. The seven levels of r
 
 ## Status
 
-**`crfd`** is signed off and is in release 1.5 unchanged since release 1.0. Its RTL is frozen at commit `6153582` (`doc/spec.rst`, "RTL freeze"), and release run 72 ended SIGNOFF PASS with 29 checks under the release bars.
+**`crfd`** is signed off and is in release 1.6 unchanged since release 1.0. Its RTL is frozen at commit `6153582` (`doc/spec.rst`, "RTL freeze"), and release run 99 ended SIGNOFF PASS with 29 checks under the release bars.
 - Global routing reaches detailed routing with 27 gcell edges over capacity by one track, and the detailed router leaves 0 violations (`runs/006-global-routing.rst`, `runs/009-placement-routability.rst`).
 - Mutants 10, 17 and 27 survive the sign-off's benches. Mutant 10 is caught by `make unit-gates`, and 17 and 27 are equivalent (`runs/007-closure.rst`).
 
-**`crfd16`** is signed off and is in release 1.5 unchanged since release 1.1. Runs 18 to 20 and release runs 42, 49 and 66 built one final DEF, and run 66 ended SIGNOFF PASS with 29 checks.
+**`crfd16`** is signed off and is in release 1.6 unchanged since release 1.1. Runs 18 to 20 and release runs 42, 49, 66 and 97 built one final DEF, and run 97 ended SIGNOFF PASS with 29 checks.
 - 2 gcell edges stay over capacity by one track at the north end of bank 6 (`runs/014-crfd16-closure.rst`, class c).
 - Mutants 6, 22 and 25 survive at saturation points. 6 and 22 change no output, and 25 is reached only by the posterior's unit bench (`runs/010-crfd16-bench.rst`).
 
-**`crfd_eco1` and `crfd16_eco1`** are signed off and are in release 1.5 unchanged since release 1.2. ECO 1 is laid out on the released routed database of each grade, and no released cell moves or changes size (`runs/016-eco1.rst`). Release runs 67 and 68 ended SIGNOFF PASS with 30 checks, the ECO's frozen table and goals among them.
+**`crfd_eco1` and `crfd16_eco1`** are signed off and are in release 1.6 unchanged since release 1.2. ECO 1 is laid out on the released routed database of each grade, and no released cell moves or changes size (`runs/016-eco1.rst`). Release runs 98 and 101 ended SIGNOFF PASS with 30 checks, the ECO's frozen table and goals among them.
 - `+test=discards` takes the place of `+test=random +seed=2` among the twelve bench runs, and `make own-checks` runs the displaced seed on the RTL alone.
 - Three count flops on one clock leaf cost `crfd16_eco1` 3.0 ps of setup, and one scan chain of `crfd_eco1` is 22 flops longer than the others.
 
-**`crfd16b`** is signed off and is in release 1.5 unchanged since release 1.3. Release runs 46, 52 and 69 rebuilt the final DEF of run 39 byte for byte, and run 69 ended SIGNOFF PASS with 30 checks, and the layout keeps the die, pins and pin order of `crfd16` (`runs/018-crfd16b.rst`).
+**`crfd16b`** is signed off and is in release 1.6 unchanged since release 1.3. Release runs 46, 52, 69 and 100 rebuilt the final DEF of run 39 byte for byte, and run 100 ended SIGNOFF PASS with 30 checks, and the layout keeps the die, pins and pin order of `crfd16` (`runs/018-crfd16b.rst`).
 - 5 gcell edges stay over capacity by one track, 2 at the column store's east side and 3 at the pin edge of bank 6.
 - The clock tree is built from SLVT buffers because this placement gets a deeper tree. `make power-breakdown` puts the clock network at 9.1 mW of 75.8 mW on the layout's own SPEF, where the sign-off's power check reads 75.0 mW in all.
 - The spare capacity by unit and the loop stages' slack in the specification come from the spare map and the final layout's paths, and ECO 2 used eight of them.
 - The revision stamp of the GDS is a cell property in KLayout's extension of the format, which other readers may skip.
 
-**`crfd16b_eco2`** is signed off and is in release 1.5 unchanged since release 1.4. Run 48 (`make LEVEL=crfd16b_eco2 signoff SIGNOFF_ARGS=--record`) and release runs 53 and 71 ended SIGNOFF PASS, run 71 with 30 checks under the release bars, the frozen table with base layers and clock tree and the four cell goals at 0 among them, and the own checks and view checks passed (`runs/020-crfd16b-eco2.rst`). ECO 2 takes eight spare cells of one group and changes the masks M2 to M7 and V1 to V6 alone.
+**`crfd16b_eco2`** is signed off and is in release 1.6 unchanged since release 1.4. Run 48 (`make LEVEL=crfd16b_eco2 signoff SIGNOFF_ARGS=--record`) and release runs 53, 71 and 103 ended SIGNOFF PASS, run 103 with 30 checks under the release bars, the frozen table with base layers and clock tree and the four cell goals at 0 among them, and the own checks and view checks passed (`runs/020-crfd16b-eco2.rst`). ECO 2 takes eight spare cells of one group and changes the masks M2 to M7 and V1 to V6 alone.
 - No mutant of the sign-off's draw falls in the new logic, and hand-broken copies of the flag stand in for them.
 - A status beat lost in a downstream instance's merge buffer is not exercised by the bench.
 
-**`crfd16c`** is signed off and is new in release 1.5. Run 65 (`make LEVEL=crfd16c signoff SIGNOFF_ARGS=--record`) in the working build and release run 70 from the clean clone ended SIGNOFF PASS, run 70 with 30 checks under the release bars, lock, frozen, record and both power goals among them (63.1 mW against at most 66.0, 808 pJ a timestep against at most 846), and the own checks and view checks passed (`runs/022-crfd16c.rst`). Its ports behave as those of `crfd16b_eco2`, with revision 2 in the status beat, and its views carry the stamp `crfd16 revision C0`.
+**`crfd16c`** is signed off and is in release 1.6 unchanged since release 1.5. Run 65 (`make LEVEL=crfd16c signoff SIGNOFF_ARGS=--record`) in the working build and release runs 70 and 102 from clean clones ended SIGNOFF PASS, run 102 with 30 checks under the release bars, lock, frozen, record and both power goals among them (63.1 mW against at most 66.0, 808 pJ a timestep against at most 846), and the own checks and view checks passed (`runs/022-crfd16c.rst`). Its ports behave as those of `crfd16b_eco2`, with revision 2 in the status beat, and its views carry the stamp `crfd16 revision C0`.
 - The tree's root and trunk (54 of its 1,457 buffers) are SLVT, since the LVT tree put the port registers at up to 369.9 ps at SS; the spare flops, revision B's cause, were tried off the tree builder and cost 38 overflowing edges.
 - Global routing leaves 1 gcell edge over capacity, once the spares and chains are placed after the main placement; three earlier attempts at its causes are in the record.
 - Mutant 6 survives, as at the other 16-lane levels.
 
-**`crfd16d`** is new. Run 96 (`signoff run signoff/crfd16d.toml --record`) on the layout of run 95 in the working build ended SIGNOFF PASS with 28 checks, the die area (48,373 um2 against at most 48,500) and both power goals (63.0 mW against at most 66.0, 807 pJ a timestep against at most 846) among its goals, and its view checks passed there (`runs/024-crfd16d.rst`); its sign-off from a clean checkout is a run of release 1.6. Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. It stands on the first outline tried, 311.04 by 155.52 um, at 55.90% at the floorplan. Its ports behave as those of `crfd16c`, with revision 3 in the status beat, and its views are named `crfd16d` and carry the stamp `crfd16d revision D0`.
+**`crfd16d`** is signed off and is new in release 1.6. Run 96 (`signoff run signoff/crfd16d.toml --record`) on the layout of run 95 in the working build and release run 104 from the clean clone ended SIGNOFF PASS, run 104 with 29 checks under the release bars, lock, record and its goals among them: the die area (48,373 um2 against at most 48,500) and both power goals (63.0 mW against at most 66.0, 807 pJ a timestep against at most 846); its own checks and view checks passed (`runs/024-crfd16d.rst`, `runs/025-release-1.6.rst`). Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. It stands on the first outline tried, 311.04 by 155.52 um, at 55.90% at the floorplan. Its ports behave as those of `crfd16c`, with revision 3 in the status beat, and its views are named `crfd16d` and carry the stamp `crfd16d revision D0`.
 - Global routing leaves 1 gcell edge over capacity at the end of its stage, 9 in its first pass, and the overflow changed by up to 14 edges between settings a few hundredths of a um apart, so the record's trials rest on one run each.
 - The chain's corner holds 2 spare groups, against 12 in revision C, and 78 groups in all against 100.
 - Mutant 6 survives, as at the other 16-lane levels.
@@ -110,4 +110,4 @@ The test command is `bash .ci/run`.
 | `runs/` | the table of runs, `signoff.csv` and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
 
-The figures of this README come from commit `1ebd48e` and release runs 66 to 72, or from the earlier runs that their cells name.
+The figures of this README come from commit `156ea92` and release runs 97 to 104, or from the earlier runs that their cells name.
