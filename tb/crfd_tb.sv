@@ -219,6 +219,7 @@ module crfd_tb;
   bit  ended = 1'b0;
   bit  [3:0] rst_hist = 4'b1111;
   int  resets = 0;
+  int  reset_end = -1000;
   int  cut_chunks = 0;
   int  max_cycles = 400000;
   int  watchdog_cycles = 20000;
@@ -705,13 +706,14 @@ module crfd_tb;
     endcase
   endtask
 
-  // reset behaviour at the ports, cycle by cycle
+  // reset behaviour at the ports, cycle by cycle: score_tready and chain_in_credit at 0 in cycles a to b, and
+  // chain_out_valid in cycles a+1 to b
   task automatic check_reset_outputs();
-    if (!rst_hist[1]) begin
+    if (!rst_hist[0] || !rst_hist[1]) begin
       armed = 1'b1;
       if (score_tready !== 1'b0) fail($sformatf("score_tready %b in reset", score_tready));
       if (chain_in_credit !== 4'd0) fail($sformatf("chain_in_credit %0d in reset", chain_in_credit));
-      if (chain_out_valid !== 1'b0) fail($sformatf("chain_out_valid %b in reset", chain_out_valid));
+      if (!rst_hist[1] && chain_out_valid !== 1'b0) fail($sformatf("chain_out_valid %b in reset", chain_out_valid));
     end else if (armed) begin
       if (!rst_hist[2]) begin
         if (score_tready !== 1'b1) fail("score_tready not 1 in the first cycle after reset");
@@ -726,7 +728,7 @@ module crfd_tb;
   // merge buffer count of the west port, from the beats placed and forwarded
   task automatic check_credit();
     int expected;
-    if (!armed || !rst_hist[1] || !rst_hist[2] || !rst_hist[3]) return;
+    if (!armed || rst_hist != 4'b1111) return;
     expected = 8 - (p_hist[2] - a_total);
     if (chain_in_credit !== 4'(expected))
       fail($sformatf("chain_in_credit %0d, expected %0d (%0d beats in the merge buffer and input register)",
@@ -970,6 +972,7 @@ module crfd_tb;
     bit taken;
     cycle = cycle + 1;
     sampled_rst_n = rst_n === 1'b1;
+    if (sampled_rst_n && !rst_hist[0]) reset_end = cycle;
     check_reset_outputs();
     check_credit();
     sink_step();
@@ -1416,6 +1419,28 @@ module crfd_tb;
     if (good.size() == 0) begin
       fail("errors case has no whole chunk");
       return;
+    end
+
+    // a status request offered from cycle a of a reset, and of two resets one edge apart, waits through them
+    for (int joined = 0; joined < 2; joined++) begin
+      int taken;
+      wait_idle();
+      if (score_tready !== 1'b1 || chain_in_credit !== 4'd8) fail("bench: the block is not idle before the reset");
+      rst_n = 1'b0;
+      push_status(joined);
+      if (joined) begin
+        wait_cycles(4);
+        rst_n = 1'b1;
+        wait_cycles(1);
+        rst_n = 1'b0;
+      end
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_cycles(3);
+      taken = status_req_cycles.size() > 0 ? status_req_cycles[$] : -1;
+      if (taken != reset_end + 2)
+        fail($sformatf("status request offered in cycle a of the reset taken at E(%0d), expected at E(b+2) = E(%0d)", taken, reset_end + 2));
+      wait_idle();
     end
 
     // score link: a minimum reset at each cycle around a start and its first beats

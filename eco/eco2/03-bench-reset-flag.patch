@@ -25,15 +25,7 @@
    } status_t;
  
    typedef struct {
-@@ -225,6 +234,7 @@
-   bit  ended = 1'b0;
-   bit  [3:0] rst_hist = 4'b1111;
-   int  resets = 0;
-+  int  reset_end = -1000;
-   int  cut_chunks = 0;
-   int  max_cycles = 400000;
-   int  watchdog_cycles = 20000;
-@@ -242,6 +252,8 @@
+@@ -243,6 +252,8 @@
    int       discards_past_max [2] = '{0, 0};
    bit [15:0] reported_exponents [2] = '{16'd0, 16'd0};
    int       done_chunks [2] = '{0, 0};
@@ -42,13 +34,14 @@
    int       last_accept [2] = '{-1000, -1000};
    int       last_rx [2] = '{-1000, -1000};
    int       last_start [2] = '{-1000, -1000};
-@@ -333,6 +345,14 @@
+@@ -334,6 +345,15 @@
    int       shared_stream_beats = 0;
    int       busy_checks = 0;
  
 +  // checks of status bits [53:48]
 +  int       field_checks = 0;
 +  int       flagged_resets = 0;
++  int       flag_resets = 0;
 +  int       second_zeros = 0;
 +  int       first_cycle_requests = 0;
 +  bit       lost_waiting = 1'b0;
@@ -57,7 +50,7 @@
    // reporting
    function automatic string slot_name(int s);
      return s == 0 ? "slot 0" : "slot 1";
-@@ -344,14 +364,16 @@
+@@ -345,14 +365,16 @@
    endfunction
  
    function automatic string status_text(logic [63:0] b);
@@ -72,11 +65,11 @@
      if (ended) return;
      ended = 1'b1;
 +    $display("status fields: %0d status beats with [53:48] checked at revision %0d, reset flag checked after %0d of %0d resets, %0d second beats at 0, %0d requests taken at E(b+2), %0d waiting beats lost and then flagged",
-+             field_checks, REVISION, flagged_resets, resets, second_zeros, first_cycle_requests, lost_flagged);
++             field_checks, REVISION, flagged_resets, flag_resets, second_zeros, first_cycle_requests, lost_flagged);
      $display("run %s: %0d cycles, %0d link beats, %0d result beats, %0d status beats (%0d phases and %0d busy fields checked), upstream %0d sent %0d lost %0d forwarded %0d flushed %0d missing %0d repeated (at most %0d cycles with the sink free), %0d resets, %0d chunks cut",
               test, cycle, beats_accepted, result_rx, status_rx, phase_checks, busy_checks, up_sent, up_lost, up_rx, up_flushed,
               up_missing, up_repeated, latency_max, resets, cut_chunks);
-@@ -560,6 +582,10 @@
+@@ -561,6 +583,10 @@
      e.value[63:62] = 2'b10;
      e.value[61:55] = 7'(stream);
      e.value[54] = s[0];
@@ -87,7 +80,7 @@
      for (int x = 0; x < 2; x++) begin
        logic [23:0] f;
        f = '0;
-@@ -578,6 +604,9 @@
+@@ -579,6 +605,9 @@
      e.own_phase = !with_start;
      e.touched0 = -1;
      e.touched1 = -1;
@@ -97,10 +90,12 @@
      status_q.push_back(e);
      status_req_cycles.push_back(cycle);
    endtask
-@@ -619,6 +648,10 @@
+@@ -620,6 +649,12 @@
        discards[s] = 0;
        done_chunks[s] = 0;
      end
++    // a reset before the flag of the previous one was reported is reported with it
++    if (!reset_flag) flag_resets++;
 +    reset_flag = 1'b1;
 +    since_reset = 0;
 +    // a request taken 16 cycles or more before the reset has been decoded, so its beat was waiting in the block
@@ -108,7 +103,7 @@
      exp_q0.delete();
      exp_q1.delete();
      status_q.delete();
-@@ -663,6 +696,13 @@
+@@ -664,6 +699,13 @@
          busy_checks++;
        end
      end
@@ -122,15 +117,7 @@
      if ((beat & mask) !== (e.value & mask))
        fail($sformatf("status beat\n    got      %s\n    expected %s\n    checked  %016h", status_text(beat), status_text(e.value), mask));
    endtask
-@@ -1007,6 +1047,7 @@
-     bit taken;
-     cycle = cycle + 1;
-     sampled_rst_n = rst_n === 1'b1;
-+    if (sampled_rst_n && !rst_hist[0]) reset_end = cycle;
-     check_reset_outputs();
-     check_credit();
-     sink_step();
-@@ -1173,6 +1214,26 @@
+@@ -1176,6 +1218,26 @@
      rst_n = 1'b1;
    endtask
  
@@ -157,7 +144,7 @@
    task automatic quiet_settings();
      up_mode = UP_OFF;
      sink_mode = SINK_FREE;
-@@ -1199,6 +1260,10 @@
+@@ -1202,6 +1264,10 @@
      cycles = trace_cycles;
      beats = trace_beats;
      last = last_result_cycle - trace_origin;
@@ -168,16 +155,16 @@
    endtask
  
    // two traces beat by beat, for the beats of one index or every beat
-@@ -1226,6 +1291,8 @@
+@@ -1229,6 +1295,8 @@
      wait_cycles(64);
      if (chain_in_credit !== 4'd8) fail($sformatf("chain_in_credit %0d when idle", chain_in_credit));
      if (sink_fill != 0 || sink_reg) fail("downstream buffer not empty at the end");
 +    if (flagged_resets == 0) fail("no status beat checked the reset flag after a reset");
-+    else if (flagged_resets < resets) fail($sformatf("the reset flag was checked after only %0d of %0d resets", flagged_resets, resets));
++    else if (flagged_resets < flag_resets) fail($sformatf("the reset flag was checked after only %0d of %0d resets", flagged_resets, flag_resets));
      end_run();
    endtask
  
-@@ -1385,6 +1452,10 @@
+@@ -1388,6 +1456,10 @@
        return;
      end
  
@@ -188,7 +175,7 @@
      // a reset while results stream out and upstream beats pass through
      up_mode = UP_RANDOM;
      up_permille = 500;
-@@ -1401,19 +1472,25 @@
+@@ -1404,19 +1476,25 @@
      push_chunk(good[0], 0);
      push_chunk(good[good.size() - 1], 1);
      wait_idle();
@@ -216,7 +203,7 @@
  
      // full rate through the instance after the resets
      begin
-@@ -1433,6 +1510,7 @@
+@@ -1436,6 +1514,7 @@
      wait_idle();
      push_status(1);
      wait_idle();
@@ -224,7 +211,7 @@
    endtask
  
    task automatic run_reset_transfer();
-@@ -1455,6 +1533,10 @@
+@@ -1458,6 +1537,10 @@
        return;
      end
  
@@ -232,10 +219,10 @@
 +    push_status(0);
 +    wait_idle();
 +
-     // score link: a minimum reset at each cycle around a start and its first beats
-     for (int d = 0; d < 8; d++) begin
-       int s;
-@@ -1467,6 +1549,8 @@
+     // a status request offered from cycle a of a reset, and of two resets one edge apart, waits through them
+     for (int joined = 0; joined < 2; joined++) begin
+       int taken;
+@@ -1492,6 +1575,8 @@
        push_status(s);
        push_chunk(good[(d + 1) % good.size()], s);
        wait_idle();
@@ -244,7 +231,7 @@
      end
  
      // score link: around the last beat of P3 and a status request
-@@ -1482,13 +1566,44 @@
+@@ -1507,13 +1592,44 @@
        wait_idle();
      end
  
@@ -291,7 +278,7 @@
        wait_cycles(30);
      end
      up_mode = UP_OFF;
-@@ -1514,6 +1629,7 @@
+@@ -1539,6 +1655,7 @@
        while (cycle < last_start[0] + latency + d - 1) @(negedge clk);
        pulse_reset(4);
        wait_idle();
@@ -299,7 +286,7 @@
        push_chunk(longest, 0);
        wait_idle();
      end
-@@ -1550,6 +1666,7 @@
+@@ -1575,6 +1692,7 @@
        push_chunk(good[seq_pick(good.size())], 1);
        wait_idle();
      end
@@ -307,7 +294,7 @@
    endtask
  
    task automatic run_errors();
-@@ -1965,6 +2082,7 @@
+@@ -1990,6 +2108,7 @@
      if (seq_state == 0) seq_state = 1;
      if (eng_state == 0) eng_state = 1;
      $display("run %s, seed %0d, %s order, period %0.3f ns", test, seed, order, period_ns);
