@@ -249,6 +249,14 @@ def errors_case():
     return entries
 
 
+# a chunk that an abort cuts short, then whole chunks to send after it on the same slot
+def aborts_case():
+    rng = random.Random(808)
+    return [chunk(structured_scores(rng, 6), rng.randint(-8, 8), 70, 0, code=CONFIG_IN_PASS),
+            chunk(structured_scores(rng, 20), rng.randint(-8, 8), 71, 0),
+            chunk(structured_scores(rng, 5), rng.randint(-8, 8), 72, 0)]
+
+
 CASES = {
     "workload": workload_case,
     "lengths": lengths_case,
@@ -257,6 +265,7 @@ CASES = {
     "ties": ties_case,
     "random": random_case,
     "errors": errors_case,
+    "aborts": aborts_case,
 }
 
 

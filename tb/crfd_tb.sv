@@ -70,6 +70,9 @@ module crfd_tb;
     int           step;
     int           last_set;
     bit           last_clear;
+    int           pause_beat;
+    int           pause_cycles;
+    int           beat_limit;
     bit           intact;
     logic [31:0]  data;
     logic [31:0]  data2;
@@ -851,6 +854,7 @@ module crfd_tb;
 
   // score engine, one beat a cycle, the beats of a group back to back and the slots alternating by group
   function automatic int group_beats(group_t g);
+    if (g.beat_limit > 0) return g.beat_limit;
     if (g.is_config) return g.pair ? 2 : 1;
     return 4;
   endfunction
@@ -922,6 +926,11 @@ module crfd_tb;
     end
     if (drv_active && late_due(drv_group, drv_beat)) begin
       late_waited = 1'b1;
+      offer_nothing();
+      return;
+    end
+    if (drv_active && drv_beat == drv_group.pause_beat && drv_group.pause_cycles > 0) begin
+      drv_group.pause_cycles--;
       offer_nothing();
       return;
     end
@@ -1007,6 +1016,9 @@ module crfd_tb;
     g.step = 0;
     g.last_set = -1;
     g.last_clear = 1'b0;
+    g.pause_beat = -1;
+    g.pause_cycles = 0;
+    g.beat_limit = 0;
     g.intact = intact;
     g.data = seq_rand();
     g.data[7:0] = 8'(length);
@@ -1039,6 +1051,9 @@ module crfd_tb;
     g.step = t;
     g.last_set = -1;
     g.last_clear = 1'b0;
+    g.pause_beat = -1;
+    g.pause_cycles = 0;
+    g.beat_limit = 0;
     g.intact = 1'b0;
     g.data = '0;
     g.data2 = '0;
@@ -1540,6 +1555,65 @@ module crfd_tb;
     end
   endtask
 
+  // a chunk of slot 0 cut two timesteps into a pass, by a start or by a misplaced tlast and a start, and a whole
+  // chunk after it, with slot 1 idle
+  task automatic abort_after_timestep(int cut, int whole, int cut_pass, int pause, int gap, bit by_last);
+    group_t q [$];
+    int t;
+    int abort;
+    int cut_beats;
+    t = ck_length(cut);
+    q.push_back(config_group(0, t, ck_bias(cut), ck_stream(cut), 1'b1, 1'b0, cut, 1'b0));
+    for (int p = 1; p <= cut_pass; p++)
+      for (int i = 0; i < (p == cut_pass ? 2 : t); i++) q.push_back(step_group(cut, 0, p, p == 2 ? t - 1 - i : i));
+    q[$].pause_beat = 3;
+    q[$].pause_cycles = pause;
+    abort = q.size();
+    cut_beats = 1 + 4 * (abort - 1);
+    if (by_last) begin
+      group_t g;
+      g = step_group(cut, 0, cut_pass, cut_pass == 2 ? t - 3 : 2);
+      g.last_set = 0;
+      g.beat_limit = 1;
+      q.push_back(g);
+    end
+    build_chunk(whole, 0, MAL_NONE, 0, q);
+    q[abort].pause_beat = 0;
+    q[abort].pause_cycles = gap;
+    q.push_back(status_group(0));
+
+    // each abort from the same phase of the window grid
+    while (cycle % 16 != 0) @(negedge clk);
+    trace_origin = cycle;
+    trace_cycles.delete();
+    trace_beats.delete();
+    trace_on = 1'b1;
+    append(0, q);
+    wait_idle();
+    trace_on = 1'b0;
+    if (trace_cycles.size() <= cut_beats + by_last || trace_cycles[cut_beats] - trace_cycles[cut_beats - 1] != gap + 1
+        || (by_last && trace_cycles[cut_beats + 1] - trace_cycles[cut_beats] != 1))
+      fail($sformatf("bench: abort in pass %0d with pause %0d and gap %0d not taken %0d cycles after the last beat of the cut chunk",
+                     cut_pass, pause, gap, gap + 1));
+  endtask
+
+  // aborts at every phase of a slot's window pair in P1, then in P2 and P3, then a few cycles behind the last cut
+  // beat, when the window of the completed timestep may have been decided before the abort
+  task automatic aborts_after_timesteps();
+    int first;
+    int n;
+    load_case("aborts", first, n);
+    if (n < 3 || !ck_abort(first) || ck_length(first) < 4 || ck_abort(first + 1) || ck_abort(first + 2)) begin
+      fail("aborts case has no chunk to cut and two whole chunks");
+      return;
+    end
+
+    // the two kinds of abort take turns so that each meets every phase of a window of 8 cycles
+    for (int d = 0; d < 16; d++) abort_after_timestep(first, first + 1, 1, d, 0, (d + d / 8) % 2);
+    for (int d = 0; d < 8; d++) abort_after_timestep(first, first + 2, 2 + d % 2, d, 0, (d / 2) % 2);
+    for (int gap = 1; gap < 8; gap++) abort_after_timestep(first, first + 2, 1, 0, gap, gap % 2);
+  endtask
+
   task automatic run_errors();
     int first;
     int n;
@@ -1651,6 +1725,9 @@ module crfd_tb;
       push_status(0);
       wait_idle();
     end
+
+    // aborts right after a completed timestep
+    aborts_after_timesteps();
   endtask
 
   task automatic run_status();
