@@ -1,6 +1,6 @@
 --- a/rtl/crfd_ingress.sv
 +++ b/rtl/crfd_ingress.sv
-@@ -343,6 +343,36 @@
+@@ -354,6 +354,36 @@
      end
    end
  
@@ -37,7 +37,7 @@
    // status beat
    logic [1:0][23:0] slot_status;
    logic [1:0][2:0]  phase;
-@@ -354,7 +384,7 @@
+@@ -365,7 +395,7 @@
          CLOSED: phase[s] = 3'd1;
          default: phase[s] = 3'd0;
        endcase

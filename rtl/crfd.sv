@@ -39,6 +39,7 @@ module crfd #(
   // ingress
   logic [1:0][3:0][15:0][40:0] buffer;
   logic [1:0]                  release_buffer;
+  logic [1:0]                  buffer_reading;
   logic [1:0]                  timestep_ready;
   logic [1:0][1:0]             ready_pass;
   logic [1:0][6:0]             ready_timestep;
@@ -56,6 +57,7 @@ module crfd #(
 
   crfd_ingress u_ingress (
     .clk            (clk),
+    .rst_n          (rst_n),
     .reset          (reset),
     .scan_en        (scan_en),
     .score_tdata    (score_tdata),
@@ -66,6 +68,7 @@ module crfd #(
     .score_tid      (score_tid),
     .buffer         (buffer),
     .release_buffer (release_buffer),
+    .buffer_reading (buffer_reading),
     .timestep_ready (timestep_ready),
     .ready_pass     (ready_pass),
     .ready_timestep (ready_timestep),
@@ -149,6 +152,7 @@ module crfd #(
     .ready_stream        (ready_stream),
     .backward_pass       (backward_pass),
     .release_buffer      (release_buffer),
+    .buffer_reading      (buffer_reading),
     .start_allowed       (start_allowed),
     .older_valid         (older_valid),
     .older_length        (older_length),
@@ -343,6 +347,7 @@ module crfd #(
   // result chain
   crfd_chain u_chain (
     .clk              (clk),
+    .rst_n            (rst_n),
     .reset            (reset),
     .chain_in_data    (chain_in_data),
     .chain_in_valid   (chain_in_valid),

@@ -1,5 +1,6 @@
 module crfd_chain (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset,
 
   input  logic [63:0] chain_in_data,
@@ -42,15 +43,23 @@ module crfd_chain (
       merge_write <= 3'd0;
       merge_read <= 3'd0;
       merge_count <= 4'd0;
-      chain_in_credit <= 4'd0;
     end else begin
       merge_write <= merge_write + 3'(west_valid);
       merge_read <= merge_read + 3'(merge_pop);
       merge_count <= merge_count + 4'(west_valid) - 4'(merge_pop);
-      chain_in_credit <= 4'd8 - merge_count - 4'(west_valid);
     end
     if (west_valid) begin
       merge[merge_write] <= west_data;
+    end
+  end
+
+  // credit falls at the edge that first samples rst_n low, one edge ahead of the internal reset, so that no
+  // beat is sent on credit shown in the reset's first cycle
+  always_ff @(posedge clk) begin
+    if (reset || !rst_n) begin
+      chain_in_credit <= 4'd0;
+    end else begin
+      chain_in_credit <= 4'd8 - merge_count - 4'(west_valid);
     end
   end
 

@@ -1,5 +1,6 @@
 module crfd_ingress (
   input  logic                         clk,
+  input  logic                         rst_n,
   input  logic                         reset,
   input  logic                         scan_en,
 
@@ -12,6 +13,7 @@ module crfd_ingress (
 
   output logic [1:0][3:0][15:0][40:0]  buffer,
   input  logic [1:0]                   release_buffer,
+  input  logic [1:0]                   buffer_reading,
   output logic [1:0]                   timestep_ready,
   output logic [1:0][1:0]              ready_pass,
   output logic [1:0][6:0]              ready_timestep,
@@ -81,11 +83,19 @@ module crfd_ingress (
       count <= 2'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      score_tready <= 1'b0;
     end else begin
       count <= count_next;
       write_pointer <= write_pointer ^ transfer;
       read_pointer <= read_pointer ^ consume;
+    end
+  end
+
+  // ready falls at the edge that first samples rst_n low, one edge ahead of the internal reset, so that the
+  // reset's first cycle takes no beat
+  always_ff @(posedge clk) begin
+    if (reset || !rst_n) begin
+      score_tready <= 1'b0;
+    end else begin
       score_tready <= count_next != 2'd2;
     end
   end
@@ -251,10 +261,11 @@ module crfd_ingress (
           end
         end
 
-        // an abort keeps the previous chunk's last timestep, which still waits for its window
+        // an abort frees the buffer only when no window reads it, so a window decided before the abort
+        // releases it itself, and the previous chunk's last timestep still waits for its window
         if (write_beat[s] && beat[s] == 2'd3) begin
           held[s] <= 1'b1;
-        end else if (release_buffer[s] || (abort[s] && !tag_final[s])) begin
+        end else if (release_buffer[s] || (abort[s] && !tag_final[s] && !buffer_reading[s])) begin
           held[s] <= 1'b0;
         end
       end

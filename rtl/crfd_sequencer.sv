@@ -17,6 +17,7 @@ module crfd_sequencer #(
   input  logic [1:0][6:0]              ready_stream,
   input  logic [1:0]                   backward_pass,
   output logic [1:0]                   release_buffer,
+  output logic [1:0]                   buffer_reading,
 
   input  logic [1:0]                   start_allowed,
   input  logic [1:0]                   older_valid,
@@ -210,6 +211,7 @@ module crfd_sequencer #(
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       release_buffer[s] = r1_valid && r1_slot == 1'(s) && r1_group == GROUP_BITS'(WINDOW - 1);
+      buffer_reading[s] = (issue && issue_slot == 1'(s)) || (r1_valid && r1_slot == 1'(s));
     end
     read_valid = r1_valid;
     read_slot = r1_slot;

@@ -32,7 +32,7 @@
  ) (
    input  logic         clk,
    input  logic         rst_n,
-@@ -54,7 +55,9 @@
+@@ -55,7 +56,9 @@
    logic [63:0]                 status_beat;
    logic                        status_taken;
  
@@ -41,8 +41,8 @@
 +    .REVISION (REVISION)
 +  ) u_ingress (
      .clk            (clk),
+     .rst_n          (rst_n),
      .reset          (reset),
-     .scan_en        (scan_en),
 --- a/rtl/crfd_ingress.sv
 +++ b/rtl/crfd_ingress.sv
 @@ -1,4 +1,6 @@
@@ -51,9 +51,9 @@
 +  parameter int REVISION = 0
 +) (
    input  logic                         clk,
+   input  logic                         rst_n,
    input  logic                         reset,
-   input  logic                         scan_en,
-@@ -373,6 +375,17 @@
+@@ -384,6 +386,17 @@
      end
    endfunction
  
@@ -71,7 +71,7 @@
    // status beat
    logic [1:0][23:0] slot_status;
    logic [1:0][2:0]  phase;
-@@ -397,7 +410,7 @@
+@@ -408,7 +421,7 @@
        status_valid <= 1'b0;
      end
      if (status_request) begin

@@ -1,6 +1,6 @@
 --- a/rtl/crfd.sv
 +++ b/rtl/crfd.sv
-@@ -111,6 +111,7 @@
+@@ -114,6 +114,7 @@
    logic                        lane_enable;
    logic [LANES-1:0][15:0]      value;
    logic [LANES-1:0][2:0]       pointer;
@@ -8,7 +8,7 @@
    logic                        term_valid;
    logic                        term_slot;
    logic [GROUP_BITS-1:0]       term_group;
-@@ -177,6 +178,7 @@
+@@ -181,6 +182,7 @@
      .lane_enable         (lane_enable),
      .value               (value),
      .pointer             (pointer),
@@ -16,7 +16,7 @@
      .term_valid          (term_valid),
      .term_slot           (term_slot),
      .term_group          (term_group),
-@@ -275,6 +277,8 @@
+@@ -279,6 +281,8 @@
    ) u_posterior (
      .clk              (clk),
      .reset            (reset),
@@ -323,7 +323,7 @@
  endmodule
 --- a/rtl/crfd_sequencer.sv
 +++ b/rtl/crfd_sequencer.sv
-@@ -45,6 +45,7 @@
+@@ -46,6 +46,7 @@
    input  logic [LANES-1:0][15:0]       value,
    input  logic [LANES-1:0][2:0]        pointer,
  
@@ -331,7 +331,7 @@
    output logic                         term_valid,
    output logic                         term_slot,
    output logic [GROUP_BITS-1:0]        term_group,
-@@ -279,6 +280,7 @@
+@@ -281,6 +282,7 @@
  
    // posterior terms and forward values
    always_comb begin

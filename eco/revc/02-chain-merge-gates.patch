@@ -1,8 +1,8 @@
 --- a/rtl/crfd.sv
 +++ b/rtl/crfd.sv
-@@ -351,6 +351,7 @@
-   crfd_chain u_chain (
+@@ -356,6 +356,7 @@
      .clk              (clk),
+     .rst_n            (rst_n),
      .reset            (reset),
 +    .scan_en          (scan_en),
      .chain_in_data    (chain_in_data),
@@ -10,17 +10,17 @@
      .chain_in_credit  (chain_in_credit),
 --- a/rtl/crfd_chain.sv
 +++ b/rtl/crfd_chain.sv
-@@ -1,6 +1,7 @@
- module crfd_chain (
+@@ -2,6 +2,7 @@
    input  logic        clk,
+   input  logic        rst_n,
    input  logic        reset,
 +  input  logic        scan_en,
  
    input  logic [63:0] chain_in_data,
    input  logic        chain_in_valid,
-@@ -49,9 +50,19 @@
+@@ -48,9 +49,19 @@
+       merge_read <= merge_read + 3'(merge_pop);
        merge_count <= merge_count + 4'(west_valid) - 4'(merge_pop);
-       chain_in_credit <= 4'd8 - merge_count - 4'(west_valid);
      end
 -    if (west_valid) begin
 -      merge[merge_write] <= west_data;
@@ -40,4 +40,4 @@
 +    );
    end
  
- `ifndef SYNTHESIS
+   // credit falls at the edge that first samples rst_n low, one edge ahead of the internal reset, so that no
