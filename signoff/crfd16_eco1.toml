@@ -75,13 +75,13 @@ start = "build/crfd16/flow/results/asap7/crfd16/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 adds the discard counts to the ingress; the twelve NOR gates that held the status beat's bits [23:18] and [47:42] at 0 are dead and removed, and the 22 count flops join ungated clock leaves that clock no port register"
 except = [
-  "_130408_", "_130409_", "_130410_", "_130411_", "_130412_", "_130413_",
-  "_130432_", "_130433_", "_130434_", "_130435_", "_130436_", "_130437_",
+  "_131762_", "_131763_", "_131764_", "_131765_", "_131766_", "_131767_",
+  "_131785_", "_131786_", "_131787_", "_131788_", "_131789_", "_131790_",
   "u_crfd.u_ingress.discards*",
 ]
 
-# the ECO's own bounds, from the patch's size: 185 cells (163 gates and 22 flops), and up to two
-# repair buffers for each of the 22 new scan hops and 12 changed status bits (68)
+# the ECO's own bounds: the patch's cells (184 in this layout, 162 gates and 22 flops), and room for
+# repair buffers on the 22 new scan hops and 12 changed status bits
 [[goal]]
 figure = "cells_added"
 max = 253
@@ -101,8 +101,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the 243 nets that the patch joins or changes (its cones, the clock leaves, the scan hops and the scan
-# enable), and up to three for each repair buffer
+# the nets that the patch joins or changes (244 in this layout: its cones, the clock leaves, the scan hops
+# and the scan enable), and up to three for each repair buffer
 [[goal]]
 figure = "nets_rerouted"
 max = 447

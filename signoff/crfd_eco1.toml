@@ -74,13 +74,13 @@ start = "build/crfd/flow/results/asap7/crfd/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 adds the discard counts to the ingress; the twelve NOR gates that held the status beat's bits [23:18] and [47:42] at 0 are dead and removed, and the 22 count flops join ungated clock leaves that clock no port register"
 except = [
-  "_103214_", "_103215_", "_103216_", "_103217_", "_103218_", "_103219_",
-  "_103236_", "_103237_", "_103238_", "_103239_", "_103240_", "_103241_",
+  "_108731_", "_108732_", "_108756_", "_108757_", "_108758_", "_109872_",
+  "_109873_", "_110594_", "_110600_", "_110601_", "_110602_", "_110603_",
   "u_ingress.discards*",
 ]
 
-# the ECO's own bounds, from the patch's size: 185 cells (163 gates and 22 flops), and up to two
-# repair buffers for each of the 22 new scan hops and 12 changed status bits (68)
+# the ECO's own bounds: the patch's cells (189 in this layout, 167 gates and 22 flops), and room for
+# repair buffers on the 22 new scan hops and 12 changed status bits
 [[goal]]
 figure = "cells_added"
 max = 253
@@ -100,8 +100,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the 241 nets that the patch joins or changes (its cones, the clock leaves, the scan hops and the scan
-# enable), and up to three for each repair buffer
+# the nets that the patch joins or changes (243 in this layout: its cones, the clock leaves, the scan hops
+# and the scan enable), and up to three for each repair buffer
 [[goal]]
 figure = "nets_rerouted"
 max = 445
