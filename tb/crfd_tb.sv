@@ -713,7 +713,7 @@ module crfd_tb;
   // chain_out_valid in cycles a+1 to b
   task automatic check_reset_outputs();
     if (!rst_hist[0] || !rst_hist[1]) begin
-      armed = 1'b1;
+      if (!rst_hist[1]) armed = 1'b1;
       if (score_tready !== 1'b0) fail($sformatf("score_tready %b in reset", score_tready));
       if (chain_in_credit !== 4'd0) fail($sformatf("chain_in_credit %0d in reset", chain_in_credit));
       if (!rst_hist[1] && chain_out_valid !== 1'b0) fail($sformatf("chain_out_valid %b in reset", chain_out_valid));
