@@ -60,9 +60,9 @@ placed_equivalence = $(call equivalence,$(1),$(2),$(GRADE),$(CI_PLACED_NETLIST),
 ci-equivalence:
 	$(call placed_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES))
 
-# crfd as it now stands against the RTL of release 1.0, through the netlist that CI placed;
+# crfd as it now stands against its frozen RTL, that of release 1.7, through the netlist that CI placed;
 # the release's sources come from the repository's history, so a checkout without it fails here
-RELEASE_COMMIT = 6153582
+RELEASE_COMMIT = 855b211
 RELEASE_DIR = $(CI_BUILD)/release_equivalence
 ci-release-equivalence:
 	test "$(LEVEL)" = crfd

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs CI's equivalence of crfd against release 1.0 on a copy of the RTL that changes the 8-lane design.
+"""Runs CI's equivalence of crfd against its frozen RTL on a copy of the RTL that changes the 8-lane design.
 
 The check must end with a counterexample: no answer within its budget counts as a failure of this case too.
 """
@@ -51,7 +51,7 @@ def main():
     verdicts = [line for line in log.splitlines() if "Verdict:" in line]
     refused = status != 0 and bool(verdicts) and "Verdict: NOT-EQUIVALENT" in verdicts[-1]
     print(f"chain_credit  netlist against its own RTL: exit {'0' if own else 'not 0'}  {'as expected' if own else 'UNEXPECTED'}")
-    print(f"chain_credit  netlist against release 1.0: exit {status}  {'as expected' if refused else 'UNEXPECTED'}")
+    print(f"chain_credit  netlist against the frozen RTL: exit {status}  {'as expected' if refused else 'UNEXPECTED'}")
     passed = int(own) + int(refused)
     print(f"{passed} passed, {2 - passed} failed")
     raise SystemExit(0 if passed == 2 else 1)
