@@ -379,6 +379,8 @@ Score link at 16 lanes
 
 Each slot buffers one timestep. The buffer is released in the R1 cycle of the window's last group (cycle ``W-1`` = 3), and the slot's next window is decided in cycle ``2W-1`` = 7, so the four beats of its next timestep must reach the buffer in cycles 3 to 7. The other slot's window, one grid place later, takes its beats in cycles 7 to 11. The link has no idle cycle during the passes, and a beat that comes late delays its slot's window by at least one grid place of 4 cycles. The sender's order of the interface, with the four beats of a timestep back to back and the slots alternating by timestep, meets this rate.
 
+An abort (config_in_pass or misplaced_last) frees the buffer only when it holds a timestep of the aborted chunk that no window reads. A window decided before the abort takes effect frees the buffer itself in the R1 cycle of its last group, and the next chunk's beats wait for it.
+
 The link alone bounds both grades at 12.0 cycles a timestep. A chunk of length *T* crosses the link three times as ``4*T`` beats, which makes 12 beats a timestep, and the link takes at most one beat a cycle. In ``crfd16`` the passes ask for exactly that rate, ``3 * 2W`` = 24 cycles a timestep in each of two slots. Each cycle in which the link stands still, during a walk, a drain or a configuration beat, adds to the time of a chunk pair (see "Throughput").
 
 Size and outline
