@@ -9,12 +9,13 @@ id        severity  failing case                                                
 R1        high      The kit's simulation view of ``fakeram_256x128`` ORs a      The project's own view (``sim/fakeram_256x128.sv``)         every bench run, since every chunk
                     write into the stored word. P2 writes qualities over the    replaces the word and is named as the macro's model.        reuses bank words; the kit's view fails
                     dead forward word of bank 1, and emission reads their OR.                                                               them (a planted fault)
-R2        high      Slots in lockstep with lengths 128 and 64: slot 1's         Each slot issues windows on its own beats, and never        runs ``lengths`` (128 and 64, 128 and 1,
-                    reversed beats fill its buffer while slot 0 is still in     waits for the other slot's traffic.                         one slot idle)
-                    P1, ``score_tready`` stays low, and the block hangs.
+R2        high      Slots in lockstep with lengths 128 and 64: slot 1's         Each slot issues windows on its own beats. A beat that      runs ``lengths`` (128 and 64, 128 and 1,
+                    reversed beats fill its buffer while slot 0 is still in     cannot be taken holds the link, and the other slot's        one slot idle)
+                    P1, ``score_tready`` stays low, and the block hangs.        beats behind it wait.
 R3        high      Lengths 128, 1, 1 and 128 in a row: the third chunk's P1    A slot starts a chunk only after the previous traceback     run ``backpressure`` (128, 1, 1, 128 with
-                    overwrites the short chunk's results before they are sent.  ended and no older chunk emits, and P1 writes timestep      the chain held back)
-                                                                                *t* only after the emitting chunk has read it.
+                    overwrites the short chunk's results before they are sent.  ended and no older chunk has results left to read from      the chain held back)
+                                                                                the banks, and P1 writes timestep *t* only after the
+                                                                                emitting chunk has read it.
 R4        high      In mode ``shift`` every clock gate's test enable is 1, the  The flow's constraints leave ``scan_en`` free; only the     sign-off slack in mode ``shift`` at FF;
                     flow's timer passes no edge, and about 10,000 flops get no  sign-off modes hold it by case analysis.                     the scan shift simulation
                     shift hold repair.
@@ -38,9 +39,10 @@ R12       medium    An own clock trunk leaves gated branches unbalanced (84 ps  
 R13       high      Quality from the log posterior at 1/16 nat jumps from 45    Quality is ``Z - R`` with ``R`` the log-sum-exp of the      model tests; runs ``saturation`` and
                     to 255: with the other classes 3.5 nats below, ``T(56)``    other four classes, so the example gives 56.                ``random`` (qualities across 0 to 255)
                     is 0 and the posterior rounds to 1.
-R14       high      After a lone reset the engine sends B's configuration,      A start must directly precede its chunk's P1. After a       run ``errors`` (resynchronization after a
-                    A's P2, A's P3 and B's P1; an idle slot with a stored       reset or an error the slot discards score beats until the   reset and after each error)
-                    configuration decodes them as B, and stays a pass off.      next start, and a start in mid-pass aborts the open chunk.
+R14       high      After a lone reset the engine sends B's configuration,      A start must follow the slot's previous P3 and precede      run ``errors`` (resynchronization after a
+                    A's P2, A's P3 and B's P1; an idle slot with a stored       its chunk's P1. After a reset or an error the slot          reset and after each error)
+                    configuration decodes them as B, and stays a pass off.      discards score beats until the next start, and a start
+                                                                                in mid-pass aborts the open chunk.
 R15       medium    Two chunks of one stream in slots 0 and 1 finish in the     The result beat carries the slot, and chunks of one slot    run ``lengths`` (stream 5 in both slots,
                     wrong order, and the sink cannot tell them apart.           are sent in order.                                          128 steps on slot 0 and 64 on slot 1)
 R16       medium    An engine that alternates slots beat by beat makes P2       The sender sends a timestep's four beats back to back and   run ``workload`` uses that order (24.8);

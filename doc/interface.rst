@@ -69,7 +69,7 @@ bits          field       meaning
 ``[25]``      status      asks for a status beat
 ============  ==========  ========================================================
 
-A configuration beat with start opens the chunk whose P1 follows it. It must come after the slot's previous P3 and directly before its own P1 beats. A configuration beat may carry start, status, both, or neither (it is then ignored).
+A configuration beat with start opens the chunk whose P1 follows it. It must come after the slot's previous P3 and before its own P1 beats. Beats of the other slot and configuration beats without start may come between a start and its first P1 beat. A configuration beat may carry start, status, both, or neither (it is then ignored).
 
 Slot states and errors
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -79,6 +79,8 @@ Each slot's ingress is in one of three states:
 - idle: after reset, and after a chunk was aborted. Score beats are discarded.
 - open: a chunk has been started and not all of its ``12*T`` score beats have arrived.
 - closed: the open chunk has received its last P3 beat. Score beats are discarded until the next start.
+
+In states idle and closed ``score_tlast`` is not checked.
 
 Every error sets a sticky flag of its slot. The flags are reported and cleared by a status beat.
 
@@ -142,15 +144,18 @@ bits          field           meaning
 ============  ==============  ===========================================================
 ``[4:0]``     errors          the error flags above, collected since the last status beat
 ``[7:5]``     phase           0 idle, 1 closed, 2 P1, 3 P2, 4 P3
-``[8]``       tracing         a chunk is in traceback, or waits for it
-``[9]``       emitting        a chunk's result beats are being sent or wait to be sent
+``[8]``       tracing         1 from the end of a chunk's last P3 window until its traceback
+                              sends its last class word to bank 3
+``[9]``       emitting        1 from the end of a chunk's traceback until its last result beat
+                              is placed on the east port
 ``[17:10]``   chunks          chunks whose traceback has ended since reset, modulo 256
-``[23:18]``   discards        at ``crfd_eco1``, ``crfd16_eco1`` and ``crfd16b`` the report of the
-                              slot's discarded score beats (specification, "ECO 1:
-                              discarded-beat count"), and zero at ``crfd`` and ``crfd16``
+``[23:18]``   discards        at ``crfd_eco1``, ``crfd16_eco1``, ``crfd16b``, ``crfd16b_eco2``,
+                              ``crfd16c`` and ``crfd16d`` the report of the slot's discarded
+                              score beats (specification, "ECO 1: discarded-beat count"), and
+                              zero at ``crfd`` and ``crfd16``
 ============  ==============  ===========================================================
 
-The status beat's error flags are those raised by every beat taken before the configuration beat that asked, and not reported yet. The flags are cleared as they are copied, so an error is reported at most once. A status beat that waits in the instance when it is reset, or that is in the merge buffer of an instance downstream when that instance is reset alone, is lost, and its flags with it. At ``crfd_eco1``, ``crfd16_eco1`` and ``crfd16b`` the discard report follows the same rule and is lost with the beat. Phase is the slot ingress's pass, with P1 to P3 while the slot is open. Phase, tracing, emitting and chunks are sampled in the cycle the request is decoded, and are exact only while the slot's traffic is quiet. While one status beat waits to be sent, a later request is not decoded. It waits in the block's two-entry input queue, and once that queue is full ``score_tready`` stays 0 until the waiting status beat has been sent. Every request gets its own status beat, in the order asked.
+The status beat's error flags are those raised by every beat taken before the configuration beat that asked, and not reported yet. The flags are cleared as they are copied, so an error is reported at most once. A status beat that waits in the instance when it is reset, or that is in the merge buffer of an instance downstream when that instance is reset alone, is lost, and its flags with it. At every level that sends a discard report, the report follows the same rule and is lost with the beat. Phase is the slot's state after every beat taken before the request, with P1 to P3 while the slot is open. A request in a start beat reports the slot's phase before the start. Tracing, emitting and chunks are sampled in the cycle the request is decoded and are exact only while the slot's traffic is quiet. While one status beat waits to be sent, a later request is not decoded. It waits in the block's two-entry input queue, and once that queue is full ``score_tready`` stays 0 until the waiting status beat has been sent. Every request gets its own status beat, in the order asked.
 
 Bits ``[53:48]`` hold at every level:
 
@@ -207,9 +212,10 @@ a bank word reused by a later pass        every word is written whole and only o
                                           (specification, bank memory map); results are as if each pass had its own memory
 a later chunk against an earlier          the later chunk's P1 writes timestep *t* only after the earlier chunk's result for *t*
 chunk's results in one slot               has been read, so a slow chain delays P1 and never changes a result
-a third chunk in one slot                 its start is taken and up to four of its beats are buffered, then ``score_tready`` stays 0
-                                          until the older chunks allow its P1 (traceback of the previous chunk ended, and no
-                                          chunk older than that one is still sending)
+a third chunk in one slot                 its start is taken and up to six of its beats (four in the slot's timestep buffer,
+                                          two in the input queue), then ``score_tready`` stays 0 until the older chunks allow
+                                          its P1 (traceback of the previous chunk ended, and no chunk older than that one still
+                                          has results to read from the banks)
 a start for a busy slot                   as in the error table: closed takes it as the next chunk, open aborts the current chunk
 a status request in mid-pass              answered; the pass is not disturbed
 two status requests                       the second waits in the input queue until the first status beat has been sent

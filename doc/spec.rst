@@ -92,7 +92,7 @@ The result of timestep *t* is: ``move`` = 1 and ``base`` = ``c - 1`` for a decod
 Passes and slots
 ----------------
 
-Two chunks are decoded at once, in slots 0 and 1. Each slot moves through its passes on its own beats, so a slot never waits for the other slot's traffic, and the two lengths may differ.
+Two chunks are decoded at once, in slots 0 and 1. Each slot moves through its passes on its own beats, and the two lengths may differ. A beat that cannot be taken holds the link, and the other slot's beats behind it wait.
 
 =========  ===========  ===================  ============================================================
 pass       order        lane mode            bank traffic of a slot, each timestep
@@ -104,7 +104,7 @@ traceback  reversed     none                 reads the four pointer words at ``{
 emission   forward      none                 reads bank 1 at ``{slot, t}`` and the class pair of bank 3; overlaps the slot's next P1
 =========  ===========  ===================  ============================================================
 
-A slot holds at most two chunks in its passes, traceback and emission, plus the start of a third whose P1 waits. A chunk's P1 begins only when the previous chunk's traceback has ended and no chunk older than that one is still sending results. Its P1 writes ``{slot, t}`` only after the emitting chunk has read its result of timestep *t*, or when that chunk has no timestep *t* (its length is at most *t*). Each chunk carries its own length, bias and stream ID through every stage.
+A slot holds at most two chunks in its passes, traceback and emission, plus the start of a third whose P1 waits. A chunk's P1 begins only when the previous chunk's traceback has ended and no chunk older than that one still has results to read from the banks. Its P1 writes ``{slot, t}`` only after the emitting chunk has read its result of timestep *t*, or when that chunk has no timestep *t* (its length is at most *t*). Each chunk carries its own length, bias and stream ID through every stage.
 
 Micro-architecture
 ------------------
@@ -207,7 +207,7 @@ Reset
 Throughput
 ----------
 
-The throughput limit (27 cycles a timestep for ``crfd``, 15 for ``crfd16``) holds for back-to-back pairs of full chunks of 128 timesteps, the chunk length of the score engine. For a chunk pair of length *T* the table below gives about ``6*W*T + 3*2W + 10 + 2*(ceil(T/2) + 8)`` cycles for ``2T`` timesteps, so short chunks cost more a timestep: the limit of ``crfd16`` holds from *T* = 10 and that of ``crfd`` from *T* = 15, and a pair of chunks of 8 takes about 15.6 cycles a timestep at 16 lanes.
+The throughput limit (27 cycles a timestep for ``crfd``, 15 for ``crfd16``) holds for back-to-back pairs of full chunks of 128 timesteps, the chunk length of the score engine. For a chunk pair of length *T* the table below gives about ``6*W*T + 3*2W + 10 + 2*(ceil(T/2) + 8)`` cycles for ``2T`` timesteps, so short chunks cost more a timestep, and it gives a pair of chunks of 8 about 15.6 cycles a timestep at 16 lanes. Measured over a stream of back-to-back pairs of one length, from the first beat of one pair to that of the next, the limit of ``crfd16`` holds from *T* = 10 and that of ``crfd`` from *T* = 15.
 
 Both slots run side by side. A slot's windows stand idle during its own traceback, and also during most of the other slot's, because the link delivers beats in the order sent. Once a tracing slot has buffered the first timestep of its next chunk, its next beat waits at the head of the link, and the other slot's beats wait behind it. The two walks of a chunk pair therefore count in series.
 
@@ -502,7 +502,7 @@ The report of a slot stands in bits ``[23:18]`` of its status field, which are b
 
 A reset clears both counts, and the discards not yet reported are lost. A beat taken before the edge at which the internal reset takes effect and not yet decoded is discarded with the state (see "Reset" in ``doc/interface.rst``) and is not counted.
 
-At every level a status beat can be lost on its way to the sink: it waits in the instance when that instance is reset, or an instance downstream is reset alone while the beat is in its merge buffer. Its error flags are then lost, and at the ECO levels its discard reports too, because the flags and counts were cleared when the beat was built. An error or a discard is therefore reported at most once.
+At every level a status beat can be lost on its way to the sink: it waits in the instance when that instance is reset, or an instance downstream is reset alone while the beat is in its merge buffer. Its error flags are then lost, and so are its discard reports where the level sends them, because the flags and counts were cleared when the beat was built. An error or a discard is therefore reported at most once.
 
 Layout at ECO 1
 ~~~~~~~~~~~~~~~
