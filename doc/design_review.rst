@@ -23,9 +23,12 @@ R5        medium    Pointer reads that depend on the decoded state take three   
                     cycles a step.                                              and only the 3-bit select depends on the state.             ``workload``
 R6        medium    Instance B alone is reset while A streams through it. The   Every result beat carries stream ID, slot and the           run ``chain_reset``
                     lost beats leave no trace once the credits agree again.     timestep of its first result, so the sink sees the gap.
-R7        medium    A registered ``score_tready`` takes a beat at the edge at   ``score_tready`` and the credit fall at the edge where      run ``reset_transfer`` (a reset in each
-                    which the reset clears the block.                           the internal reset takes effect; a beat taken before it     cycle of a transfer, an access in the
-                                                                                is discarded with the state.                                first cycle after reset)
+R7        medium    A registered ``score_tready`` takes a beat at the edge at   ``score_tready`` and ``chain_in_credit`` fall at the edge   run ``reset_transfer`` (a reset in each
+                    which the reset clears the block.                           that first samples ``rst_n`` low, one edge before the       cycle of a transfer, a request offered
+                                                                                internal reset takes effect, so the reset's first cycle     from the reset's first cycle, an access in
+                                                                                takes no beat and shows no credit. A beat taken at that     the first cycle after reset)
+                                                                                edge or earlier and not yet decoded is discarded with
+                                                                                the state.
 R8        medium    290 by 145 um holds the estimate at 49%, not 46%.           The outline is derived from the first synthesis with scan   the floorplan script's utilization figure
                                                                                 flops at their scan size.
 R9        medium    One result per chain beat: eight instances need 2,048       A result beat carries four results.                         run ``backpressure`` (chain held back)
@@ -147,9 +150,9 @@ D6        low       The text had the emission read bank 3 at ``{slot, t}``,     
 D7        low       The P1 rule "or when that chunk is shorter than *t*" lets   "or when that chunk has no timestep *t*".                   run ``backpressure`` (128, 1, 1, 128)
                     a chunk of 5 hold back the next chunk's P1 at *t* = 5
                     until its emission ends.
-D8        low       The interface said every register is cleared by reset, but  The interface lists them as the exception, harmless since   the four-state reset simulation (no
-                    each bank's address, write enable and write data            the chip enable register is cleared.                        control output unknown after reset)
-                    registers are gated by requests alone and hold through a
+D8        low       The interface said every register is cleared by reset, but  The interface names them among the registers that keep      the four-state reset simulation (no
+                    each bank's address, write enable and write data            their contents through a reset, harmless since the chip     control output unknown after reset)
+                    registers are gated by requests alone and hold through a    enable register is cleared.
                     reset.
 D9        low       Utilization was defined two ways, with and without the      One definition: every cell of the floorplan and the banks   the floorplan check: 45.97% (runs 15 and
                     cells that the flow adds (45.16% or 46.0% for the trial).   over the core, as the floorplan check counts them.          18)

@@ -409,7 +409,7 @@ For ``crfd16`` (run 18) the block's own drop is 0.22% (1.52 mV) on VDD and 0.25%
 Reset
 -----
 
-``rst_n`` is active low and synchronous (``doc/interface.rst``). It must be held at 0 for at least 4 consecutive ``clk`` edges with the clock running, and every register is then cleared. The SRAM contents are not cleared. During the reset ``score_tready``, ``chain_in_credit`` and ``chain_out_valid`` are 0. One edge after the first edge that samples ``rst_n`` at 1, ``score_tready`` is 1 and ``chain_in_credit`` is 8. A reset of one instance alone needs no action from its neighbours, whose credit counts agree again within the chain's round trip.
+``rst_n`` is active low and synchronous (``doc/interface.rst``). It must be held at 0 for at least 4 consecutive ``clk`` edges with the clock running. The reset clears the block's control state but neither its data registers nor the SRAM contents, so ``chain_out_data`` is undefined until the first beat leaves. ``score_tready`` and ``chain_in_credit`` are 0 from the first edge that samples ``rst_n`` at 0, and ``chain_out_valid`` from the edge after it. One edge after the first edge that samples ``rst_n`` at 1, ``score_tready`` is 1 and ``chain_in_credit`` is 8. A reset of one instance alone needs no action from its neighbours, whose credit counts agree again within the chain's round trip.
 
 Ends of the row
 ---------------

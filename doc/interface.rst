@@ -193,12 +193,12 @@ A sender may place a new beat on the wire at edge E\ :sub:`k` only if the credit
 Reset
 -----
 
-``rst_n`` is sampled at every edge into the internal reset register. Let E\ :sub:`a` be the first edge at which ``rst_n`` is sampled 0 and E\ :sub:`b` the first edge after it at which it is sampled 1. The internal reset is asserted in cycles *a* to *b-1*, and every register of the block is cleared at edges E\ :sub:`a+1` to E\ :sub:`b`, except the address, write enable and write data registers of each bank, whose clock gate follows the bank's requests alone and so holds them through a reset without requests. They are harmless, because the bank's chip enable register is cleared. The SRAM contents are not cleared and need not be.
+``rst_n`` is sampled at every edge into the internal reset register. Let E\ :sub:`a` be the first edge at which ``rst_n`` is sampled 0 and E\ :sub:`b` the first edge after it at which it is sampled 1. The internal reset is asserted in cycles *a* to *b-1* and acts at edges E\ :sub:`a+1` to E\ :sub:`b`. It clears every valid bit, error flag and state, and every count and pointer that is read without a valid bit. Registers that are read only behind a valid bit or a state hold data, tags, or the counters that a job loads when it starts. Most of them have no reset and keep their contents, among them the west input and east output data registers, the merge buffer, the input queue entries, the timestep buffers, the column store, the status beat, and each bank's address, write enable, write data and read data registers, so ``chain_out_data`` is undefined while ``chain_out_valid`` is 0. ``score_tready`` and ``chain_in_credit`` are also cleared by ``rst_n`` itself, at edges E\ :sub:`a` to E\ :sub:`b`. The SRAM contents are not cleared and need not be.
 
 - ``rst_n`` must stay 0 for at least 4 consecutive edges (*b* - *a* at least 4). The chain's round trip needs 2 of them.
-- ``score_tready``, ``chain_in_credit`` and ``chain_out_valid`` are 0 in cycles *a+1* to *b*. No score beat is taken at edges E\ :sub:`a+2` to E\ :sub:`b+1`, and the west port takes no chain beat from E\ :sub:`a+1` to E\ :sub:`b`.
-- A score beat taken at E\ :sub:`a+1` or earlier and not yet decoded is discarded with the rest of the state. So are the results of every chunk that had not sent its last result beat, and every beat in the merge buffer.
-- At E\ :sub:`b+1` the block leaves reset with both slots idle. ``score_tready`` is 1 in cycle *b+1*, so the first beat can be taken at E\ :sub:`b+2`, and ``chain_in_credit`` is 8 in cycle *b+1*.
+- ``score_tready`` and ``chain_in_credit`` are 0 in cycles *a* to *b*, and ``chain_out_valid`` in cycles *a+1* to *b*. No score beat is taken at edges E\ :sub:`a+1` to E\ :sub:`b+1`, so a beat offered in cycle *a* is held through the reset and taken at E\ :sub:`b+2` at the earliest. No beat is placed upstream on credit shown in reset, and the west port takes no chain beat from E\ :sub:`a+1` to E\ :sub:`b`.
+- A score beat taken at E\ :sub:`a` or earlier and not decoded before cycle *a* is discarded with the rest of the state. So are the results of every chunk that had not sent its last result beat, and every beat in the merge buffer.
+- At E\ :sub:`b+1` the block leaves reset with both slots idle. Unless ``rst_n`` is sampled 0 again at E\ :sub:`b+1`, which is then the next reset's E\ :sub:`a`, ``score_tready`` is 1 and ``chain_in_credit`` is 8 in cycle *b+1*, so the first beat can be taken at E\ :sub:`b+2`.
 
 A reset of one instance alone loses the beats it held and those that reach it during the reset. Its neighbours need no action: their credit counts agree again within the round trip. A sink sees the loss as missing timesteps in the result beats of a stream.
 

@@ -202,7 +202,7 @@ The west input register feeds an 8-entry merge buffer. The east output register 
 Reset
 ~~~~~
 
-``rst_n`` is registered once, and that register is the internal reset of every register of the block, all cleared at the same edge. Its minimum length and the outcome are in ``doc/interface.rst``. The SRAMs need no reset, because every word is written in a pass before it is read.
+``rst_n`` is registered once, into the internal reset, which clears the block's valid bits and states, all from the same edge. ``score_tready`` and ``chain_in_credit`` are cleared by ``rst_n`` itself, one edge earlier, so that the reset's first cycle takes no score beat and shows no credit. The registers that the reset clears and those that keep their contents, its minimum length and the outcome are in ``doc/interface.rst``. The SRAMs need no reset, because every word is written in a pass before it is read.
 
 Throughput
 ----------
@@ -500,7 +500,7 @@ Reporting and reset
 
 The report of a slot stands in bits ``[23:18]`` of its status field, which are bits ``[23:18]`` of the status beat for slot 0 and ``[47:42]`` for slot 1. It is reported and cleared under the rule of the error flags. A status beat reports the discards of the beats taken before the configuration beat that asked and not yet reported, and both slots' counts are cleared as they are copied. The ingress decodes one beat a cycle from one queue, and a discard is a score beat while a request is a configuration beat, so a discard and a status request never fall in one cycle.
 
-A reset clears both counts, and the discards not yet reported are lost. A beat taken before the edge at which the internal reset takes effect and not yet decoded is discarded with the state (see "Reset" in ``doc/interface.rst``) and is not counted.
+A reset clears both counts, and the discards not yet reported are lost. A score beat that the reset discards before it is decoded (see "Reset" in ``doc/interface.rst``) is not counted.
 
 At every level a status beat can be lost on its way to the sink: it waits in the instance when that instance is reset, or an instance downstream is reset alone while the beat is in its merge buffer. Its error flags are then lost, and so are its discard reports where the level sends them, because the flags and counts were cleared when the beat was built. An error or a discard is therefore reported at most once.
 
