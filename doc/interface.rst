@@ -69,7 +69,7 @@ bits          field       meaning
 ``[25]``      status      asks for a status beat
 ============  ==========  ========================================================
 
-A configuration beat with start opens the chunk whose P1 follows it. It must come after the slot's previous P3 and directly before its own P1 beats. A configuration beat may carry start, status, both, or neither (it is then ignored).
+A configuration beat with start opens the chunk whose P1 follows it. It must come after the slot's previous P3 and before its own P1 beats. Beats of the other slot and configuration beats without start may come between a start and its first P1 beat. A configuration beat may carry start, status, both, or neither (it is then ignored).
 
 Slot states and errors
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -79,6 +79,8 @@ Each slot's ingress is in one of three states:
 - idle: after reset, and after a chunk was aborted. Score beats are discarded.
 - open: a chunk has been started and not all of its ``12*T`` score beats have arrived.
 - closed: the open chunk has received its last P3 beat. Score beats are discarded until the next start.
+
+In states idle and closed ``score_tlast`` is not checked.
 
 Every error sets a sticky flag of its slot. The flags are reported and cleared by a status beat.
 
@@ -142,15 +144,18 @@ bits          field           meaning
 ============  ==============  ===========================================================
 ``[4:0]``     errors          the error flags above, collected since the last status beat
 ``[7:5]``     phase           0 idle, 1 closed, 2 P1, 3 P2, 4 P3
-``[8]``       tracing         a chunk is in traceback, or waits for it
-``[9]``       emitting        a chunk's result beats are being sent or wait to be sent
+``[8]``       tracing         1 from the end of a chunk's last P3 window until its traceback
+                              sends its last class word to bank 3
+``[9]``       emitting        1 from the end of a chunk's traceback until its last result beat
+                              is placed on the east port
 ``[17:10]``   chunks          chunks whose traceback has ended since reset, modulo 256
-``[23:18]``   discards        at ``crfd_eco1``, ``crfd16_eco1`` and ``crfd16b`` the report of the
-                              slot's discarded score beats (specification, "ECO 1:
-                              discarded-beat count"), and zero at ``crfd`` and ``crfd16``
+``[23:18]``   discards        at ``crfd_eco1``, ``crfd16_eco1``, ``crfd16b``, ``crfd16b_eco2``,
+                              ``crfd16c`` and ``crfd16d`` the report of the slot's discarded
+                              score beats (specification, "ECO 1: discarded-beat count"), and
+                              zero at ``crfd`` and ``crfd16``
 ============  ==============  ===========================================================
 
-The status beat's error flags are those raised by every beat taken before the configuration beat that asked, and not reported yet. The flags are cleared as they are copied, so an error is reported at most once. A status beat that waits in the instance when it is reset, or that is in the merge buffer of an instance downstream when that instance is reset alone, is lost, and its flags with it. At ``crfd_eco1``, ``crfd16_eco1`` and ``crfd16b`` the discard report follows the same rule and is lost with the beat. Phase is the slot ingress's pass, with P1 to P3 while the slot is open. Phase, tracing, emitting and chunks are sampled in the cycle the request is decoded, and are exact only while the slot's traffic is quiet. While one status beat waits to be sent, a later request is not decoded. It waits in the block's two-entry input queue, and once that queue is full ``score_tready`` stays 0 until the waiting status beat has been sent. Every request gets its own status beat, in the order asked.
+The status beat's error flags are those raised by every beat taken before the configuration beat that asked, and not reported yet. The flags are cleared as they are copied, so an error is reported at most once. A status beat that waits in the instance when it is reset, or that is in the merge buffer of an instance downstream when that instance is reset alone, is lost, and its flags with it. At every level that sends a discard report, the report follows the same rule and is lost with the beat. Phase is the slot's state after every beat taken before the request, with P1 to P3 while the slot is open. A request in a start beat reports the slot's phase before the start. Tracing, emitting and chunks are sampled in the cycle the request is decoded and are exact only while the slot's traffic is quiet. While one status beat waits to be sent, a later request is not decoded. It waits in the block's two-entry input queue, and once that queue is full ``score_tready`` stays 0 until the waiting status beat has been sent. Every request gets its own status beat, in the order asked.
 
 Bits ``[53:48]`` hold at every level:
 
@@ -188,12 +193,12 @@ A sender may place a new beat on the wire at edge E\ :sub:`k` only if the credit
 Reset
 -----
 
-``rst_n`` is sampled at every edge into the internal reset register. Let E\ :sub:`a` be the first edge at which ``rst_n`` is sampled 0 and E\ :sub:`b` the first edge after it at which it is sampled 1. The internal reset is asserted in cycles *a* to *b-1*, and every register of the block is cleared at edges E\ :sub:`a+1` to E\ :sub:`b`, except the address, write enable and write data registers of each bank, whose clock gate follows the bank's requests alone and so holds them through a reset without requests. They are harmless, because the bank's chip enable register is cleared. The SRAM contents are not cleared and need not be.
+``rst_n`` is sampled at every edge into the internal reset register. Let E\ :sub:`a` be the first edge at which ``rst_n`` is sampled 0 and E\ :sub:`b` the first edge after it at which it is sampled 1. The internal reset is asserted in cycles *a* to *b-1* and acts at edges E\ :sub:`a+1` to E\ :sub:`b`. It clears every valid bit, error flag and state, and every count and pointer that is read without a valid bit. Registers that are read only behind a valid bit or a state hold data, tags, or the counters that a job loads when it starts. Most of them have no reset and keep their contents, among them the west input and east output data registers, the merge buffer, the input queue entries, the timestep buffers, the column store, the status beat, and each bank's address, write enable, write data and read data registers, so ``chain_out_data`` is undefined while ``chain_out_valid`` is 0. ``score_tready`` and ``chain_in_credit`` are also cleared by ``rst_n`` itself, at edges E\ :sub:`a` to E\ :sub:`b`. The SRAM contents are not cleared and need not be.
 
 - ``rst_n`` must stay 0 for at least 4 consecutive edges (*b* - *a* at least 4). The chain's round trip needs 2 of them.
-- ``score_tready``, ``chain_in_credit`` and ``chain_out_valid`` are 0 in cycles *a+1* to *b*. No score beat is taken at edges E\ :sub:`a+2` to E\ :sub:`b+1`, and the west port takes no chain beat from E\ :sub:`a+1` to E\ :sub:`b`.
-- A score beat taken at E\ :sub:`a+1` or earlier and not yet decoded is discarded with the rest of the state. So are the results of every chunk that had not sent its last result beat, and every beat in the merge buffer.
-- At E\ :sub:`b+1` the block leaves reset with both slots idle. ``score_tready`` is 1 in cycle *b+1*, so the first beat can be taken at E\ :sub:`b+2`, and ``chain_in_credit`` is 8 in cycle *b+1*.
+- ``score_tready`` and ``chain_in_credit`` are 0 in cycles *a* to *b*, and ``chain_out_valid`` in cycles *a+1* to *b*. No score beat is taken at edges E\ :sub:`a+1` to E\ :sub:`b+1`, so a beat offered in cycle *a* is held through the reset and taken at E\ :sub:`b+2` at the earliest. No beat is placed upstream on credit shown in reset, and the west port takes no chain beat from E\ :sub:`a+1` to E\ :sub:`b`.
+- A score beat taken at E\ :sub:`a` or earlier and not decoded before cycle *a* is discarded with the rest of the state. So are the results of every chunk that had not sent its last result beat, and every beat in the merge buffer.
+- At E\ :sub:`b+1` the block leaves reset with both slots idle. Unless ``rst_n`` is sampled 0 again at E\ :sub:`b+1`, which is then the next reset's E\ :sub:`a`, ``score_tready`` is 1 and ``chain_in_credit`` is 8 in cycle *b+1*, so the first beat can be taken at E\ :sub:`b+2`.
 
 A reset of one instance alone loses the beats it held and those that reach it during the reset. Its neighbours need no action: their credit counts agree again within the round trip. A sink sees the loss as missing timesteps in the result beats of a stream.
 
@@ -207,9 +212,10 @@ a bank word reused by a later pass        every word is written whole and only o
                                           (specification, bank memory map); results are as if each pass had its own memory
 a later chunk against an earlier          the later chunk's P1 writes timestep *t* only after the earlier chunk's result for *t*
 chunk's results in one slot               has been read, so a slow chain delays P1 and never changes a result
-a third chunk in one slot                 its start is taken and up to four of its beats are buffered, then ``score_tready`` stays 0
-                                          until the older chunks allow its P1 (traceback of the previous chunk ended, and no
-                                          chunk older than that one is still sending)
+a third chunk in one slot                 its start is taken and up to six of its beats (four in the slot's timestep buffer,
+                                          two in the input queue), then ``score_tready`` stays 0 until the older chunks allow
+                                          its P1 (traceback of the previous chunk ended, and no chunk older than that one still
+                                          has results to read from the banks)
 a start for a busy slot                   as in the error table: closed takes it as the next chunk, open aborts the current chunk
 a status request in mid-pass              answered; the pass is not disturbed
 two status requests                       the second waits in the input queue until the first status beat has been sent

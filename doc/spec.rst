@@ -92,7 +92,7 @@ The result of timestep *t* is: ``move`` = 1 and ``base`` = ``c - 1`` for a decod
 Passes and slots
 ----------------
 
-Two chunks are decoded at once, in slots 0 and 1. Each slot moves through its passes on its own beats, so a slot never waits for the other slot's traffic, and the two lengths may differ.
+Two chunks are decoded at once, in slots 0 and 1. Each slot moves through its passes on its own beats, and the two lengths may differ. A beat that cannot be taken holds the link, and the other slot's beats behind it wait.
 
 =========  ===========  ===================  ============================================================
 pass       order        lane mode            bank traffic of a slot, each timestep
@@ -104,7 +104,7 @@ traceback  reversed     none                 reads the four pointer words at ``{
 emission   forward      none                 reads bank 1 at ``{slot, t}`` and the class pair of bank 3; overlaps the slot's next P1
 =========  ===========  ===================  ============================================================
 
-A slot holds at most two chunks in its passes, traceback and emission, plus the start of a third whose P1 waits. A chunk's P1 begins only when the previous chunk's traceback has ended and no chunk older than that one is still sending results. Its P1 writes ``{slot, t}`` only after the emitting chunk has read its result of timestep *t*, or when that chunk has no timestep *t* (its length is at most *t*). Each chunk carries its own length, bias and stream ID through every stage.
+A slot holds at most two chunks in its passes, traceback and emission, plus the start of a third whose P1 waits. A chunk's P1 begins only when the previous chunk's traceback has ended and no chunk older than that one still has results to read from the banks. Its P1 writes ``{slot, t}`` only after the emitting chunk has read its result of timestep *t*, or when that chunk has no timestep *t* (its length is at most *t*). Each chunk carries its own length, bias and stream ID through every stage.
 
 Micro-architecture
 ------------------
@@ -202,12 +202,12 @@ The west input register feeds an 8-entry merge buffer. The east output register 
 Reset
 ~~~~~
 
-``rst_n`` is registered once, and that register is the internal reset of every register of the block, all cleared at the same edge. Its minimum length and the outcome are in ``doc/interface.rst``. The SRAMs need no reset, because every word is written in a pass before it is read.
+``rst_n`` is registered once, into the internal reset, which clears the block's valid bits and states, all from the same edge. ``score_tready`` and ``chain_in_credit`` are cleared by ``rst_n`` itself, one edge earlier, so that the reset's first cycle takes no score beat and shows no credit. The registers that the reset clears and those that keep their contents, its minimum length and the outcome are in ``doc/interface.rst``. The SRAMs need no reset, because every word is written in a pass before it is read.
 
 Throughput
 ----------
 
-The throughput limit (27 cycles a timestep for ``crfd``, 15 for ``crfd16``) holds for back-to-back pairs of full chunks of 128 timesteps, the chunk length of the score engine. For a chunk pair of length *T* the table below gives about ``6*W*T + 3*2W + 10 + 2*(ceil(T/2) + 8)`` cycles for ``2T`` timesteps, so short chunks cost more a timestep: the limit of ``crfd16`` holds from *T* = 10 and that of ``crfd`` from *T* = 15, and a pair of chunks of 8 takes about 15.6 cycles a timestep at 16 lanes.
+The throughput limit (27 cycles a timestep for ``crfd``, 15 for ``crfd16``) holds for back-to-back pairs of full chunks of 128 timesteps, the chunk length of the score engine. For a chunk pair of length *T* the table below gives about ``6*W*T + 3*2W + 10 + 2*(ceil(T/2) + 8)`` cycles for ``2T`` timesteps, so short chunks cost more a timestep, and it gives a pair of chunks of 8 about 15.6 cycles a timestep at 16 lanes. Measured over a stream of back-to-back pairs of one length, from the first beat of one pair to that of the next, the limit of ``crfd16`` holds from *T* = 10 and that of ``crfd`` from *T* = 15.
 
 Both slots run side by side. A slot's windows stand idle during its own traceback, and also during most of the other slot's, because the link delivers beats in the order sent. Once a tracing slot has buffered the first timestep of its next chunk, its next beat waits at the head of the link, and the other slot's beats wait behind it. The two walks of a chunk pair therefore count in series.
 
@@ -379,6 +379,8 @@ Score link at 16 lanes
 
 Each slot buffers one timestep. The buffer is released in the R1 cycle of the window's last group (cycle ``W-1`` = 3), and the slot's next window is decided in cycle ``2W-1`` = 7, so the four beats of its next timestep must reach the buffer in cycles 3 to 7. The other slot's window, one grid place later, takes its beats in cycles 7 to 11. The link has no idle cycle during the passes, and a beat that comes late delays its slot's window by at least one grid place of 4 cycles. The sender's order of the interface, with the four beats of a timestep back to back and the slots alternating by timestep, meets this rate.
 
+An abort (config_in_pass or misplaced_last) frees the buffer only when it holds a timestep of the aborted chunk that no window reads. A window decided before the abort takes effect frees the buffer itself in the R1 cycle of its last group, and the next chunk's beats wait for it.
+
 The link alone bounds both grades at 12.0 cycles a timestep. A chunk of length *T* crosses the link three times as ``4*T`` beats, which makes 12 beats a timestep, and the link takes at most one beat a cycle. In ``crfd16`` the passes ask for exactly that rate, ``3 * 2W`` = 24 cycles a timestep in each of two slots. Each cycle in which the link stands still, during a walk, a drain or a configuration beat, adds to the time of a chunk pair (see "Throughput").
 
 Size and outline
@@ -498,9 +500,9 @@ Reporting and reset
 
 The report of a slot stands in bits ``[23:18]`` of its status field, which are bits ``[23:18]`` of the status beat for slot 0 and ``[47:42]`` for slot 1. It is reported and cleared under the rule of the error flags. A status beat reports the discards of the beats taken before the configuration beat that asked and not yet reported, and both slots' counts are cleared as they are copied. The ingress decodes one beat a cycle from one queue, and a discard is a score beat while a request is a configuration beat, so a discard and a status request never fall in one cycle.
 
-A reset clears both counts, and the discards not yet reported are lost. A beat taken before the edge at which the internal reset takes effect and not yet decoded is discarded with the state (see "Reset" in ``doc/interface.rst``) and is not counted.
+A reset clears both counts, and the discards not yet reported are lost. A score beat that the reset discards before it is decoded (see "Reset" in ``doc/interface.rst``) is not counted.
 
-At every level a status beat can be lost on its way to the sink: it waits in the instance when that instance is reset, or an instance downstream is reset alone while the beat is in its merge buffer. Its error flags are then lost, and at the ECO levels its discard reports too, because the flags and counts were cleared when the beat was built. An error or a discard is therefore reported at most once.
+At every level a status beat can be lost on its way to the sink: it waits in the instance when that instance is reset, or an instance downstream is reset alone while the beat is in its merge buffer. Its error flags are then lost, and so are its discard reports where the level sends them, because the flags and counts were cleared when the beat was built. An error or a discard is therefore reported at most once.
 
 Layout at ECO 1
 ~~~~~~~~~~~~~~~
