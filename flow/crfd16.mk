@@ -18,6 +18,9 @@ export PADDING_SITES = 4
 CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export CTS_ARGS = -max_skew 40 -latency_as_skew -sink_clustering_enable -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L
+# root and trunk in SLVT: with LVT alone this placement's tree of 11 levels put the port registers at 343 to 363 ps
+# at SS
+export POST_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 
 # hold repair: an unloaded scan hop meets hold by about 12 ps, which the margin of crfd would buffer
 export HOLD_SLACK_MARGIN = 5

@@ -14,9 +14,5 @@ export SPARE_PITCH = 26
 export SPARE_BANK_CLEARANCE = 4
 export SPARE_CLEARANCE = 13
 
-# clock tree: the builder roots this layout's tree at the clock pin and gives it three more levels than crfd16's,
-# which put the port registers at 347 to 362 ps at SS with LVT buffers; the same buffers in SLVT are about 30 ps
-# faster on this placement
-CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
-export CTS_ARGS = -max_skew 40 -latency_as_skew -sink_clustering_enable -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 50 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
+# clock tree: crfd16's, LVT buffers with an SLVT root and trunk; the whole tree of this placement put the port
+# registers at 279 to 294 ps at SS in SLVT and at 343 to 360 ps in LVT

@@ -18,6 +18,5 @@ export MACRO_ROWS_HALO_X = 1.9
 # placement: the lanes' band above the ingress kept a few gcell edges over capacity at the placer's 55%
 export PLACE_DENSITY = 0.50
 
-# clock tree: revision C's LVT buffers; on this floorplan the port registers stand at 321 to 340 ps at SS with them,
-# inside 350 ps, so the root and trunk stay LVT
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# clock tree: revision C's, with an SLVT root and trunk; with LVT alone the tree reached 13 levels on this placement
+# and put the port registers at 344 to 359 ps at SS

@@ -27,8 +27,9 @@ FLOW_HOOKS = banks.tcl fastroute.tcl grid.tcl pdn.tcl pins.tcl place_padding.tcl
   pre_cts.tcl regions.tcl scan_stitch.tcl scan_swap.tcl
 FLOW_INPUTS = flow/config.mk flow/$(GRADE).mk $(addprefix flow/,$(FLOW_HOOKS)) constraints/crfd_flow.sdc \
   $(FLOW_INPUTS_$(LEVEL))
-FLOW_INPUTS_crfd16b = flow/crfd16b.mk flow/spares.tcl flow/spares_stitch.tcl flow/spares_lock.tcl
-FLOW_INPUTS_crfd16c = $(FLOW_INPUTS_crfd16b) flow/crfd16c.mk flow/clock_trunk.tcl
+FLOW_INPUTS_crfd16 = flow/clock_trunk.tcl
+FLOW_INPUTS_crfd16b = flow/crfd16b.mk flow/spares.tcl flow/spares_stitch.tcl flow/spares_lock.tcl flow/clock_trunk.tcl
+FLOW_INPUTS_crfd16c = $(FLOW_INPUTS_crfd16b) flow/crfd16c.mk
 FLOW_INPUTS_crfd16d = flow/crfd16.mk $(FLOW_INPUTS_crfd16c)
 FLOW_INPUTS_SUM = $(FLOW_RESULTS)/flow_inputs.sha256
 .PHONY: flow-inputs
