@@ -117,9 +117,9 @@ C1        medium    Both slots end P3 four cycles apart and one traceback       
 C2        medium    One column-store set a slot, adopted after the outline is   The outline is frozen from the synthesis of the grade's     the floorplan check of run 18: 45.97% at
                     frozen, removes about 2,000 flops and leaves the frozen     RTL as frozen. No RTL change was needed, so the trial       the floorplan, 45.89% placed; the goal on
                     core at 44.5 to 44.9%.                                      outline is the frozen one.                                  the die area in the locked limits
-C3        medium    A loop path moved between stages in ``crfd_lane`` changes   ``crfd`` stays equal to the RTL of release 1.0, proved in   CI step ``ci-release-equivalence``; its bad
-                    the 8-lane netlist too, and ``make signoff`` no longer      CI; a change that moves ``crfd``'s netlist or layout all    input (one credit less on the west port)
-                    rebuilds release 1.0.                                       the same means ``crfd`` is signed off again.                ends with a counterexample
+C3        medium    A loop path moved between stages in ``crfd_lane`` changes   ``crfd`` stays equal to its frozen RTL (commit 855b211),    CI step ``ci-release-equivalence``; its bad
+                    the 8-lane netlist too, and ``make signoff`` no longer      proved in CI; a change that moves ``crfd``'s netlist or     input (one credit less on the west port)
+                    rebuilds the frozen layout.                                 layout all the same means ``crfd`` is signed off again.     ends with a counterexample
 C4        medium    Both grades as top ``crfd`` give the chip two LEF macros,   Top module ``crfd16`` around the same RTL; every view of    ``make check-views-joint``: both grades'
                     Liberty cells, GDS cells and netlists of one name.          the grade is named ``crfd16``, and its netlist shares no    views in one session a corner at SS and
                                                                                 module name with that of ``crfd``.                          FF, each name defined once, each grade

@@ -252,11 +252,9 @@ The requirements' size is about 50,000 cells, and 8 lanes lie nearer to it, so r
 RTL freeze
 ----------
 
-The RTL of release 1.0 (``crfd``, ``LANES`` = 8) is frozen at commit 6153582. The outline is frozen with it: a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), 2.16 um inside the die on every side. A later change of the RTL needs a reason from a report, a review or a failing test.
+The RTL of both grades is frozen at commit 855b211: ``crfd`` with ``LANES`` = 8, and ``crfd16`` with ``rtl/crfd16.sv`` around it, which sets ``LANES`` to 16. The outlines are frozen with it. ``crfd`` has a die of 324.00 by 164.16 um (53,188 um2) and a core of 319.68 by 159.84 um (51,098 um2), and ``crfd16`` a die of 340.848 by 172.53 um (58,807 um2) and a core of 336.528 by 168.21 um (56,607 um2), derived under "Size and outline" from the synthesized area, both 2.16 um inside the die on every side. The assertions of the RTL wait for the first reset before they are checked (``reset_seen``), and stand outside synthesis (``ifndef SYNTHESIS``).
 
-The RTL of ``crfd16`` is frozen as it stands: the RTL of commit 6153582 with ``rtl/crfd16.sv`` around it, which sets ``LANES`` to 16. Its outline is frozen with it: a die of 340.848 by 172.53 um (58,807 um2) and a core of 336.528 by 168.21 um (56,607 um2), 2.16 um inside the die on every side, derived under "Size and outline" from the synthesized area of that RTL. Since the freeze the assertions of the RTL wait for the first reset before they are checked (``reset_seen``). They stand outside synthesis (``ifndef SYNTHESIS``), and both synthesized netlists are unchanged by it.
-
-A later change of the RTL of either grade must leave ``crfd`` logically equal to the RTL of commit 6153582. CI checks this with the equivalence check between the placed netlist of ``crfd`` and that RTL. If the netlist or layout of ``crfd`` changes all the same, ``crfd`` is signed off again before the next release.
+A later change of the RTL needs a reason from a report, a review or a failing test, and must leave ``crfd`` logically equal to the RTL of commit 855b211. CI checks this with the equivalence check between the placed netlist of ``crfd`` and that RTL. If the netlist or layout of ``crfd`` changes all the same, ``crfd`` is signed off again before the next release.
 
 Floorplan
 ---------
@@ -455,7 +453,7 @@ R1 carries the operand select to 16 lanes. The shuffle fans out to 80 lane opera
 Clock at 16 lanes
 ~~~~~~~~~~~~~~~~~
 
-The clock requirements of "Clocking" hold unchanged. The tree must keep each score and chain port register between 280 and 350 ps at SS on a core 16.85 um wider and 8.37 um taller than that of ``crfd``, and it clocks 6% more registers. The tree builder starts the tree at the centroid of the registers, near the centre of the die, so the clock runs about 250 um from the southwest corner before it branches, and most registers sit behind a clock gate and its own subtree. The tree of ``crfd`` (stock buffer list, no sink clustering) put the port registers of ``crfd16`` at 348 to 358 ps. The tree of ``crfd16`` therefore clusters its leaves (at most 30 sinks within 50 um), builds from the strong LVT buffers alone (BUFx4 to BUFx24) and drives the trunk from a BUFx24 root. It has 10 levels and about 1,000 buffers, and it places the port registers at 302 to 328 ps at SS, about 22 ps inside both bounds. SLVT buffers would clock them 20 to 25 ps earlier, close to the lower bound.
+The clock requirements of "Clocking" hold unchanged. The tree must keep each score and chain port register between 280 and 350 ps at SS on a core 16.85 um wider and 8.37 um taller than that of ``crfd``, and it clocks 6% more registers. The tree builder starts the tree at the centroid of the registers, near the centre of the die, so the clock runs about 250 um from the southwest corner before it branches, and most registers sit behind a clock gate and its own subtree. The tree of ``crfd`` (stock buffer list, no sink clustering) put the port registers of ``crfd16`` at 348 to 358 ps. The tree of ``crfd16`` therefore clusters its leaves (at most 30 sinks within 50 um), builds from the strong LVT buffers (BUFx4 to BUFx24) and drives the trunk from a BUFx24 root. It has 11 levels and about 1,000 buffers. From LVT buffers alone it put the port registers at 343 to 363 ps at SS, so its root and trunk, the 16 buffers from the clock pin down to the leaves of its first build, are swapped to SLVT after the build (``flow/clock_trunk.tcl``, as in revision C). The port registers then stand at 315.6 to 336.4 ps at SS.
 
 The repair of ``crfd16`` aims 5 ps past zero for hold after the tree and 4 ps in the ECO stage, against 15 and 12 ps in ``crfd``. A scan hop whose flop drives nothing but the next flop's scan input meets hold at FF by about 12 ps, so the margins of ``crfd`` put a buffer into most hops of the timestep buffers. On ``crfd16`` the sign-off reads hold within 0.4 ps of the flow.
 
@@ -626,7 +624,7 @@ A tap of 30 um from an ``INVx1`` costs about 23 ps, so a one-gate fix in R2, R3 
 Layout of revision B
 ~~~~~~~~~~~~~~~~~~~~
 
-The revision is closed with the scripts of ``crfd16`` to the same limits and own targets. Three settings differ. The spare groups go in as above. The tree is built from the same buffer sizes in SLVT (``BUFx4`` to ``BUFx24``, with a ``BUFx24`` root), because the tree builder gives this placement three more levels than that of ``crfd16``, and with LVT buffers the port registers stood at 347 to 362 ps at SS. The spare flops are linked among themselves. ``runs/018-crfd16b.rst`` records the runs.
+The revision is closed with the scripts of ``crfd16`` to the same limits and own targets. Two settings differ. The spare groups go in as above, and the spare flops are linked among themselves. The tree is that of ``crfd16``, LVT buffers with an SLVT root and trunk (21 buffers). On this placement the whole tree put the port registers at 279 to 294 ps at SS in SLVT and at 343 to 360 ps in LVT, and with the SLVT trunk they stand at 307.2 to 330.2 ps. ``runs/018-crfd16b.rst`` records the runs.
 
 ECO 2 on revision B: reset flag and metal revision
 --------------------------------------------------
@@ -874,7 +872,7 @@ The chain pins therefore stand at other heights than those of ``crfd16`` (12.636
 Clock tree
 ~~~~~~~~~~
 
-The tree is built from LVT buffers with revision C's settings. The trunk from the southwest corner to the core's centre is about 23 um shorter than in ``crfd16``, and the port registers stand at 307.6 to 317.1 ps at SS on the final layout, inside a window of 9.5 ps, with skew over all registers of 20.4 ps and the west and east chain registers 5.9 ps apart (``make own-clock``). They meet 350 ps with LVT buffers, so the root and trunk stay LVT: revision C's SLVT trunk (``flow/clock_trunk.tcl``) is not used. On the first outline with banks 8.2 um apart the LVT tree left the port registers at 340.3 to 357.5 ps (run 73).
+The tree is built with revision C's settings, its root and trunk in SLVT (``flow/clock_trunk.tcl``). The trunk from the southwest corner to the core's centre is about 23 um shorter than in ``crfd16``, but the builder gives this placement 13 levels, and from LVT buffers alone the port registers stood at 344 to 359 ps at SS. With the 79 buffers of the root and trunk in SLVT they stand at 297.9 to 334.2 ps at SS on the final layout, with skew over all registers of 50.8 ps and the west and east chain registers 11.9 ps apart (``make own-clock``).
 
 Spares
 ~~~~~~
