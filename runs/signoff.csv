@@ -5,18 +5,18 @@ crfd,bench_cycles_per_timestep_beat_order,36.767
 crfd,bench_cycles_per_timestep_no_upstream,24.794
 crfd,bench_workload_from_ns,12.5
 crfd,bench_workload_to_ns,25408.5
-crfd,cell_area_um2,13669.5
+crfd,cell_area_um2,13709.2
 crfd,core_area_um2,51097.7
 crfd,die_area_um2,53187.8
 crfd,excepted_endpoints,0
 crfd,exceptions,2
-crfd,hold_slack_ns,0.013213
+crfd,hold_slack_ns,0.013299
 crfd,period_ns,1
-crfd,power_mw,51.6606
-crfd,setup_slack_ns,0.063977
+crfd,power_mw,52.6681
+crfd,setup_slack_ns,0.044794
 crfd,synth_cells,68354
 crfd,timed_endpoints,78144
-crfd,wire_length_um,892582
+crfd,wire_length_um,912333
 crfd16,bench_cycles,13121
 crfd16,bench_cycles_per_timestep,12.813
 crfd16,bench_cycles_per_timestep_beat_order,24.777
@@ -133,15 +133,15 @@ crfd_eco1,bench_cycles_per_timestep_beat_order,36.767
 crfd_eco1,bench_cycles_per_timestep_no_upstream,24.794
 crfd_eco1,bench_workload_from_ns,12.5
 crfd_eco1,bench_workload_to_ns,25408.5
-crfd_eco1,cell_area_um2,13692.9
+crfd_eco1,cell_area_um2,13733.2
 crfd_eco1,core_area_um2,51097.7
 crfd_eco1,die_area_um2,53187.8
 crfd_eco1,excepted_endpoints,0
 crfd_eco1,exceptions,2
-crfd_eco1,hold_slack_ns,0.013213
+crfd_eco1,hold_slack_ns,0.013299
 crfd_eco1,period_ns,1
-crfd_eco1,power_mw,51.7048
-crfd_eco1,setup_slack_ns,0.063978
+crfd_eco1,power_mw,52.7107
+crfd_eco1,setup_slack_ns,0.044794
 crfd_eco1,synth_cells,68363
 crfd_eco1,timed_endpoints,78232
-crfd_eco1,wire_length_um,895489
+crfd_eco1,wire_length_um,915231
