@@ -28,10 +28,10 @@ crfd16,core_area_um2,56607.4
 crfd16,die_area_um2,58806.5
 crfd16,excepted_endpoints,0
 crfd16,exceptions,2
-crfd16,hold_slack_ns,0.007053
+crfd16,hold_slack_ns,0.00751
 crfd16,period_ns,1
-crfd16,power_mw,73.022
-crfd16,setup_slack_ns,0.043764
+crfd16,power_mw,72.7562
+crfd16,setup_slack_ns,0.047325
 crfd16,synth_cells,88434
 crfd16,timed_endpoints,82924
 crfd16,wire_length_um,881445
@@ -46,10 +46,10 @@ crfd16_eco1,core_area_um2,56607.4
 crfd16_eco1,die_area_um2,58806.5
 crfd16_eco1,excepted_endpoints,0
 crfd16_eco1,exceptions,2
-crfd16_eco1,hold_slack_ns,0.007053
+crfd16_eco1,hold_slack_ns,0.00751
 crfd16_eco1,period_ns,1
-crfd16_eco1,power_mw,73.0652
-crfd16_eco1,setup_slack_ns,0.04083
+crfd16_eco1,power_mw,72.7956
+crfd16_eco1,setup_slack_ns,0.047325
 crfd16_eco1,synth_cells,88821
 crfd16_eco1,timed_endpoints,83012
 crfd16_eco1,wire_length_um,884512
@@ -64,10 +64,10 @@ crfd16b,core_area_um2,56607.4
 crfd16b,die_area_um2,58806.5
 crfd16b,excepted_endpoints,0
 crfd16b,exceptions,2
-crfd16b,hold_slack_ns,0.006159
+crfd16b,hold_slack_ns,0.007558
 crfd16b,period_ns,1
-crfd16b,power_mw,75.0448
-crfd16b,setup_slack_ns,0.047589
+crfd16b,power_mw,73.1969
+crfd16b,setup_slack_ns,0.039763
 crfd16b,synth_cells,88821
 crfd16b,timed_endpoints,83210
 crfd16b,wire_length_um,872108
@@ -82,10 +82,10 @@ crfd16b_eco2,core_area_um2,56607.4
 crfd16b_eco2,die_area_um2,58806.5
 crfd16b_eco2,excepted_endpoints,0
 crfd16b_eco2,exceptions,2
-crfd16b_eco2,hold_slack_ns,0.006159
+crfd16b_eco2,hold_slack_ns,0.007467
 crfd16b_eco2,period_ns,1
-crfd16b_eco2,power_mw,75.0447
-crfd16b_eco2,setup_slack_ns,0.047589
+crfd16b_eco2,power_mw,73.1969
+crfd16b_eco2,setup_slack_ns,0.039763
 crfd16b_eco2,synth_cells,88823
 crfd16b_eco2,timed_endpoints,83212
 crfd16b_eco2,wire_length_um,872153
@@ -120,10 +120,10 @@ crfd16d,die_area_um2,48372.9
 crfd16d,energy_per_timestep_pj,807.374
 crfd16d,excepted_endpoints,0
 crfd16d,exceptions,2
-crfd16d,hold_slack_ns,0.006512
+crfd16d,hold_slack_ns,0.00784
 crfd16d,period_ns,1
-crfd16d,power_mw,63.0121
-crfd16d,setup_slack_ns,0.047571
+crfd16d,power_mw,63.7811
+crfd16d,setup_slack_ns,0.03674
 crfd16d,synth_cells,87322
 crfd16d,timed_endpoints,83330
 crfd16d,wire_length_um,972545
