@@ -137,7 +137,7 @@ level, layout run   setup ps  hold ps  power mW  wire length um
 ``crfd16``, 115     +47.3     +7.5     72.76     \-
 ``crfd16_eco1``     +47.3     +7.5     72.80     \-
 ``crfd16b``, 117    +39.8     +7.6     73.20     \-
-``crfd16b_eco2``    \-        \-       \-        \-
+``crfd16b_eco2``    +39.8     +7.5     73.20     \-
 ``crfd16c``, 109    +27.2     +5.9     62.91     \-
 ``crfd16d``, 114    +36.7     +7.8     63.78     \-
 ==================  ========  =======  ========  ===============

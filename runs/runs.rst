@@ -111,4 +111,28 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 102  156ea92, crfd16c    release    +33.4               0    +8.2           1         0    15,377           87,289  ``025-release-1.6.rst``
 103  156ea92, ECO 2      release    +47.6               0    +6.2           \-        0    15,363           88,823  ``025-release-1.6.rst``
 104  156ea92, crfd16d    release    +47.6               0    +6.5           1         0    15,373           87,322  ``025-release-1.6.rst``
+105  3144d02, bench      bench      \-                  \-   \-             \-        \-   \-               \-      ``026-repair.rst``
+106  b8b44be, crfd       final      +35.7               0    +13.8          63        0    13,927           68,182  ``026-repair.rst``
+107  b8b44be, crfd16     final      +25.7               0    +7.5           5         0    \-               88,944  ``026-repair.rst``
+108  b8b44be, crfd16b    final      +34.9               0    +8.4           9         0    \-               88,392  ``026-repair.rst``
+109  b8b44be, crfd16c    final      +15.4               0    +5.9           1         0    15,618           86,901  ``026-repair.rst``
+110  b8b44be, crfd16d    final      +38.9               0    +8.1           9         0    \-               88,008  ``026-repair.rst``
+111  b8b44be, crfd       ECO        \-                  \-   \-             \-        0    \-               68,344  ``026-repair.rst``
+112  b8b44be, crfd16     ECO        \-                  \-   \-             \-        0    \-               88,392  ``026-repair.rst``
+113  b8b44be, ECO 2      ECO        \-                  \-   \-             \-        0    \-               88,670  ``026-repair.rst``
+114  94f30cf, crfd16d    final      +20.3               0    +8.4           5         0    15,653           88,008  ``026-repair.rst``
+115  94f30cf, crfd16     final      +39.6               0    +7.5           6         0    15,398           88,944  ``026-repair.rst``
+116  crfd16b, LVT tree   final      \-                  \-   \-             \-        0    \-               88,392  ``026-repair.rst``
+117  94f30cf, crfd16b    final      +26.2               0    +8.1           12        0    15,491           88,392  ``026-repair.rst``
+118  94f30cf, crfd16     ECO        \-                  \-   \-             \-        0    \-               88,392  ``026-repair.rst``
+119  94f30cf, ECO 2      ECO        \-                  \-   \-             \-        0    \-               88,670  ``026-repair.rst``
+120  113, ECO 2          slack      +43.7               0    +8.0           \-        \-   \-               \-      ``026-repair.rst``
+121  106, crfd           record     +44.8               0    +13.3          \-        \-   13,709           \-      ``026-repair.rst``
+122  111, crfd_eco1      record     +44.8               0    +13.3          \-        \-   13,733           \-      ``026-repair.rst``
+123  109, crfd16c        slack      +27.2               0    +5.9           \-        \-   \-               \-      ``026-repair.rst``
+124  115, crfd16         record     +47.3               0    +7.5           \-        \-   \-               \-      ``026-repair.rst``
+125  117, crfd16b        record     +39.8               0    +7.6           \-        \-   \-               \-      ``026-repair.rst``
+126  114, crfd16d        record     +36.7               0    +7.8           \-        \-   \-               \-      ``026-repair.rst``
+127  118, crfd16_eco1    record     +47.3               0    +7.5           \-        \-   \-               \-      ``026-repair.rst``
+128  119, ECO 2          record     +39.8               0    +7.5           \-        \-   \-               \-      ``026-repair.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
