@@ -20,8 +20,8 @@ chain pins (west and east, y of bit 0 to    12.588 to 67.596 um         12.636 t
 ``chain_in_credit[3]``)
 score pins (x of bit 0 and bit 639)         3.084 and 321.660 um        3.084 and 338.508 um
 power, workload at TT (estimate)            51.7 mW                     73.0 mW
-cells at synthesis                          68,362                      88,442
-cells at sign-off, without fill and taps    87,176                      100,275
+cells at synthesis                          68,182                      88,944
+cells at sign-off, without fill and taps    87,789                      100,354
 views                                       ``crfd.*``, cell ``crfd``   ``crfd16.*``, cell ``crfd16``
 ==========================================  ==========================  ==========================
 
@@ -127,7 +127,7 @@ spare map                         ``build/crfd16b/views/crfd16_spares.csv``   ``
                                                                               with the used spares marked in column ``eco``
 ================================  ==========================================  ==============================================
 
-Every view of ECO 2 carries the stamp ``crfd16 revision B1`` in the places that revision B's views carry theirs, and ``make LEVEL=crfd16b_eco2 check-views-revision`` reads them. Its abstract is equal in size and all pins to revision B's (``check-lef-same``), and its views load alone and with those of ``crfd_eco1`` (``check-views-joint``). The base layers are revision B's: ``make LEVEL=crfd16b_eco2 masks`` compares the two GDS files layer by layer and finds every cell, fill included, in its place and the masks M2 to M7 and V1 to V6 changed, all within the box from (276.5, 40.2) to (332.6, 66.8) um. M1 keeps its shapes, because the new vias between M1 and M2 land on the cells' own M1 pins. A chip that carries revision B's base layers takes ECO 2 as a new set of these twelve masks.
+Every view of ECO 2 carries the stamp ``crfd16 revision B1`` in the places that revision B's views carry theirs, and ``make LEVEL=crfd16b_eco2 check-views-revision`` reads them. Its abstract is equal in size and all pins to revision B's (``check-lef-same``), and its views load alone and with those of ``crfd_eco1`` (``check-views-joint``). The base layers are revision B's: ``make LEVEL=crfd16b_eco2 masks`` compares the two GDS files layer by layer and finds every cell, fill included, in its place and the masks M2 to M7 and V1 to V6 changed, all within the box from (274.1, 40.0) to (324.9, 68.9) um. M1 keeps its shapes, because the new vias between M1 and M2 land on the cells' own M1 pins. A chip that carries revision B's base layers takes ECO 2 as a new set of these twelve masks.
 
 Revision C
 ----------
@@ -262,7 +262,7 @@ The insertion delay from ``clk`` to the port registers, and the spread of the we
 
 The hand-off views (``make views``) are a LEF abstract, Liberty models at SS, TT and FF, the final netlist, its SPEF, the hand-off SDC and the GDS. The models' clock-to-output arcs carry no on-chip variation, so the chip applies the same 5% derate (``set_timing_derate -early 0.95 -late 1.05``) to them as to its own cells.
 
-The hand-off SDC (``crfd.sdc``) times the final netlist with its SPEF in mode ``func`` and holds plain SDC commands only: the clock, the case analysis of ``scan_en``, the derates, drivers and loads of ``constraints/crfd_func.sdc``, and the port budgets. ``make views`` writes it from ``constraints/crfd_handoff.sdc`` and states the budgets' reference as a number for each corner, the mean clock arrival at the registers measured on the final tree with the same constraints. The integrator sets ``crfd_corner`` to ``SS``, ``TT`` or ``FF`` before reading the file, once for each corner timed, and reading it without that variable fails. On the final layout (run 11) the reference is 303.5 ps at SS, 228.3 ps at TT and 186.0 ps at FF. The SDC of ``crfd16`` (``crfd16.sdc``) reads the same variable, and on its final layout (run 18) the reference is 323.4 ps at SS, 246.0 ps at TT and 201.9 ps at FF. The functional SDC names the register nearest the mean as a reference pin instead, and the timer takes that pin's late arrival for max delays and its early arrival for min delays, which on the layout of run 6 lay 22.4 ps after and before the mean at SS. Timed on the views, the input paths therefore show about that much more setup and hold slack with the hand-off SDC than with the functional one, and the output paths that much less. ``make views`` also loads every view alone in fresh timing sessions with the kit's files only (``check-views-load``).
+The hand-off SDC (``crfd.sdc``) times the final netlist with its SPEF in mode ``func`` and holds plain SDC commands only: the clock, the case analysis of ``scan_en``, the derates, drivers and loads of ``constraints/crfd_func.sdc``, and the port budgets. ``make views`` writes it from ``constraints/crfd_handoff.sdc`` and states the budgets' reference as a number for each corner, the mean clock arrival at the registers measured on the final tree with the same constraints. The integrator sets ``crfd_corner`` to ``SS``, ``TT`` or ``FF`` before reading the file, once for each corner timed, and reading it without that variable fails. On the final layout (run 106) the reference is 337.2 ps at SS, 256.8 ps at TT and 210.8 ps at FF. The SDC of ``crfd16`` (``crfd16.sdc``) reads the same variable, and on its final layout (run 115) the reference is 328.4 ps at SS, 258.2 ps at TT and 220.0 ps at FF. The functional SDC names the register nearest the mean as a reference pin instead, and the timer takes that pin's late arrival for max delays and its early arrival for min delays, which on the layout of run 6 lay 22.4 ps after and before the mean at SS. Timed on the views, the input paths therefore show about that much more setup and hold slack with the hand-off SDC than with the functional one, and the output paths that much less. ``make views`` also loads every view alone in fresh timing sessions with the kit's files only (``check-views-load``).
 
 Timing models
 -------------
@@ -286,85 +286,85 @@ The chip range is derived from the port table. Each input is driven by its drive
 =====================  ==============  ==============  ==============  =============  ====
 ports                  SS              TT              FF              table, SS      unit
 =====================  ==============  ==============  ==============  =============  ====
-``clk``                34.5 to 41.9    24.2 to 28.1    18.7 to 21.0    0 to 300.7     ps
-``score_tdata``        11.6 to 98.0    8.1 to 64.3     6.3 to 46.7     0 to 319.8     ps
-``score_tvalid``       42.3 to 53.2    29.6 to 35.2    22.7 to 25.8    0 to 298.1     ps
-``score_tlast``        43.9 to 55.5    30.7 to 36.7    23.6 to 26.9    0 to 287.8     ps
-``score_tuser``        37.2 to 45.9    25.9 to 30.4    19.9 to 22.4    0 to 297.8     ps
-``score_tid``          18.4 to 19.1    12.3 to 13.0    9.4 to 9.8      0 to 318.3     ps
-``chain_in_data``      19.2 to 81.7    13.3 to 57.3    10.2 to 44.9    0 to 317.5     ps
-``chain_in_valid``     22.3 to 38.5    15.6 to 28.4    11.9 to 23.5    0 to 316.2     ps
-``chain_out_credit``   26.8 to 55.2    18.8 to 42.0    14.3 to 35.6    0 to 313.6     ps
-``rst_n``              40.8 to 54.7    28.9 to 35.6    22.1 to 25.7    0 to 307.3     ps
-``scan_en``            26.1 to 33.3    18.5 to 22.1    14.4 to 16.4    0 to 315.9     ps
-``scan_in``            12.1 to 112.3   8.3 to 77.6     6.4 to 59.7     0 to 319.5     ps
-``score_tready``       10.0            10.0            10.0            0 to 91.5      fF
-``chain_out_data``     3.2 to 7.6      3.2 to 7.6      3.2 to 7.6      0 to 89.8      fF
-``chain_out_valid``    4.0             4.0             4.0             0 to 178.4     fF
-``chain_in_credit``    0 to 5.9        0 to 6.0        0 to 6.0        0 to 179.6     fF
-``scan_out``           1.4 to 12.1     1.4 to 12.2     1.5 to 12.2     0 to 177.2     fF
+``clk``                16.2 to 16.4    11.1 to 11.4    8.7 to 8.9      0 to 319.3     ps
+``score_tdata``        11.5 to 95.8    7.9 to 62.8     6.2 to 45.6     0 to 319.9     ps
+``score_tvalid``       39.8 to 49.6    27.8 to 32.8    21.3 to 24.1    0 to 307.3     ps
+``score_tlast``        43.1 to 54.4    30.2 to 35.9    23.1 to 26.4    0 to 295.1     ps
+``score_tuser``        43.7 to 55.3    30.6 to 36.5    23.5 to 26.8    0 to 295.4     ps
+``score_tid``          18.9 to 19.8    12.7 to 13.4    9.7 to 10.1     0 to 318.7     ps
+``chain_in_data``      21.9 to 93.9    15.3 to 61.7    11.7 to 48.9    0 to 316.3     ps
+``chain_in_valid``     23.5 to 50.9    16.5 to 33.6    12.6 to 25.3    0 to 315.5     ps
+``chain_out_credit``   28.4 to 66.2    20.0 to 53.5    15.3 to 47.4    0 to 313.4     ps
+``rst_n``              23.7 to 30.0    16.8 to 20.0    13.1 to 14.8    0 to 315.6     ps
+``scan_en``            12.3 to 13.8    8.6 to 9.5      6.8 to 7.4      0 to 319.6     ps
+``scan_in``            10.7 to 124.0   7.3 to 85.8     5.7 to 66.0     0 to 319.7     ps
+``score_tready``       10.0            10.0            10.0            0 to 75.7      fF
+``chain_out_data``     3.9 to 5.6      3.9 to 5.6      3.9 to 5.6      0 to 179.9     fF
+``chain_out_valid``    4.0 to 4.3      4.0 to 4.3      4.0 to 4.4      0 to 91.2      fF
+``chain_in_credit``    0 to 8.8        0 to 8.8        0 to 8.9        0 to 178.1     fF
+``scan_out``           1.0 to 15.3     1.1 to 15.3     1.1 to 15.4     0 to 90.7      fF
 =====================  ==============  ==============  ==============  =============  ====
 
-The worst differences on the final layout are below, from ``make views check-models`` of sign-off run 11, in ps. The largest is on ``chain_out_data`` at the end of its load table (2.1 ps at SS). Every arc is listed in ``check/compare_MODE_CORNER.txt`` of the views folder.
+The worst differences on the final layout of run 106 are below, from ``make views check-models``, in ps. The largest is on the setup of ``rst_n`` (8.2 ps at SS), and every other port lies within 1.5 ps. Every arc is listed in ``check/compare_MODE_CORNER.txt`` of the views folder.
 
 ======  ======  =======  ========  ========  =========  =========
 corner  mode    nominal  chip min  chip max  table min  table max
 ======  ======  =======  ========  ========  =========  =========
-SS      func    0.95     1.13      1.15      1.10       2.11
-SS      shift   0.95     1.13      1.15      1.10       2.11
-TT      func    0.73     0.77      0.90      0.91       1.56
-TT      shift   0.73     0.77      0.90      0.91       1.55
-FF      func    0.54     0.58      0.69      0.69       1.13
-FF      shift   0.54     0.58      0.69      0.69       1.13
+SS      func    8.08     8.09      8.07      8.09       8.15
+SS      shift   8.08     8.09      8.07      8.09       8.15
+TT      func    5.79     5.75      5.79      5.73       5.77
+TT      shift   5.79     5.75      5.79      5.73       5.77
+FF      func    4.59     4.50      4.47      4.65       4.64
+FF      shift   4.59     4.50      4.47      4.65       4.63
 ======  ======  =======  ========  ========  =========  =========
 
-The chain and scan outputs are limited to 160 ps of slew at the pin in every SDC, because each drives the neighbour's input over the abutment, whose model accepts 317 ps at SS. With that limit the neighbour's ``chain_in_data`` sees at most 81.7 ps at SS. Without it, the chain's output registers sat in the west of the block and 24 to 40 fF of wire gave up to 380 ps.
+The chain and scan outputs are limited to 160 ps of slew at the pin in every SDC, because each drives the neighbour's input over the abutment, whose model accepts 316 ps at SS. With that limit the neighbour's ``chain_in_data`` sees at most 93.9 ps at SS. Without it, the chain's output registers sat in the west of the block and 24 to 40 fF of wire gave up to 380 ps.
 
 Scan
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each of about 2,364 flops. The kit's scan flop has only an inverting output, so the shifted data inverts at every flop of a chain; the order and length of each chain are written by the flow with the layout. ``scan_en`` is 0 in functional operation and also holds every clock gate open in shift.
 
-The chains of the final layout (run 11) are listed below, with the lengths of the flow's chain report and the inverting stages that the scan shift check (``make own-scan``) counted in the final netlist. Besides the flops, some links pass through inverters, which come in even numbers on every chain. A bit applied at ``scan_in[i]`` reaches ``scan_out[i]`` after as many shifts as the chain has flops, inverted when that number is odd.
+The chains of the final layout (run 106) are listed below, with the lengths of the flow's chain report and the inverting stages that the scan shift check (``make own-scan``) counted in the final netlist. Besides the flops, some links pass through inverters, which come in even numbers on every chain. A bit applied at ``scan_in[i]`` reaches ``scan_out[i]`` after as many shifts as the chain has flops, inverted when that number is odd.
 
 =====  =====  ==========  =====================================
 chain  flops  inversions  ``scan_out`` after as many shifts
 =====  =====  ==========  =====================================
-0      2,363  2,379       ``scan_in`` inverted
-1      2,363  2,381       ``scan_in`` inverted
-2      2,364  2,392       ``scan_in``
-3      2,363  2,437       ``scan_in`` inverted
-4      2,363  2,553       ``scan_in`` inverted
-5      2,364  2,366       ``scan_in``
-6      2,363  2,371       ``scan_in`` inverted
-7      2,364  2,410       ``scan_in``
+0      2,363  2,373       ``scan_in`` inverted
+1      2,363  2,367       ``scan_in`` inverted
+2      2,364  2,368       ``scan_in``
+3      2,363  2,445       ``scan_in`` inverted
+4      2,363  2,493       ``scan_in`` inverted
+5      2,364  2,406       ``scan_in``
+6      2,363  2,363       ``scan_in`` inverted
+7      2,364  2,382       ``scan_in``
 =====  =====  ==========  =====================================
 
 Clock skew between neighbours
 -----------------------------
 
-The chain across an abutted pair is timed by ``make check-abutment`` on the final layout (run 11). It joins two copies of the Liberty model, instance *a* west of instance *b*, on one clock with no skew between their ``clk`` pins, at SS and FF. ``chain_out_data`` and ``chain_out_valid`` of *a* reach *b* (a to b), and ``chain_in_credit`` of *b* returns to *a* (b to a). The run applies the chip's 5% derate to the models' delay arcs (``set_timing_derate -early 0.95 -late 1.05``), 30 ps of setup uncertainty, 10 ps of hold uncertainty and a 20 ps transition at ``clk``. The models' setup and hold arcs were written from the block with its own 5% derate.
+The chain across an abutted pair is timed by ``make check-abutment`` on the final layout (run 106). It joins two copies of the Liberty model, instance *a* west of instance *b*, on one clock with no skew between their ``clk`` pins, at SS and FF. ``chain_out_data`` and ``chain_out_valid`` of *a* reach *b* (a to b), and ``chain_in_credit`` of *b* returns to *a* (b to a). The run applies the chip's 5% derate to the models' delay arcs (``set_timing_derate -early 0.95 -late 1.05``), 30 ps of setup uncertainty, 10 ps of hold uncertainty and a 20 ps transition at ``clk``. The models' setup and hold arcs were written from the block with its own 5% derate.
 
 A ``clk`` pin of *b* later than that of *a* uses up the hold slack of a to b and the setup slack of b to a, and a later pin of *a* uses up the other two. The largest skew that the chain tolerates in each direction is the smaller slack of its pair:
 
 ======  =============  ==================  ==================  ============
 corner  later ``clk``  a to b slack (ps)   b to a slack (ps)   largest skew
 ======  =============  ==================  ==================  ============
-SS      *b* (east)     hold 229.1          setup 607.9         229.1 ps
-SS      *a* (west)     setup 349.1         hold 184.3          184.3 ps
-FF      *b* (east)     hold 110.0          setup 772.4         110.0 ps
-FF      *a* (west)     setup 641.8         hold 90.1           90.1 ps
+SS      *b* (east)     hold 290.8          setup 590.8         290.8 ps
+SS      *a* (west)     setup 345.5         hold 190.4          190.4 ps
+FF      *b* (east)     hold 140.5          setup 759.1         140.5 ps
+FF      *a* (west)     setup 630.9         hold 99.6           99.6 ps
 ======  =============  ==================  ==================  ============
 
-For ``crfd16`` the same check on the final layout (run 18) gives:
+For ``crfd16`` the same check on the final layout (run 115) gives:
 
 ======  =============  ==================  ==================  ============
 corner  later ``clk``  a to b slack (ps)   b to a slack (ps)   largest skew
 ======  =============  ==================  ==================  ============
-SS      *b* (east)     hold 140.6          setup 626.2         140.6 ps
-SS      *a* (west)     setup 576.4         hold 176.3          176.3 ps
-FF      *b* (east)     hold 67.4           setup 793.6         67.4 ps
-FF      *a* (west)     setup 761.2         hold 72.5           72.5 ps
+SS      *b* (east)     hold 161.7          setup 631.5         161.7 ps
+SS      *a* (west)     setup 559.3         hold 169.6          169.6 ps
+FF      *b* (east)     hold 67.7           setup 784.9         67.7 ps
+FF      *a* (west)     setup 757.2         hold 76.7           76.7 ps
 ======  =============  ==================  ==================  ============
 
 The figures hold on top of the run's uncertainty, so a chip that uses more than 30 ps of setup or 10 ps of hold uncertainty takes the excess off them.
@@ -372,24 +372,24 @@ The figures hold on top of the run's uncertainty, so a chip that uses more than 
 Insertion delay
 ---------------
 
-The clock report (``make own-clock``) gives the arrival of ``clk`` at the registers of the score and chain ports on the final layout (run 11), with its extracted parasitics, in mode ``func``. Mode ``shift`` gives the same figures. Each arrival is taken midway between the early and late arrival, so it carries no derate. The window of 280 to 350 ps is judged at SS, as ``doc/spec.rst`` gives it.
+The clock report (``make own-clock``) gives the arrival of ``clk`` at the registers of the score and chain ports on the final layout (run 106), with its extracted parasitics, in mode ``func``. Mode ``shift`` gives the same figures. Each arrival is taken midway between the early and late arrival, so it carries no derate. The window of 280 to 350 ps is judged at SS, as ``doc/spec.rst`` gives it.
 
 ======  ========  ========  =========  ===========================  ==============
 corner  min (ps)  max (ps)  mean (ps)  west and east chain spread   window
 ======  ========  ========  =========  ===========================  ==============
-SS      295.4     313.2     302.1      17.9 ps                      judged, met
-TT      221.9     234.4     227.9      12.5 ps                      not judged
-FF      179.9     189.7     186.5      9.8 ps                       not judged
+SS      333.9     344.2     337.3      3.0 ps                       judged, met
+TT      252.0     260.9     256.1      2.6 ps                       not judged
+FF      204.9     213.3     209.7      3.1 ps                       not judged
 ======  ========  ========  =========  ===========================  ==============
 
-For ``crfd16`` (run 18):
+For ``crfd16`` (run 115):
 
 ======  ========  ========  =========  ===========================  ==============
 corner  min (ps)  max (ps)  mean (ps)  west and east chain spread   window
 ======  ========  ========  =========  ===========================  ==============
-SS      302.1     328.4     322.5      11.3 ps                      judged, met
-TT      232.4     252.9     247.2      4.7 ps                       not judged
-FF      190.9     209.3     203.9      5.2 ps                       not judged
+SS      315.6     336.4     331.9      13.5 ps                      judged, met
+TT      248.9     264.7     260.3      11.6 ps                      not judged
+FF      212.4     225.6     221.2      10.5 ps                      not judged
 ======  ========  ========  =========  ===========================  ==============
 
 Static IR drop
