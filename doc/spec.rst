@@ -551,24 +551,24 @@ The 11 cells stand in two abutted rows 2.268 um wide, the tie cell, the flop, th
 ==========================  ======  =====================================================================
 place                       groups  rule
 ==========================  ======  =====================================================================
-lanes                       21      one at the densest point of each lane's registers in the first
+lanes                       19      one at the densest point of each lane's registers in the first
                                     placement, the registers' place with the most of them within 30 um;
                                     a second one at the densest point of the rest where the first reaches
-                                    fewer than 75% (lanes 6, 7, 12, 13 and 14)
+                                    fewer than 75% (lanes 6, 7 and 12)
 column store                1       at the densest point of its registers
 slots between banks         12      two in each of the six slots, at a quarter and three quarters of the
                                     bank height
 slots beside the gap        2       one at mid-height in the slot at the pin edge of banks 6 and 1
-grid                        63      staggered, 13 columns of 25.89 um and 7 rows of 24.03 um fitted to the
+grid                        66      staggered, 13 columns of 25.89 um and 7 rows of 24.03 um fitted to the
                                     core, every other row offset by half a column; a point in a bank or
                                     within 4 um of one moves out past the bank's nearest edge if that is
                                     at most 13 um away, and no point stands in a slot or within 13 um of a
                                     group placed above
-total                       99      1,089 cells (1.07% of the cells) and 121.2 um2 (0.79% of the cell
-                                    area), run 39
+total                       100     1,100 cells (1.09% of the cells) and 122.5 um2 (0.79% of the cell
+                                    area), run 117
 ==========================  ======  =====================================================================
 
-The project's floorplan check holds the placed and the final layout to this plan: the group count and mix, every logic cell within 30 um (Manhattan) of a spare of each master, and in each lane at least 50% of the lane's registers within 30 um of one of the lane's own groups. The flow aims higher, with a second group wherever the first reaches fewer than 75% in the first placement, but the main placement and repair then spread a lane's registers round groups that stay where they were made. The final layout of run 39 reaches 69.9% in its lowest lane (lane 14). The bar of 50% holds the lane groups to their purpose, a fix in a lane's adders with a spare of that lane for most of its registers, and leaves room for that spread. A register outside its lane's reach still has the grid's spares within 30 um.
+The project's floorplan check holds the placed and the final layout to this plan: the group count and mix, every logic cell within 30 um (Manhattan) of a spare of each master, and in each lane at least 50% of the lane's registers within 30 um of one of the lane's own groups. The flow aims higher, with a second group wherever the first reaches fewer than 75% in the first placement, but the main placement and repair then spread a lane's registers round groups that stay where they were made. The final layout of run 117 reaches 67.3% in its lowest lane (lane 1). The bar of 50% holds the lane groups to their purpose, a fix in a lane's adders with a spare of that lane for most of its registers, and leaves room for that spread. A register outside its lane's reach still has the grid's spares within 30 um.
 
 The instances are named ``<group>_<cell>_<index>``, with the cell as ``tielo``, ``sdfh``, ``ao22``, ``xor2``, ``nand2``, ``nor2``, ``inv`` or ``buf`` and the index from 0. The groups are ``spare_lane<N>_<part>`` (part 0, and 1 for a second group), ``spare_store``, ``spare_slot<A>_<B>_<part>`` between banks *A* and *B* (part 0 the lower), ``spare_slot<N>_centre`` beside bank *N*, and ``spare_<row>_<column>`` on the grid, counted from the southwest. An ECO script finds a group by unit or by place. The flow writes the spare map, every spare with its master, group, place, orientation, status and dont_touch, beside the final layout (``6_final_spares.csv``), and it goes with the views.
 
@@ -582,20 +582,20 @@ Every spare input, and the flop's D, is on the group's tie net, which the group'
 Spare capacity
 ~~~~~~~~~~~~~~
 
-``scripts/spare_units.py`` counts the groups by unit on the final layout of run 39. A lane, store or slot group counts for its unit, and a grid group for the unit of most of the labelled cells within 15 um of it. Each group has one flop and nine gates beside its tie cell.
+``scripts/spare_units.py`` counts the groups by unit on the final layout of run 117. A lane, store or slot group counts for its unit, and a grid group for the unit of most of the labelled cells within 15 um of it. Each group has one flop and nine gates beside its tie cell.
 
 ==============  ======  ==========================================================================
 unit            groups  largest change its spares cover
 ==============  ======  ==========================================================================
-lanes           32      in every lane, one gate in each of its four ``crfd_lse2`` instances
+lanes           31      in every lane, one gate in each of its four ``crfd_lse2`` instances
                         (``u_left``, ``u_right``, ``u_move``, ``u_total``: 64 gates in all) from
                         the lane's own groups, or a register with enable in each lane
-column store    1       a register with enable, or two gates, at the store's densest point; the
+column store    2       a register with enable, or two gates, at the store's densest point; the
                         lanes' groups round the store add to it
-ingress         11      an 11-bit counter (11 flops, 11 XOR2, and the carry from the NAND2 and
-                        inverters), the size of one slot's discard count of ECO 1
-posterior       17      17 flops and 153 gates, such as a 17-bit register with enable
-bank registers  21      a register with enable and a 2:1 multiplexer at the pins of each bank,
+ingress         10      a 10-bit counter (10 flops, 10 XOR2, and the carry from the NAND2 and
+                        inverters), one bit short of a slot's discard count of ECO 1
+posterior       21      21 flops and 189 gates, such as a 21-bit register with enable
+bank registers  20      a register with enable and a 2:1 multiplexer at the pins of each bank,
                         from the groups of its slot
 chain           12      an 11-bit register or counter since ECO 2, which took eight cells of
                         ``spare_2_11`` (12 bits at ``crfd16b``)
@@ -603,20 +603,20 @@ traceback       3       a 3-bit register (one group each round the traceback, th
                         and the sequencer)
 ==============  ======  ==========================================================================
 
-After ECO 2 the spare map of ``crfd16b_eco2`` marks the eight cells that it took, and ``scripts/spare_units.py`` counts only the free cells of each unit: 98 flops and 884 gates in all, the chain's groups with 11 flops and 101 gates. Two grid groups stand where no labelled cell lies within 15 um (``spare_0_1`` and ``spare_0_11``, below the ingress band's ends).
+After ECO 2 the spare map of ``crfd16b_eco2`` marks the eight cells that it took, and ``scripts/spare_units.py`` counts only the free cells of each unit: 99 flops and 893 gates in all, the chain's groups with 11 flops and 101 gates. One grid group stands where no labelled cell lies within 15 um (``spare_0_11``, below the east end of the ingress band).
 
-A change in the recurrence loop must fit the slack of the stage it lands in. The worst setup slack of each loop stage at SS, on the final layout of run 39 with its own extraction (``make paths STAGE=6_final PATHS_SPEF=6_final.spef``), is:
+A change in the recurrence loop must fit the slack of the stage it lands in. The worst setup slack of each loop stage at SS, on the final layout of run 117 with its own extraction (``make paths STAGE=6_final PATHS_SPEF=6_final.spef``), is:
 
 =====  ================================  ===============
 stage  work                              setup slack, ps
 =====  ================================  ===============
-R1     shuffle and score add             134.2
-R1     shuffle select fan-out            67.0
-R1     score from the timestep buffers   162.4
-R2     ``L`` and ``R``                   49.5
-R3     ``M``                             38.7
-R4     ``U`` and the pointer select      57.2
-R5     offset, saturate and write back   108.4
+R1     shuffle and score add             141.5
+R1     shuffle select fan-out            54.3
+R1     score from the timestep buffers   142.6
+R2     ``L`` and ``R``                   33.4
+R3     ``M``                             30.7
+R4     ``U`` and the pointer select      38.2
+R5     offset, saturate and write back   116.1
 =====  ================================  ===============
 
 A tap of 30 um from an ``INVx1`` costs about 23 ps, so a one-gate fix in R2, R3 or R4 must use a spare within that reach of the gate that it changes, and the lane's own groups are the nearest. A fix that needs more than a stage's slack moves work into R1 or R5, which have room.
@@ -784,30 +784,30 @@ Clock tree
 
 The tree builder roots the tree at the clock pin at the southwest corner and balances every sink to the latest, so the latency of the whole tree is set by its deepest branch. Built from LVT buffers on revision C's placement, with the settings of ``crfd16``, it put the port registers at 366 to 380 ps at SS at the tree step and at 343.6 to 369.9 ps on the final layout (runs 55 and 57), past the bound of 350 ps. Revision B's record names the spare flops as the cause: they stand where the function has no registers, each a sink of its own. Held off the builder, they took the tree's latency at the tree step from 373 to 353 ps, but joined to the nearest ungated leaf after the build they hung on wires of up to 95 um, since most registers are gated, and global routing left 38 gcell edges over capacity (run 56). Held off without the slot spares alone, the latency rose to 378 ps instead: the builder's depth moves from one set of sinks to the next, and no single group of sinks sets it.
 
-The builder's own tree therefore stands, with the spare flops among its sinks, and its root and trunk take SLVT: the buffers from the clock pin down to the leaves of its first build (``clkbuf_leaf_*``), 54 of the tree's 1,457 buffers (``flow/clock_trunk.tcl``). Every register's clock passes through the trunk, so the whole tree comes earlier. The port registers stand at 317.7 to 344.0 ps at SS inside a window of 26.3 ps, skew over all registers is 33.5 ps, and the west and east chain registers are 7.7 ps apart (run 64). The clock network draws 7.25 mW at TT, against 9.08 mW at B1 (``make power-breakdown``, each on its own layout's SPEF and the sign-off's workload activity), with 1,403 LVT and 54 SLVT buffers against 1,326 SLVT buffers. No port register shares a leaf with a posterior gate: the posterior's gates are sinks of the tree like every other gate, its flops hang on the gates' own subtrees, and ``make own-clock`` fails where a port register's leaf net carries one.
+The builder's own tree therefore stands, with the spare flops among its sinks, and its root and trunk take SLVT: the buffers from the clock pin down to the leaves of its first build (``clkbuf_leaf_*``), 32 of the tree's 1,367 buffers (``flow/clock_trunk.tcl``). Every register's clock passes through the trunk, so the whole tree comes earlier. The port registers stand at 305.5 to 346.9 ps at SS inside a window of 41.4 ps, skew over all registers is 52.9 ps, and the west and east chain registers are 17.1 ps apart (run 109). The clock network draws 7.25 mW at TT, against 9.08 mW at B1 (``make power-breakdown``, each on its own layout's SPEF and the sign-off's workload activity), with 1,335 LVT and 32 SLVT buffers against 992 LVT and 21 SLVT buffers. No port register shares a leaf with a posterior gate: the posterior's gates are sinks of the tree like every other gate, its flops hang on the gates' own subtrees, and ``make own-clock`` fails where a port register's leaf net carries one.
 
 Spares
 ~~~~~~
 
-Revision C keeps revision B's spare plan: groups, mix, reach, lanes and bank slots, spare map and floorplan check. The groups are placed from revision C's own placement, so their number follows its lanes' shares: 100 groups of 11 cells on the final layout of run 64: 24 in the lanes (eight lanes with a second group), 1 in the column store, 14 in the bank slots and 61 on the grid. The groups are placed, and the chains stitched, after the main placement: the first placement, from which revision B placed them, put lanes 2, 3 and 4 elsewhere than the main one did, and lane 3 kept 2.6% of its cells within reach of its group (run 61). From the main placement every lane reaches at least 80.1% (lane 14). ``scripts/spare_units.py`` counts them by unit on the final layout:
+Revision C keeps revision B's spare plan: groups, mix, reach, lanes and bank slots, spare map and floorplan check. The groups are placed from revision C's own placement, so their number follows its lanes' shares: 95 groups of 11 cells on the final layout of run 109: 18 in the lanes (two lanes with a second group), 1 in the column store, 14 in the bank slots and 62 on the grid. The groups are placed, and the chains stitched, after the main placement: the first placement, from which revision B placed them, put lanes 2, 3 and 4 elsewhere than the main one did, and lane 3 kept 2.6% of its cells within reach of its group (run 61). From the main placement every lane reaches at least 68.9% (lanes 6 and 7). ``scripts/spare_units.py`` counts them by unit on the final layout:
 
 ==============  ======  ==========================================================================
 unit            groups  largest change its spares cover
 ==============  ======  ==========================================================================
-lanes           33      in every lane, one gate in each of its four ``crfd_lse2`` instances from
+lanes           28      in every lane, one gate in each of its four ``crfd_lse2`` instances from
                         the lane's own groups, or a register with enable in each lane
 column store    1       a register with enable, or two gates, at the store's densest point; the
                         lanes' groups round the store add to it
-ingress         12      a 12-bit counter or register
-posterior       20      20 flops and 180 gates, such as a 20-bit register with enable
-bank registers  20      a register with enable and a 2:1 multiplexer at the pins of each bank,
+ingress         11      an 11-bit counter or register
+posterior       19      19 flops and 171 gates, such as a 19-bit register with enable
+bank registers  18      a register with enable and a 2:1 multiplexer at the pins of each bank,
                         from the groups of its slot
-chain           12      a 12-bit register or counter
-emission and    2       a 2-bit register (one group each round the emission unit and the
-sequencer               sequencer)
+chain           13      a 13-bit register or counter
+traceback       4       a 4-bit register
+emission        1       a 1-bit register or a few gates
 ==============  ======  ==========================================================================
 
-Every group of revision C is free: 100 flops and 900 gates.
+Every group of revision C is free: 95 flops and 855 gates.
 
 Targets
 ~~~~~~~
@@ -877,25 +877,25 @@ The tree is built with revision C's settings, its root and trunk in SLVT (``flow
 Spares
 ~~~~~~
 
-Revision C's spare plan holds: groups by lane, one in the column store, two in each slot between banks and one beside the central gap, a staggered grid, x1 masters, 30 um reach, placed with the chains stitched after the main placement. The smaller core takes 78 groups of 11 cells on the final layout of run 95: 23 in the lanes (seven lanes with a second group), 1 in the column store, 14 in the bank slots and 40 on the grid, against 100 in revision C. Every logic cell has a spare of every master within 27.49 um, and every lane keeps at least 74.0% of its cells near its own group (lane 7). ``scripts/spare_units.py`` counts them by unit on the final layout:
+Revision C's spare plan holds: groups by lane, one in the column store, two in each slot between banks and one beside the central gap, a staggered grid, x1 masters, 30 um reach, placed with the chains stitched after the main placement. The smaller core takes 79 groups of 11 cells on the final layout of run 114: 24 in the lanes (eight lanes with a second group), 1 in the column store, 14 in the bank slots and 40 on the grid, against 95 in revision C. Every logic cell has a spare of every master within 27.35 um, and every lane keeps at least 75.5% of its cells near its own group (lane 5). ``scripts/spare_units.py`` counts them by unit on the final layout:
 
 ==============  ======  ==========================================================================
 unit            groups  largest change its spares cover
 ==============  ======  ==========================================================================
 lanes           34      in every lane, one gate in each of its four ``crfd_lse2`` instances from
                         the lane's own groups, or a register with enable in each lane
-column store    2       a register with enable, or two gates, at the store's densest point, with
+column store    3       a register with enable, or two gates, at the store's densest point, with
                         the lanes' groups round the store
-ingress         8       an 8-bit counter or register
-posterior       16      16 flops and 144 gates, such as a 16-bit register with enable
-bank registers  14      a register with enable and a 2:1 multiplexer at the pins of each bank,
+ingress         7       a 7-bit counter or register
+posterior       15      15 flops and 135 gates, such as a 15-bit register with enable
+bank registers  15      a register with enable and a 2:1 multiplexer at the pins of each bank,
                         from the groups of its slot
 chain           2       a 2-bit register
-traceback and   1 each  a 1-bit register or a few gates in each
-emission
+traceback       2       a 2-bit register
+emission        1       a 1-bit register or a few gates
 ==============  ======  ==========================================================================
 
-Every group of the derivative is free: 78 flops and 702 gates. The chain's corner holds fewer groups than in revision C (12), because the east band below the banks is shorter.
+Every group of the derivative is free: 79 flops and 711 gates. The chain's corner holds fewer groups than in revision C (13), because the east band below the banks is shorter.
 
 Power grid
 ~~~~~~~~~~
