@@ -12,7 +12,7 @@
  
    // error flags
    localparam int BAD_LENGTH = 0;
-@@ -160,6 +165,7 @@
+@@ -165,6 +170,7 @@
    int           chunk_fill = 0;
    int           score_fill = 0;
    int           expect_fill = 0;
@@ -20,7 +20,7 @@
  
    function automatic int ck_length(int c);
      return int'(chunk_mem[c][7:0]);
-@@ -236,6 +242,9 @@
+@@ -241,6 +247,9 @@
    int       open_serial [2] = '{0, 0};
    bit       open_intact [2] = '{1'b0, 1'b0};
    bit [4:0] flags [2] = '{5'd0, 5'd0};
@@ -30,7 +30,7 @@
    int       done_chunks [2] = '{0, 0};
    int       last_accept [2] = '{-1000, -1000};
    int       last_rx [2] = '{-1000, -1000};
-@@ -339,9 +348,9 @@
+@@ -345,9 +354,9 @@
    endfunction
  
    function automatic string status_text(logic [63:0] b);
@@ -43,7 +43,7 @@
    endfunction
  
    task automatic end_run();
-@@ -376,11 +385,11 @@
+@@ -382,11 +391,11 @@
      for (int i = chunk_fill; i < MAX_CHUNKS; i++) chunk_mem[i] = END_MARK;
      for (int i = score_fill; i < MAX_SCORES; i++) score_mem[i] = '1;
      for (int i = expect_fill; i < MAX_EXPECT; i++) expect_mem[i] = END_MARK;
@@ -58,7 +58,7 @@
      $readmemh(path, expect_mem, expect_fill);
  
      top_score = score_fill;
-@@ -417,6 +426,18 @@
+@@ -423,6 +432,18 @@
      $display("case %s: %0d chunks", name, number);
    endtask
  
@@ -77,7 +77,7 @@
    // expected result queues
    function automatic int exp_size(int s);
      return s == 0 ? exp_q0.size() : exp_q1.size();
-@@ -502,13 +523,25 @@
+@@ -508,13 +529,25 @@
      end
    endtask
  
@@ -105,7 +105,7 @@
            abort_chunk(s);
          end else begin
            count[s]++;
-@@ -537,8 +570,10 @@
+@@ -543,8 +576,10 @@
        f[4:0] = flags[x];
        f[7:5] = 3'(phase_code(x));
        f[17:10] = 8'(done_chunks[x]);
@@ -116,7 +116,7 @@
        e.quiet[x] = (cycle - last_accept[x]) >= 16;
        e.exact[x] = busy_exact(x);
      end
-@@ -585,6 +620,7 @@
+@@ -592,6 +627,7 @@
      for (int s = 0; s < 2; s++) begin
        state[s] = IDLE;
        flags[s] = '0;
@@ -124,7 +124,7 @@
        done_chunks[s] = 0;
      end
      exp_q0.delete();
-@@ -621,6 +657,7 @@
+@@ -628,6 +664,7 @@
        end
        mask[24 * x +: 5] = '1;
        mask[24 * x + 18 +: 6] = '1;
@@ -132,7 +132,7 @@
        if (phase_ok) begin
          mask[24 * x + 5 +: 3] = '1;
          phase_checks++;
-@@ -1873,6 +1910,140 @@
+@@ -1912,6 +1949,140 @@
      wait_idle();
    endtask
  
@@ -273,7 +273,7 @@
    initial begin : runs
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
-@@ -1896,6 +2067,7 @@
+@@ -1935,6 +2106,7 @@
      if (seq_state == 0) seq_state = 1;
      if (eng_state == 0) eng_state = 1;
      $display("run %s, seed %0d, %s order, period %0.3f ns", test, seed, order, period_ns);
@@ -281,7 +281,7 @@
      wait_cycles(8);
      rst_n = 1'b1;
      if (test == "workload") run_workload();
-@@ -1908,6 +2080,7 @@
+@@ -1947,6 +2119,7 @@
      else if (test == "saturation") run_case("saturation");
      else if (test == "ties") run_ties();
      else if (test == "random") run_random();

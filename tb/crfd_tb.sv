@@ -50,6 +50,11 @@ module crfd_tb;
   localparam int UPSTREAM_LATENCY = 4 + 7 + 1;
   localparam int SINK_SETTLE = 32;
 
+  // the argmax reads the last column eight states a cycle
+  localparam int SCAN_CYCLES = 8;
+  // a traceback whose start state never comes hangs, so the case that makes one wait for the scan stops here
+  localparam int TRACEBACK_BOUND = 200;
+
   // sink hold modes
   localparam int SINK_FREE = 0;
   localparam int SINK_PERIODIC = 1;
@@ -240,6 +245,7 @@ module crfd_tb;
   int       last_accept [2] = '{-1000, -1000};
   int       last_rx [2] = '{-1000, -1000};
   int       last_start [2] = '{-1000, -1000};
+  int       last_p3 [2] = '{-1000, -1000};
   int       accepts [2] = '{0, 0};
   int       serial = 0;
 
@@ -569,6 +575,7 @@ module crfd_tb;
       if (data[24]) open_chunk(s, int'(data[7:0]), g);
     end else begin
       score_beat(s, last);
+      if (last && g.pass == 3) last_p3[s] = cycle;
     end
     accepts[s]++;
     last_accept[s] = cycle;
@@ -1820,7 +1827,38 @@ module crfd_tb;
     wait_idle();
   endtask
 
-  // the ties case, then ties between the slots
+  // slot 1's chunk is sent one group ahead of slot 0's of the same length, so that slot 1's last P3 window runs one
+  // grid place ahead and slot 0's last column is written before the argmax has read all of slot 1's. At 16 lanes
+  // slot 0's scan has to wait for slot 1's, and at 8 lanes, where a grid place is as long as a scan, it begins in the
+  // last cycle of slot 1's.
+  task automatic scan_behind(int lead, int behind);
+    int start;
+    int gap;
+    if (ck_abort(lead) || ck_abort(behind) || ck_length(lead) != ck_length(behind)) begin
+      fail("bench: the scan case needs two whole chunks of one length");
+      return;
+    end
+    quiet_settings();
+    wait_idle();
+    start = cycle;
+    drv_last_slot = 0;
+    push_chunk(lead, 1);
+    push_chunk(behind, 0);
+    while (last_p3[0] <= start || last_p3[1] <= start) @(negedge clk);
+    gap = last_p3[0] - last_p3[1];
+    if (gap <= 0 || gap > SCAN_CYCLES)
+      fail($sformatf("bench: slot 0's last P3 beat taken %0d cycles after slot 1's, not within a scan of %0d cycles", gap, SCAN_CYCLES));
+    while ((exp_q0.size() > 0 || exp_q1.size() > 0) && cycle - last_p3[0] < TRACEBACK_BOUND) @(negedge clk);
+    if (exp_q0.size() > 0 || exp_q1.size() > 0) begin
+      fail($sformatf("scan behind: %0d result beats of slot 0 and %0d of slot 1 missing %0d cycles after the last P3 beat",
+                     exp_q0.size(), exp_q1.size(), TRACEBACK_BOUND));
+      end_run();
+    end
+    $display("scan behind: slot 0's last P3 beat %0d cycles after slot 1's, the last result beat %0d cycles after it, %0d cycles in all",
+             gap, last_result_cycle - last_p3[0], last_result_cycle - start);
+  endtask
+
+  // two chunks that end their passes one grid place apart, the ties case, then ties between the slots
   task automatic run_ties();
     int  first;
     int  n;
@@ -1829,6 +1867,7 @@ module crfd_tb;
     int  last [2];
     bit  order_before;
     load_case("ties", first, n);
+    scan_behind(first + n - 2, first + n - 1);
     for (int i = 0; i < n; i++) if (!ck_abort(first + i)) push_chunk(first + i, ck_slot(first + i));
     wait_idle();
     push_status(0);

@@ -16,7 +16,7 @@
  
    // discard counts and their reports
    localparam int DISCARDS_MAX = 2047;
-@@ -100,6 +107,8 @@
+@@ -105,6 +112,8 @@
      bit [1:0]    exact;
      int          touched0;
      int          touched1;
@@ -25,7 +25,7 @@
    } status_t;
  
    typedef struct {
-@@ -246,6 +255,8 @@
+@@ -251,6 +260,8 @@
    int       discards_past_max [2] = '{0, 0};
    bit [15:0] reported_exponents [2] = '{16'd0, 16'd0};
    int       done_chunks [2] = '{0, 0};
@@ -34,7 +34,7 @@
    int       last_accept [2] = '{-1000, -1000};
    int       last_rx [2] = '{-1000, -1000};
    int       last_start [2] = '{-1000, -1000};
-@@ -337,6 +348,15 @@
+@@ -343,6 +354,15 @@
    int       shared_stream_beats = 0;
    int       busy_checks = 0;
  
@@ -50,7 +50,7 @@
    // reporting
    function automatic string slot_name(int s);
      return s == 0 ? "slot 0" : "slot 1";
-@@ -348,14 +368,16 @@
+@@ -354,14 +374,16 @@
    endfunction
  
    function automatic string status_text(logic [63:0] b);
@@ -69,7 +69,7 @@
      $display("run %s: %0d cycles, %0d link beats, %0d result beats, %0d status beats (%0d phases and %0d busy fields checked), upstream %0d sent %0d lost %0d forwarded %0d flushed %0d missing %0d repeated (at most %0d cycles with the sink free), %0d resets, %0d chunks cut",
               test, cycle, beats_accepted, result_rx, status_rx, phase_checks, busy_checks, up_sent, up_lost, up_rx, up_flushed,
               up_missing, up_repeated, latency_max, resets, cut_chunks);
-@@ -564,6 +586,10 @@
+@@ -570,6 +592,10 @@
      e.value[63:62] = 2'b10;
      e.value[61:55] = 7'(stream);
      e.value[54] = s[0];
@@ -80,7 +80,7 @@
      for (int x = 0; x < 2; x++) begin
        logic [23:0] f;
        f = '0;
-@@ -582,6 +608,9 @@
+@@ -588,6 +614,9 @@
      e.own_phase = !with_start;
      e.touched0 = -1;
      e.touched1 = -1;
@@ -90,7 +90,7 @@
      status_q.push_back(e);
      status_req_cycles.push_back(cycle);
    endtask
-@@ -623,6 +652,12 @@
+@@ -630,6 +659,12 @@
        discards[s] = 0;
        done_chunks[s] = 0;
      end
@@ -103,7 +103,7 @@
      exp_q0.delete();
      exp_q1.delete();
      status_q.delete();
-@@ -667,6 +702,13 @@
+@@ -674,6 +709,13 @@
          busy_checks++;
        end
      end
@@ -117,7 +117,7 @@
      if ((beat & mask) !== (e.value & mask))
        fail($sformatf("status beat\n    got      %s\n    expected %s\n    checked  %016h", status_text(beat), status_text(e.value), mask));
    endtask
-@@ -1191,6 +1233,26 @@
+@@ -1198,6 +1240,26 @@
      rst_n = 1'b1;
    endtask
  
@@ -144,7 +144,7 @@
    task automatic quiet_settings();
      up_mode = UP_OFF;
      sink_mode = SINK_FREE;
-@@ -1217,6 +1279,10 @@
+@@ -1224,6 +1286,10 @@
      cycles = trace_cycles;
      beats = trace_beats;
      last = last_result_cycle - trace_origin;
@@ -155,7 +155,7 @@
    endtask
  
    // two traces beat by beat, for the beats of one index or every beat
-@@ -1244,6 +1310,8 @@
+@@ -1251,6 +1317,8 @@
      wait_cycles(64);
      if (chain_in_credit !== 4'd8) fail($sformatf("chain_in_credit %0d when idle", chain_in_credit));
      if (sink_fill != 0 || sink_reg) fail("downstream buffer not empty at the end");
@@ -164,7 +164,7 @@
      end_run();
    endtask
  
-@@ -1403,6 +1471,10 @@
+@@ -1410,6 +1478,10 @@
        return;
      end
  
@@ -175,7 +175,7 @@
      // a reset while results stream out and upstream beats pass through
      up_mode = UP_RANDOM;
      up_permille = 500;
-@@ -1419,19 +1491,25 @@
+@@ -1426,19 +1498,25 @@
      push_chunk(good[0], 0);
      push_chunk(good[good.size() - 1], 1);
      wait_idle();
@@ -203,7 +203,7 @@
  
      // full rate through the instance after the resets
      begin
-@@ -1451,6 +1529,7 @@
+@@ -1458,6 +1536,7 @@
      wait_idle();
      push_status(1);
      wait_idle();
@@ -211,7 +211,7 @@
    endtask
  
    task automatic run_reset_transfer();
-@@ -1473,6 +1552,10 @@
+@@ -1480,6 +1559,10 @@
        return;
      end
  
@@ -222,7 +222,7 @@
      // a status request offered from cycle a of a reset, and of two resets one edge apart, waits through them
      for (int joined = 0; joined < 2; joined++) begin
        int taken;
-@@ -1507,6 +1590,8 @@
+@@ -1514,6 +1597,8 @@
        push_status(s);
        push_chunk(good[(d + 1) % good.size()], s);
        wait_idle();
@@ -231,7 +231,7 @@
      end
  
      // score link: around the last beat of P3 and a status request
-@@ -1522,13 +1607,44 @@
+@@ -1529,13 +1614,44 @@
        wait_idle();
      end
  
@@ -278,7 +278,7 @@
        wait_cycles(30);
      end
      up_mode = UP_OFF;
-@@ -1554,6 +1670,7 @@
+@@ -1561,6 +1677,7 @@
        while (cycle < last_start[0] + latency + d - 1) @(negedge clk);
        pulse_reset(4);
        wait_idle();
@@ -286,7 +286,7 @@
        push_chunk(longest, 0);
        wait_idle();
      end
-@@ -1590,6 +1707,7 @@
+@@ -1597,6 +1714,7 @@
        push_chunk(good[seq_pick(good.size())], 1);
        wait_idle();
      end
@@ -294,7 +294,7 @@
    endtask
  
    // a chunk of slot 0 cut two timesteps into a pass, by a start or by a misplaced tlast and a start, and a whole
-@@ -2067,6 +2185,7 @@
+@@ -2106,6 +2224,7 @@
      if (seq_state == 0) seq_state = 1;
      if (eng_state == 0) eng_state = 1;
      $display("run %s, seed %0d, %s order, period %0.3f ns", test, seed, order, period_ns);
