@@ -370,6 +370,8 @@ Traceback and emission at 16 lanes
 
 The traceback and emission units have no lane parameter and work as in ``crfd``. The argmax reads the slot's last column eight states a cycle from the cycle after group 0 is written, which keeps it behind the column writes at both grades. The walk reads the four pointer words at ``{slot, t}`` and takes two timesteps a cycle, one unit serves both slots, and the emission reads banks 1 and 3.
 
+The argmax of a last column takes 8 cycles at both grades, and one argmax serves both slots. In ``crfd`` two last columns are written at least one grid place of 8 cycles apart, so an argmax has always ended when the next one is due, and none waits. In ``crfd16`` a slot's last column can be written 4 cycles into the other slot's argmax, and the waiting slot's argmax then follows as soon as that one ends.
+
 Both units take the bank cycles that the passes leave free. A read of the walk needs banks 0, 2, 4 and 6 in one cycle, and a window holds one of them in each of four cycles (cycles 4 to 7 for a P1 or P3 write, -1 to 2 for a P2 read). While the other slot's windows run, a walk in ``crfd16`` gets the cycles that they leave: three in 8 while the other slot is in P2 (group 0's banks are also held in each deciding cycle then), four in P1, four at odd *t* and all eight at even *t* in P3. It then advances 0.75 to 2 steps a cycle. In ``crfd`` a window holds them in four of its 16 cycles.
 
 Score link at 16 lanes
@@ -922,5 +924,7 @@ Every instance but the first runs behind upstream traffic, and the workload run 
 The bank clock gates are checked against the table of the bank section by a white-box testbench (``tests/unit/tb_crfd_gates.sv``, run by ``make unit-gates``). It binds a checker into every bank, counts the edges of each gated clock in every cycle against the requests at the bank's ports, and runs on the traffic of the testbench's workload, reset and random runs. The bench is built on each level's top (``make unit-gates`` for ``crfd``, ``make unit-gates-16`` for ``crfd16``, with the upstream frame of each). A second checker is bound into every clock gate of the block (91 gates in ``crfd``, 67 in ``crfd16``, 144 in ``crfd16c``). The bench holds ``scan_en`` at 1 for three rising edges of the first reset, when every gate's own enable is 0, and each gate must pass each of those edges. ``make unit-faults`` applies each patch of ``tests/cases/faults/`` to a copy of the RTL in ``build/`` and requires the run named in ``tests/unit/unit.mk`` to fail with the line given there.
 
 The traceback's chunk queue is checked at the window timing of 16 lanes by a unit testbench (``tests/unit/tb_crfd_traceback.sv``, run by ``make unit-traceback``), which stands in for the sequencer, the banks and the chain, and compares every result beat with the beats that this specification gives. ``make unit-traceback-coverage`` requires both orders of the queue's pop branch to be taken: a push in the cycle of a pop, which the block's own arbitration reaches, and a traceback end in the cycle of a pop, which needs the class write and the emission read of bank 3 in one cycle. The sequencer never grants those two together, so the bench reaches the second order only by granting both.
+
+The ties run begins with two chunks of one timestep, slot 1's sent one group ahead of slot 0's, whose last P3 windows fall in neighbouring grid places. At 16 lanes slot 0's argmax then waits for slot 1's, and at 8 lanes it follows directly behind it. Slot 0's last P3 beat must be taken at most 8 cycles after slot 1's, and the result beats of both chunks must arrive within 200 cycles of it.
 
 The assertions of the RTL are checked from the first reset on. ``make bench-random-start`` runs every bench run of the level with a random start state (``+verilator+rand+reset+2``) and fails if an assertion fires or a run fails.
