@@ -196,8 +196,15 @@ $(UNIT_BUILD)/faults16/%/obj/tb: tests/cases/faults/%.patch $(GATES_RTL) $(GATES
 
 unit-fault-column_gate_scan_low_16: $(UNIT_BUILD)/faults16/column_gate_scan_low/obj/tb
 
+# the argmax given to slot 1 whenever a slot waits for it, which only crfd16 reaches
+FAULT_PATCH_traceback_scan_slot_16 := traceback_scan_slot
+FAULT_RUN_traceback_scan_slot_16 := test=ties
+FAULT_LINE_traceback_scan_slot_16 := scan behind: 1 result beats of slot 0 and 0 of slot 1 missing
+
+unit-fault-traceback_scan_slot_16: $(UNIT_BUILD)/faults16/traceback_scan_slot/obj/tb
+
 # a fault passes when its run fails and prints the line given
-unit-faults: $(addprefix unit-fault-,$(FAULTS)) unit-fault-column_gate_scan_low_16
+unit-faults: $(addprefix unit-fault-,$(FAULTS)) unit-fault-column_gate_scan_low_16 unit-fault-traceback_scan_slot_16
 
 unit-fault-%:
 	@mkdir -p $(UNIT_BUILD)/faults; log=$(UNIT_BUILD)/faults/$*.log; \
