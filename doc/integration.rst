@@ -143,38 +143,38 @@ spare map                         B1's ``crfd16_spares.csv``, in the same     ``
                                   folder                                      spare free
 ================================  ==========================================  ==============================================
 
-The workload power of B1 and C0 at TT below comes from one script and one workload: ``make power-breakdown`` on each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), B1 on the layout of run 48, which release run 53 rebuilt byte for byte, and C0 on that of run 65. Each total lies 1.0% above its sign-off's figure (75.05 and 63.09 mW), for the reason given under "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
+The workload power of B1 and C0 at TT below comes from one script and one workload: ``make power-breakdown`` on each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), B1 on the layout of run 119 and C0 on that of run 65. Each total lies 1.0% above its sign-off's figure (73.20 and 63.09 mW), for the reason given under "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
 
 ====================  =======  =======
 group, mW             B1       C0
 ====================  =======  =======
-clock network         9.08     7.25
-registers             22.11    16.00
-combinational logic   22.39    18.28
-banks                 21.01    21.02
-leakage               1.21     1.17
-total                 75.80    63.73
+clock network         7.53     7.25
+registers             22.05    16.00
+combinational logic   22.20    18.28
+banks                 21.02    21.02
+leakage               1.16     1.17
+total                 73.96    63.73
 ====================  =======  =======
 
 ==============  ========  ======  ========  ======
 unit            B1 cells  B1 mW   C0 cells  C0 mW
 ==============  ========  ======  ========  ======
-ingress         14,163    7.71    13,343    7.77
-lanes           32,797    15.09   32,642    15.37
-column store    3,529     1.52    3,668     1.61
-posterior       33,265    15.83   32,651    5.72
-traceback       2,891     0.31    3,050     0.31
-emission        1,090     0.39    1,084     0.39
-chain           3,067     0.96    1,935     0.39
-sequencer       1,362     0.60    1,417     0.59
-bank registers  5,828     2.08    6,640     2.14
-other           1,997     0.13    2,222     0.13
+ingress         13,549    7.53    13,343    7.77
+lanes           32,893    14.92   32,642    15.37
+column store    3,565     1.54    3,668     1.61
+posterior       33,089    15.92   32,651    5.72
+traceback       2,950     0.31    3,050     0.31
+emission        1,024     0.39    1,084     0.39
+chain           3,037     0.95    1,935     0.39
+sequencer       1,427     0.61    1,417     0.59
+bank registers  5,927     2.06    6,640     2.14
+other           2,118     0.13    2,222     0.13
 banks           8         22.05   8         22.05
-clock network   1,393     9.13    1,601     7.26
-total           101,390   75.80   100,261   63.73
+clock network   1,080     7.54    1,601     7.26
+total           100,667   73.96   100,261   63.73
 ==============  ========  ======  ========  ======
 
-With the clock network shared out over the units by the clock pins below each tree cell (``make power-units``, same inputs), the posterior takes 19.10 mW at B1 (8.30 in registers, 3.26 of the clock, 7.50 combinational, 0.04 leakage) and 7.33 mW at C0 (2.81, 1.61, 2.87 and 0.04).
+With the clock network shared out over the units by the clock pins below each tree cell (``make power-units``, same inputs), the posterior takes 18.59 mW at B1 (8.35 in registers, 2.67 of the clock, 7.54 combinational, 0.03 leakage) and 7.33 mW at C0 (2.81, 1.61, 2.87 and 0.04).
 
 Derivative crfd16d
 ------------------

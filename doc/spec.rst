@@ -699,21 +699,21 @@ Level ``crfd16c`` is the next base-layer revision of the 16-lane grade. It has t
 Causes
 ~~~~~~
 
-Revision B1 draws 75.04 mW at TT on the sign-off's workload (release run 53). ``make power-units`` splits the per-instance power of that run's layout by unit, with the clock network shared out over the units by the register and bank clock pins below each tree cell (figures in mW, leakage apart):
+Revision B1 draws 73.20 mW at TT on the sign-off's workload (run 119). ``make power-units`` splits the per-instance power of that run's layout by unit, with the clock network shared out over the units by the register and bank clock pins below each tree cell (figures in mW, leakage apart):
 
 ==============  ======  =========  =====  =============  =======  ======
 unit            flops   registers  clock  combinational  leakage  total
 ==============  ======  =========  =====  =============  =======  ======
-ingress         6,777   4.13       1.26   3.56           0.05     8.99
-lanes           3,088   5.97       2.19   9.09           0.03     17.28
-posterior       4,295   8.30       3.26   7.50           0.04     19.10
-chain           662     0.79       0.52   0.17           0.01     1.48
-other units     5,323   2.93       1.75   2.07           0.05     6.80
-banks           0       0.00       0.11   21.01          1.03     22.15
-total           20,243  22.11      9.08   43.41          1.21     75.80
+ingress         6,778   4.11       1.16   3.40           0.03     8.70
+lanes           3,088   5.89       1.93   9.00           0.03     16.85
+posterior       4,295   8.35       2.67   7.54           0.03     18.59
+chain           662     0.79       0.41   0.16           0.00     1.37
+other units     5,421   2.92       1.31   2.10           0.03     6.36
+banks           0       0.00       0.05   21.02          1.03     22.10
+total           20,244  22.05      7.53   43.22          1.16     73.96
 ==============  ======  =========  =====  =============  =======  ======
 
-The posterior takes as much as the sixteen lanes, although its results are used only in the backward pass P2, in which the posterior takes terms in 31% of the workload's cycles. Its input registers (``term_delay``, 1,280 flops) and the registers of its group tree (``node``, 2,480 flops) were on the ungated clock and took the lanes' edge terms and the tree's sums in every cycle, so the tree's 75 ``lse2`` units switched in P1 and P3 for nothing. Those two groups alone drew 7.6 mW in their registers. The clock network drew 1.9 mW more than that of ``crfd16_eco1``, because revision B's tree was built from SLVT buffers to make up for three more levels. Leakage is 1.2 mW, so a Vt swap gains little.
+The posterior takes as much as the sixteen lanes, although its results are used only in the backward pass P2, in which the posterior takes terms in 31% of the workload's cycles. Its input registers (``term_delay``, 1,280 flops) and the registers of its group tree (``node``, 2,480 flops) were on the ungated clock and took the lanes' edge terms and the tree's sums in every cycle, so the tree's 75 ``lse2`` units switched in P1 and P3 for nothing. Those two groups alone drew 7.6 mW in their registers. The clock network drew 0.36 mW more than that of ``crfd16_eco1``, whose tree is built alike from LVT buffers with an SLVT root and trunk, and 0.14 mW of that is the tree's share of the 100 spare flops that revision B adds as sinks. Leakage is 1.2 mW, so a Vt swap gains little.
 
 Posterior gates
 ~~~~~~~~~~~~~~~
@@ -760,7 +760,7 @@ group                               flops  qualifying signal                   d
 ``u_chain.chain_out_data``          64     a beat sent                         0.136  0.06    left: a port register
 ==================================  =====  ==================================  =====  ======  =================================
 
-Every other group listed would save 0.04 mW or less. The spare flops are on the ungated clock and drew 0.30 mW at B1 with their share of the tree, which only a layout without clocked spares would save. The merge buffer's entry *e* takes a beat when ``west_valid`` is 1 and the write place ``merge_write`` is *e*, both registers of the chain, so its gate (``u_chain.g_merge[e].u_entry``) is enabled by exactly that.
+Every other group listed would save 0.04 mW or less. The spare flops are on the ungated clock and drew 0.26 mW at B1 with their share of the tree, which only a layout without clocked spares would save. The merge buffer's entry *e* takes a beat when ``west_valid`` is 1 and the write place ``merge_write`` is *e*, both registers of the chain, so its gate (``u_chain.g_merge[e].u_entry``) is enabled by exactly that.
 
 Clock gates at revision C
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -784,7 +784,7 @@ Clock tree
 
 The tree builder roots the tree at the clock pin at the southwest corner and balances every sink to the latest, so the latency of the whole tree is set by its deepest branch. Built from LVT buffers on revision C's placement, with the settings of ``crfd16``, it put the port registers at 366 to 380 ps at SS at the tree step and at 343.6 to 369.9 ps on the final layout (runs 55 and 57), past the bound of 350 ps. Revision B's record names the spare flops as the cause: they stand where the function has no registers, each a sink of its own. Held off the builder, they took the tree's latency at the tree step from 373 to 353 ps, but joined to the nearest ungated leaf after the build they hung on wires of up to 95 um, since most registers are gated, and global routing left 38 gcell edges over capacity (run 56). Held off without the slot spares alone, the latency rose to 378 ps instead: the builder's depth moves from one set of sinks to the next, and no single group of sinks sets it.
 
-The builder's own tree therefore stands, with the spare flops among its sinks, and its root and trunk take SLVT: the buffers from the clock pin down to the leaves of its first build (``clkbuf_leaf_*``), 32 of the tree's 1,367 buffers (``flow/clock_trunk.tcl``). Every register's clock passes through the trunk, so the whole tree comes earlier. The port registers stand at 305.5 to 346.9 ps at SS inside a window of 41.4 ps, skew over all registers is 52.9 ps, and the west and east chain registers are 17.1 ps apart (run 109). The clock network draws 7.25 mW at TT, against 9.08 mW at B1 (``make power-breakdown``, each on its own layout's SPEF and the sign-off's workload activity), with 1,335 LVT and 32 SLVT buffers against 992 LVT and 21 SLVT buffers. No port register shares a leaf with a posterior gate: the posterior's gates are sinks of the tree like every other gate, its flops hang on the gates' own subtrees, and ``make own-clock`` fails where a port register's leaf net carries one.
+The builder's own tree therefore stands, with the spare flops among its sinks, and its root and trunk take SLVT: the buffers from the clock pin down to the leaves of its first build (``clkbuf_leaf_*``), 32 of the tree's 1,367 buffers (``flow/clock_trunk.tcl``). Every register's clock passes through the trunk, so the whole tree comes earlier. The port registers stand at 305.5 to 346.9 ps at SS inside a window of 41.4 ps, skew over all registers is 52.9 ps, and the west and east chain registers are 17.1 ps apart (run 109). The clock network draws 7.25 mW at TT, against 7.53 mW at B1 (``make power-breakdown``, each on its own layout's SPEF and the sign-off's workload activity), with 1,335 LVT and 32 SLVT buffers against 992 LVT and 21 SLVT buffers. No port register shares a leaf with a posterior gate: the posterior's gates are sinks of the tree like every other gate, its flops hang on the gates' own subtrees, and ``make own-clock`` fails where a port register's leaf net carries one.
 
 Spares
 ~~~~~~
