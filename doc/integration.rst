@@ -143,38 +143,38 @@ spare map                         B1's ``crfd16_spares.csv``, in the same     ``
                                   folder                                      spare free
 ================================  ==========================================  ==============================================
 
-The workload power of B1 and C0 at TT below comes from one script and one workload: ``make power-breakdown`` on each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), B1 on the layout of run 119 and C0 on that of run 65. Each total lies 1.0% above its sign-off's figure (73.20 and 63.09 mW), for the reason given under "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
+The workload power of B1 and C0 at TT below comes from one script and one workload: ``make power-breakdown`` on each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), B1 on the layout of run 119 and C0 on that of run 109. Each total lies 1.0% above its sign-off's figure (73.20 and 62.91 mW), for the reason given under "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
 
 ====================  =======  =======
 group, mW             B1       C0
 ====================  =======  =======
-clock network         7.53     7.25
-registers             22.05    16.00
-combinational logic   22.20    18.28
+clock network         7.53     6.73
+registers             22.05    16.03
+combinational logic   22.20    18.59
 banks                 21.02    21.02
-leakage               1.16     1.17
-total                 73.96    63.73
+leakage               1.16     1.18
+total                 73.96    63.55
 ====================  =======  =======
 
 ==============  ========  ======  ========  ======
 unit            B1 cells  B1 mW   C0 cells  C0 mW
 ==============  ========  ======  ========  ======
-ingress         13,549    7.53    13,343    7.77
-lanes           32,893    14.92   32,642    15.37
-column store    3,565     1.54    3,668     1.61
-posterior       33,089    15.92   32,651    5.72
-traceback       2,950     0.31    3,050     0.31
-emission        1,024     0.39    1,084     0.39
-chain           3,037     0.95    1,935     0.39
-sequencer       1,427     0.61    1,417     0.59
-bank registers  5,927     2.06    6,640     2.14
-other           2,118     0.13    2,222     0.13
+ingress         13,549    7.53    14,231    8.16
+lanes           32,893    14.92   32,287    15.22
+column store    3,565     1.54    3,649     1.58
+posterior       33,089    15.92   32,512    5.76
+traceback       2,950     0.31    3,202     0.32
+emission        1,024     0.39    1,080     0.39
+chain           3,037     0.95    1,822     0.39
+sequencer       1,427     0.61    1,466     0.62
+bank registers  5,927     2.06    6,621     2.19
+other           2,118     0.13    2,219     0.13
 banks           8         22.05   8         22.05
-clock network   1,080     7.54    1,601     7.26
-total           100,667   73.96   100,261   63.73
+clock network   1,080     7.54    1,511     6.74
+total           100,667   73.96   100,608   63.55
 ==============  ========  ======  ========  ======
 
-With the clock network shared out over the units by the clock pins below each tree cell (``make power-units``, same inputs), the posterior takes 18.59 mW at B1 (8.35 in registers, 2.67 of the clock, 7.54 combinational, 0.03 leakage) and 7.33 mW at C0 (2.81, 1.61, 2.87 and 0.04).
+With the clock network shared out over the units by the clock pins below each tree cell (``make power-units``, same inputs), the posterior takes 18.59 mW at B1 (8.35 in registers, 2.67 of the clock, 7.54 combinational, 0.03 leakage) and 7.27 mW at C0 (2.82, 1.51, 2.90 and 0.04).
 
 Derivative crfd16d
 ------------------
@@ -207,37 +207,37 @@ instances. Port budgets, clocking, modes and supply are those of ``crfd16c``.
 
 The workload power of C0 and D0 at TT below comes from one script and one workload: ``make power-breakdown`` on
 each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload
-+upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), C0 on the layout of run 65 and D0 on
-that of run 96. Each total lies 1.0% above its sign-off's figure (63.09 and 63.01 mW), for the reason given under
++upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), C0 on the layout of run 109 and D0 on
+that of run 96. Each total lies 1.0% above its sign-off's figure (62.91 and 63.01 mW), for the reason given under
 "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
 
 ====================  =======  =======
 group, mW             C0       D0
 ====================  =======  =======
-clock network         7.25     6.61
-registers             16.00    16.04
-combinational logic   18.28    18.81
+clock network         6.73     6.61
+registers             16.03    16.04
+combinational logic   18.59    18.81
 banks                 21.02    21.02
-leakage               1.17     1.18
-total                 63.73    63.66
+leakage               1.18     1.18
+total                 63.55    63.66
 ====================  =======  =======
 
 ==============  ========  ======  ========  ======
 unit            C0 cells  C0 mW   D0 cells  D0 mW
 ==============  ========  ======  ========  ======
-ingress         13,343    7.77    13,520    7.90
-lanes           32,642    15.37   32,667    15.60
-column store    3,668     1.61    3,528     1.58
-posterior       32,651    5.72    33,006    6.05
-traceback       3,050     0.31    3,128     0.31
-emission        1,084     0.39    1,105     0.40
-chain           1,935     0.39    1,922     0.39
-sequencer       1,417     0.59    1,479     0.59
-bank registers  6,640     2.14    6,622     2.08
-other           2,222     0.13    2,024     0.10
+ingress         14,231    8.16    13,520    7.90
+lanes           32,287    15.22   32,667    15.60
+column store    3,649     1.58    3,528     1.58
+posterior       32,512    5.76    33,006    6.05
+traceback       3,202     0.32    3,128     0.31
+emission        1,080     0.39    1,105     0.40
+chain           1,822     0.39    1,922     0.39
+sequencer       1,466     0.62    1,479     0.59
+bank registers  6,621     2.19    6,622     2.08
+other           2,219     0.13    2,024     0.10
 banks           8         22.05   8         22.05
-clock network   1,601     7.26    1,489     6.62
-total           100,261   63.73   100,498   63.66
+clock network   1,511     6.74    1,489     6.62
+total           100,608   63.55   100,498   63.66
 ==============  ========  ======  ========  ======
 
 The derivative's clock network, an LVT tree of 1,345 buffers with the same gates, draws 0.64 mW less than revision

@@ -784,7 +784,7 @@ Clock tree
 
 The tree builder roots the tree at the clock pin at the southwest corner and balances every sink to the latest, so the latency of the whole tree is set by its deepest branch. Built from LVT buffers on revision C's placement, with the settings of ``crfd16``, it put the port registers at 366 to 380 ps at SS at the tree step and at 343.6 to 369.9 ps on the final layout (runs 55 and 57), past the bound of 350 ps. Revision B's record names the spare flops as the cause: they stand where the function has no registers, each a sink of its own. Held off the builder, they took the tree's latency at the tree step from 373 to 353 ps, but joined to the nearest ungated leaf after the build they hung on wires of up to 95 um, since most registers are gated, and global routing left 38 gcell edges over capacity (run 56). Held off without the slot spares alone, the latency rose to 378 ps instead: the builder's depth moves from one set of sinks to the next, and no single group of sinks sets it.
 
-The builder's own tree therefore stands, with the spare flops among its sinks, and its root and trunk take SLVT: the buffers from the clock pin down to the leaves of its first build (``clkbuf_leaf_*``), 32 of the tree's 1,367 buffers (``flow/clock_trunk.tcl``). Every register's clock passes through the trunk, so the whole tree comes earlier. The port registers stand at 305.5 to 346.9 ps at SS inside a window of 41.4 ps, skew over all registers is 52.9 ps, and the west and east chain registers are 17.1 ps apart (run 109). The clock network draws 7.25 mW at TT, against 7.53 mW at B1 (``make power-breakdown``, each on its own layout's SPEF and the sign-off's workload activity), with 1,335 LVT and 32 SLVT buffers against 992 LVT and 21 SLVT buffers. No port register shares a leaf with a posterior gate: the posterior's gates are sinks of the tree like every other gate, its flops hang on the gates' own subtrees, and ``make own-clock`` fails where a port register's leaf net carries one.
+The builder's own tree therefore stands, with the spare flops among its sinks, and its root and trunk take SLVT: the buffers from the clock pin down to the leaves of its first build (``clkbuf_leaf_*``), 32 of the tree's 1,367 buffers (``flow/clock_trunk.tcl``). Every register's clock passes through the trunk, so the whole tree comes earlier. The port registers stand at 305.5 to 346.9 ps at SS inside a window of 41.4 ps, skew over all registers is 52.9 ps, and the west and east chain registers are 17.1 ps apart (run 109). The clock network draws 6.73 mW at TT, against 7.53 mW at B1 (``make power-breakdown``, each on its own layout's SPEF and the sign-off's workload activity), with 1,335 LVT and 32 SLVT buffers against 992 LVT and 21 SLVT buffers. No port register shares a leaf with a posterior gate: the posterior's gates are sinks of the tree like every other gate, its flops hang on the gates' own subtrees, and ``make own-clock`` fails where a port register's leaf net carries one.
 
 Spares
 ~~~~~~
@@ -900,7 +900,7 @@ Every group of the derivative is free: 79 flops and 711 gates. The chain's corne
 Power grid
 ~~~~~~~~~~
 
-The grid keeps its structure and pitches (M5 straps at 2.7 um, M6 at 5.4 um, M7 at 10.8 um, the supply pins on M7), so the strap pattern starts at the core's corner as before. The static drop is 0.23% on VDD and 0.25% on VSS at 2.0 mW a bank (the sign-off on run 95's layout), against 0.31% in ``crfd16c``.
+The grid keeps its structure and pitches (M5 straps at 2.7 um, M6 at 5.4 um, M7 at 10.8 um, the supply pins on M7), so the strap pattern starts at the core's corner as before. The static drop is 0.23% on VDD and 0.25% on VSS at 2.0 mW a bank (the sign-off on run 95's layout), against 0.41% in ``crfd16c`` (run 109).
 
 Targets
 ~~~~~~~
