@@ -208,40 +208,41 @@ instances. Port budgets, clocking, modes and supply are those of ``crfd16c``.
 The workload power of C0 and D0 at TT below comes from one script and one workload: ``make power-breakdown`` on
 each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload
 +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), C0 on the layout of run 109 and D0 on
-that of run 96. Each total lies 1.0% above its sign-off's figure (62.91 and 63.01 mW), for the reason given under
+that of run 114. Each total lies 1.0% above its sign-off's figure (62.91 and 63.78 mW), for the reason given under
 "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
 
 ====================  =======  =======
 group, mW             C0       D0
 ====================  =======  =======
-clock network         6.73     6.61
-registers             16.03    16.04
-combinational logic   18.59    18.81
-banks                 21.02    21.02
+clock network         6.73     7.11
+registers             16.03    15.98
+combinational logic   18.59    19.13
+banks                 21.02    21.01
 leakage               1.18     1.18
-total                 63.55    63.66
+total                 63.55    64.43
 ====================  =======  =======
 
 ==============  ========  ======  ========  ======
 unit            C0 cells  C0 mW   D0 cells  D0 mW
 ==============  ========  ======  ========  ======
-ingress         14,231    8.16    13,520    7.90
-lanes           32,287    15.22   32,667    15.60
-column store    3,649     1.58    3,528     1.58
-posterior       32,512    5.76    33,006    6.05
-traceback       3,202     0.32    3,128     0.31
-emission        1,080     0.39    1,105     0.40
-chain           1,822     0.39    1,922     0.39
-sequencer       1,466     0.62    1,479     0.59
-bank registers  6,621     2.19    6,622     2.08
-other           2,219     0.13    2,024     0.10
+ingress         14,231    8.16    14,204    8.15
+lanes           32,287    15.22   33,349    15.62
+column store    3,649     1.58    3,600     1.52
+posterior       32,512    5.76    33,218    5.99
+traceback       3,202     0.32    3,338     0.32
+emission        1,080     0.39    1,076     0.40
+chain           1,822     0.39    1,916     0.40
+sequencer       1,466     0.62    1,453     0.59
+bank registers  6,621     2.19    6,692     2.18
+other           2,219     0.13    1,711     0.10
 banks           8         22.05   8         22.05
-clock network   1,511     6.74    1,489     6.62
-total           100,608   63.55   100,498   63.66
+clock network   1,511     6.74    1,550     7.12
+total           100,608   63.55   102,115   64.43
 ==============  ========  ======  ========  ======
 
-The derivative's clock network, an LVT tree of 1,345 buffers with the same gates, draws 0.64 mW less than revision
-C's with its SLVT trunk, and its posterior and lanes draw 0.33 and 0.23 mW more.
+The derivative's clock network, 1,327 LVT and 79 SLVT buffers with the same gates, draws 0.38 mW more than revision
+C's of 1,335 LVT and 32 SLVT buffers, 0.30 mW of that in the SLVT buffers, and its posterior and lanes draw 0.23 and
+0.40 mW more.
 
 Placement and abutment
 ----------------------

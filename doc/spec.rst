@@ -900,7 +900,7 @@ Every group of the derivative is free: 79 flops and 711 gates. The chain's corne
 Power grid
 ~~~~~~~~~~
 
-The grid keeps its structure and pitches (M5 straps at 2.7 um, M6 at 5.4 um, M7 at 10.8 um, the supply pins on M7), so the strap pattern starts at the core's corner as before. The static drop is 0.23% on VDD and 0.25% on VSS at 2.0 mW a bank (the sign-off on run 95's layout), against 0.41% in ``crfd16c`` (run 109).
+The grid keeps its structure and pitches (M5 straps at 2.7 um, M6 at 5.4 um, M7 at 10.8 um, the supply pins on M7), so the strap pattern starts at the core's corner as before. The static drop is 0.37% on VDD and 0.42% on VSS at 2.0 mW a bank (the sign-off on run 114's layout), against 0.41% in ``crfd16c`` (run 109).
 
 Targets
 ~~~~~~~
