@@ -65,17 +65,17 @@ The GDS property is a cell property in KLayout's extension of the format, which 
 Workload power of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The workload power of revision B at TT, broken down by group and by unit, comes from ``make LEVEL=crfd16b power-breakdown`` on the final layout of run 39, with its own SPEF and the activity of the sign-off's workload run of run 40 (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns at 1.0 GHz). Each bank counts its typical Liberty power and the 2.0 mW of the limits. The banks have a typical view only, so every figure here is an estimate.
+The workload power of revision B at TT, broken down by group and by unit, comes from ``make LEVEL=crfd16b power-breakdown`` on the final layout of run 117, with its own SPEF and the activity of the sign-off's workload run on that layout (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns at 1.0 GHz). Each bank counts its typical Liberty power and the 2.0 mW of the limits. The banks have a typical view only, so every figure here is an estimate.
 
 ====================  ======  =====
 group                 mW      %
 ====================  ======  =====
-clock network         9.08    12.0
-registers             22.11   29.2
-combinational logic   22.39   29.5
-banks                 21.01   27.7
-leakage               1.21    1.6
-total                 75.80   100.0
+clock network         7.53    10.2
+registers             22.05   29.8
+combinational logic   22.20   30.0
+banks                 21.02   28.4
+leakage               1.16    1.6
+total                 73.96   100.0
 ====================  ======  =====
 
 The clock network holds the tree's buffers and clock gates with the wires that they drive, and the registers' figure includes their clock pins. The banks' figure is their Liberty power without leakage and the 16.0 mW of the eight banks, and leakage is that of every cell and bank. A cell takes the unit of its hierarchical name, and a cell without one the unit of the nearest named cells that its output reaches, as in the layout picture (``flow/picture.py``). The figures by unit include leakage. The spare gates, tied and with open outputs, fall under other, and the spare flops under the registers of the units round them.
@@ -83,22 +83,22 @@ The clock network holds the tree's buffers and clock gates with the wires that t
 ==============  =======  ======  =====
 unit            cells    mW      %
 ==============  =======  ======  =====
-ingress         14,155   7.71    10.2
-lanes           32,797   15.09   19.9
-column store    3,529    1.52    2.0
-posterior       33,265   15.83   20.9
-traceback       2,891    0.31    0.4
-emission        1,090    0.39    0.5
-chain           3,067    0.96    1.3
-sequencer       1,362    0.60    0.8
-bank registers  5,828    2.08    2.7
-other           2,005    0.13    0.2
-banks           8        22.05   29.1
-clock network   1,393    9.13    12.0
-total           101,390  75.80   100.0
+ingress         13,541   7.53    10.2
+lanes           32,893   14.92   20.2
+column store    3,565    1.54    2.1
+posterior       33,089   15.92   21.5
+traceback       2,950    0.31    0.4
+emission        1,024    0.39    0.5
+chain           3,037    0.95    1.3
+sequencer       1,427    0.61    0.8
+bank registers  5,927    2.06    2.8
+other           2,126    0.13    0.2
+banks           8        22.05   29.8
+clock network   1,080    7.54    10.2
+total           100,667  73.96   100.0
 ==============  =======  ======  =====
 
-The total is 0.76 mW (1.0%) above the sign-off's 75.05 mW for the same layout, because the layout's own SPEF carries more wire capacitance than the sign-off's extraction, and ``make power-breakdown`` fails when the two lie more than 2% apart. The clock network takes 1.9 mW more than at ``crfd16_eco1`` (7.21 mW there by the same target), for the revision's tree of 1,326 SLVT buffers against 1,070 cells of the ECO level's LVT tree.
+The total is 0.77 mW (1.0%) above the sign-off's 73.20 mW for the same layout, because the layout's own SPEF carries more wire capacitance than the sign-off's extraction, and ``make power-breakdown`` fails when the two lie more than 2% apart. The clock network takes 0.36 mW more than at ``crfd16_eco1`` (7.18 mW there by the same target). Both trees are LVT with the root and trunk in SLVT, 992 LVT and 21 SLVT buffers in the revision against 985 LVT and 16 SLVT at the ECO level, and the revision's tree also clocks the 100 spare flops.
 
 ECO 2 on revision B
 -------------------
