@@ -19,7 +19,7 @@ die area                                    53,188 um2                  58,807 u
 chain pins (west and east, y of bit 0 to    12.588 to 67.596 um         12.636 to 75.900 um
 ``chain_in_credit[3]``)
 score pins (x of bit 0 and bit 639)         3.084 and 321.660 um        3.084 and 338.508 um
-power, workload at TT (estimate)            51.7 mW                     73.0 mW
+power, workload at TT (estimate)            51.7 mW                     72.8 mW
 cells at synthesis                          68,182                      88,944
 cells at sign-off, without fill and taps    87,789                      100,354
 views                                       ``crfd.*``, cell ``crfd``   ``crfd16.*``, cell ``crfd16``
@@ -405,7 +405,7 @@ VDD   0.28% (1.93 mV)    2.22%
 VSS   0.27% (1.89 mV)    2.23%
 ====  =================  =================
 
-For ``crfd16`` (run 18) the block's own drop is 0.22% (1.52 mV) on VDD and 0.25% (1.73 mV) on VSS, which leaves 2.28% and 2.25% for the chip.
+For ``crfd16`` (run 115) the block's own drop is 0.26% (1.84 mV) on VDD and on VSS, which leaves 2.24% on each rail for the chip.
 
 Reset
 -----
