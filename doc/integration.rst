@@ -19,7 +19,7 @@ die area                                    53,188 um2                  58,807 u
 chain pins (west and east, y of bit 0 to    12.588 to 67.596 um         12.636 to 75.900 um
 ``chain_in_credit[3]``)
 score pins (x of bit 0 and bit 639)         3.084 and 321.660 um        3.084 and 338.508 um
-power, workload at TT (estimate)            51.7 mW                     72.8 mW
+power, workload at TT (estimate)            52.7 mW                     72.8 mW
 cells at synthesis                          68,182                      88,944
 cells at sign-off, without fill and taps    87,789                      100,354
 views                                       ``crfd.*``, cell ``crfd``   ``crfd16.*``, cell ``crfd16``
@@ -396,13 +396,13 @@ FF      212.4     225.6     221.2      10.5 ps                      not judged
 Static IR drop
 --------------
 
-The requirements allow a static drop of 2.5% on each rail, and the drop of the chip's grid adds to that of the macro. The ir check of sign-off run 11 measured the block's own drop from its M7 pins to its cells, which leaves the rest to the chip's grid up to those pins:
+The requirements allow a static drop of 2.5% on each rail, and the drop of the chip's grid adds to that of the macro. The sign-off's ir check on the layout of run 106 measured the block's own drop from its M7 pins to its cells, which leaves the rest to the chip's grid up to those pins:
 
 ====  =================  =================
-rail  block, run 11      left for the chip
+rail  block, run 106     left for the chip
 ====  =================  =================
-VDD   0.28% (1.93 mV)    2.22%
-VSS   0.27% (1.89 mV)    2.23%
+VDD   0.17% (1.20 mV)    2.33%
+VSS   0.22% (1.56 mV)    2.28%
 ====  =================  =================
 
 For ``crfd16`` (run 115) the block's own drop is 0.26% (1.84 mV) on VDD and on VSS, which leaves 2.24% on each rail for the chip.
