@@ -19,7 +19,7 @@ die area                                    53,188 um2                  58,807 u
 chain pins (west and east, y of bit 0 to    12.588 to 67.596 um         12.636 to 75.900 um
 ``chain_in_credit[3]``)
 score pins (x of bit 0 and bit 639)         3.084 and 321.660 um        3.084 and 338.508 um
-power, workload at TT (estimate)            51.7 mW                     73.0 mW
+power, workload at TT (estimate)            52.7 mW                     72.8 mW
 cells at synthesis                          68,182                      88,944
 cells at sign-off, without fill and taps    87,789                      100,354
 views                                       ``crfd.*``, cell ``crfd``   ``crfd16.*``, cell ``crfd16``
@@ -65,17 +65,17 @@ The GDS property is a cell property in KLayout's extension of the format, which 
 Workload power of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The workload power of revision B at TT, broken down by group and by unit, comes from ``make LEVEL=crfd16b power-breakdown`` on the final layout of run 39, with its own SPEF and the activity of the sign-off's workload run of run 40 (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns at 1.0 GHz). Each bank counts its typical Liberty power and the 2.0 mW of the limits. The banks have a typical view only, so every figure here is an estimate.
+The workload power of revision B at TT, broken down by group and by unit, comes from ``make LEVEL=crfd16b power-breakdown`` on the final layout of run 117, with its own SPEF and the activity of the sign-off's workload run on that layout (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns at 1.0 GHz). Each bank counts its typical Liberty power and the 2.0 mW of the limits. The banks have a typical view only, so every figure here is an estimate.
 
 ====================  ======  =====
 group                 mW      %
 ====================  ======  =====
-clock network         9.08    12.0
-registers             22.11   29.2
-combinational logic   22.39   29.5
-banks                 21.01   27.7
-leakage               1.21    1.6
-total                 75.80   100.0
+clock network         7.53    10.2
+registers             22.05   29.8
+combinational logic   22.20   30.0
+banks                 21.02   28.4
+leakage               1.16    1.6
+total                 73.96   100.0
 ====================  ======  =====
 
 The clock network holds the tree's buffers and clock gates with the wires that they drive, and the registers' figure includes their clock pins. The banks' figure is their Liberty power without leakage and the 16.0 mW of the eight banks, and leakage is that of every cell and bank. A cell takes the unit of its hierarchical name, and a cell without one the unit of the nearest named cells that its output reaches, as in the layout picture (``flow/picture.py``). The figures by unit include leakage. The spare gates, tied and with open outputs, fall under other, and the spare flops under the registers of the units round them.
@@ -83,22 +83,22 @@ The clock network holds the tree's buffers and clock gates with the wires that t
 ==============  =======  ======  =====
 unit            cells    mW      %
 ==============  =======  ======  =====
-ingress         14,155   7.71    10.2
-lanes           32,797   15.09   19.9
-column store    3,529    1.52    2.0
-posterior       33,265   15.83   20.9
-traceback       2,891    0.31    0.4
-emission        1,090    0.39    0.5
-chain           3,067    0.96    1.3
-sequencer       1,362    0.60    0.8
-bank registers  5,828    2.08    2.7
-other           2,005    0.13    0.2
-banks           8        22.05   29.1
-clock network   1,393    9.13    12.0
-total           101,390  75.80   100.0
+ingress         13,541   7.53    10.2
+lanes           32,893   14.92   20.2
+column store    3,565    1.54    2.1
+posterior       33,089   15.92   21.5
+traceback       2,950    0.31    0.4
+emission        1,024    0.39    0.5
+chain           3,037    0.95    1.3
+sequencer       1,427    0.61    0.8
+bank registers  5,927    2.06    2.8
+other           2,126    0.13    0.2
+banks           8        22.05   29.8
+clock network   1,080    7.54    10.2
+total           100,667  73.96   100.0
 ==============  =======  ======  =====
 
-The total is 0.76 mW (1.0%) above the sign-off's 75.05 mW for the same layout, because the layout's own SPEF carries more wire capacitance than the sign-off's extraction, and ``make power-breakdown`` fails when the two lie more than 2% apart. The clock network takes 1.9 mW more than at ``crfd16_eco1`` (7.21 mW there by the same target), for the revision's tree of 1,326 SLVT buffers against 1,070 cells of the ECO level's LVT tree.
+The total is 0.77 mW (1.0%) above the sign-off's 73.20 mW for the same layout, because the layout's own SPEF carries more wire capacitance than the sign-off's extraction, and ``make power-breakdown`` fails when the two lie more than 2% apart. The clock network takes 0.36 mW more than at ``crfd16_eco1`` (7.18 mW there by the same target). Both trees are LVT with the root and trunk in SLVT, 992 LVT and 21 SLVT buffers in the revision against 985 LVT and 16 SLVT at the ECO level, and the revision's tree also clocks the 100 spare flops.
 
 ECO 2 on revision B
 -------------------
@@ -143,38 +143,38 @@ spare map                         B1's ``crfd16_spares.csv``, in the same     ``
                                   folder                                      spare free
 ================================  ==========================================  ==============================================
 
-The workload power of B1 and C0 at TT below comes from one script and one workload: ``make power-breakdown`` on each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), B1 on the layout of run 48, which release run 53 rebuilt byte for byte, and C0 on that of run 65. Each total lies 1.0% above its sign-off's figure (75.05 and 63.09 mW), for the reason given under "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
+The workload power of B1 and C0 at TT below comes from one script and one workload: ``make power-breakdown`` on each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), B1 on the layout of run 119 and C0 on that of run 109. Each total lies 1.0% above its sign-off's figure (73.20 and 62.91 mW), for the reason given under "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
 
 ====================  =======  =======
 group, mW             B1       C0
 ====================  =======  =======
-clock network         9.08     7.25
-registers             22.11    16.00
-combinational logic   22.39    18.28
-banks                 21.01    21.02
-leakage               1.21     1.17
-total                 75.80    63.73
+clock network         7.53     6.73
+registers             22.05    16.03
+combinational logic   22.20    18.59
+banks                 21.02    21.02
+leakage               1.16     1.18
+total                 73.96    63.55
 ====================  =======  =======
 
 ==============  ========  ======  ========  ======
 unit            B1 cells  B1 mW   C0 cells  C0 mW
 ==============  ========  ======  ========  ======
-ingress         14,163    7.71    13,343    7.77
-lanes           32,797    15.09   32,642    15.37
-column store    3,529     1.52    3,668     1.61
-posterior       33,265    15.83   32,651    5.72
-traceback       2,891     0.31    3,050     0.31
-emission        1,090     0.39    1,084     0.39
-chain           3,067     0.96    1,935     0.39
-sequencer       1,362     0.60    1,417     0.59
-bank registers  5,828     2.08    6,640     2.14
-other           1,997     0.13    2,222     0.13
+ingress         13,549    7.53    14,231    8.16
+lanes           32,893    14.92   32,287    15.22
+column store    3,565     1.54    3,649     1.58
+posterior       33,089    15.92   32,512    5.76
+traceback       2,950     0.31    3,202     0.32
+emission        1,024     0.39    1,080     0.39
+chain           3,037     0.95    1,822     0.39
+sequencer       1,427     0.61    1,466     0.62
+bank registers  5,927     2.06    6,621     2.19
+other           2,118     0.13    2,219     0.13
 banks           8         22.05   8         22.05
-clock network   1,393     9.13    1,601     7.26
-total           101,390   75.80   100,261   63.73
+clock network   1,080     7.54    1,511     6.74
+total           100,667   73.96   100,608   63.55
 ==============  ========  ======  ========  ======
 
-With the clock network shared out over the units by the clock pins below each tree cell (``make power-units``, same inputs), the posterior takes 19.10 mW at B1 (8.30 in registers, 3.26 of the clock, 7.50 combinational, 0.04 leakage) and 7.33 mW at C0 (2.81, 1.61, 2.87 and 0.04).
+With the clock network shared out over the units by the clock pins below each tree cell (``make power-units``, same inputs), the posterior takes 18.59 mW at B1 (8.35 in registers, 2.67 of the clock, 7.54 combinational, 0.03 leakage) and 7.27 mW at C0 (2.82, 1.51, 2.90 and 0.04).
 
 Derivative crfd16d
 ------------------
@@ -207,41 +207,42 @@ instances. Port budgets, clocking, modes and supply are those of ``crfd16c``.
 
 The workload power of C0 and D0 at TT below comes from one script and one workload: ``make power-breakdown`` on
 each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload
-+upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), C0 on the layout of run 65 and D0 on
-that of run 96. Each total lies 1.0% above its sign-off's figure (63.09 and 63.01 mW), for the reason given under
++upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), C0 on the layout of run 109 and D0 on
+that of run 114. Each total lies 1.0% above its sign-off's figure (62.91 and 63.78 mW), for the reason given under
 "Workload power of revision B". The banks have a typical view only, so every figure is an estimate.
 
 ====================  =======  =======
 group, mW             C0       D0
 ====================  =======  =======
-clock network         7.25     6.61
-registers             16.00    16.04
-combinational logic   18.28    18.81
-banks                 21.02    21.02
-leakage               1.17     1.18
-total                 63.73    63.66
+clock network         6.73     7.11
+registers             16.03    15.98
+combinational logic   18.59    19.13
+banks                 21.02    21.01
+leakage               1.18     1.18
+total                 63.55    64.43
 ====================  =======  =======
 
 ==============  ========  ======  ========  ======
 unit            C0 cells  C0 mW   D0 cells  D0 mW
 ==============  ========  ======  ========  ======
-ingress         13,343    7.77    13,520    7.90
-lanes           32,642    15.37   32,667    15.60
-column store    3,668     1.61    3,528     1.58
-posterior       32,651    5.72    33,006    6.05
-traceback       3,050     0.31    3,128     0.31
-emission        1,084     0.39    1,105     0.40
-chain           1,935     0.39    1,922     0.39
-sequencer       1,417     0.59    1,479     0.59
-bank registers  6,640     2.14    6,622     2.08
-other           2,222     0.13    2,024     0.10
+ingress         14,231    8.16    14,204    8.15
+lanes           32,287    15.22   33,349    15.62
+column store    3,649     1.58    3,600     1.52
+posterior       32,512    5.76    33,218    5.99
+traceback       3,202     0.32    3,338     0.32
+emission        1,080     0.39    1,076     0.40
+chain           1,822     0.39    1,916     0.40
+sequencer       1,466     0.62    1,453     0.59
+bank registers  6,621     2.19    6,692     2.18
+other           2,219     0.13    1,711     0.10
 banks           8         22.05   8         22.05
-clock network   1,601     7.26    1,489     6.62
-total           100,261   63.73   100,498   63.66
+clock network   1,511     6.74    1,550     7.12
+total           100,608   63.55   102,115   64.43
 ==============  ========  ======  ========  ======
 
-The derivative's clock network, an LVT tree of 1,345 buffers with the same gates, draws 0.64 mW less than revision
-C's with its SLVT trunk, and its posterior and lanes draw 0.33 and 0.23 mW more.
+The derivative's clock network, 1,327 LVT and 79 SLVT buffers with the same gates, draws 0.38 mW more than revision
+C's of 1,335 LVT and 32 SLVT buffers, 0.30 mW of that in the SLVT buffers, and its posterior and lanes draw 0.23 and
+0.40 mW more.
 
 Placement and abutment
 ----------------------
@@ -395,16 +396,16 @@ FF      212.4     225.6     221.2      10.5 ps                      not judged
 Static IR drop
 --------------
 
-The requirements allow a static drop of 2.5% on each rail, and the drop of the chip's grid adds to that of the macro. The ir check of sign-off run 11 measured the block's own drop from its M7 pins to its cells, which leaves the rest to the chip's grid up to those pins:
+The requirements allow a static drop of 2.5% on each rail, and the drop of the chip's grid adds to that of the macro. The sign-off's ir check on the layout of run 106 measured the block's own drop from its M7 pins to its cells, which leaves the rest to the chip's grid up to those pins:
 
 ====  =================  =================
-rail  block, run 11      left for the chip
+rail  block, run 106     left for the chip
 ====  =================  =================
-VDD   0.28% (1.93 mV)    2.22%
-VSS   0.27% (1.89 mV)    2.23%
+VDD   0.17% (1.20 mV)    2.33%
+VSS   0.22% (1.56 mV)    2.28%
 ====  =================  =================
 
-For ``crfd16`` (run 18) the block's own drop is 0.22% (1.52 mV) on VDD and 0.25% (1.73 mV) on VSS, which leaves 2.28% and 2.25% for the chip.
+For ``crfd16`` (run 115) the block's own drop is 0.26% (1.84 mV) on VDD and on VSS, which leaves 2.24% on each rail for the chip.
 
 Reset
 -----
