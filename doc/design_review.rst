@@ -132,9 +132,9 @@ D1        medium    The 15-cycle limit fails for short chunks by the            
                     specification's own formula (a pair of chunks of 8 takes    of 128 timesteps, with the formula for any *T* and the      ``workload``: 12.81 (run 14)
                     about 15.6 cycles a timestep), and the workload case that   lengths from which it holds; the workload case is
                     measures it was not defined.                                defined (eight chunks of 128, slots alternating).
-D2        medium    The window's bound of 350 ps at the port registers has no   Closed. The tree of ``crfd16`` clusters its leaves, uses    the clock report of run 18
-                    shown margin at the larger outline: a wider placement of    strong LVT buffers and a BUFx24 root: 302.1 to 328.4 ps at  (``runs/014-crfd16-closure.rst``, class a)
-                    ``crfd`` already reached 346.9 ps.                          SS (run 17 had 348.4 to 357.8).
+D2        medium    The window's bound of 350 ps at the port registers has no   Closed. The tree of ``crfd16`` clusters its leaves, uses    the clock report of run 115
+                    shown margin at the larger outline: a wider placement of    strong LVT buffers, a BUFx24 root and an SLVT root and      (``runs/026-repair.rst``, "Clock trees")
+                    ``crfd`` already reached 346.9 ps.                          trunk: 315.6 to 336.4 ps at SS.
 D3        medium    The white-box test of the clock gates builds ``crfd``       The white-box bench is also built on ``crfd16``, with its   ``make unit-gates-16`` (67 gates, 4 runs);
                     alone, so the 8 column-store gates of ``crfd16`` and its    upstream frame, and checks its 67 gates and 8 banks.        fault ``column_gate_scan_low_16`` shows it
                     denser bank traffic are never checked.                                                                                  fail
