@@ -1,3 +1,77 @@
+crfd release 1.7
+================
+
+Release 1.7 holds the eight levels of release 1.6, each laid out anew from the repaired RTL of commit ``855b211``,
+which is now the frozen RTL of both grades (``doc/spec.rst``, "RTL freeze"). Two faults of the shared RTL are
+repaired at every level: an abort in the cycle in which the window of the slot's buffered timestep was decided, or
+shortly after it, no longer lets that window free the buffer that the next chunk has filled, and ``score_tready`` and
+``chain_in_credit`` are 0 from the first cycle of a reset (``doc/interface.rst``, "Reset"). Nothing else of the
+function changes: pins, port budgets, beats, credits, throughput and each level's status beat are those of
+release 1.6.
+
+================  ===========  ===========================  ===================================  ===========================
+level             top, views   function                     layout                               RTL
+================  ===========  ===========================  ===================================  ===========================
+``crfd``          ``crfd``     release 1.0, repaired        new, run 106                         commit ``855b211``
+``crfd16``        ``crfd16``   release 1.1, repaired        new, run 115                         the same, in
+                                                                                                 ``rtl/crfd16.sv``
+``crfd_eco1``     ``crfd``     with the discard report      ECO 1 on run 106 (run 111)           ``rtl/`` with ``eco/*.patch``
+``crfd16_eco1``   ``crfd16``   with the discard report      ECO 1 on run 115 (run 118)           the same
+``crfd16b``       ``crfd16``   that of ``crfd16_eco1``      new, run 117                         the same
+``crfd16b_eco2``  ``crfd16``   with reset flag, revision 1  ECO 2 on run 117 in metal alone      the same with
+                                                            (run 119)                            ``eco/eco2/*.patch``
+``crfd16c``       ``crfd16``   that of ``crfd16b_eco2``,    new, run 109                         the same with
+                               revision 2                                                        ``eco/revc/*.patch``
+``crfd16d``       ``crfd16d``  that of ``crfd16c``,         new, run 114                         the same with
+                               revision 3                                                        ``eco/revd/*.patch``
+================  ===========  ===========================  ===================================  ===========================
+
+Every view of release 1.7 replaces the view of the same level and name in release 1.6, with the same size, pins,
+pin order and names; the base layers of every level are new. The views keep their revision stamps (``crfd16
+revision C0``, ``crfd16d revision D0``). Release 1.6 stays buildable from commit ``156ea92``, where its ECO 2 gate
+list and its ECO 1 frozen tables name the cells and nets of its own layouts.
+
+What was run
+------------
+
+Runs 129 to 136 (``runs/027-release-1.7.rst``) are one command, ``make signoff-all SIGNOFF_ARGS=--release``, from
+one clean clone of commit ``a51d9c1`` with no ``HOME`` set. All eight levels ended SIGNOFF PASS, ``crfd16``,
+``crfd`` and ``crfd16d`` with 29 checks and the other five with 30, record and, at ``crfd16c`` and ``crfd16d``, both
+power goals and the die area among them. Own checks passed at every level, and view checks at every level but
+``crfd16d``, whose model check misses by 1.3 ps at the end of ``scan_out``'s load table (open item below); its
+abutment, revision and joint view checks were run by hand on the same views and passed. Both joint view checks
+passed. The command ended with exit 2, from ``crfd16d``'s model check, after 4 hours. Every final DEF equals that of
+its layout run. CI (``bash .ci/run``) passed on a clean clone of ``2b8e56e`` with no ``HOME`` set, one step of it
+(``ci-function`` at ``crfd16``) run again alone after another process ended it; ``make unit`` and ``ci-function``
+at ``crfd16`` passed on the testbench of ``a917dcb``. The commits after ``a51d9c1`` change documents and records,
+and add the ``ties`` run's directed case and its fault.
+
+The repair, its testbench cases and the layouts are recorded in ``runs/026-repair.rst`` (runs 105 to 128), the
+release in ``runs/027-release-1.7.rst``.
+
+Open items of release 1.7
+-------------------------
+
+The items of the earlier releases below stay open for the levels they name, with these changes and additions:
+
+- The trees of ``crfd16``, ``crfd16b`` and ``crfd16d`` take revision C's SLVT root and trunk, because the same
+  settings on the new placements left their port registers outside 280 to 350 ps at SS. ``crfd16c``'s port
+  registers stand 3.1 ps inside 350 ps, and ``crfd``'s 5.8 ps.
+- ``crfd``'s global routing leaves 63 gcell edges over capacity at the end of its stage, against 27 in its earlier
+  layout, and its setup slack is +44.8 ps against +64.0 ps; the router leaves 0 violations.
+- ``crfd16d``'s global routing leaves 5 gcell edges over capacity, against 1 in its earlier layout.
+- The layout figures of ``doc/spec.rst`` and ``doc/integration.rst`` that name a run before 105 describe the
+  layouts of release 1.6 where they were not made again.
+- The views keep the revision stamps of release 1.6, although the layouts are new.
+- ``crfd16d``'s timing model is 11.3 ps slower than the block at FF (11.0 ps at SS) on ``scan_out`` at the end of its
+  load table (184 fF), against the requirement's 10 ps; over the chip's range of 3.9 to 15.7 fF every port is
+  within 0.9 ps. It is the project's own open item ``crfd16d-check-models`` in ``tb/pending``.
+- ``crfd``'s and ``crfd_eco1``'s models differ from the block by up to 8.2 ps, on the setup of ``rst_n``, which now
+  reaches the ready and credit registers directly.
+- Mutant 20 survives at ``crfd_eco1``; the sign-off proves it equivalent at ``crfd``, and no slot's argmax ever waits
+  at 8 lanes.
+
+
 crfd release 1.6
 ================
 

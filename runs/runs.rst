@@ -135,4 +135,12 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 126  114, crfd16d        record     +36.7               0    +7.8           \-        \-   \-               \-      ``026-repair.rst``
 127  118, crfd16_eco1    record     +47.3               0    +7.5           \-        \-   \-               \-      ``026-repair.rst``
 128  119, ECO 2          record     +39.8               0    +7.5           \-        \-   \-               \-      ``026-repair.rst``
+129  a51d9c1, crfd16     release    +47.3               0    +7.5           6         0    15,169           88,936  ``027-release-1.7.rst``
+130  a51d9c1, crfd       ECO        +44.8               0    +13.3          \-        0    13,733           68,336  ``027-release-1.7.rst``
+131  a51d9c1, crfd       release    +44.8               0    +13.3          63        0    13,709           68,174  ``027-release-1.7.rst``
+132  a51d9c1, crfd16b    release    +39.8               0    +7.6           12        0    15,262           88,384  ``027-release-1.7.rst``
+133  a51d9c1, crfd16     ECO        +47.3               0    +7.5           \-        0    15,192           88,384  ``027-release-1.7.rst``
+134  a51d9c1, crfd16c    release    +27.2               0    +5.9           1         0    15,389           86,893  ``027-release-1.7.rst``
+135  a51d9c1, ECO 2      release    +39.8               0    +7.5           \-        0    15,262           88,662  ``027-release-1.7.rst``
+136  a51d9c1, crfd16d    release    +36.7               0    +7.8           5         0    15,443           88,000  ``027-release-1.7.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

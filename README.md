@@ -4,73 +4,75 @@ crfd is the CRF decoder of a nanopore basecaller ASIC. It takes transition score
 
 The block is built at eight levels, each with its own design description (`designs/`), sign-off configuration (`signoff/`) and section of `doc/spec.rst`: `crfd` with 8 lanes (the main sections), `crfd16` with 16 lanes ("Speed grade crfd16"), `crfd_eco1` and `crfd16_eco1`, the two grades with a count of discarded score beats ("ECO 1: discarded-beat count"), `crfd16b`, the function of `crfd16_eco1` laid out anew with spare cells ("Revision B of crfd16"), `crfd16b_eco2`, a change in metal alone on that layout ("ECO 2 on revision B: reset flag and metal revision"), `crfd16c`, the function of `crfd16b_eco2` laid out anew with its posterior and merge buffer behind clock gates ("Revision C of crfd16: power recovery"), and `crfd16d`, the function of `crfd16c` as a macro of its own in a die 17.7% smaller ("Derivative crfd16d: area recovery").
 
-![Final layout of crfd16c in run 64: the eight banks along the north edge, the standard cells coloured by unit, the clock tree in black and the 100 spare cell groups marked as magenta squares](doc/crfd16c_layout.png)
+![Final layout of crfd16c in run 109: the eight banks along the north edge, the standard cells coloured by unit, the clock tree in black and the 95 spare cell groups marked as magenta squares](doc/crfd16c_layout.png)
 
 ## Targets and results
 
-Each column holds the figures of the level's sign-off run. All eight levels were signed off by release runs 97 to 104, one command (`make signoff-all SIGNOFF_ARGS=--release`) from one clean clone of commit `156ea92` (`runs/025-release-1.6.rst`). Each of the seven levels of release 1.5 rebuilt the final DEF of its earlier runs byte for byte, and `crfd16d` that of run 95. Where the release run's record does not print a figure, the figure is taken from an earlier run on the same RTL and, for layout figures, the same final DEF, and that run is named in parentheses in the cell. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
+Each column holds the figures of the level's sign-off run. All eight levels were laid out anew from the repaired RTL of commit `855b211` and signed off by release runs 129 to 136, one command (`make signoff-all SIGNOFF_ARGS=--release`) from one clean clone of commit `a51d9c1` (`runs/027-release-1.7.rst`). Every final DEF of the release equals that of its layout run in `runs/026-repair.rst`. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
 
 | target | limit | `crfd` | `crfd16` | `crfd_eco1` | `crfd16_eco1` | `crfd16b` | `crfd16b_eco2` | `crfd16c` | `crfd16d` |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | 99 | 97 | 98 | 101 | 100 | 103 | 102 | 104 (and 96) |
-| commit | | `156ea92` | `156ea92` | `156ea92` | `156ea92` | `156ea92` | `156ea92` | `156ea92` | `156ea92` |
+| sign-off run | SIGNOFF PASS | 131 | 129 | 130 | 133 | 132 | 135 | 134 | 136 |
+| commit |  | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` |
 | bench runs | every run bit-exact against the model | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
-| coverage, lines and branches | the sign-off's bar | 97.6%, 97.2% (`--only coverage` on `b7d5982`) | 98.4%, 98.2% (`--only coverage` on `b7d5982`) | 97.62%, 97.19% (run 26) | 98.41%, 98.27% (run 25) | 98.41%, 98.27% (runs 40, 41) | 98.42%, 98.28% | 98.19%, 97.98% | 98.19%, 97.98% |
-| mutants caught, all and control | the sign-off's bar | 27 of 30, 20 of 20 (run 12) | 27 of 30, 20 of 20 (run 20) | 27 of 30, 20 of 20 (run 26) | 27 of 30, 20 of 20 (run 25) | 27 of 30, 20 of 20 (runs 40, 41) | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| throughput, cycles a timestep | at most 27 at 8 lanes, 15 at 16 lanes | 24.80 (run 12) | 12.81 (run 19) | 24.80 (run 26) | 12.81 (run 25) | 12.81 (run 41) | 12.81 | 12.81 | 12.81 |
-| setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +64.0 ps | +43.8 ps | +64.0 ps | +40.8 ps | +47.6 ps | +47.6 ps | +33.4 ps | +47.6 ps |
-| hold slack, FF | at least 0 | +13.2 ps | +7.1 ps | +13.2 ps | +7.1 ps | +6.2 ps | +6.2 ps | +8.2 ps | +6.5 ps |
-| insertion delay at port registers, SS | 280 to 350 ps | 295.4 to 313.2 ps (run 21) | 302.1 to 328.4 ps (run 20) | 295.6 to 313.3 ps (run 26) | 302.3 to 328.4 ps (run 25) | 305.0 to 319.3 ps (run 39) | 305.0 to 319.3 ps | 317.7 to 344.0 ps | 307.6 to 317.1 ps (run 95) |
-| skew over all registers, SS | at most 80 ps | 25.5 ps (run 21) | 38.2 ps (run 20) | 25.4 ps (run 26) | 38.1 ps (run 25) | 16.8 ps (run 39) | 16.8 ps | 33.5 ps | 20.4 ps (run 95) |
-| west and east chain registers, SS | within 70 ps | 17.9 ps (run 21) | 11.3 ps (run 20) | 17.8 ps (run 26) | 11.2 ps (run 25) | 7.4 ps (run 39) | 7.4 ps | 7.7 ps | 5.9 ps (run 95) |
-| SLVT share of the cells | at most 25% | 0.88% (run 11) | 1.92% (run 20) | 0.88% (run 26) | 1.92% (run 25) | 1.98% (run 39) | 1.98% | 2.40% | 3.25% |
-| static IR drop, 2.0 mW a bank (estimate) | at most 2.5% per rail | 0.28% (run 12) | 0.25% (run 18) | 0.28% (run 26) | 0.25% (run 25) | 0.38% (runs 40, 41) | 0.38% | 0.31% | 0.25% |
-| power, workload at TT, the sign-off's (estimate) | at most 66.0 mW at `crfd16c` and `crfd16d`, none elsewhere | 51.7 mW | 73.0 mW | 51.7 mW | 73.1 mW | 75.0 mW | 75.0 mW | 63.1 mW | 63.0 mW |
-| energy a timestep, power times cycles (estimate) | at most 846 pJ at `crfd16c` and `crfd16d` | \- | \- | \- | \- | \- | 961 pJ | 808 pJ | 807 pJ |
-| cells at synthesis | about 50,000 (estimate) | 68,354 (placed 87,168, run 11) | 88,434 (placed 100,275, run 18) | 68,363 (placed 87,351, run 26) | 88,821 (placed 100,442, run 25) | 88,821 (placed 101,382, runs 40, 41) | 88,823 (placed 101,382) | 87,289 (placed 100,253) | 87,322 (placed 100,490) |
+| coverage, lines and branches | the sign-off's bar | 97.61%, 97.18% | 98.40%, 98.26% | 97.64%, 97.22% | 98.42%, 98.29% | 98.42%, 98.29% | 98.43%, 98.30% | 98.20%, 98.01% | 98.20%, 98.01% |
+| mutants caught, all and control | the sign-off's bar | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| throughput, cycles a timestep | at most 27 at 8 lanes, 15 at 16 lanes | 24.80 | 12.81 | 24.80 | 12.81 | 12.81 | 12.81 | 12.81 | 12.81 |
+| setup slack, SS 0.63 V 100 C, 5% OCV | at least 0 | +44.8 ps | +47.3 ps | +44.8 ps | +47.3 ps | +39.8 ps | +39.8 ps | +27.2 ps | +36.7 ps |
+| hold slack, FF | at least 0 | +13.3 ps | +7.5 ps | +13.3 ps | +7.5 ps | +7.6 ps | +7.5 ps | +5.9 ps | +7.8 ps |
+| insertion delay at port registers, SS | 280 to 350 ps | 333.9 to 344.2 ps | 315.6 to 336.4 ps | 334.0 to 344.2 ps | 315.6 to 336.4 ps | 307.2 to 330.2 ps | 307.2 to 330.2 ps | 305.5 to 346.9 ps | 297.9 to 334.2 ps |
+| skew over all registers, SS | at most 80 ps | 18.4 ps | 29.9 ps | 18.4 ps | 29.9 ps | 28.1 ps | 28.1 ps | 52.9 ps | 50.8 ps |
+| west and east chain registers, SS | within 70 ps | 3.0 ps | 13.5 ps | 3.1 ps | 13.5 ps | 8.2 ps | 8.2 ps | 17.1 ps | 11.9 ps |
+| SLVT share of the cells | at most 25% | 3.22% | 1.38% | 3.21% | 1.38% | 1.34% | 1.34% | 3.11% | 3.91% |
+| static IR drop, 2.0 mW a bank (estimate) | at most 2.5% per rail | 0.22% | 0.26% | 0.22% | 0.26% | 0.47% | 0.47% | 0.41% | 0.42% |
+| power, workload at TT, the sign-off's (estimate) | at most 66.0 mW at `crfd16c` and `crfd16d`, none elsewhere | 52.7 mW | 72.8 mW | 52.7 mW | 72.8 mW | 73.2 mW | 73.2 mW | 62.9 mW | 63.8 mW |
+| energy a timestep, power times cycles (estimate) | at most 846 pJ at `crfd16c` and `crfd16d` | \- | \- | \- | \- | \- | \- | 806 pJ | 817 pJ |
+| cells at synthesis | about 50,000 (estimate) | 68,174 (placed 87,781) | 88,936 (placed 100,346) | 68,336 (placed 87,970) | 88,384 (placed 100,521) | 88,384 (placed 100,659) | 88,662 (placed 100,659) | 86,893 (placed 100,600) | 88,000 (placed 102,107) |
 | die area | the outline of the grade (`crfd16d`: at most 48,500 um2) | 53,188 um2 | 58,807 um2 | 53,188 um2 | 58,807 um2 | 58,807 um2 | 58,807 um2 | 58,807 um2 | 48,373 um2 |
-| utilization | 46% at the floorplan (`crfd16d`: about 56%, its own outline requirement) | 46.5% at the floorplan, 46.7% placed (runs 11, 21) | 45.97% at the floorplan, 45.89% placed (run 20) | 49.21% in the final layout (run 26) | 47.16% in the final layout (run 25) | 46.01% at the floorplan, 46.00% placed (run 39) | 46.01% at the floorplan (that of `crfd16b`), 47.39% in the final layout | 45.80% at the floorplan, 46.07% placed | 55.90% at the floorplan, 56.06% placed (run 95), by the derivative's own bound of about 56% |
-| global-route overflow | no overflow before detailed routing | 27 edges | 2 edges | does not apply, routed incrementally | does not apply, routed incrementally | 5 edges | does not apply, 15 nets routed alone | 1 edge | 1 edge at the end of the stage (9 in its first pass, run 95) |
-| timing models against the extracted block | within 10 ps at SS, TT and FF | 2.11 ps (run 12) | 5.36 ps (run 20) | 2.12 ps (run 26) | 5.37 ps (run 25) | 1.72 ps | 1.72 ps | 5.30 ps | 5.22 ps |
-| abutted pair, setup at SS and hold at FF | at least 0 | +349.1 ps, +90.1 ps (run 12) | +576.4 ps, +67.4 ps (run 18) | +349.1 ps, +90.1 ps (run 26) | +576.4 ps, +67.4 ps (run 25) | +569.6 ps, +71.3 ps | +569.6 ps, +71.3 ps | +595.8 ps, +61.3 ps | +620.0 ps, +64.5 ps |
+| utilization | 46% at the floorplan (`crfd16d`: about 56%, its own outline requirement) | 46.45% at the floorplan, 46.74% placed | 46.05% at the floorplan, 45.96% placed | 49.29% in the final layout | 47.09% in the final layout | 45.95% at the floorplan, 46.08% placed | 47.21% in the final layout | 45.76% at the floorplan, 46.01% placed | 56.02% at the floorplan, 56.21% placed |
+| global-route overflow | no overflow before detailed routing | 63 edges | 6 edges | does not apply, routed incrementally | does not apply, routed incrementally | 12 edges | does not apply, 15 nets routed alone | 1 edge | 5 edges |
+| timing models against the extracted block | within 10 ps at SS, TT and FF | 8.15 ps | 1.36 ps | 8.17 ps | 1.36 ps | 6.88 ps | 6.88 ps | 5.25 ps | 11.32 ps (see status) |
+| abutted pair, setup at SS and hold at FF | at least 0 | +345.5 ps, +99.6 ps | +559.3 ps, +67.7 ps | +345.2 ps, +99.6 ps | +559.3 ps, +67.7 ps | +594.3 ps, +59.2 ps | +594.3 ps, +59.2 ps | +614.8 ps, +58.7 ps | +606.8 ps, +62.9 ps |
 | DRC, LVS | nothing beyond a stock block's | pass | pass | pass | pass | pass | pass | pass | pass |
-| ECO size, cells added, removed, resized and moved, nets rerouted | ECO 1 at most 253, exactly 12, 0, 0 and at most 447 (445 at `crfd_eco1`), ECO 2 at most 0, 0, 0, 0 and 44 | does not apply | does not apply | 195, 12, 0, 0, 305 (run 26) | 187, 12, 0, 0, 290 (run 25) | does not apply | 0, 0, 0, 0, 15 | does not apply | does not apply |
+| ECO size, cells added, removed, resized and moved, nets rerouted | ECO 1 at most 253, exactly 12, 0, 0 and at most 447 (445 at `crfd_eco1`), ECO 2 at most 0, 0, 0, 0 and 44 | does not apply | does not apply | 201, 12, 0, 0, 310 | 187, 12, 0, 0, 269 | does not apply | 0, 0, 0, 0, 15 | does not apply | does not apply |
 
 ## Status
 
-**`crfd`** is signed off and is in release 1.6 unchanged since release 1.0. Its RTL is frozen at commit `6153582` (`doc/spec.rst`, "RTL freeze"), and release run 99 ended SIGNOFF PASS with 29 checks under the release bars.
-- Global routing reaches detailed routing with 27 gcell edges over capacity by one track, and the detailed router leaves 0 violations (`runs/006-global-routing.rst`, `runs/009-placement-routability.rst`).
-- Mutants 10, 17 and 27 survive the sign-off's benches. Mutant 10 is caught by `make unit-gates`, and 17 and 27 are equivalent (`runs/007-closure.rst`).
+Every level of release 1.7 is laid out anew from the repaired RTL of commit `855b211`, the frozen RTL of both grades (`doc/spec.rst`, "RTL freeze"), and signed off by release runs 129 to 136 (`runs/027-release-1.7.rst`). The repair and the layouts are recorded in `runs/026-repair.rst`, and `doc/release.rst` lists the open items of each release. Release 1.6, whose layouts carry the two faults, stays buildable from commit `156ea92`.
 
-**`crfd16`** is signed off and is in release 1.6 unchanged since release 1.1. Runs 18 to 20 and release runs 42, 49, 66 and 97 built one final DEF, and run 97 ended SIGNOFF PASS with 29 checks.
-- 2 gcell edges stay over capacity by one track at the north end of bank 6 (`runs/014-crfd16-closure.rst`, class c).
+**`crfd`** is signed off (release run 131, 29 checks under the release bars).
+- Global routing leaves 63 gcell edges over capacity by one track at the end of its stage, and the detailed router leaves 0 violations.
+- Mutants 10, 17 and 27 survive the sign-off's benches, and the sign-off proves mutant 20 equivalent. Mutant 10 is caught by `make unit-gates`, and 17 and 27 are equivalent (`runs/007-closure.rst`).
+
+**`crfd16`** is signed off (release run 129, 29 checks). Its tree takes revision C's SLVT root and trunk, 16 of about 1,000 buffers, because with LVT alone the port registers stood at up to 363 ps at SS on this placement.
+- Global routing leaves 6 gcell edges over capacity at the end of its stage.
 - Mutants 6, 22 and 25 survive at saturation points. 6 and 22 change no output, and 25 is reached only by the posterior's unit bench (`runs/010-crfd16-bench.rst`).
 
-**`crfd_eco1` and `crfd16_eco1`** are signed off and are in release 1.6 unchanged since release 1.2. ECO 1 is laid out on the released routed database of each grade, and no released cell moves or changes size (`runs/016-eco1.rst`). Release runs 98 and 101 ended SIGNOFF PASS with 30 checks, the ECO's frozen table and goals among them.
+**`crfd_eco1` and `crfd16_eco1`** are signed off (release runs 130 and 133, 30 checks, the ECO's frozen table and goals among them). ECO 1 is laid out on the new final layout of each grade, and no cell of that layout moves or changes size.
 - `+test=discards` takes the place of `+test=random +seed=2` among the twelve bench runs, and `make own-checks` runs the displaced seed on the RTL alone.
-- Three count flops on one clock leaf cost `crfd16_eco1` 3.0 ps of setup, and one scan chain of `crfd_eco1` is 22 flops longer than the others.
+- At `crfd_eco1` mutants 10, 17, 20 and 27 survive. The sign-off proves 20 equivalent at `crfd`, since no slot's argmax ever waits at 8 lanes.
 
-**`crfd16b`** is signed off and is in release 1.6 unchanged since release 1.3. Release runs 46, 52, 69 and 100 rebuilt the final DEF of run 39 byte for byte, and run 100 ended SIGNOFF PASS with 30 checks, and the layout keeps the die, pins and pin order of `crfd16` (`runs/018-crfd16b.rst`).
-- 5 gcell edges stay over capacity by one track, 2 at the column store's east side and 3 at the pin edge of bank 6.
-- The clock tree is built from SLVT buffers because this placement gets a deeper tree. `make power-breakdown` puts the clock network at 9.1 mW of 75.8 mW on the layout's own SPEF, where the sign-off's power check reads 75.0 mW in all.
-- The spare capacity by unit and the loop stages' slack in the specification come from the spare map and the final layout's paths, and ECO 2 used eight of them.
+**`crfd16b`** is signed off (release run 132, 30 checks). It keeps the die, pins and pin order of `crfd16`, and its tree is `crfd16`'s, LVT with an SLVT root and trunk.
+- Global routing leaves 12 gcell edges over capacity at the end of its stage.
 - The revision stamp of the GDS is a cell property in KLayout's extension of the format, which other readers may skip.
 
-**`crfd16b_eco2`** is signed off and is in release 1.6 unchanged since release 1.4. Run 48 (`make LEVEL=crfd16b_eco2 signoff SIGNOFF_ARGS=--record`) and release runs 53, 71 and 103 ended SIGNOFF PASS, run 103 with 30 checks under the release bars, the frozen table with base layers and clock tree and the four cell goals at 0 among them, and the own checks and view checks passed (`runs/020-crfd16b-eco2.rst`). ECO 2 takes eight spare cells of one group and changes the masks M2 to M7 and V1 to V6 alone.
+**`crfd16b_eco2`** is signed off (release run 135, 30 checks, the frozen table with base layers and clock tree and the four cell goals at 0 among them). ECO 2 takes eight spare cells of group `spare_2_11` of `crfd16b`'s new layout and changes the masks M2 to M7 and V1 to V6 alone; its gate list names the nets of that layout.
 - No mutant of the sign-off's draw falls in the new logic, and hand-broken copies of the flag stand in for them.
 - A status beat lost in a downstream instance's merge buffer is not exercised by the bench.
 
-**`crfd16c`** is signed off and is in release 1.6 unchanged since release 1.5. Run 65 (`make LEVEL=crfd16c signoff SIGNOFF_ARGS=--record`) in the working build and release runs 70 and 102 from clean clones ended SIGNOFF PASS, run 102 with 30 checks under the release bars, lock, frozen, record and both power goals among them (63.1 mW against at most 66.0, 808 pJ a timestep against at most 846), and the own checks and view checks passed (`runs/022-crfd16c.rst`). Its ports behave as those of `crfd16b_eco2`, with revision 2 in the status beat, and its views carry the stamp `crfd16 revision C0`.
-- The tree's root and trunk (54 of its 1,457 buffers) are SLVT, since the LVT tree put the port registers at up to 369.9 ps at SS; the spare flops, revision B's cause, were tried off the tree builder and cost 38 overflowing edges.
-- Global routing leaves 1 gcell edge over capacity, once the spares and chains are placed after the main placement; three earlier attempts at its causes are in the record.
+**`crfd16c`** is signed off (release run 134, 30 checks, both power goals among them: 62.9 mW against at most 66.0, 806 pJ a timestep against at most 846). Its ports behave as those of `crfd16b_eco2`, with revision 2 in the status beat, and its views carry the stamp `crfd16 revision C0`.
+- The port registers stand at up to 346.9 ps at SS, 3.1 ps inside the bound, with the root and trunk of the tree (32 of its 1,367 buffers) in SLVT.
+- Global routing leaves 1 gcell edge over capacity. The layout holds 95 spare groups, against the 100 of the plan's first layout, since the groups follow the lanes' shares of the placement.
 - Mutant 6 survives, as at the other 16-lane levels.
 
-**`crfd16d`** is signed off and is new in release 1.6. Run 96 (`signoff run signoff/crfd16d.toml --record`) on the layout of run 95 in the working build and release run 104 from the clean clone ended SIGNOFF PASS, run 104 with 29 checks under the release bars, lock, record and its goals among them: the die area (48,373 um2 against at most 48,500) and both power goals (63.0 mW against at most 66.0, 807 pJ a timestep against at most 846); its own checks and view checks passed (`runs/024-crfd16d.rst`, `runs/025-release-1.6.rst`). Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. It stands on the first outline tried, 311.04 by 155.52 um, at 55.90% at the floorplan. Its ports behave as those of `crfd16c`, with revision 3 in the status beat, and its views are named `crfd16d` and carry the stamp `crfd16d revision D0`.
-- Global routing leaves 1 gcell edge over capacity at the end of its stage, 9 in its first pass, and the overflow changed by up to 14 edges between settings a few hundredths of a um apart, so the record's trials rest on one run each.
-- The chain's corner holds 2 spare groups, against 12 in revision C, and 78 groups in all against 100.
+**`crfd16d`** passes the sign-off command (release run 136, 29 checks, its die area and both power goals among them: 48,373 um2 against at most 48,500, 63.8 mW against at most 66.0, 817 pJ a timestep against at most 846). Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. Its ports behave as those of `crfd16c`, with revision 3 in the status beat, and its views are named `crfd16d` and carry the stamp `crfd16d revision D0`.
+- **Open:** the model check of the views misses by 1.3 ps. At the end of the model's load table (184 fF) `scan_out` is 11.3 ps slower in the block than in the model at FF, against 10 ps; over the chip's range of 3.9 to 15.7 fF every port agrees within 0.9 ps. It stands in `tb/pending`, and `make LEVEL=crfd16d signoff` ends with exit 2 on it, after SIGNOFF PASS.
+- The tree takes revision C's SLVT root and trunk (79 of its 1,406 buffers), because the builder gives this placement 13 levels and the LVT tree put the port registers at up to 359 ps at SS.
+- Global routing leaves 5 gcell edges over capacity at the end of its stage.
+- The chain's corner holds fewer spare groups than revision C's, and the core 79 groups in all.
 - Mutant 6 survives, as at the other 16-lane levels.
 
-Every level holds its throughput for the sender order of the interface. A sender that alternates the slots beat by beat gets 36.8 cycles a timestep at 8 lanes and 24.8 at 16 lanes. `doc/release.rst` lists the open items of each release with their causes, and the records in `runs/` give the analysis behind them.
+Every level holds its throughput for the sender order of the interface. A sender that alternates the slots beat by beat gets 36.8 cycles a timestep at 8 lanes and 24.8 at 16 lanes.
 
 ## Running
 
@@ -110,4 +112,4 @@ The test command is `bash .ci/run`.
 | `runs/` | the table of runs, `signoff.csv` and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
 
-The figures of this README come from commit `156ea92` and release runs 97 to 104, or from the earlier runs that their cells name.
+The figures of this README come from commit `a51d9c1` and release runs 129 to 136 (`runs/027-release-1.7.rst`).
