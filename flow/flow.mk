@@ -49,13 +49,21 @@ route: place
 	$(LAYOUT_FLOW) route
 	for stage in 4_cts 5_route; do $(call layout_def,$(FLOW_RESULTS)/$$stage); done
 
-# repair on extracted parasitics and reroute what changed, for the finish stage to read as 5_route.odb
+# repair on extracted parasitics and reroute what changed, for the finish stage to read as 5_route.odb; at the
+# derivative, a stage of its own then sizes the port drivers that the repair left at their pins (port_drivers.tcl)
+ECO_STAGE_crfd16d = 5_5_ports
+ECO_STAGE = $(or $(ECO_STAGE_$(LEVEL)),5_4_eco)
 eco: route
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/$(ECO_STAGE).odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl \
   constraints/crfd_flow.sdc constraints/crfd_func.sdc constraints/crfd_shift.sdc
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_5_ports.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/port_drivers.tcl \
+  constraints/crfd_flow.sdc constraints/crfd_func.sdc constraints/crfd_shift.sdc
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/port_drivers.tcl RUN_LOG_NAME_STEM=5_5_ports
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 gds: eco
