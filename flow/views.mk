@@ -168,9 +168,14 @@ JOINT_DIR = $(LEVEL_BUILD)/views-joint
 joint_grade = $(or $(GRADE_$(1)),$(1:_eco1=))
 joint_views = $(addprefix $(CURDIR)/build/$(1)/views/$(call joint_grade,$(1)),.lef .v .spef .sdc \
   $(foreach corner,$(JOINT_CORNERS),_$(corner).lib))
-.PHONY: check-views-joint
+# A level whose final layout is missing is built first, as in a clone that signs off one level alone; one that
+# stands is not remade, since another level's run may be reading it.
+.PHONY: check-views-joint joint-layout
+joint-layout:
+	test -f $(VIEWS_SOURCE)/6_final.odb || $(MAKE) --no-print-directory gds
 check-views-joint:
-	$(foreach level,$(JOINT_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) \
+	$(foreach level,$(JOINT_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) joint-layout && \
+	  $(MAKE) --no-print-directory LEVEL=$(level) \
 	  VIEWS_REVISION=$(VIEWS_REVISION_$(level)) $(call joint_views,$(level)) &&) true
 	mkdir -p $(JOINT_DIR)
 	$(PYTHON) scripts/views_joint.py \
