@@ -205,6 +205,13 @@ map are new, with the derivative's name, footprint and pin offsets. The chain pi
 those of ``crfd16``, so a ``crfd16d`` abuts only another ``crfd16d``, and a chip uses one footprint for all eight
 instances. Port budgets, clocking, modes and supply are those of ``crfd16c``.
 
+From release 1.7.1 on, the buffer that drives ``scan_out[7]`` from its pin is a ``BUFx2``, as at the other ports
+driven from their pins, so the models give that port a ``max_capacitance`` of 92.16 fF (184.32 in release 1.7),
+against the 3.9 to 15.7 fF of the neighbour's ``scan_in``. Toward the ends of such a port's tables, the timing engine
+that the checks use reads the block slower than the model, by up to 5.2 ps at 92 fF, because it takes the whole load
+behind the vias to the pin where the layout tool that writes the models takes an effective part of it
+(``runs/028-port-driver.rst``). Over the chip's range every port of the models is within 1.01 ps of the block.
+
 The workload power of C0 and D0 at TT below comes from one script and one workload: ``make power-breakdown`` on
 each level's final layout with its own SPEF and the activity of its own sign-off's workload run (``+test=workload
 +upstream_frame=60``, seed 1, the 13,121 cycles from 12.5 to 13,133.5 ns), C0 on the layout of run 109 and D0 on

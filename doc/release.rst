@@ -1,3 +1,47 @@
+crfd release 1.7.1
+==================
+
+Release 1.7.1 replaces the derivative ``crfd16d`` of release 1.7 and keeps the other seven levels as they are. Its
+layout is release 1.7's (run 114) with one cell changed: the buffer that drives ``scan_out[7]`` from its pin, a
+``BUFx4`` hold buffer of the repair on extracted parasitics, is now a ``BUFx2``, the block's port buffer, placed at
+the same origin, with its two nets routed again. A stage of the derivative's flow makes that change
+(``flow/port_drivers.tcl``). In release 1.7 the model of that port read 11.3 ps faster than the block at the end of
+its load table (184 fF), against requirement 5's 10 ps; now every port of the models lies within 5.2 ps of the block
+at SS, TT and FF (``runs/028-port-driver.rst``). Function, pins, outline and the status beat's revision (3) are
+those of release 1.7.
+
+==========================  ==============================================================================
+view of ``crfd16d``         in release 1.7.1
+==========================  ==============================================================================
+GDS, netlist, SPEF          replace release 1.7's: the stage resized one cell and rerouted its two nets
+Liberty, SS, TT and FF      replace release 1.7's: ``scan_out[7]`` has a ``max_capacitance`` of 92.16 fF
+                            (184.32 before) and new arcs
+LEF, SDC, spare map         made again from the new layout, with the same die, pins and port budgets
+                            (``check-lef`` against the final DEF and the frozen die)
+==========================  ==============================================================================
+
+The views keep the stamp ``crfd16d revision D0``, which the plan gives the derivative, so the stamp alone does not
+tell release 1.7's views from release 1.7.1's: a chip takes all of one release's views.
+
+What was run
+------------
+
+Run 139 is ``make LEVEL=crfd16d signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ``fa2ceda`` with an
+empty ``build/`` and no ``HOME`` set: SIGNOFF PASS with 29 checks, the die area and both power goals among them,
+and every own check, view check (``check-views-load``, ``check-lef``, ``check-models``, ``check-abutment``,
+``check-views-revision``, ``check-views-joint`` beside ``crfd16c``) and the power breakdown passed. Run 138, the same
+from commit ``26941eb``, ended SIGNOFF PASS with every check but the joint view check, which stopped because a
+clone that signs off one level had no ``crfd16c`` layout to read; commit ``fa2ceda`` builds it where it is missing.
+Both final DEFs equal that of run 137 in the working build (``f47c9d61``), and the ``crfd16c`` layout that run 139
+built for the joint check equals release 1.7's (``e68adfe4``). CI (``bash .ci/run``) passed on a clean clone of
+``fa2ceda`` with no ``HOME`` set, 50 of 50 steps.
+
+Open items of release 1.7.1
+---------------------------
+
+Those of release 1.7 below, except ``crfd16d``'s model item, which this release closes.
+
+
 crfd release 1.7
 ================
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis. Runs 18 to 20 are one layout of crfd16, and runs 20 and 21 the release runs of release 1.1; from run 17 on the cells and the cell area are the sign-off's figures. Runs 22 to 26 are ECO 1 on the released layouts: their cells are those of the patched RTL's synthesis, the ECO routes incrementally and runs no global routing of the whole layout, so overflow does not apply, and runs 22 and 23 were stopped before their report was written, with slack passing. Runs 27 to 31 are the release runs of release 1.2; run 28 was stopped by the machine's memory. Runs 32 to 39 lay out revision B (``crfd16b``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, and their cells and area those of the sign-off where one ran. Run 40 is the sign-off of run 39's layout, and run 41 the same with ``--record``. Runs 42 to 46 are the release runs of release 1.3; runs 43 and 44 are the ECO levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 47 and 48 are ECO 2 on the layout of ``crfd16b`` in metal alone (``crfd16b_eco2``): no global routing of the whole layout runs, so overflow does not apply, and the cells are those of the patched RTL's synthesis. Runs 49 to 54 are the release runs of release 1.4. Runs 55 to 64 lay out revision C (``crfd16c``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, run 55 was judged at the tree step, and their cells are those of synthesis. Run 65 is the sign-off of run 64's layout with ``--record``. Runs 66 to 72 are the release runs of release 1.5; runs 67 and 68 are the ECO 1 levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 73 to 95 lay out the derivative ``crfd16d`` in the working build; their overflow is the global router's count at the end of its stage, their slack the flow's own figure after its ECO stage where they were routed, stage ``glob. rt.`` marks a run judged at global routing, and run 95 is the layout of ``flow/crfd16d.mk``. Run 96 is the sign-off of run 95's layout with ``--record``. Runs 97 to 104 are the release runs of release 1.6, one command for all eight levels; runs 98 and 101 are the ECO 1 levels.
+One row for each run that decided something. Slack is from the sign-off command at SS (setup) and FF (hold) with extracted parasitics, in both modes. Overflow counts the global router's gcell edges over capacity, DRC the router's violations, and cell area the standard cells without fill. Run 11 is the layout of the README's figures, and run 12 the release run. Run 13 passed sign-off, but its layout was not kept (its record says why). Run 15 is the placed trial of crfd16, timed with the sign-off SDCs on the global router's estimate, and its cells are those of synthesis. Runs 18 to 20 are one layout of crfd16, and runs 20 and 21 the release runs of release 1.1; from run 17 on the cells and the cell area are the sign-off's figures. Runs 22 to 26 are ECO 1 on the released layouts: their cells are those of the patched RTL's synthesis, the ECO routes incrementally and runs no global routing of the whole layout, so overflow does not apply, and runs 22 and 23 were stopped before their report was written, with slack passing. Runs 27 to 31 are the release runs of release 1.2; run 28 was stopped by the machine's memory. Runs 32 to 39 lay out revision B (``crfd16b``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, and their cells and area those of the sign-off where one ran. Run 40 is the sign-off of run 39's layout, and run 41 the same with ``--record``. Runs 42 to 46 are the release runs of release 1.3; runs 43 and 44 are the ECO levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 47 and 48 are ECO 2 on the layout of ``crfd16b`` in metal alone (``crfd16b_eco2``): no global routing of the whole layout runs, so overflow does not apply, and the cells are those of the patched RTL's synthesis. Runs 49 to 54 are the release runs of release 1.4. Runs 55 to 64 lay out revision C (``crfd16c``) in the working build; their slack is the flow's own figure after its ECO stage, on extracted parasitics, run 55 was judged at the tree step, and their cells are those of synthesis. Run 65 is the sign-off of run 64's layout with ``--record``. Runs 66 to 72 are the release runs of release 1.5; runs 67 and 68 are the ECO 1 levels (``crfd_eco1`` and ``crfd16_eco1``). Runs 73 to 95 lay out the derivative ``crfd16d`` in the working build; their overflow is the global router's count at the end of its stage, their slack the flow's own figure after its ECO stage where they were routed, stage ``glob. rt.`` marks a run judged at global routing, and run 95 is the layout of ``flow/crfd16d.mk``. Run 96 is the sign-off of run 95's layout with ``--record``. Runs 97 to 104 are the release runs of release 1.6, one command for all eight levels; runs 98 and 101 are the ECO 1 levels. Runs 105 to 128 repair the RTL and lay every level out anew (``026-repair.rst``), and runs 129 to 136 are the release runs of release 1.7. Run 137 adds the derivative's port-driver stage to run 114's layout in the working build, with the flow's own slack after that stage, and runs 138 and 139 are release runs of ``crfd16d`` alone for release 1.7.1; global routing was not run again, so their overflow is run 114's.
 
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================
 run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  overflow  DRC  cell area (um2)  cells   record
@@ -143,4 +143,7 @@ run  design              stage      setup WNS, SS (ps)  TNS  hold, FF (ps)  over
 134  a51d9c1, crfd16c    release    +27.2               0    +5.9           1         0    15,389           86,893  ``027-release-1.7.rst``
 135  a51d9c1, ECO 2      release    +39.8               0    +7.5           \-        0    15,262           88,662  ``027-release-1.7.rst``
 136  a51d9c1, crfd16d    release    +36.7               0    +7.8           5         0    15,443           88,000  ``027-release-1.7.rst``
+137  568c3cf, crfd16d    layout     +20.3               0    +8.4           \-        0    \-               \-      ``028-port-driver.rst``
+138  26941eb, crfd16d    release    +36.7               0    +7.8           5         0    15,443           88,000  ``028-port-driver.rst``
+139  fa2ceda, crfd16d    release    +36.7               0    +7.8           5         0    15,443           88,000  ``028-port-driver.rst``
 ===  ==================  =========  ==================  ===  =============  ========  ===  ===============  ======  ============================

@@ -8,12 +8,12 @@ The block is built at eight levels, each with its own design description (`desig
 
 ## Targets and results
 
-Each column holds the figures of the level's sign-off run. All eight levels were laid out anew from the repaired RTL of commit `855b211` and signed off by release runs 129 to 136, one command (`make signoff-all SIGNOFF_ARGS=--release`) from one clean clone of commit `a51d9c1` (`runs/027-release-1.7.rst`). Every final DEF of the release equals that of its layout run in `runs/026-repair.rst`. Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
+Each column holds the figures of the level's sign-off run. All eight levels were laid out anew from the repaired RTL of commit `855b211` and signed off by release runs 129 to 136, one command (`make signoff-all SIGNOFF_ARGS=--release`) from one clean clone of commit `a51d9c1` (`runs/027-release-1.7.rst`). Every final DEF of the release equals that of its layout run in `runs/026-repair.rst`. `crfd16d`'s column is release 1.7.1: that layout with the buffer at `scan_out[7]`'s pin made a `BUFx2`, signed off by release run 139, `make LEVEL=crfd16d signoff SIGNOFF_ARGS=--release` from a clean clone of commit `fa2ceda` (`runs/028-port-driver.rst`). Timing, clock and power figures rest on extracted parasitics. The bank has a typical Liberty view only, so every timing, power and IR figure that rests on it is an estimate.
 
 | target | limit | `crfd` | `crfd16` | `crfd_eco1` | `crfd16_eco1` | `crfd16b` | `crfd16b_eco2` | `crfd16c` | `crfd16d` |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | 131 | 129 | 130 | 133 | 132 | 135 | 134 | 136 |
-| commit |  | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` |
+| sign-off run | SIGNOFF PASS | 131 | 129 | 130 | 133 | 132 | 135 | 134 | 139 |
+| commit |  | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `a51d9c1` | `fa2ceda` |
 | bench runs | every run bit-exact against the model | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | coverage, lines and branches | the sign-off's bar | 97.61%, 97.18% | 98.40%, 98.26% | 97.64%, 97.22% | 98.42%, 98.29% | 98.42%, 98.29% | 98.43%, 98.30% | 98.20%, 98.01% | 98.20%, 98.01% |
 | mutants caught, all and control | the sign-off's bar | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
@@ -31,14 +31,14 @@ Each column holds the figures of the level's sign-off run. All eight levels were
 | die area | the outline of the grade (`crfd16d`: at most 48,500 um2) | 53,188 um2 | 58,807 um2 | 53,188 um2 | 58,807 um2 | 58,807 um2 | 58,807 um2 | 58,807 um2 | 48,373 um2 |
 | utilization | 46% at the floorplan (`crfd16d`: about 56%, its own outline requirement) | 46.45% at the floorplan, 46.74% placed | 46.05% at the floorplan, 45.96% placed | 49.29% in the final layout | 47.09% in the final layout | 45.95% at the floorplan, 46.08% placed | 47.21% in the final layout | 45.76% at the floorplan, 46.01% placed | 56.02% at the floorplan, 56.21% placed |
 | global-route overflow | no overflow before detailed routing | 63 edges | 6 edges | does not apply, routed incrementally | does not apply, routed incrementally | 12 edges | does not apply, 15 nets routed alone | 1 edge | 5 edges |
-| timing models against the extracted block | within 10 ps at SS, TT and FF | 8.15 ps | 1.36 ps | 8.17 ps | 1.36 ps | 6.88 ps | 6.88 ps | 5.25 ps | 11.32 ps (see status) |
+| timing models against the extracted block | within 10 ps at SS, TT and FF | 8.15 ps | 1.36 ps | 8.17 ps | 1.36 ps | 6.88 ps | 6.88 ps | 5.25 ps | 5.17 ps |
 | abutted pair, setup at SS and hold at FF | at least 0 | +345.5 ps, +99.6 ps | +559.3 ps, +67.7 ps | +345.2 ps, +99.6 ps | +559.3 ps, +67.7 ps | +594.3 ps, +59.2 ps | +594.3 ps, +59.2 ps | +614.8 ps, +58.7 ps | +606.8 ps, +62.9 ps |
 | DRC, LVS | nothing beyond a stock block's | pass | pass | pass | pass | pass | pass | pass | pass |
 | ECO size, cells added, removed, resized and moved, nets rerouted | ECO 1 at most 253, exactly 12, 0, 0 and at most 447 (445 at `crfd_eco1`), ECO 2 at most 0, 0, 0, 0 and 44 | does not apply | does not apply | 201, 12, 0, 0, 310 | 187, 12, 0, 0, 269 | does not apply | 0, 0, 0, 0, 15 | does not apply | does not apply |
 
 ## Status
 
-Every level of release 1.7 is laid out anew from the repaired RTL of commit `855b211`, the frozen RTL of both grades (`doc/spec.rst`, "RTL freeze"), and signed off by release runs 129 to 136 (`runs/027-release-1.7.rst`). The repair and the layouts are recorded in `runs/026-repair.rst`, and `doc/release.rst` lists the open items of each release. Release 1.6, whose layouts carry the two faults, stays buildable from commit `156ea92`.
+Every level of release 1.7 is laid out anew from the repaired RTL of commit `855b211`, the frozen RTL of both grades (`doc/spec.rst`, "RTL freeze"), and signed off by release runs 129 to 136 (`runs/027-release-1.7.rst`). Release 1.7.1 replaces `crfd16d` alone, whose views now all pass their checks (release run 139, `runs/028-port-driver.rst`); the other seven levels are those of release 1.7, and their flows are unchanged. The repair and the layouts are recorded in `runs/026-repair.rst`, and `doc/release.rst` lists the open items of each release. Release 1.6, whose layouts carry the two faults, stays buildable from commit `156ea92`.
 
 **`crfd`** is signed off (release run 131, 29 checks under the release bars).
 - Global routing leaves 63 gcell edges over capacity by one track at the end of its stage, and the detailed router leaves 0 violations.
@@ -65,8 +65,8 @@ Every level of release 1.7 is laid out anew from the repaired RTL of commit `855
 - Global routing leaves 1 gcell edge over capacity. The layout holds 95 spare groups, against the 100 of the plan's first layout, since the groups follow the lanes' shares of the placement.
 - Mutant 6 survives, as at the other 16-lane levels.
 
-**`crfd16d`** passes the sign-off command (release run 136, 29 checks, its die area and both power goals among them: 48,373 um2 against at most 48,500, 63.8 mW against at most 66.0, 817 pJ a timestep against at most 846). Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. Its ports behave as those of `crfd16c`, with revision 3 in the status beat, and its views are named `crfd16d` and carry the stamp `crfd16d revision D0`.
-- **Open:** the model check of the views misses by 1.3 ps. At the end of the model's load table (184 fF) `scan_out` is 11.3 ps slower in the block than in the model at FF, against 10 ps; over the chip's range of 3.9 to 15.7 fF every port agrees within 0.9 ps. It stands in `tb/pending`, and `make LEVEL=crfd16d signoff` ends with exit 2 on it, after SIGNOFF PASS.
+**`crfd16d`** is signed off (release run 139 of release 1.7.1, 29 checks, its die area and both power goals among them: 48,373 um2 against at most 48,500, 63.8 mW against at most 66.0, 817 pJ a timestep against at most 846). Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. Its ports behave as those of `crfd16c`, with revision 3 in the status beat, and its views are named `crfd16d` and carry the stamp `crfd16d revision D0`.
+- A stage after the repair on extracted parasitics makes the buffer at `scan_out[7]`'s pin a `BUFx2`, the block's port buffer (`flow/port_drivers.tcl`). In release 1.7 a `BUFx4` stood there, whose model table runs to 184 fF, and at that end the model read 11.3 ps faster than the block, against 10 ps: the layout tool that writes the models and the sign-off timing engine load that cell differently through the vias to the pin (`tools/README.rst`). The models now meet the block within 5.2 ps at every corner.
 - The tree takes revision C's SLVT root and trunk (79 of its 1,406 buffers), because the builder gives this placement 13 levels and the LVT tree put the port registers at up to 359 ps at SS.
 - Global routing leaves 5 gcell edges over capacity at the end of its stage.
 - The chain's corner holds fewer spare groups than revision C's, and the core 79 groups in all.
@@ -112,4 +112,4 @@ The test command is `bash .ci/run`.
 | `runs/` | the table of runs, `signoff.csv` and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
 
-The figures of this README come from commit `a51d9c1` and release runs 129 to 136 (`runs/027-release-1.7.rst`).
+The figures of this README come from commit `a51d9c1` and release runs 129 to 136 (`runs/027-release-1.7.rst`), and `crfd16d`'s from commit `fa2ceda` and release run 139 (`runs/028-port-driver.rst`).
