@@ -34,7 +34,7 @@ from commit ``26941eb``, ended SIGNOFF PASS with every check but the joint view 
 clone that signs off one level had no ``crfd16c`` layout to read; commit ``fa2ceda`` builds it where it is missing.
 Both final DEFs equal that of run 137 in the working build (``f47c9d61``), and the ``crfd16c`` layout that run 139
 built for the joint check equals release 1.7's (``e68adfe4``). CI (``bash .ci/run``) passed on a clean clone of
-``fa2ceda`` with no ``HOME`` set, 50 of 50 steps.
+``fa2ceda`` with no ``HOME`` set, 50 of 50 steps, and again on ``a6f165b``, which adds this release's documents.
 
 Open items of release 1.7.1
 ---------------------------

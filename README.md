@@ -38,14 +38,14 @@ Each column holds the figures of the level's sign-off run. All eight levels were
 
 ## Status
 
-Every level of release 1.7 is laid out anew from the repaired RTL of commit `855b211`, the frozen RTL of both grades (`doc/spec.rst`, "RTL freeze"), and signed off by release runs 129 to 136 (`runs/027-release-1.7.rst`). Release 1.7.1 replaces `crfd16d` alone, whose views now all pass their checks (release run 139, `runs/028-port-driver.rst`); the other seven levels are those of release 1.7, and their flows are unchanged. The repair and the layouts are recorded in `runs/026-repair.rst`, and `doc/release.rst` lists the open items of each release. Release 1.6, whose layouts carry the two faults, stays buildable from commit `156ea92`.
+Every level of release 1.7 is laid out anew from the repaired RTL of commit `855b211`, the frozen RTL of both grades (`doc/spec.rst`, "RTL freeze"), and signed off by release runs 129 to 136 (`runs/027-release-1.7.rst`). Release 1.7.1 replaces `crfd16d` alone, whose views now all pass their checks (release run 139, `runs/028-port-driver.rst`); the other seven levels are those of release 1.7, and their flows are unchanged. The layouts of release 1.7 were not worked on for global-route overflow, which is open at five levels (below). The repair and the layouts are recorded in `runs/026-repair.rst`, and `doc/release.rst` lists the open items of each release. Release 1.6, whose layouts carry the two faults, stays buildable from commit `156ea92`.
 
 **`crfd`** is signed off (release run 131, 29 checks under the release bars).
-- Global routing leaves 63 gcell edges over capacity by one track at the end of its stage, and the detailed router leaves 0 violations.
+- **Open:** the target of no overflow before detailed routing. Global routing leaves 63 gcell edges over capacity by one track at the end of its stage (27 in release 1.6's layout), and the detailed router leaves 0 violations.
 - Mutants 10, 17 and 27 survive the sign-off's benches, and the sign-off proves mutant 20 equivalent. Mutant 10 is caught by `make unit-gates`, and 17 and 27 are equivalent (`runs/007-closure.rst`).
 
 **`crfd16`** is signed off (release run 129, 29 checks). Its tree takes revision C's SLVT root and trunk, 16 of about 1,000 buffers, because with LVT alone the port registers stood at up to 363 ps at SS on this placement.
-- Global routing leaves 6 gcell edges over capacity at the end of its stage.
+- **Open:** the target of no overflow before detailed routing. Global routing leaves 6 gcell edges over capacity at the end of its stage (2 in release 1.6's layout); the router leaves 0 violations.
 - Mutants 6, 22 and 25 survive at saturation points. 6 and 22 change no output, and 25 is reached only by the posterior's unit bench (`runs/010-crfd16-bench.rst`).
 
 **`crfd_eco1` and `crfd16_eco1`** are signed off (release runs 130 and 133, 30 checks, the ECO's frozen table and goals among them). ECO 1 is laid out on the new final layout of each grade, and no cell of that layout moves or changes size.
@@ -53,7 +53,7 @@ Every level of release 1.7 is laid out anew from the repaired RTL of commit `855
 - At `crfd_eco1` mutants 10, 17, 20 and 27 survive. The sign-off proves 20 equivalent at `crfd`, since no slot's argmax ever waits at 8 lanes.
 
 **`crfd16b`** is signed off (release run 132, 30 checks). It keeps the die, pins and pin order of `crfd16`, and its tree is `crfd16`'s, LVT with an SLVT root and trunk.
-- Global routing leaves 12 gcell edges over capacity at the end of its stage.
+- **Open:** the target of no overflow before detailed routing. Global routing leaves 12 gcell edges over capacity at the end of its stage (5 in release 1.6's layout); the router leaves 0 violations.
 - The revision stamp of the GDS is a cell property in KLayout's extension of the format, which other readers may skip.
 
 **`crfd16b_eco2`** is signed off (release run 135, 30 checks, the frozen table with base layers and clock tree and the four cell goals at 0 among them). ECO 2 takes eight spare cells of group `spare_2_11` of `crfd16b`'s new layout and changes the masks M2 to M7 and V1 to V6 alone; its gate list names the nets of that layout.
@@ -62,13 +62,13 @@ Every level of release 1.7 is laid out anew from the repaired RTL of commit `855
 
 **`crfd16c`** is signed off (release run 134, 30 checks, both power goals among them: 62.9 mW against at most 66.0, 806 pJ a timestep against at most 846). Its ports behave as those of `crfd16b_eco2`, with revision 2 in the status beat, and its views carry the stamp `crfd16 revision C0`.
 - The port registers stand at up to 346.9 ps at SS, 3.1 ps inside the bound, with the root and trunk of the tree (32 of its 1,367 buffers) in SLVT.
-- Global routing leaves 1 gcell edge over capacity. The layout holds 95 spare groups, against the 100 of the plan's first layout, since the groups follow the lanes' shares of the placement.
+- **Open:** the target of no overflow before detailed routing. Global routing leaves 1 gcell edge over capacity, as in release 1.6's layout; the router leaves 0 violations. The layout holds 95 spare groups, against the 100 of the plan's first layout, since the groups follow the lanes' shares of the placement.
 - Mutant 6 survives, as at the other 16-lane levels.
 
 **`crfd16d`** is signed off (release run 139 of release 1.7.1, 29 checks, its die area and both power goals among them: 48,373 um2 against at most 48,500, 63.8 mW against at most 66.0, 817 pJ a timestep against at most 846). Its own outline requirement departs from the specification's 46% starting utilization: a die of at most 48,500 um2, about 2:1, at about 56% of the core at the floorplan, while `crfd16` and its revisions keep 46%. Its ports behave as those of `crfd16c`, with revision 3 in the status beat, and its views are named `crfd16d` and carry the stamp `crfd16d revision D0`.
 - A stage after the repair on extracted parasitics makes the buffer at `scan_out[7]`'s pin a `BUFx2`, the block's port buffer (`flow/port_drivers.tcl`). In release 1.7 a `BUFx4` stood there, whose model table runs to 184 fF, and at that end the model read 11.3 ps faster than the block, against 10 ps: the layout tool that writes the models and the sign-off timing engine load that cell differently through the vias to the pin (`tools/README.rst`). The models now meet the block within 5.2 ps at every corner.
 - The tree takes revision C's SLVT root and trunk (79 of its 1,406 buffers), because the builder gives this placement 13 levels and the LVT tree put the port registers at up to 359 ps at SS.
-- Global routing leaves 5 gcell edges over capacity at the end of its stage.
+- **Open:** the target of no overflow before detailed routing. Global routing leaves 5 gcell edges over capacity at the end of its stage, each by one track (1 in release 1.6's layout, the bar of its outline trial); the router leaves 0 violations.
 - The chain's corner holds fewer spare groups than revision C's, and the core 79 groups in all.
 - Mutant 6 survives, as at the other 16-lane levels.
 
